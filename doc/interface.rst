@@ -1,0 +1,264 @@
+=====================================
+Promontory-ARX interface specification
+=====================================
+
+This document specifies what is seen at every port and register of arx_chip and of
+the correlator partition arx_xcorr, fully enough to build a testbench from. The
+arithmetic of the receive chain, which decides every bit of the host stream, is given
+in the plan (section "Receive chain arithmetic"). Sample indices are modulo 2^16 unless
+stated. "x at or after y" means (x - y) mod 2^16 < 2^15.
+
+Ports
+=====
+
+========== ============================ ===== ======= ==========================================
+Interface  Port                         Dir   Side    Timing (board, 10 pF on outputs)
+========== ============================ ===== ======= ==========================================
+ADC        adc_clk                      in    west    up to 25 MHz, asynchronous
+ADC        adc_valid, adc_tag[3:0],     in    west    4 ns min, 18 ns max after adc_clk rises
+           adc_data[15:0]
+Host       host_clk                     out   east    core_clk / 8, forwarded
+Host       host_valid, host_sync,       out   east    30 ns max after host_clk, changes on its
+           host_data[7:0]                             falling edge
+Ring       ring_clk                     in    south   up to 10 MHz, asynchronous
+Ring       ring_en, ring_din            in    south   50 ns max after ring_clk rises
+Ring       ring_dout                    out   south   40 ns max after ring_clk rises
+TAP        tck                          in    south   up to 10 MHz, asynchronous
+TAP        tms, tdi, trst_n             in    south   50 ns max after tck rises
+TAP        tdo                          out   south   changes on the falling edge of tck, 50 ns
+Control    core_clk                     in    north   115 MHz (25 MHz in scan shift)
+Control    rst_n                        in    north   asynchronous, active low
+Control    test_mode, scan_en           in    north   static in each mode
+========== ============================ ===== ======= ==========================================
+
+In scan shift (test_mode = 1, scan_en = 1) adc_data[3:0] carry scan_in[3:0] and
+host_data[3:0] carry scan_out[3:0], timed against core_clk with the same budgets.
+
+ADC port
+========
+
+Each rising edge of adc_clk with adc_valid high delivers one word: a 16-bit signed
+sample on adc_data and its channel on adc_tag. The 16 words of one sampling instant
+come in tag order 0 to 15, and instants follow each other with no gap in the tag
+sequence. The aggregate rate is at most 16 Mwords/s, so adc_valid is high on at most
+16 of every 25 adc_clk cycles at 25 MHz. adc_clk may stop while adc_valid is low.
+
+The core side of the capture unit checks the tags. It keeps an expected tag e and a
+flag that says whether it is inside an instant.
+
+================================= =============================================================
+Word received                     Outcome
+================================= =============================================================
+outside an instant, tag 0         accepted as channel 0, e = 1
+outside an instant, tag not 0     dropped and counted
+inside, tag = e                   accepted, e = e + 1; after tag 15 the instant is complete
+inside, tag not e                 channels e to 15 of the started instant are completed with
+                                  zero samples; the word is then taken as if outside an instant
+================================= =============================================================
+
+A started instant is therefore always carried through as 16 samples, and every channel
+keeps one common sample index. The dropped-word count saturates at 4,095 and is read
+back on the ring.
+
+While the datapath is in reset, and during the memory clear that follows it, adc_valid is
+ignored: words are discarded without being counted. After the clear, capture starts
+outside an instant, so the first accepted word is the next tag 0. The clear takes 512
+core cycles from the release of the datapath reset (about 4.5 us), and a source that
+wants a known first instant waits at least 6 us after the reset ends.
+
+Host port
+=========
+
+host_clk is core_clk divided by 8: high for 4 core cycles, low for 4. host_valid,
+host_sync and host_data change only on the core edge on which host_clk falls, so the
+host samples them on the rising edge of host_clk. One byte is transferred in each
+host_clk period in which host_valid is high. host_sync is high with the first byte of
+each record. Records are sent back to back or with idle periods between them.
+
+Symbol record, one for every processed strobe (4 bytes):
+
+==== ===================================================================================
+Byte Contents
+==== ===================================================================================
+0    bit 7 = 0; bits 6:0 = record sequence number, counting symbol records modulo 128
+1    soft_i, signed
+2    soft_q, signed
+3    flags: bit 0 new delays applied at this strobe, bit 1 a sweep was dropped since the
+     previous symbol record, bit 2 the timing loop output was clamped at this strobe,
+     bits 7:3 zero
+==== ===================================================================================
+
+Delay record, sent right after the symbol record whose bit 0 of byte 3 is set (17 bytes):
+
+===== ================================================================================
+Byte  Contents
+===== ================================================================================
+0     8'h80
+1-16  the delay now in use for channels 0 to 15, each sign-extended to 8 bits
+===== ================================================================================
+
+The sequence number restarts at 0 after each datapath reset. The host_clk divider is
+reset by rst_n alone, so host_clk keeps running through a soft or BIST reset with full
+pulses. When a datapath reset asserts, host_valid and host_sync go low at the next
+falling edge of host_clk and stay low until the first record after the reset; the
+record in progress is cut short, and the host discards a record that ends before its
+length.
+
+Register ring
+=============
+
+The ring is a 256-bit shift register on ring_clk. Boards chain up to four receivers,
+ring_dout of one to ring_din of the next. Bits are numbered 0 to 255, and bit 0 is the
+first bit in and the first bit out.
+
+=========================== ===================================================================
+Condition at a ring_clk     Action
+rising edge
+=========================== ===================================================================
+ring_en = 1                 shift: bit i takes bit i+1, bit 255 takes ring_din; ring_dout
+                            shows bit 0
+ring_en = 0                 load the readback frame (configuration shadow in bits 223:0,
+                            status in bits 255:224)
+ring_en = 0, was 1 at the   also load the configuration shadow from bits 223:0 of the shift
+previous edge               register (the end of a frame)
+=========================== ===================================================================
+
+A frame for a board of N receivers is N x 256 bits shifted with ring_en held high for
+the whole frame, first the word for the last receiver in the chain. Each receiver
+loads only the 256 bits that it holds when ring_en falls, so a frame that pauses
+ring_clk keeps its data, and a frame must never drop ring_en before its end. At least
+four ring_clk edges with ring_en low must come before each frame, after rst_n rises
+and between frames: the first two release the ring's reset synchronizer, and the
+readback is loaded on them. Shifts while the ring is in reset are ignored and ring_dout
+is low. The new configuration reaches the core within 16 core cycles of the frame's
+end, all fields together.
+
+Frame fields (configuration bits are read back as written; status bits are read only,
+and what a frame writes into them is ignored):
+
+========= ================= ========================================================== =======
+Bits      Field             Meaning                                                    Reset
+========= ================= ========================================================== =======
+0         soft_reset        1 holds the datapath in reset (see Resets)                 0
+3:1       reserved          read back as written, no function                          0
+7:4       ref_channel       reference channel of the delay sweep                       0
+31:8      phase_step        mixer NCO increment per sampling instant                   0
+35:32     mf_shift          matched filter output shift, S = 8 + mf_shift              0
+40:36     out_shift         combined symbol output shift                               0
+44:41     kp_shift          timing loop proportional shift                             0
+48:45     ki_shift          timing loop integral shift                                 0
+63:49     reserved          read back as written, no function                          0
+223:64    taps              matched filter tap k (signed 10-bit) at bits 64+10k+9:64+10k 0
+239:224   sweep_cycles      core cycles of the last complete sweep, from its start to  0
+                            its last result, saturating (status)
+251:240   drop_count        dropped ADC words, saturating (status)                     0
+255:252   sweeps_dropped    sweeps aborted at their apply point, saturating (status)   0
+========= ================= ========================================================== =======
+
+The status fields are sampled by the core when a frame ends and appear in the readback
+of the next frame. They are cleared by a datapath reset. The configuration is cleared by
+rst_n only.
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1. trst_n resets it asynchronously, as do five tck rising
+edges with tms high. The instruction register is 4 bits long, captures 0101, and after
+reset holds IDCODE. tdo is driven only in Shift-IR and Shift-DR and is high impedance
+otherwise; it changes on the falling edge of tck.
+
+============== ======= ============================== ==========================================
+Instruction    Code    Data register                  Action
+============== ======= ============================== ==========================================
+EXTEST         0000    boundary (52 bits)             output cells drive the output pads
+SAMPLE/PRELOAD 0001    boundary (52 bits)             samples the pads, loads the update stage
+IDCODE         0010    device identification (32)     captures 0x1A8C0001
+MBIST_RUN      1000    bypass (1)                     Update-IR starts a memory BIST run
+MBIST_STATUS   1001    MBIST status (123 bits)        captures the status below
+BYPASS         1111    bypass (1)                     captures 0
+other codes            bypass (1)                     as BYPASS
+============== ======= ============================== ==========================================
+
+The IDCODE is version 1, part number 0xA8C0 and manufacturer field 0x000, which the
+integrator replaces with the assigned JEDEC code. The boundary register covers every
+signal pad but those of the TAP and test_mode: 40 input cells (observe only) and 12
+output cells (host port and ring_dout). Its order is given in the BSDL file
+(doc/arx_chip.bsd), bit 0 nearest tdo.
+
+MBIST status register (bit 0 is shifted out first):
+
+============== ==========================================================================
+Bits           Contents
+============== ==========================================================================
+0              done: the last run has finished (0 before the first run and during a run)
+1              fail: some macro failed in the last run
+2+11m          macro m failed
+3+11m          failing port of macro m (0 = A, 1 = B)
+12+11m:4+11m   first failing address of macro m, bit 4+11m is the address LSB
+============== ==========================================================================
+
+Macro numbers: 0 to 7 are the buffer macros (macro m holds channels 2m and 2m+1), 8 the
+matched filter history, 9 the decimator state and 10 the SNR state. The status is kept
+through a soft or BIST reset and cleared by rst_n.
+
+A run executes March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0) on port A
+of all 11 macros together over 512 addresses, then on port B of the nine two-port
+macros. A macro with fewer words skips the addresses it lacks. The run holds the
+datapath in reset, and the macros are cleared when it ends. It takes 10,240 core cycles
+plus setup, and the status reads done no later than 10,400 core cycles after Update-IR.
+An Update-IR of MBIST_RUN during a run is ignored. A TAP reset does not stop a run.
+
+Memory BIST and the memory clear share the macros' BIST ports, so during either no
+functional access reaches a macro.
+
+Resets
+======
+
+============= ======================================= ==========================================
+Reset         Scope                                   Ports while asserted
+============= ======================================= ==========================================
+rst_n         everything but the TAP; configuration   adc_valid ignored, ring shifts ignored
+              cleared                                 with ring_dout low, host_valid low,
+                                                      host_clk low
+trst_n        the TAP alone                           tdo high impedance
+soft_reset    datapath in the core and ADC domains    adc_valid ignored, host_valid low after
+              (capture, mixer, decimator, filter,     the next host_clk fall; ring and TAP
+              buffer, sweep, partition, detector,     unaffected
+              SNR, timing, host record logic)
+BIST run      as soft_reset                           as soft_reset
+============= ======================================= ==========================================
+
+On leaving any datapath reset the 11 macros are written with zeros through their BIST
+ports (512 core cycles), with adc_valid still ignored. Then the first sweep waits for an
+anchor with at least 327 samples written, and strobes are processed from the first one
+whose reads reach only written samples (see the plan). rst_n reaches the core, ADC and
+ring domains through a reset synchronizer in each; the soft and BIST resets reach the
+ADC domain through its own synchronizer, so both pointers of the capture FIFO reset
+together.
+
+Shared resources
+================
+
+============================ ==============================================================
+Resource                     Outcome when requests meet
+============================ ==============================================================
+Buffer macro port A          the detector (even channel) wins, then the writer, then the
+                             correlator reference stream; a refused writer waits in its
+                             holding register (at most four cycles); a refused correlator
+                             pair stalls the stream for that cycle
+Buffer macro port B          the detector (odd channel) wins, then the correlator test
+                             stream
+A correlator pair            the reference read (port A) and the test read (port B) are
+                             granted together or not at all
+Writer holding register      holds one word; a new word never arrives before the held one
+                             is written, since words come at most one per 16 cycles
+Buffer word written and read the sweep and detector never read a word being written: the
+in one cycle                 newest reads are A - 9 and s - 9
+SNR macro                    the detector's weight reads (four, after each strobe) come
+                             first; the estimator's updates follow in the same strobe
+                             period, and the order of updates is free
+Decimator macro              one user, the decimator; no conflict
+Matched filter macro         write port A, read port B; a sample is written before it is
+                             read
+Macros during BIST or clear  the BIST ports win over every functional request
+============================ ==============================================================

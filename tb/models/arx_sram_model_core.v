@@ -1,0 +1,73 @@
+// Behavioural model of one port pair of an IHP SG13G2 SRAM macro, used by the bench
+// in place of the kit's model. A plusarg +sram_fault_KIND=ADDR makes bit 5 of that
+// word stuck at 1 in every macro of that kind, for the fault-injection BIST run.
+module arx_sram_model_core #(
+    parameter WIDTH = 32,
+    parameter ADDR_BITS = 9,
+    parameter TWO_PORT = 1,
+    parameter KIND = "tp512x32"
+) (
+    input  wire                 a_clk,
+    input  wire                 a_men,
+    input  wire                 a_wen,
+    input  wire                 a_ren,
+    input  wire [ADDR_BITS-1:0] a_addr,
+    input  wire [WIDTH-1:0]     a_din,
+    input  wire [WIDTH-1:0]     a_bm,
+    output reg  [WIDTH-1:0]     a_dout,
+    input  wire                 b_clk,
+    input  wire                 b_men,
+    input  wire                 b_wen,
+    input  wire                 b_ren,
+    input  wire [ADDR_BITS-1:0] b_addr,
+    input  wire [WIDTH-1:0]     b_din,
+    input  wire [WIDTH-1:0]     b_bm,
+    output reg  [WIDTH-1:0]     b_dout
+);
+
+    reg [WIDTH-1:0] mem [0:(1<<ADDR_BITS)-1];
+    integer fault_addr;
+
+    initial begin
+        fault_addr = -1;
+        if (KIND == "tp512x32") begin
+            if (!$value$plusargs("sram_fault_tp512x32=%d", fault_addr))
+                fault_addr = -1;
+        end else if (KIND == "tp256x32") begin
+            if (!$value$plusargs("sram_fault_tp256x32=%d", fault_addr))
+                fault_addr = -1;
+        end else begin
+            if (!$value$plusargs("sram_fault_sp64x64=%d", fault_addr))
+                fault_addr = -1;
+        end
+    end
+
+    function [WIDTH-1:0] faulty;
+        input [ADDR_BITS-1:0] addr;
+        input [WIDTH-1:0] word;
+        begin
+            faulty = word;
+            if (fault_addr >= 0 && addr == fault_addr[ADDR_BITS-1:0])
+                faulty[5] = 1'b1;
+        end
+    endfunction
+
+    always @(posedge a_clk) begin
+        if (a_men && a_wen)
+            mem[a_addr] <= (mem[a_addr] & ~a_bm) | (a_din & a_bm);
+        else if (a_men && a_ren)
+            a_dout <= faulty(a_addr, mem[a_addr]);
+    end
+
+    generate
+        if (TWO_PORT) begin : g_port_b
+            always @(posedge b_clk) begin
+                if (b_men && b_wen)
+                    mem[b_addr] <= (mem[b_addr] & ~b_bm) | (b_din & b_bm);
+                else if (b_men && b_ren)
+                    b_dout <= faulty(b_addr, mem[b_addr]);
+            end
+        end
+    endgenerate
+
+endmodule
