@@ -1,0 +1,119 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked
+from the requirements and the plan alone. A second review of the plan added cases 8 to
+12. Each row gives the failing case, its severity, the fix that is now in the plan or the
+specification, and the test or run that covers it. The result column says what that
+test or run showed on the design as it stands, and names the run.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A sweep window ending at A - 8 needs test samples up to A + 23 at lag +31. At 8
+       lanes the first channel's last pass runs 1,841 to 2,104 cycles after the anchor,
+       when only A + 4 is written, so 19 of 256 products use samples 512 older, and some
+       reads meet the word being written on the other port.
+     - serious
+     - Window A - 295 to A - 40. The newest read is A - 9 and the oldest A - 327, at most
+       421 samples behind the write index.
+     - Bench run delays_edge (channels at +31 and -32, delay record and host stream
+       compared bit for bit); the model asserts that no read is newer than A - 9.
+   * - 2
+     - No reset clears the SRAMs. The CIC integrators stay unknown in a four-state run,
+       the recursive SNR estimate never forgets a random start, and the first sweeps and
+       strobes read words never written.
+     - serious
+     - On leaving any datapath reset the 11 macros are written with zeros through their
+       BIST ports (512 cycles) while adc_valid is ignored. The first sweep waits for an
+       anchor with 384 samples written, and strobes are processed from s = 74.
+     - Four-state Icarus reset simulation, gatesim from random starts and all ones, the
+       bench's access in the first cycle after each reset.
+   * - 3
+     - The soft and BIST resets did not reach the ADC domain. A read pointer reset alone
+       jumps several Gray bits, and capture resumes on whatever tag arrives, so channels
+       trail by a quarter of a decimated sample.
+     - serious
+     - Both resets reach the ADC domain through its own reset synchronizer, so the two
+       FIFO pointers reset together. Capture restarts at the next tag 0 and counts
+       dropped words.
+     - Bench runs reset_soft and reset_bist with the ADC running, and tag_error.
+   * - 4
+     - A delay update corrupts one symbol: the held previous sample was taken at the old
+       delay, so a step from +31 to -32 multiplies samples 59 apart at full weight.
+     - serious
+     - A channel whose delay changes at a strobe gets zero weight in the sum and in the
+       timing error at that strobe, and its SNR state is not updated.
+     - Bench run drift, compared bit for bit with the model.
+   * - 5
+     - At 6, 7, 9 or 10 lanes the last pass ran past +31, which wraps to -32 in the 6-bit
+       lag field.
+     - serious
+     - ceil(64 / LANES) passes; the last starts at 32 - LANES and overlaps the one before
+       it, and a lag met twice keeps the lower lag on a tie.
+     - Model check over LANES 6 to 10 (model/check_model.py); bench at the chosen LANES
+       with a channel at +31.
+   * - 6
+     - New delays took effect at the next strobe after the sweep ended, a cycle count
+       that includes stalls, so the host stream depended on the adc_clk phase.
+     - serious
+     - New delays apply at the first processed strobe at or after sample A + 112; a sweep
+       still running then is dropped and flagged.
+     - Bench runs workload and adc_slow give the same host stream at 25 and 20 MHz.
+   * - 7
+     - The output pads' Liberty caps their pins at 2.1 pF against the 10 pF board load,
+       so the electrical check fails on all 13 outputs although timing closes.
+     - minor
+     - Each output pad's outside pin is listed under [[timing.macro_pin]] and held to the
+       range of its delay tables, which reach 15 pF.
+     - Sign-off electrical check of the first full run.
+   * - 8
+     - Tags 0 to 6 of a decimating instant arrive, then tag 9. Channels 0 to 6 are in the
+       decimator and 7 to 15 are not, so the buffer writer either pairs samples of
+       different instants or leaves old words in place.
+     - serious
+     - A started instant is always completed as 16 samples, with zeros for the missing
+       tags, before capture accepts another tag 0.
+     - Bench run tag_error at each decimation phase, against the model.
+   * - 9
+     - A soft or BIST reset clears the host_clk divider in mid-pulse, so the host sees an
+       8.7 ns high pulse, and host_valid can change 8.7 ns before a rising edge.
+     - serious
+     - The divider is reset by rst_n alone. The datapath resets change host_valid,
+       host_sync and host_data only on the core edge where host_clk falls.
+     - Bench runs reset_soft and reset_bist check host_clk pulse widths and that
+       host_valid falls only with host_clk.
+   * - 10
+     - Scan capture (test_mode 1, scan_en 0) was never timed, although it clocks the ADC,
+       ring and core trees together and captures functional paths between them.
+     - serious
+     - A capture mode with a 40 ns core_clk on every muxed branch is added to the
+       constraints and to both sign-off configurations, with setup and hold at both
+       corners.
+     - Sign-off timing in mode capture.
+   * - 11
+     - The event that loads the ring's shadow was undefined. Loading every 256 shifts gives
+       the first chip of a four-chip ring the fourth chip's word.
+     - serious
+     - The shadow loads once, at the ring_clk edge where ring_en is first seen low after a
+       frame, and ring_en stays high for the whole board frame.
+     - Four-chip ring run of the board script; bench ring configuration and readback.
+   * - 12
+     - With ring_clk stopped while rst_n rises, the ring's reset synchronizer swallows the
+       first two edges of the first frame, so every chip loads a frame displaced by two
+       bits.
+     - serious
+     - At least four ring_clk edges with ring_en low must come after rst_n rises and
+       before each frame; the readback is loaded on them.
+     - Bench runs with ring_clk stopped through reset (reset_rst).

@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases/ from the reference model."""
+
+import math
+import os
+import re
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from arx_model import CHANNELS, Config, Receiver  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+SYMBOL_SAMPLES = 16
+ROLLOFF = 0.5
+PULSE_SPAN = 4
+PHASE_STEP = 1677722
+CARRIER = PHASE_STEP / float(1 << 24)
+
+# The order-3 CIC over 4 inputs is centred 4.5 ADC samples before its output instant,
+# and the 16-tap filter 7.5 buffer samples before its output.
+CIC_CENTRE = 4.5
+FILTER_CENTRE = 7.5
+
+GRAY = {0: (0, 0), 1: (0, 1), 2: (1, 1), 3: (1, 0)}
+
+
+def root_raised_cosine(t, rolloff=ROLLOFF):
+    t = np.asarray(t, dtype=float)
+    out = np.empty_like(t)
+    singular = np.isclose(np.abs(t), 1.0 / (4 * rolloff))
+    centre = np.isclose(t, 0.0)
+    regular = ~(singular | centre)
+    x = t[regular]
+    out[regular] = ((np.sin(math.pi * x * (1 - rolloff))
+                     + 4 * rolloff * x * np.cos(math.pi * x * (1 + rolloff)))
+                    / (math.pi * x * (1 - (4 * rolloff * x) ** 2)))
+    out[centre] = 1 - rolloff + 4 * rolloff / math.pi
+    angle = math.pi / (4 * rolloff)
+    out[singular] = rolloff / math.sqrt(2) * ((1 + 2 / math.pi) * math.sin(angle)
+                                              + (1 - 2 / math.pi) * math.cos(angle))
+    return out
+
+
+def filter_taps(peak=448):
+    positions = (np.arange(16) - 7.5) / 4.0
+    window = np.hanning(18)[1:17]
+    shape = root_raised_cosine(positions) * window
+    shape *= peak / np.max(np.abs(shape))
+    return [int(round(value)) for value in shape]
+
+
+def default_config(ref_channel=0):
+    return Config(ref_channel=ref_channel, phase_step=PHASE_STEP, mf_shift=8, out_shift=12,
+                  kp_shift=0, ki_shift=1, taps=filter_taps())
+
+
+class Transmission:
+    """Random DQPSK symbols and the paths that carry them to the 16 hydrophones."""
+
+    def __init__(self, seed, symbols, delays, ref_channel=0, symbol_scale=1.0,
+                 delay_steps=None, step_sample=0.0, gains=None, noise=1200.0,
+                 amplitude=6000.0, base=40):
+        self.rng = np.random.default_rng(seed)
+        self.increments = self.rng.integers(0, 4, symbols)
+        self.increments[0] = 0
+        self.phases = np.cumsum(self.increments) % 4
+        self.symbols = np.exp(0.5j * math.pi * self.phases)
+        self.period = SYMBOL_SAMPLES * symbol_scale
+        self.delays = list(delays)
+        self.ref_channel = ref_channel
+        self.delay_steps = list(delay_steps) if delay_steps else [0] * CHANNELS
+        self.step_sample = step_sample
+        if gains is None:
+            gains = self.rng.uniform(0.45, 1.0, CHANNELS)
+        self.gains = list(gains)
+        self.carrier_phases = self.rng.uniform(0, 2 * math.pi, CHANNELS)
+        self.noise = noise
+        self.amplitude = amplitude
+        self.base = base
+
+        # Symbol centres are placed so that strobes at s = 3 mod 4 read the reference
+        # channel at its filter peak, which is where the timing loop starts.
+        arrival = 4.0 * (base + self.delays[ref_channel])
+        self.start = (4 * 3 + 4 * (-40 - FILTER_CENTRE) + 3 - CIC_CENTRE
+                      - arrival) % SYMBOL_SAMPLES + SYMBOL_SAMPLES
+
+    def delay(self, channel, sample):
+        moved = np.where(sample >= self.step_sample, self.delay_steps[channel], 0)
+        return self.delays[channel] + moved
+
+    def arrival(self, channel, instant):
+        return 4.0 * (self.base + self.delay(channel, instant / 4.0))
+
+    def channel_wave(self, channel, first, count):
+        n = np.arange(first, first + count, dtype=float)
+        t = n - self.arrival(channel, n)
+        position = (t - self.start) / self.period
+        nearest = np.floor(position).astype(int)
+        baseband = np.zeros(count, dtype=complex)
+        for offset in range(-PULSE_SPAN, PULSE_SPAN + 1):
+            k = nearest + offset
+            valid = (k >= 0) & (k < len(self.symbols))
+            pulse = root_raised_cosine(position[valid] - k[valid])
+            baseband[valid] += self.symbols[k[valid]] * pulse
+        # A delay step moves the envelope alone, so the carrier stays continuous.
+        steady = n - 4.0 * (self.base + self.delays[channel])
+        carrier = np.exp(1j * (2 * math.pi * CARRIER * steady + self.carrier_phases[channel]))
+        wave = self.amplitude * self.gains[channel] * np.real(baseband * carrier)
+        wave += self.rng.normal(0.0, self.noise, count)
+        return np.clip(np.round(wave), -32768, 32767).astype(np.int64)
+
+    def instants(self, first, count):
+        waves = [self.channel_wave(channel, first, count) for channel in range(CHANNELS)]
+        return [[int(waves[channel][n]) for channel in range(CHANNELS)] for n in range(count)]
+
+    def words(self, first, count):
+        words = []
+        for samples in self.instants(first, count):
+            words += [(channel, value) for channel, value in enumerate(samples)]
+        return words
+
+    def symbol_at(self, strobe):
+        """Transmitted symbol (fractional index) on the reference channel's on-time read."""
+        time = 4.0 * (strobe - 40 - FILTER_CENTRE) + 3 - CIC_CENTRE
+        time -= self.arrival(self.ref_channel, 4.0 * strobe)
+        return (time - self.start) / self.period
+
+
+def decide(soft_i, soft_q):
+    if abs(soft_i) >= abs(soft_q):
+        return 0 if soft_i >= 0 else 2
+    return 1 if soft_q >= 0 else 3
+
+
+def bit_errors(transmission, records):
+    errors = 0
+    bits = 0
+    for record in records:
+        k = int(round(transmission.symbol_at(record["strobe"])))
+        if k < 1 or k >= len(transmission.increments):
+            continue
+        sent = GRAY[int(transmission.increments[k])]
+        got = GRAY[decide(record["soft_i"], record["soft_q"])]
+        errors += (sent[0] != got[0]) + (sent[1] != got[1])
+        bits += 2
+    return errors, bits
+
+
+def rtl_lanes():
+    path = os.path.join(ROOT, "rtl", "arx_xcorr.v")
+    if os.path.exists(path):
+        with open(path) as handle:
+            match = re.search(r"parameter\s+LANES\s*=\s*(\d+)", handle.read())
+        if match:
+            return int(match.group(1))
+    return 8
+
+
+def random_delays(seed, ref_channel, span=24):
+    rng = np.random.default_rng(seed)
+    delays = [int(value) for value in rng.integers(-span, span + 1, CHANNELS)]
+    delays[ref_channel] = 0
+    return delays
+
+
+# Tag faults
+def corrupt(instants, faults):
+    """ADC words of the given instants with tag faults (kind, tag) at chosen instants."""
+    words = []
+    for index, samples in enumerate(instants):
+        kind, tag = faults.get(index, (None, None))
+        if kind == "missing":
+            words += [(c, samples[c]) for c in range(CHANNELS) if c != tag]
+        elif kind == "repeated":
+            for c in range(CHANNELS):
+                words.append((c, samples[c]))
+                if c == tag:
+                    words.append((c, samples[c] ^ 0x5A5A))
+        elif kind == "early":
+            words += [(c, samples[c]) for c in range(tag)]
+        else:
+            words += [(c, samples[c]) for c in range(CHANNELS)]
+    return words
+
+
+def tag_faults(first, spacing):
+    """Places every fault kind at every decimation phase of the model's instant count."""
+    plan = []
+    tags = {"missing": [3, 9, 15, 7], "repeated": [6, 14, 11, 2], "early": [4, 10, 13, 1]}
+    for kind in ("missing", "repeated", "early"):
+        for phase in range(4):
+            plan.append((kind, tags[kind][phase], phase))
+    plan.insert(6, ("missing", 0, None))
+    plan.insert(10, ("repeated", 0, None))
+
+    faults = {}
+    offset = 0
+    index = first
+    for kind, tag, phase in plan:
+        if phase is not None:
+            while (index + offset) % 4 != phase:
+                index += 1
+        faults[index] = (kind, tag)
+        if kind == "missing" and tag == 0:
+            offset -= 1
+        if kind == "repeated" and tag == 0:
+            offset += 1
+        index += spacing
+    return faults
+
+
+# Case files
+def write_hex(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_case(name, config, segments, info):
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    for old in os.listdir(folder):
+        os.remove(os.path.join(folder, old))
+    write_hex(os.path.join(folder, "config.hex"), [config.to_hex()])
+    keys = [("segments", len(segments))]
+    for number, (words, receiver) in enumerate(segments):
+        write_hex(os.path.join(folder, "seg%d.adc.hex" % number),
+                  ["%x%04x" % (tag, sample & 0xFFFF) for tag, sample in words])
+        write_hex(os.path.join(folder, "seg%d.host.hex" % number),
+                  ["%x%02x" % (sync, byte) for sync, byte in receiver.host])
+        applied = sum(1 for record in receiver.records if record["flags"] & 1)
+        keys += [("words%d" % number, len(words)),
+                 ("bytes%d" % number, len(receiver.host)),
+                 ("records%d" % number, len(receiver.records)),
+                 ("delay_records%d" % number, applied),
+                 ("drop_count%d" % number, receiver.drop_count)]
+    keys += info
+    with open(os.path.join(folder, "case.txt"), "w") as handle:
+        for key, value in keys:
+            handle.write("%s %d\n" % (key, value))
+
+
+def rate_window(transmission, receiver):
+    applied = [record for record in receiver.records if record["flags"] & 1]
+    first = applied[0]["index"]
+    last = receiver.records[-1]["index"]
+    low = int(round(transmission.symbol_at(receiver.records[first]["strobe"])))
+    high = int(round(transmission.symbol_at(receiver.records[last]["strobe"])))
+    return first, last, high - low + 1
+
+
+def applied_sets(receiver):
+    return [record["delays"] for record in receiver.records if record["flags"] & 1]
+
+
+def check(condition, message):
+    if not condition:
+        sys.exit("gen_cases: " + message)
+
+
+def main():
+    lanes = rtl_lanes()
+    summary = []
+
+    # Workload
+    ref = 5
+    delays = random_delays(7, ref)
+    transmission = Transmission(11, 200, delays, ref_channel=ref)
+    config = default_config(ref)
+    words = transmission.words(0, 660 * 4)
+    receiver = Receiver(config, lanes)
+    receiver.run(words)
+    sets = applied_sets(receiver)
+    check(len(sets) == 2 and all(found == delays for found in sets),
+          "workload delays %s, made with %s" % (sets, delays))
+    first, last, sent = rate_window(transmission, receiver)
+    errors, bits = bit_errors(transmission, receiver.records[first:])
+    check(errors * 50 <= bits, "workload decodes with %d errors in %d bits" % (errors, bits))
+    write_case("workload", config, [(words, receiver)],
+               [("rate_first_record", first), ("rate_last_record", last),
+                ("rate_symbols_sent", sent), ("bit_errors", errors), ("bits", bits)])
+    summary.append(("workload", len(words), len(receiver.host), errors, bits, sets[0]))
+
+    # Drift: slow symbol clock, and four channels that move at sample 300
+    ref = 2
+    delays = random_delays(21, ref)
+    steps = [0] * CHANNELS
+    for channel, step in ((3, 1), (8, 2), (12, -1), (14, -3)):
+        steps[channel] = step
+    transmission = Transmission(23, 200, delays, ref_channel=ref, symbol_scale=1.002,
+                                delay_steps=steps, step_sample=300)
+    config = default_config(ref)
+    words = transmission.words(0, 660 * 4)
+    receiver = Receiver(config, lanes)
+    receiver.run(words)
+    sets = applied_sets(receiver)
+    moved = [c for c in range(CHANNELS) if len(sets) == 2 and sets[0][c] != sets[1][c]]
+    check(len(sets) == 2 and moved, "drift applied sets %s do not move" % sets)
+    first, last, sent = rate_window(transmission, receiver)
+    errors, bits = bit_errors(transmission, receiver.records[first:])
+    check(errors * 50 <= bits, "drift decodes with %d errors in %d bits" % (errors, bits))
+    write_case("drift", config, [(words, receiver)],
+               [("rate_first_record", first), ("rate_last_record", last),
+                ("rate_symbols_sent", sent), ("bit_errors", errors), ("bits", bits)])
+    summary.append(("drift", len(words), len(receiver.host), errors, bits, sets))
+
+    # Delays at both ends of the lag range
+    ref = 9
+    delays = random_delays(31, ref, span=20)
+    delays[4] = 31
+    delays[11] = -32
+    delays[0] = 30
+    delays[15] = -31
+    transmission = Transmission(33, 200, delays, ref_channel=ref)
+    config = default_config(ref)
+    words = transmission.words(0, 560 * 4)
+    receiver = Receiver(config, lanes)
+    receiver.run(words)
+    sets = applied_sets(receiver)
+    check(sets == [delays], "delays_edge found %s, made with %s" % (sets, delays))
+    write_case("delays_edge", config, [(words, receiver)], [])
+    summary.append(("delays_edge", len(words), len(receiver.host), 0, 0, sets[0]))
+
+    # Tag faults at every decimation phase
+    ref = 0
+    delays = random_delays(41, ref, span=8)
+    transmission = Transmission(43, 200, delays, ref_channel=ref)
+    config = default_config(ref)
+    faults = tag_faults(180, 14)
+    words = corrupt(transmission.instants(0, 540), faults)
+    receiver = Receiver(config, lanes)
+    receiver.run(words)
+    events = sorted(set((event[0] % 4) for event in receiver.tag_events))
+    check(len(receiver.tag_events) == len(faults) - 1 and events == [0, 1, 2, 3],
+          "tag faults reached phases %s in %d events" % (events, len(receiver.tag_events)))
+    write_case("tag_error", config, [(words, receiver)], [])
+    summary.append(("tag_error", len(words), len(receiver.host), receiver.drop_count, 0,
+                    [(event[0] % 4, event[1], event[2]) for event in receiver.tag_events]))
+
+    # Reset in mid-traffic: segment 1 restarts the chain 100 instants later
+    ref = 0
+    delays = random_delays(51, ref, span=8)
+    transmission = Transmission(53, 200, delays, ref_channel=ref)
+    config = default_config(ref)
+    segments = []
+    for first, count in ((0, 400), (500, 540)):
+        words = transmission.words(first, count)
+        receiver = Receiver(config, lanes)
+        receiver.run(words)
+        segments.append((words, receiver))
+    write_case("reset", config, segments, [])
+    summary.append(("reset", sum(len(w) for w, _ in segments),
+                    sum(len(r.host) for _, r in segments), 0, 0, None))
+
+    print("LANES %d, phase_step %d, taps %s" % (lanes, PHASE_STEP, config.taps))
+    for name, words, host, first_figure, second_figure, detail in summary:
+        print("%-12s words %6d  bytes %5d  %d/%d  %s"
+              % (name, words, host, first_figure, second_figure, detail))
+
+
+if __name__ == "__main__":
+    main()

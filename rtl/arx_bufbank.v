@@ -1,0 +1,245 @@
+// Sample buffer: eight two-port 512x32 macros, the writer that fills them and the port
+// arbitration. The writer pairs channels 2m and 2m+1 into one word of macro m at the
+// sample index modulo 512 and writes it through port A, holding it for a cycle or more
+// when the detector has that port. The correlator's reference and test reads are granted
+// together, in the request cycle, only when both ports are free.
+module arx_bufbank (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         sys_rst_n,
+
+    input  wire         wr_valid,
+    input  wire [3:0]   wr_channel,
+    input  wire [7:0]   wr_i,
+    input  wire [7:0]   wr_q,
+    output reg  [15:0]  wr_index,
+    output reg          wr_tick,
+
+    input  wire [7:0]   det_a_en,
+    input  wire [71:0]  det_a_addr,
+    input  wire [7:0]   det_b_en,
+    input  wire [71:0]  det_b_addr,
+    output wire [255:0] buf_a_dout,
+    output wire [255:0] buf_b_dout,
+
+    input  wire         xr_req,
+    input  wire         xr_ref_en,
+    input  wire [2:0]   xr_ref_macro,
+    input  wire [8:0]   xr_ref_addr,
+    input  wire [2:0]   xr_test_macro,
+    input  wire [8:0]   xr_test_addr,
+    output wire         xr_grant,
+    output reg          xr_valid,
+    output wire [31:0]  xr_ref_word,
+    output wire [31:0]  xr_test_word,
+
+    input  wire         bist_active,
+    input  wire         bist_port,
+    input  wire         bist_write,
+    input  wire         bist_read,
+    input  wire [8:0]   bist_addr,
+    input  wire         bist_data,
+    input  wire         bist_clear_status,
+    output wire [7:0]   bist_fail,
+    output wire [7:0]   bist_fail_port,
+    output wire [71:0]  bist_fail_addr
+);
+
+    // channel pairing
+    reg  [15:0] even_half;
+    reg  [31:0] hold_word;
+    reg  [2:0]  hold_macro;
+    reg         hold_valid;
+
+    wire        even_arrives = wr_valid & ~wr_channel[0];
+    wire        odd_arrives = wr_valid & wr_channel[0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            even_half <= 16'd0;
+        end else if (even_arrives) begin
+            even_half <= {wr_q, wr_i};
+        end
+    end
+
+    // holding register
+    wire [7:0]  write_go;
+    wire        write_done = |write_go;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_word <= 32'd0;
+            hold_macro <= 3'd0;
+        end else if (odd_arrives) begin
+            hold_word <= {wr_q, wr_i, even_half};
+            hold_macro <= wr_channel[3:1];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_valid <= 1'b0;
+        end else if (odd_arrives) begin
+            hold_valid <= 1'b1;
+        end else if (write_done) begin
+            hold_valid <= 1'b0;
+        end
+    end
+
+    // write index
+    // W moves on after the word of macro 7 has gone to the wrapper, so that a read
+    // requested in the first cycle with the new W already finds the sample.
+    wire        sample_done = write_go[7];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_index <= 16'd0;
+            wr_tick <= 1'b0;
+        end else begin
+            wr_tick <= sample_done;
+            if (sample_done) begin
+                wr_index <= wr_index + 16'd1;
+            end
+        end
+    end
+
+    // port arbitration
+    wire [7:0]  port_a_free;
+    wire [7:0]  port_b_free;
+    wire        ref_port_free = ~xr_ref_en | port_a_free[xr_ref_macro];
+    wire        test_port_free = port_b_free[xr_test_macro];
+
+    assign xr_grant = xr_req & ref_port_free & test_port_free;
+
+    // correlator read return
+    reg  [2:0]  ref_macro_1;
+    reg  [2:0]  ref_macro_2;
+    reg  [2:0]  test_macro_1;
+    reg  [2:0]  test_macro_2;
+    reg         grant_1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            grant_1 <= 1'b0;
+            xr_valid <= 1'b0;
+            ref_macro_1 <= 3'd0;
+            ref_macro_2 <= 3'd0;
+            test_macro_1 <= 3'd0;
+            test_macro_2 <= 3'd0;
+        end else begin
+            grant_1 <= xr_grant;
+            xr_valid <= grant_1;
+            if (xr_grant) begin
+                ref_macro_1 <= xr_ref_macro;
+                test_macro_1 <= xr_test_macro;
+            end
+            if (grant_1) begin
+                ref_macro_2 <= ref_macro_1;
+                test_macro_2 <= test_macro_1;
+            end
+        end
+    end
+
+    assign xr_ref_word = buf_a_dout[32 * ref_macro_2 +: 32];
+    assign xr_test_word = buf_b_dout[32 * test_macro_2 +: 32];
+
+    // macros
+    genvar m;
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : g_macro
+            wire        det_a = det_a_en[m];
+            wire        det_b = det_b_en[m];
+            wire        writer_wants = hold_valid & (hold_macro == m);
+            wire        writer_a = writer_wants & ~det_a;
+            wire        ref_a = xr_grant & xr_ref_en & (xr_ref_macro == m);
+            wire        test_b = xr_grant & (xr_test_macro == m);
+
+            assign write_go[m] = writer_a;
+            assign port_a_free[m] = ~det_a & ~writer_wants;
+            assign port_b_free[m] = ~det_b;
+
+            wire        a_men = det_a | writer_a | ref_a;
+            wire        a_ren = det_a | ref_a;
+            wire [8:0]  a_addr = det_a ? det_a_addr[9 * m +: 9] : (writer_wants ? wr_index[8:0] : xr_ref_addr);
+            wire        b_men = det_b | test_b;
+            wire [8:0]  b_addr = det_b ? det_b_addr[9 * m +: 9] : xr_test_addr;
+
+            wire        bist_en_a;
+            wire        bist_a_men;
+            wire        bist_a_wen;
+            wire        bist_a_ren;
+            wire [8:0]  bist_a_addr;
+            wire [31:0] bist_a_din;
+            wire        bist_en_b;
+            wire        bist_b_men;
+            wire        bist_b_wen;
+            wire        bist_b_ren;
+            wire [8:0]  bist_b_addr;
+            wire [31:0] bist_b_din;
+
+            arx_sram_tp512x32 u_ram (
+                .clk         (clk),
+                .rst_n       (sys_rst_n),
+                .a_men       (a_men),
+                .a_wen       (writer_a),
+                .a_ren       (a_ren),
+                .a_addr      (a_addr),
+                .a_din       (hold_word),
+                .a_dout      (buf_a_dout[32 * m +: 32]),
+                .b_men       (b_men),
+                .b_wen       (1'b0),
+                .b_ren       (b_men),
+                .b_addr      (b_addr),
+                .b_din       (32'd0),
+                .b_dout      (buf_b_dout[32 * m +: 32]),
+                .bist_en_a   (bist_en_a),
+                .bist_a_men  (bist_a_men),
+                .bist_a_wen  (bist_a_wen),
+                .bist_a_ren  (bist_a_ren),
+                .bist_a_addr (bist_a_addr),
+                .bist_a_din  (bist_a_din),
+                .bist_en_b   (bist_en_b),
+                .bist_b_men  (bist_b_men),
+                .bist_b_wen  (bist_b_wen),
+                .bist_b_ren  (bist_b_ren),
+                .bist_b_addr (bist_b_addr),
+                .bist_b_din  (bist_b_din)
+            );
+
+            arx_mbist_collar #(
+                .WIDTH     (32),
+                .ADDR_BITS (9),
+                .DEPTH     (512),
+                .TWO_PORT  (1)
+            ) u_collar (
+                .clk               (clk),
+                .rst_n             (sys_rst_n),
+                .bist_active       (bist_active),
+                .bist_port         (bist_port),
+                .bist_write        (bist_write),
+                .bist_read         (bist_read),
+                .bist_addr         (bist_addr),
+                .bist_data         (bist_data),
+                .bist_clear_status (bist_clear_status),
+                .bist_en_a         (bist_en_a),
+                .bist_a_men        (bist_a_men),
+                .bist_a_wen        (bist_a_wen),
+                .bist_a_ren        (bist_a_ren),
+                .bist_a_addr       (bist_a_addr),
+                .bist_a_din        (bist_a_din),
+                .bist_en_b         (bist_en_b),
+                .bist_b_men        (bist_b_men),
+                .bist_b_wen        (bist_b_wen),
+                .bist_b_ren        (bist_b_ren),
+                .bist_b_addr       (bist_b_addr),
+                .bist_b_din        (bist_b_din),
+                .a_dout            (buf_a_dout[32 * m +: 32]),
+                .b_dout            (buf_b_dout[32 * m +: 32]),
+                .fail              (bist_fail[m]),
+                .fail_port         (bist_fail_port[m]),
+                .fail_addr         (bist_fail_addr[9 * m +: 9])
+            );
+        end
+    endgenerate
+
+endmodule
