@@ -1,12 +1,12 @@
-=====================================
+======================================
 Promontory-ARX interface specification
-=====================================
+======================================
 
 This document specifies what is seen at every port and register of arx_chip and of
 the correlator partition arx_xcorr, fully enough to build a testbench from. The
 arithmetic of the receive chain, which decides every bit of the host stream, is given
-in the plan (section "Receive chain arithmetic"). Sample indices are modulo 2^16 unless
-stated. "x at or after y" means (x - y) mod 2^16 < 2^15.
+in the Promontory-ARX design plan, section "Receive chain arithmetic". Sample indices
+are modulo 2^16 unless stated. "x at or after y" means (x - y) mod 2^16 < 2^15.
 
 Ports
 =====
@@ -32,7 +32,9 @@ Control    test_mode, scan_en           in    north   static in each mode
 ========== ============================ ===== ======= ==========================================
 
 In scan shift (test_mode = 1, scan_en = 1) adc_data[3:0] carry scan_in[3:0] and
-host_data[3:0] carry scan_out[3:0], timed against core_clk with the same budgets.
+host_data[3:0] carry scan_out[3:0], timed against core_clk with the same budgets. In scan
+capture (test_mode = 1, scan_en = 0) core_clk also runs at 25 MHz (40 ns). In both test
+modes core_clk replaces adc_clk and ring_clk inside the chip, and the TAP stays on tck.
 
 ADC port
 ========
@@ -62,9 +64,9 @@ back on the ring.
 
 While the datapath is in reset, and during the memory clear that follows it, adc_valid is
 ignored: words are discarded without being counted. After the clear, capture starts
-outside an instant, so the first accepted word is the next tag 0. The clear takes 512
-core cycles from the release of the datapath reset (about 4.5 us), and a source that
-wants a known first instant waits at least 6 us after the reset ends.
+outside an instant, so the first accepted word is the next tag 0. The clear writes 512
+words, one per core cycle, and ends about 4.5 us after the datapath reset is released.
+A source that wants a known first instant waits at least 6 us after the reset ends.
 
 Host port
 =========
@@ -136,27 +138,30 @@ end, all fields together.
 Frame fields (configuration bits are read back as written; status bits are read only,
 and what a frame writes into them is ignored):
 
-========= ================= ========================================================== =======
-Bits      Field             Meaning                                                    Reset
-========= ================= ========================================================== =======
-0         soft_reset        1 holds the datapath in reset (see Resets)                 0
-3:1       reserved          read back as written, no function                          0
-7:4       ref_channel       reference channel of the delay sweep                       0
-31:8      phase_step        mixer NCO increment per sampling instant                   0
-35:32     mf_shift          matched filter output shift, S = 8 + mf_shift              0
-40:36     out_shift         combined symbol output shift                               0
-44:41     kp_shift          timing loop proportional shift                             0
-48:45     ki_shift          timing loop integral shift                                 0
-63:49     reserved          read back as written, no function                          0
+========= ================= ============================================================ =======
+Bits      Field             Meaning                                                      Reset
+========= ================= ============================================================ =======
+0         soft_reset        1 holds the datapath in reset (see Resets)                   0
+3:1       reserved          read back as written, no function                            0
+7:4       ref_channel       reference channel of the delay sweep                         0
+31:8      phase_step        mixer NCO increment per sampling instant                     0
+35:32     mf_shift          matched filter output shift, S = 8 + mf_shift                0
+40:36     out_shift         combined symbol output shift                                 0
+44:41     kp_shift          timing loop proportional shift                               0
+48:45     ki_shift          timing loop integral shift                                   0
+63:49     reserved          read back as written, no function                            0
 223:64    taps              matched filter tap k (signed 10-bit) at bits 64+10k+9:64+10k 0
-239:224   sweep_cycles      core cycles of the last complete sweep, from its start to  0
+239:224   sweep_cycles      core cycles of the last complete sweep, from its start to    0
                             its last result, saturating (status)
-251:240   drop_count        dropped ADC words, saturating (status)                     0
-255:252   sweeps_dropped    sweeps aborted at their apply point, saturating (status)   0
-========= ================= ========================================================== =======
+251:240   drop_count        dropped ADC words, saturating (status)                       0
+255:252   sweeps_dropped    sweeps aborted at their apply point, saturating (status)     0
+========= ================= ============================================================ =======
 
-The status fields are sampled by the core when a frame ends and appear in the readback
-of the next frame. They are cleared by a datapath reset. The configuration is cleared by
+The core takes a snapshot of the status fields when it copies the configuration at the
+end of a frame, and the readback of the next frame shows it. The ring reads the snapshot
+without a synchronizer. This is safe because the snapshot is stable 40 ns after the
+ring_clk edge that ends the frame, and the next ring_clk edge comes at least 100 ns
+later. The status fields are cleared by a datapath reset. The configuration is cleared by
 rst_n only.
 
 Test access port
@@ -180,10 +185,32 @@ other codes            bypass (1)                     as BYPASS
 ============== ======= ============================== ==========================================
 
 The IDCODE is version 1, part number 0xA8C0 and manufacturer field 0x000, which the
-integrator replaces with the assigned JEDEC code. The boundary register covers every
-signal pad but those of the TAP and test_mode: 40 input cells (observe only) and 12
-output cells (host port and ring_dout). Its order is given in the BSDL file
-(doc/arx_chip.bsd), bit 0 nearest tdo.
+integrator replaces with the assigned JEDEC code.
+
+The boundary register covers every signal pad but those of the TAP and test_mode. It
+has 52 bits: 40 observe-only cells (BC_4), one on each covered pad (28 input pads and 12
+output pads), and 12 output cells (BC_1) that drive the output pads in EXTEST. Bit 0
+(adc_data[0]) is nearest tdo, and bit 51 is the output cell of ring_dout. An output pad's
+observe cell sits on the pin, below its output cell, so it captures what the pad is
+driven with. The update stages load on the falling edge of tck in Update-DR, and the
+cells are reset by trst_n. Boundary scan holds only with test_mode low. The BSDL of
+arx_chip gives the same order.
+
+============ ====================================================================
+Bits         Cells
+============ ====================================================================
+0 to 7       adc_data[0] to adc_data[7]
+8            adc_clk
+9            adc_valid
+10 to 13     adc_tag[0] to adc_tag[3]
+14 to 21     adc_data[8] to adc_data[15]
+22, 23, 24   rst_n, core_clk, scan_en
+25 to 46     host_clk, host_valid, host_sync, host_data[0] to host_data[7], each
+             with its observe cell at the odd bit and its output cell at the even
+             bit above it
+47, 48, 49   ring_clk, ring_en, ring_din
+50, 51       ring_dout observe cell, ring_dout output cell
+============ ====================================================================
 
 MBIST status register (bit 0 is shifted out first):
 
@@ -230,11 +257,11 @@ BIST run      as soft_reset                           as soft_reset
 
 On leaving any datapath reset the 11 macros are written with zeros through their BIST
 ports (512 core cycles), with adc_valid still ignored. Then the first sweep waits for an
-anchor with at least 327 samples written, and strobes are processed from the first one
-whose reads reach only written samples (see the plan). rst_n reaches the core, ADC and
-ring domains through a reset synchronizer in each; the soft and BIST resets reach the
-ADC domain through its own synchronizer, so both pointers of the capture FIFO reset
-together.
+anchor with at least 384 samples written, and strobes are processed from the first one
+whose reads reach only written samples (design plan, section "Receive chain
+arithmetic"). rst_n reaches the core, ADC and ring domains through a reset synchronizer
+in each. The soft and BIST resets reach the ADC domain through its own synchronizer, so
+both pointers of the capture FIFO reset together.
 
 Shared resources
 ================

@@ -2,17 +2,617 @@
 Promontory-ARX design plan
 ==========================
 
+Promontory-ARX is a 16-channel DPSK acoustic receiver for subsea modems, built in IHP
+SG13G2 for a 115 MHz core clock. It sits behind four quad-channel hydrophone ADCs and
+sends 62.5 ksymbols/s of soft bits to a host. Each channel is mixed to complex baseband,
+decimated by four, matched-filtered and written into a buffer 2 ms deep. A systolic
+correlator measures the group delay of every channel against a reference channel, and
+the detector reads all 16 channels at their aligned offsets, forms DQPSK products,
+weights them by a recursive SNR estimate and sums them. A timing loop keeps the symbol
+strobe locked to the transmitter's clock.
+
+Every result depends on the sample stream alone and never on the core cycle in which a
+sample arrived. Sweeps are anchored to sample indices and every stall carries a valid
+flag, so the reference model predicts the host stream bit for bit. What is seen at the
+pins and registers is given in the Interface specification.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 46 16
+
+   * - Unit
+     - Module
+     - Work
+     - Memory
+   * - Capture
+     - arx_capture
+     - registers the ADC pins on adc_clk, 16-entry Gray-coded FIFO into core_clk, tag
+       checker
+     - flops
+   * - Mixer
+     - arx_mixer
+     - 24-bit NCO stepped once per sampling instant, sine table, 16x12 complex mix in
+       two stages
+     - none
+   * - Decimator
+     - arx_decimator
+     - order-3 CIC, decimation 4, state read and written back for every sample
+     - 64x64 single-port
+   * - Matched filter
+     - arx_mfilter
+     - 16 real taps of 10 bits from the ring, one complex MAC per cycle, rounds to
+       8-bit I/Q
+     - 256x32 two-port
+   * - Buffer bank
+     - arx_bufbank
+     - writer, port arbitration, read registers, input registers, BIST collars
+     - 8 x 512x32 two-port
+   * - Sweep control
+     - arx_sweep
+     - schedules the passes and streams reference and test samples to the correlator
+     - none
+   * - Correlator
+     - arx_xcorr, arx_xcorr_lane
+     - LANES lanes, complex MAC over 256 samples, peak search over 64 lags
+     - flops
+   * - Detector
+     - arx_detector
+     - aligned reads, DQPSK products, weighting, combining, Gardner timing error
+     - none
+   * - SNR estimator
+     - arx_snr
+     - recursive signal and noise power per channel, combining weights
+     - 64x64 single-port
+   * - Timing loop
+     - arx_timing
+     - strobe accumulator over the sample index, PI loop filter
+     - none
+   * - Host port
+     - arx_host
+     - record FIFO, host_clk divider, byte output
+     - flops
+   * - Register ring
+     - arx_ring
+     - 256-bit shift register on ring_clk, shadow, core copy
+     - flops
+   * - Test access
+     - arx_tap, arx_boundary, arx_bscell
+     - IEEE 1149.1 controller, boundary register, BIST instructions
+     - none
+   * - Memory BIST
+     - arx_mbist, arx_mbist_collar
+     - one March sequencer and memory clear, one collar at each macro's pin edge
+     - none
+
+SRAMs, clock gates, synchronizers and the test clock muxes stand behind wrappers:
+arx_sram_sp64x64, arx_sram_tp256x32, arx_sram_tp512x32, arx_clock_gate
+(sg13g2_slgcp_1), arx_sync, arx_reset_sync and arx_clock_mux.
+
+Rates and cycle budgets
+=======================
+
+The ADC port brings 16 channels at 1 Msps, which is 16 Mwords/s or 7.19 core cycles per
+word and 115 cycles per sampling instant. The samples of one instant arrive in tag order
+0 to 15. After decimation every channel runs at 250 ksps, which is one buffer sample
+every 460 core cycles, and a symbol of four samples takes 1,840 cycles. So a strobe
+falls every 1,840 core cycles on average.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Resource
+     - Demand
+     - Use
+   * - Decimator macro port
+     - 5 cycles per input (two reads, a gap, two writes), 8 in a decimating instant
+       (four reads, four writes)
+     - 368 of every 460 cycles (80%). A decimating instant takes 128 cycles against
+       115, and the capture FIFO absorbs the 13 cycles.
+   * - Matched filter read port
+     - 16 history reads per output, 4 M outputs/s
+     - 64 M of 115 M cycles (56%)
+   * - Buffer macro ports
+     - per macro, one writer word every 460 cycles on port A, and the on-time and mid
+       reads of the detector on both ports at each strobe
+     - 6 of every 1,840 cycles on port A and 2 on port B, and the correlator streams
+       take the rest
+   * - Host port
+     - a 4-byte record per strobe, 17 more after new delays
+     - at most 21 of 230 host_clk periods
+
+Levels
+======
+
+The chip has two levels. The top level, arx_chip, holds the pad ring, the 11 SRAM macros
+and all logic but the correlator. The correlator, arx_xcorr, is a hardened partition. It
+is the largest and most regular logic block, its interface is narrow and registered, and
+it carries the sizing parameter LANES, so hardening it keeps the lanes' timing and
+placement apart from the rest of the chip while the lane count is settled. We estimate
+20,000 cells for the top level's own logic and 11,000 for the partition at 8 lanes. The
+lanes run on a clock gated by arx_clock_gate, which is on only while a pass streams.
+
+Every partition port is registered on both sides, so every path across its edge runs
+from register to register in one full period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 12 40
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - clk, rst_n
+     - in
+     - 1, 1
+     - core clock, synchronized datapath reset
+   * - test_mode, scan_en, scan_in
+     - in
+     - 1, 1, 4
+     - scan control and chain inputs
+   * - scan_out
+     - out
+     - 4
+     - chain outputs
+   * - xc_valid, xc_first, xc_last
+     - in
+     - 1, 1, 1
+     - a sample pair is present, first and last pair of a pass
+   * - xc_ref, xc_test
+     - in
+     - 16, 16
+     - reference and test samples ({Q, I})
+   * - xc_lag_base
+     - in
+     - 6
+     - signed lag of lane 0 in this pass
+   * - xc_channel
+     - in
+     - 4
+     - test channel
+   * - xc_delay_valid, xc_delay_channel, xc_delay_lag, xc_delay_peak
+     - out
+     - 1, 4, 6, 16
+     - result of one channel at the end of its last pass
+   * - xc_busy
+     - out
+     - 1
+     - a pass is in the pipeline
+
+A first pair always starts a new pass and cancels a search still running, because a
+sweep aborted at its apply point never sends the last pair of its pass.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 20 19 19
+
+   * - Clock
+     - Source
+     - func
+     - capture
+     - shift
+   * - core_clk
+     - north pad
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - 40 ns (25 MHz)
+   * - adc_clk
+     - west pad
+     - up to 25 MHz, asynchronous
+     - core_clk through arx_clock_mux
+     - core_clk through arx_clock_mux
+   * - ring_clk
+     - south pad
+     - up to 10 MHz, asynchronous
+     - core_clk through arx_clock_mux
+     - core_clk through arx_clock_mux
+   * - tck
+     - south pad
+     - up to 10 MHz, asynchronous
+     - as func (TAP not scanned)
+     - as func (TAP not scanned)
+   * - host_clk
+     - core_clk divided by 8, forwarded on its east pad
+     - 69.56 ns
+     - 320 ns
+     - 320 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Use
+   * - func
+     - 0
+     - 0
+     - operation, and memory BIST at the core clock
+   * - capture
+     - 1
+     - 0
+     - scan capture, with a 40 ns core_clk on every muxed branch
+   * - shift
+     - 1
+     - 1
+     - scan shift at 25 MHz
+
+Every clock carries 0.25 ns of setup and 0.05 ns of hold uncertainty. The capture mode is
+timed as a mode of its own, with setup and hold at both corners. In capture the muxes put
+core_clk on the ADC, ring and core trees at once, and the flops capture the functional
+paths between these domains, so those paths must be timed although they cross clocks in
+func.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Reset
+     - Source
+     - Synchronizer
+     - Scope
+   * - rst_n
+     - north pad
+     - arx_reset_sync in the core and ring domains, and through the datapath reset in
+       the ADC domain
+     - everything but the TAP, including the configuration and the BIST status
+   * - trst_n
+     - south pad
+     - none
+     - the TAP, including the boundary register
+   * - soft_reset
+     - ring bit 0
+     - the datapath reset synchronizers of the core and ADC domains
+     - the datapath in the core and ADC domains
+   * - BIST run
+     - arx_mbist while busy
+     - as soft_reset
+     - as soft_reset
+
+Every synchronizer asserts asynchronously and releases on the second rising edge of its
+own clock. The soft and BIST resets reach the ADC domain through its own synchronizer,
+so both pointers of the capture FIFO reset together. In test mode the synchronizers pass
+the raw reset, and the soft and BIST resets are blocked, because they come from flops on
+the scan chains and shifting must never reset the datapath under the chains. What the
+ports do in each reset is given in the Interface specification, section "Resets".
+
+Reset leaves the macro contents undefined, while the decimator, matched filter and SNR
+state is recursive. So on leaving any datapath reset all 11 macros are written with zeros
+through their BIST ports in parallel, and the first sweep and the first processed strobe
+wait until their reads reach only written words (section "Receive chain arithmetic").
+
+Memory timing
+=============
+
+The clock-to-DOUT delays below come from the macros' Liberty at the slow corner (1.08 V,
+125 C), for the clock slews and the light DOUT load of a register beside the pin.
+Room is what is left of the 8.695 ns period for wire and clock skew after 5% OCV on the
+macro delay, 0.25 ns of uncertainty, about 0.15 ns of register setup and the 0.4 ns
+macro-path margin. For the 512x32 that is 8.695 - 1.05 x 6.72 - 0.25 - 0.15 - 0.4 = 0.84 ns
+at the slow end and 1.0 ns at the fast end.
+
+=============================== ===== ================ ================ ===============
+Macro                           Count Clock to DOUT    With 5% OCV      Room
+=============================== ===== ================ ================ ===============
+RM_IHPSG13_2P_512x32_c2_bm_bist 8     6.57 to 6.72 ns  6.90 to 7.06 ns  0.8 to 1.0 ns
+RM_IHPSG13_2P_256x32_c2_bm_bist 1     5.26 ns          5.52 ns          2.4 ns
+RM_IHPSG13_1P_64x64_c2_bm_bist  2     5.15 ns          5.41 ns          2.5 ns
+=============================== ===== ================ ================ ===============
+
+Under 1 ns of room is too little for any logic, so every DOUT bit goes straight into a
+rising-edge read register beside the pin, and no macro clock pin may arrive later than
+those registers. The 0.4 ns margin is kept for the update of the SRAM models that is due
+before tape-out, and it applies to every functional macro path.
+
+The macro inputs need up to 1.03 ns of hold at the slow corner (DIN) and about 0.34 ns at
+the fast one, and MEN and WEN need up to 0.97 ns of setup. So every macro input,
+functional and BIST alike, is launched from a falling-edge register beside the pin edge.
+This gives half a period of hold margin and keeps hold buffers out of the pin channels.
+For setup, the half period of 4.35 ns loses 0.56 ns because the core_clk input pad delays
+the falling edge more than the rising one, then 0.97 ns of setup and 0.25 ns of
+uncertainty, which leaves about 2 ns of slack after the register's clock-to-output and
+its short wire. The logic that feeds the falling-edge registers has half a period.
+A_DLY, B_DLY and the bit-mask pins are tied high.
+
+Detector schedule
+=================
+
+The timing loop's gain allows 20 core cycles from the symbol strobe to the update of the
+timing error. The detector reads channel c at s - 40 + d(c) (on time) and at
+s - 42 + d(c) (mid-symbol), where s is the strobe's sample index and d(c) the channel's
+delay. Group g holds channels 4g to 4g + 3, which are buffer macros 2g and 2g + 1 and SNR
+weight word g. The datapath is four channels wide, and the previous on-time sample of
+every channel is held in detector registers.
+
+Cycle 0 is the cycle in which the strobe reaches the detector.
+
+============ ================================================================================
+Cycle        Step
+============ ================================================================================
+0            group 0 issues its on-time reads, with addresses formed from s without a register
+g            group g (1 to 3) issues its on-time reads on ports A and B of its two macros
+g + 1        group g issues its mid reads
+g + 2        group g's on-time words are in the read registers, and its SNR weights are read
+g + 3        the on-time words are in the spine register, the mid words in the read registers
+g + 4        group g enters the detector with its mid, held and weight values (cycles 4 to 7)
+g + 5        second product stage
+g + 6, g + 7 weighting, in two 8x9 multiply stages
+g + 8        four-way sum
+g + 9        group accumulate (cycles 9 to 12)
+13           err_sum ready, shifted and saturated into the two loop terms
+14           integrator I updated
+15           v clamped, and the step register is written at the end of the cycle
+16           new step in use, soft symbol passed to the host port
+============ ================================================================================
+
+The strobe-to-update latency is therefore 16 cycles, which leaves 4 of the 20 in hand.
+The new step is used from the next completed sample, about 460 cycles later. After the
+symbol, the raw products go to the SNR estimator one channel every four cycles (cycles
+12 to 72), so the estimator can read, update and write one state word between two
+products.
+
+Sweep timing against buffer depth
+=================================
+
+A sweep starts when the write index crosses a multiple of 128 samples (the anchor A) and
+the previous sweep has finished. It covers lags -32 to +31 for the 15 non-reference
+channels over the 256-sample window from A - 295 to A - 40. So the newest test sample,
+read at lag +31, is A - 9, and the oldest, read at lag -32, is A - 327. Because every
+read is at least nine samples behind the write index, no read meets a word being
+written. With the planned figures a sweep ends by about A + 94, when reads reach back at
+most 421 samples, inside the 512-word buffer.
+
+A pass streams 255 + LANES pairs and covers LANES lags. There are ceil(64 / LANES) passes
+per channel, and the last starts at lag 32 - LANES, so it overlaps the one before and no
+lane goes past +31. Each pass costs about 16 cycles more than its pairs, for the pipeline
+and the peak search. At 8 lanes a sweep is then 15 x 8 x (263 + 16) = 33,480 cycles plus
+stalls. Note that 9 lanes need as many passes as 8 and gain nothing.
+
+Unit simulations of the sweep control and buffer bank, with a stand-in for the partition
+and with the detector's reads, gave these lengths. They cover sweeps anchored at 384 and
+512 in four cases that vary the reference channel, the delays, the noise and the ADC
+rate.
+
+====== ========== ======================= ==============
+LANES  Passes     Sweep length (cycles)   Sweep ends at
+====== ========== ======================= ==============
+6      11         45,532 to 47,369        A + 98 to 102
+8      8          33,453 to 34,681        A + 72 to 75
+10     7          29,410 to 30,597        A + 63 to 66
+====== ========== ======================= ==============
+
+New delays take effect at the first processed strobe at or after sample A + 112, a point
+fixed in samples whatever the stalls were. At 6 lanes a sweep ends at least 10 samples
+before it, and even if the last read of A - 327 came as late as A + 102, the reach-back
+would be 429 samples, 83 inside the buffer. A sweep still running at the apply point is
+flagged and its results are dropped.
+
+Memory BIST
+===========
+
+MBIST_RUN starts March C- (10 operations per address) over 512 addresses on port A of all
+11 macros at once, then on port B of the nine two-port macros. That is
+2 x 10 x 512 = 10,240 core cycles plus setup, against the 12,000 allowed. A unit
+simulation of the chip top with the bench macro models gave these counts:
+
+=========================================================== ==============
+Measure                                                     Core cycles
+=========================================================== ==============
+Update-IR of MBIST_RUN to the sequencer's start             2
+start to done                                               10,245
+Update-IR to the first 1-bit status poll that reads done    10,341
+limit                                                       12,000
+=========================================================== ==============
+
+Done is the first bit shifted out of the status register, so a poll costs about ten tck
+cycles. The macros are cleared after the run, which takes another 512 cycles.
+
+Floorplan
+=========
+
+The core is square, sized for 53% utilization by standard cells and macros over the whole
+core. The macro sizes come from the kit's LEF.
+
+=============================== ===== =================== ===========
+Macro                           Count Size (um)           Area (mm2)
+=============================== ===== =================== ===========
+RM_IHPSG13_2P_512x32_c2_bm_bist 8     685.49 x 219.77     1.205
+RM_IHPSG13_2P_256x32_c2_bm_bist 1     702.83 x 136.97     0.096
+RM_IHPSG13_1P_64x64_c2_bm_bist  2     784.48 x 64.36      0.101
+=============================== ===== =================== ===========
+
+The macros take 1.402 mm2, the partition about 0.30 mm2 at 11,000 cells, and the top's
+own 20,000 cells about 0.40 mm2 at 20 um2 each with scan. That is 2.10 mm2, and at 53%
+the core needs sqrt(2.10 / 0.53) = 1,992 um a side, so we take 2,000 um (52.6%).
+
+From the die edge inwards the ring holds 70 um for the seal ring, the 70 um bond pads,
+the 180 um pad cells, and a 40 um margin for the 19 um core ring and the pad pins. The
+core corner is then rounded up to a multiple of 30.24 um, which is a whole number of
+sites (0.48 um) and of rows (3.78 um), so it sits at 362.88 um and the die is
+2 x 362.88 + 2,000 = 2,725.76 um square. Between the corner cells each side has
+2,085.76 um for pads, and the west side, the longest, needs 24 x 80 = 1,920 um.
+
+Coordinates below are in um from the core's south-west corner. Macros are placed only as
+R0 or MX.
+
+::
+
+   y=2000 +--------------------------------------------+----------+
+          | decim 64x64 SP (R0)    MF 256x32 TP (R0)   | keep-out |
+          |   pins south; mixer, CIC, MF logic below   | 400x400  |
+   y=1600 +------+-----------------------------+-------+----------+
+          | west | arx_xcorr partition         | SNR 64x64 (MX), |
+          | strip| pins on its south-east edge | detector, timing|
+   y=1187 | ADC  +------------+-------+--------+ loop, host port |
+          | capt | buf  R0    | spine | buf R0 +-----------------+
+          | FIFO | channel    | read  | channel|                 |
+          | BIST | buf  MX    | muxes,| buf MX |  east column    |
+          | ring | buf  R0    | sweep,| buf R0 |  runs to the    |
+          | TAP  | channel    | writer| channel|  core edge      |
+          |      | buf  MX    |       | buf MX |                 |
+   y=0    +------+------------+-------+--------+-----------------+
+          x=0   330         1016    1296                       2000
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Region
+     - x
+     - y
+     - Contents
+   * - West strip
+     - 0 to 330
+     - 0 to 1600
+     - ADC capture at the middle of the west edge, BIST sequencer, ring, TAP
+   * - West column
+     - 330 to 1016
+     - 0 to 1165
+     - buffer macros 0 to 3 (pairs 0 and 1)
+   * - Spine
+     - 1016 to 1296
+     - 0 to 1187
+     - read muxes, the writer's distribution, sweep control
+   * - East column
+     - 1296 to 1981
+     - 0 to 1165
+     - buffer macros 4 to 7 (pairs 2 and 3)
+   * - Partition
+     - 330 to 1196
+     - 1187 to about 1600
+     - arx_xcorr, pins on the east 300 um of its south edge and the south half of its
+       east edge
+   * - Detector block
+     - 1216 to 2000
+     - 1179 to 1600
+     - SNR macro (MX, pins north), detector, timing loop, host port at the east edge
+   * - North band
+     - 0 to 1600
+     - 1600 to 2000
+     - decimator macro at x 20 and filter history at x 864, both R0 with pins south,
+       mixer, CIC and filter logic below them
+   * - Keep-out
+     - 1600 to 2000
+     - 1600 to 2000
+     - nothing but the supply straps
+
+Buffer pair g (macros 2g and 2g + 1) serves channel group g. In each pair the lower macro
+is MX and the upper one R0, so both pin edges face a channel between them. The channel
+holds both macros' falling-edge input registers (178 each), read registers (64 each) and
+BIST collars (35 flops each), up to about 554 scan flops of 69 um2 (sg13g2_sdfrbp_1) or
+38,200 um2. We make it 131.77 um wide, so that these flops fill 42% of its
+685.49 x 131.77 um. That leaves room for buffers and for the pin access of the 376 signal
+pins on each macro edge. A pair is then 2 x 219.77 + 131.77 = 571.31 um high, and the two
+pairs of a column stand 22.15 um apart, back to back, so the columns end at y 1164.77.
+The spine between the columns is 280 um wide, and its top end meets the partition's pins
+and the detector.
+
+The SNR macro, at 784 um wide, reaches from the east core edge to x 1215, just above the
+east column, and is mirrored so that its pins face the detector above it. The partition
+is 858.24 um wide, from x 330 up to the SNR macro less a 10 um halo, and its height
+follows from its cell area at 58% utilization. All macros have a 10 um halo without rows.
+
+The keep-out in the north-east corner is a fifth of the core edge on each side, 400 um
+square, and holds no cells, macros or signal wires on Metal1 to Metal5. It is reserved
+for the next revision's process monitor and supply clamp, and only the supply straps
+cross it.
+
+Pad ring
+========
+
+The 62 pads of the 64-lead QFN are 46 signal pads and 16 supply pads. Outputs use
+sg13g2_IOPadOut16mA, tdo uses sg13g2_IOPadTriOut16mA, and inputs use sg13g2_IOPadIn.
+Every pad cell is 80 x 180 um. Pin 1 is the south end of the west side, and the pins are
+numbered clockwise seen from above. Pins 63 and 64 are not connected. The RTL and the
+BSDL use this numbering.
+
+===== ===== ========== =============================================================================
+Side  Pads  Pins       Pads in pin order
+===== ===== ========== =============================================================================
+west  24    1 to 24    adc_data[0] to [7], vdd, adc_clk, vss, adc_valid, adc_tag[0] to [3],
+                       adc_data[8] to [15]
+north 10    25 to 34   vdd, vss, rst_n, test_mode, iovdd, iovss, core_clk, scan_en, vdd, vss
+east  15    35 to 49   host_clk, host_valid, host_sync, iovdd, vdd, host_data[0] to [7], vss,
+                       iovss
+south 13    50 to 62   ring_clk, ring_en, ring_din, ring_dout, vdd, vss, iovdd, iovss, tck, tms,
+                       tdi, trst_n, tdo
+===== ===== ========== =============================================================================
+
+Because the numbers run clockwise, they rise northwards on the west side, eastwards on
+the north side, southwards on the east side and westwards on the south side. The output
+pads' Liberty caps their pins at about 2.1 pF, while their delay tables reach 15 pF. So
+each output pad's outside pin is held to the range of its tables at the 10 pF board load,
+and the timing sign-off lists it with that reason.
+
+Power plan
+==========
+
+The standard cells take their supply from Metal1 rails. TopMetal1 carries vertical straps
+and TopMetal2 horizontal ones, and a core ring on both top layers joins them to the
+supply pads. Over each SRAM, Metal5 stripes cross the macro's Metal4 supply pins and are
+joined by via stacks to the straps above, with VDDARRAY on vdd. The partition has its own
+Metal1 rails and TopMetal1 straps (2.2 um wide at a 75.6 um pitch), and these straps are
+its supply pins. The top crosses them with its TopMetal2 straps.
+
+Because the drops of the two levels add, the static IR-drop limit of 3% per rail is
+shared out as 2.4% at the top and 0.6% in the partition.
+
+Test
+====
+
+Four scan chains run through both levels, balanced within ten flops. The partition
+carries four segments of its own, which are stitched into the top's chains. In shift the
+chains enter on adc_data[3:0] and leave on host_data[3:0] at 25 MHz. The scan-out paths
+have about 10 ns at that rate, so each chain ends on a flop beside the east pads. In
+test_mode the ADC and ring domains take core_clk, and the TAP is not scanned.
+Falling-edge flops stand at the head of each chain, lockup latches join branches of
+different clock trees, and no chain ends on the first stage of a synchronizer.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE, BYPASS, a 52-bit
+boundary register and two BIST instructions. The memory BIST has one March sequencer that
+drives a broadcast bus, and one collar at each macro's pin edge that decodes it, checks
+the read data and keeps the first failing address. The same bus writes the zeros of the
+memory clear. Instructions, registers and the status layout are in the Interface
+specification, section "Test access port".
+
+Sizing parameter
+================
+
+==================== ============ ===================================================
+Parameter            Range        Value
+==================== ============ ===================================================
+LANES (arx_xcorr,    6 to 10      set after the first synthesis
+arx_sweep)
+==================== ============ ===================================================
+
 Receive chain arithmetic
 ========================
 
 Every bit of the host stream follows from the ADC words alone, by the rules below.
 The reference model (model/arx_model.py) implements them and is the tie-breaker for
 any reading of this section. ">>>" is an arithmetic right shift (floor), sat_n(x)
-clamps x to the n-bit signed range, and |x| is the absolute value. Counting starts
+clamps x to the n-bit signed range, and ``|x|`` is the absolute value. Counting starts
 at the first instant accepted after the memory clear.
 
 Mixer
 -----
+
+An instant is the 16 samples of one sampling instant, channels 0 to 15. A word that
+breaks an instant completes it with zero samples, which are not counted as dropped. The
+word itself is counted as dropped only if its tag is not 0, so a repeated tag 0 starts a
+new instant. The instant count n and the decimation phase below count every completed
+instant, including those completed with zeros.
 
 Instant n (n = 0, 1, 2, ...) has NCO phase p(n) = n * phase_step mod 2^24, and
 k = p(n) bits 23:16. The sine table holds T[j] = round(2047 * sin(2 pi j / 256)) for
@@ -78,16 +678,26 @@ Lane j of the partition (j = 0 to N - 1) computes lag L + j:
 
 * at pair k its reference is the pair's reference of k - j (zero for k < j)
 * re += rI * tI + rQ * tQ, im += rQ * tI - rI * tQ, from zero at the pass's start
-* the metric is |re| + |im|
+* the metric is ``|re|`` + ``|im|``
 
 Over the channel's passes the partition keeps the largest metric, the lower lag on a
 tie (a lag met twice has the same metric), and reports that lag as the channel's
 delay d(c) with peak = min(65535, metric >> 9). ref_channel has delay 0.
 
+Sweep results do not depend on LANES, because a lag met in two passes has the same
+metric. The metric of a lane fits in 25 bits, so the peak is metric bits 24:9.
+
 When all channels are measured, the set waits. It is applied at the first processed
 strobe s at or after A + 112, which then uses the new delays. If the sweep is still
 running at that strobe, it is aborted, its results are dropped, and the record's
 dropped flag is set; the next anchor starts a new sweep. After reset every delay is 0.
+
+Every complete set is applied, even when no delay changes. The record then has the
+applied flag and is followed by a delay record. A channel has changed when its new delay
+differs from the one in use. A set not yet applied when the next anchor comes is
+replaced by the next sweep's results. This cannot happen in operation, because strobes
+are at most about 5.3 samples apart, so one always falls between A + 112 and the next
+anchor at A + 128.
 
 Strobe and detector
 -------------------
@@ -96,6 +706,10 @@ The timing loop keeps a 16-bit accumulator acc and a step, initially 0 and 16384
 time a sample n is completed (W becomes n + 1): acc + step is formed, and if it reaches
 2^16 there is a strobe at s = n; acc keeps the sum modulo 2^16. A strobe is processed
 only when s >= 74 counted from the clear, so that every read reaches a written sample.
+
+When a sample completes, the anchor test of the delay sweep is made before the strobe
+accumulator. A strobe with s < 74 advances the accumulator like any other but is not
+processed. It sends no record and updates neither prev, the SNR state nor the loop.
 
 At a processed strobe, for each channel c with delay d (the new delay if a set is
 applied at this strobe):
@@ -107,6 +721,8 @@ applied at this strobe):
 * w_c is the channel's weight from the SNR memory, or 0 if its delay changed at this
   strobe
 
+A channel whose delay changed still takes cur, read at its new delay, as its next prev.
+
 The combined symbol is Zre = sum of w_c * re_c, Zim = sum of w_c * im_c, and
 soft_i = sat_8(Zre >>> out_shift), soft_q = sat_8(Zim >>> out_shift). The timing error
 is E = sum of w_c * e_c.
@@ -115,7 +731,7 @@ SNR estimator
 -------------
 
 Each processed strobe updates every channel whose delay did not change, with
-m = |re_c| + |im_c| and q = min(|re_c|, |im_c|):
+m = ``|re_c|`` + ``|im_c|`` and q = min(``|re_c|``, ``|im_c|``):
 
 * Sg = Sg + ((m - Sg) >>> 4), Nz = Nz + ((q - Nz) >>> 4)
 * w = min(255, max(0, Sg - 2 * Nz) >> 8)
@@ -134,4 +750,5 @@ At each processed strobe:
   the clamp changed v
 * step = 16384 - v
 
-I starts at 0. The new step is used from the next completed sample.
+I is updated first, and v is formed with the new I. The clamped flag reflects the clamp
+of v. I starts at 0. The new step is used from the next completed sample.
