@@ -79,7 +79,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=adc_slow",
+      "+test=drift",
+      "+test=delays_edge",
+      "+test=tag_error",
+      "+test=reset_rst",
+      "+test=reset_soft",
+      "+test=reset_bist",
+      "+test=reset_trst",
+      "+test=jtag",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault_tp256x32=77"
     ]
   },
   "spec": "doc/plan.rst",
