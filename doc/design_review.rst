@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked
 from the requirements and the plan alone. A second review of the plan added cases 8 to
-12. Each row gives the failing case, its severity, the fix that is now in the plan or the
+12, and case 13 came from the first bench runs. Each row gives the failing case, its severity, the fix that is now in the plan or the
 specification, and the test or run that covers it. The result column says what that
 test or run showed on the design as it stands, and names the run.
 
@@ -117,3 +117,13 @@ Findings
      - At least four ring_clk edges with ring_en low must come after rst_n rises and
        before each frame; the readback is loaded on them.
      - Bench runs with ring_clk stopped through reset (reset_rst).
+   * - 13
+     - A tag fault on a decimating instant is completed with up to 15 zero samples at
+       8 decimator cycles each, about 120 cycles in which the capture FIFO is not read.
+       The next instant's words arrive in a burst at 25 Mwords/s, and a 16-entry FIFO
+       lost two words (drop_count 97 against 72).
+     - moderate
+     - The decimator overlaps the reads of one input with the write-back of the one
+       before (80 cycles per instant on average, against 92), and the FIFO holds 32
+       words.
+     - Bench run tag_error, with faults at every decimation phase.

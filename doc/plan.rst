@@ -29,7 +29,7 @@ Units
      - Memory
    * - Capture
      - arx_capture
-     - registers the ADC pins on adc_clk, 16-entry Gray-coded FIFO into core_clk, tag
+     - registers the ADC pins on adc_clk, 32-entry Gray-coded FIFO into core_clk, tag
        checker
      - flops
    * - Mixer
@@ -108,10 +108,16 @@ falls every 1,840 core cycles on average.
      - Demand
      - Use
    * - Decimator macro port
-     - 5 cycles per input (two reads, a gap, two writes), 8 in a decimating instant
-       (four reads, four writes)
-     - 368 of every 460 cycles (80%). A decimating instant takes 128 cycles against
-       115, and the capture FIFO absorbs the 13 cycles.
+     - 4 cycles per input (the two integrator reads of one input overlap the two
+       write-backs of the one before), 8 in a decimating instant (comb words too)
+     - 320 of every 460 cycles (70%). A decimating instant takes 130 cycles against
+       115, and the capture FIFO absorbs the 15 cycles.
+
+       The FIFO holds 32 words. A broken instant is completed with up to 15 zero
+       samples that bring no ADC time with them, and on a decimating instant that is
+       about 120 cycles in which the FIFO is not read while the next instant's words
+       arrive in a burst of up to 25 Mwords/s. Sixteen entries overflowed in that
+       case (bench run tag_error), so the depth was doubled.
    * - Matched filter read port
      - 16 history reads per output, 4 M outputs/s
      - 64 M of 115 M cycles (56%)

@@ -1,5 +1,5 @@
 // ADC capture. We register the ADC pins on adc_clk and pass each word through a
-// 16-entry asynchronous FIFO with Gray-coded pointers into the core clock. On the core
+// 32-entry asynchronous FIFO with Gray-coded pointers into the core clock. On the core
 // side a tag checker rebuilds whole sampling instants, completing a broken instant with
 // zero samples and dropping and counting stray words. Until accept is asserted after
 // the memory clear, words are discarded without being counted.
@@ -38,16 +38,16 @@ module arx_capture (
     end
 
     // pointer crossings
-    reg  [4:0] write_binary;
-    reg  [4:0] write_gray;
-    reg  [4:0] read_binary;
-    reg  [4:0] read_gray;
-    wire [4:0] write_gray_core;
-    wire [4:0] read_gray_adc;
+    reg  [5:0] write_binary;
+    reg  [5:0] write_gray;
+    reg  [5:0] read_binary;
+    reg  [5:0] read_gray;
+    wire [5:0] write_gray_core;
+    wire [5:0] read_gray_adc;
 
     genvar bit_index;
     generate
-        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : g_pointer_sync
+        for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin : g_pointer_sync
             arx_sync u_write_sync (
                 .clk   (clk),
                 .rst_n (rst_n),
@@ -65,34 +65,34 @@ module arx_capture (
     endgenerate
 
     // write side
-    wire       fifo_full = (write_gray == {~read_gray_adc[4:3], read_gray_adc[2:0]});
+    wire       fifo_full = (write_gray == {~read_gray_adc[5:4], read_gray_adc[3:0]});
     wire       fifo_write = pin_valid && !fifo_full;
-    wire [4:0] write_binary_next = write_binary + 5'd1;
+    wire [5:0] write_binary_next = write_binary + 6'd1;
 
     always @(posedge adc_clk or negedge adc_rst_n) begin
         if (!adc_rst_n) begin
-            write_binary <= 5'd0;
-            write_gray   <= 5'd0;
+            write_binary <= 6'd0;
+            write_gray   <= 6'd0;
         end else if (fifo_write) begin
             write_binary <= write_binary_next;
-            write_gray   <= write_binary_next ^ {1'b0, write_binary_next[4:1]};
+            write_gray   <= write_binary_next ^ {1'b0, write_binary_next[5:1]};
         end
     end
 
     // FIFO storage
     // The core reads an entry straight out of these adc_clk registers. That is safe
     // because the entry was written two adc_clk edges before its pointer can arrive.
-    reg [19:0] fifo_word [0:15];
+    reg [19:0] fifo_word [0:31];
 
     always @(posedge adc_clk) begin
         if (fifo_write) begin
-            fifo_word[write_binary[3:0]] <= {pin_tag, pin_data};
+            fifo_word[write_binary[4:0]] <= {pin_tag, pin_data};
         end
     end
 
     // read side
     wire        fifo_empty = (read_gray == write_gray_core);
-    wire [19:0] head_word = fifo_word[read_binary[3:0]];
+    wire [19:0] head_word = fifo_word[read_binary[4:0]];
     wire [3:0]  head_tag = head_word[19:16];
     wire [15:0] head_sample = head_word[15:0];
 
@@ -111,15 +111,15 @@ module arx_capture (
     wire drop = head_present && !in_instant && head_tag != 4'd0;
     wire pop = (!fifo_empty && !accept) || drop || (emit && take_word);
 
-    wire [4:0] read_binary_next = read_binary + 5'd1;
+    wire [5:0] read_binary_next = read_binary + 6'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_binary <= 5'd0;
-            read_gray   <= 5'd0;
+            read_binary <= 6'd0;
+            read_gray   <= 6'd0;
         end else if (pop) begin
             read_binary <= read_binary_next;
-            read_gray   <= read_binary_next ^ {1'b0, read_binary_next[4:1]};
+            read_gray   <= read_binary_next ^ {1'b0, read_binary_next[5:1]};
         end
     end
 

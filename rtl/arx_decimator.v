@@ -1,8 +1,9 @@
 // CIC decimator, order 3, decimation 4, for I and Q of all 16 channels. The state of
 // channel c sits in four words of the 64x64 single-port macro (integrators of I and Q,
-// then comb delays of I and Q), so each input reads its words, updates them and writes
-// them back. An ordinary input takes five cycles on the port (two reads, a gap, two
-// writes), and an input of a decimating instant takes eight (four reads, four writes).
+// then comb delays of I and Q), and every input reads its words, updates them and writes
+// them back. We overlap inputs on the port: an ordinary input reads its two integrator
+// words while the previous input's words are written, 4 cycles in all, and an input of a
+// decimating instant also reads its comb words and writes all four of its own, 8 cycles.
 module arx_decimator (
     input  wire        clk,
     input  wire        rst_n,
@@ -29,24 +30,34 @@ module arx_decimator (
     output wire [8:0]  bist_fail_addr
 );
 
-    // sequencer
+    // frame sequencer
     reg        running;
     reg        busy;
-    reg [2:0]  step;
+    reg [3:0]  phase;
+    reg        has_input;
+    reg        write_back;
     reg        decimating;
     reg [1:0]  instant_phase;
     reg [3:0]  channel;
+    reg [3:0]  previous_channel;
     reg [14:0] value_i;
     reg [14:0] value_q;
+    reg [14:0] sample_i;
+    reg [14:0] sample_q;
 
-    wire last_step = decimating ? (step == 3'd7) : (step == 3'd4);
+    wire last_phase = decimating ? (phase == 4'd9) : (write_back ? (phase == 4'd3) : (phase == 4'd1));
+    wire frame_done = busy && last_phase;
+    wire leaves_writes = has_input && !decimating;
     wire next_decimating = (instant_phase == 2'd3);
+    wire output_free = !out_valid || out_ready;
 
-    // A decimating input loads the output register in its sixth cycle, so it starts only
-    // when the register is empty and no stall can fall inside the port sequence.
-    assign in_ready = running && (!busy || last_step) && (!next_decimating || !out_valid);
+    // A decimating input loads the output register two cycles before its frame ends, so
+    // it starts only when that register is empty from the next cycle on. No stall can
+    // then fall inside the port sequence.
+    assign in_ready = running && (!busy || last_phase) && (!next_decimating || output_free);
 
     wire accept_input = in_valid && in_ready;
+    wire start_write_only = frame_done && leaves_writes && !accept_input;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -59,18 +70,29 @@ module arx_decimator (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy          <= 1'b0;
-            step          <= 3'd0;
+            phase         <= 4'd0;
+            has_input     <= 1'b0;
+            write_back    <= 1'b0;
             decimating    <= 1'b0;
             instant_phase <= 2'd0;
         end else begin
             if (accept_input) begin
                 busy       <= 1'b1;
-                step       <= 3'd0;
+                phase      <= 4'd0;
+                has_input  <= 1'b1;
+                write_back <= busy && leaves_writes;
                 decimating <= next_decimating;
-            end else if (busy && last_step) begin
+            end else if (start_write_only) begin
+                phase      <= 4'd0;
+                has_input  <= 1'b0;
+                write_back <= 1'b1;
+                decimating <= 1'b0;
+            end else if (frame_done) begin
                 busy <= 1'b0;
+            end else if (busy && phase == 4'd1 && !write_back) begin
+                phase <= 4'd4;
             end else if (busy) begin
-                step <= step + 3'd1;
+                phase <= phase + 4'd1;
             end
 
             if (accept_input && in_channel == 4'd15) begin
@@ -79,21 +101,60 @@ module arx_decimator (
         end
     end
 
+    // The next input can be taken in this frame's second cycle, so the samples are
+    // copied before their integrator words arrive.
     always @(posedge clk) begin
         if (accept_input) begin
             channel <= in_channel;
             value_i <= in_i;
             value_q <= in_q;
         end
+
+        if (accept_input || start_write_only) begin
+            previous_channel <= channel;
+        end
+
+        if (busy && has_input && phase == 4'd1) begin
+            sample_i <= value_i;
+            sample_q <= value_q;
+        end
     end
 
     // port schedule
-    wire       read_now = busy && (decimating ? (step <= 3'd3) : (step <= 3'd1));
-    wire       write_now = busy && (decimating ? (step >= 3'd4) : (step >= 3'd3));
-    wire       arrive_now = busy && (decimating ? (step >= 3'd2 && step <= 3'd5) : (step == 3'd2 || step == 3'd3));
-    wire [1:0] read_word = step[1:0];
-    wire [1:0] write_word = decimating ? step[1:0] : (step[1:0] - 2'd3);
-    wire [1:0] arrive_word = step[1:0] - 2'd2;
+    // Phases 0 and 1 read this input's integrator words, 2 and 3 write the previous
+    // input's, 4 and 5 read the comb words and 6 to 9 write all four words back. Phases
+    // 2 and 3 are skipped when nothing is left to write, and a frame without an input
+    // only writes.
+    wire       read_now = busy && ((has_input && phase <= 4'd1) || phase == 4'd4 || phase == 4'd5);
+    wire       write_now = busy && (phase == 4'd2 || phase == 4'd3 || phase >= 4'd6);
+    wire [1:0] port_word = {(phase[3:1] == 3'b010) || (phase[3:1] == 3'b100), phase[0]};
+    wire [3:0] port_channel = (phase[3:1] == 3'b001) ? previous_channel : channel;
+
+    // read tags
+    reg       request_valid;
+    reg       arrive_valid;
+    reg       finish_valid;
+    reg [1:0] request_word;
+    reg [1:0] arrive_word;
+    reg [1:0] finish_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+            arrive_valid  <= 1'b0;
+            finish_valid  <= 1'b0;
+        end else begin
+            request_valid <= read_now;
+            arrive_valid  <= request_valid;
+            finish_valid  <= arrive_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        request_word <= port_word;
+        arrive_word  <= request_word;
+        finish_word  <= arrive_word;
+    end
 
     // word registers
     // Even words (I) pass through word_a and odd words (Q) through word_b. A register
@@ -101,52 +162,68 @@ module arx_decimator (
     // the write data on the falling edge before.
     reg  [62:0] word_a;
     reg  [62:0] word_b;
+    reg  [20:0] delay_sum;
     reg  [15:0] held_out_i;
     wire [63:0] ram_dout;
 
     wire        ram_men = read_now || write_now;
     wire        ram_wen = write_now;
     wire        ram_ren = read_now;
-    wire [5:0]  ram_addr = {channel, write_now ? write_word : read_word};
-    wire [63:0] ram_din = {1'b0, write_word[0] ? word_b : word_a};
+    wire [5:0]  ram_addr = {port_channel, port_word};
+    wire [63:0] ram_din = {1'b0, phase[0] ? word_b : word_a};
 
-    // integrator update
+    // arrival stage
+    // Integrators are held as {i3 + i2, i2, i1 + v} and comb delays as {d2, y - d1, y},
+    // with d2 + d3 aside, so each stage has one add per field.
     wire [20:0] old_1 = ram_dout[20:0];
     wire [20:0] old_2 = ram_dout[41:21];
     wire [20:0] old_3 = ram_dout[62:42];
-    wire [14:0] value = arrive_word[0] ? value_q : value_i;
-    wire [20:0] value_wide = {{6{value[14]}}, value};
-
-    wire [20:0] integrator_1 = old_1 + value_wide;
-    wire [20:0] integrator_2 = old_2 + old_1 + value_wide;
-    wire [20:0] integrator_3 = old_3 + old_2 + old_1 + value_wide;
-
-    // comb update
+    wire [14:0] sample = arrive_word[0] ? sample_q : sample_i;
+    wire [20:0] sample_wide = {{6{sample[14]}}, sample};
     wire [20:0] comb_in = arrive_word[0] ? word_b[62:42] : word_a[62:42];
-    wire [20:0] comb_1 = comb_in - old_1;
-    wire [20:0] comb_2 = comb_in - old_1 - old_2;
+    wire [20:0] upper_sum = old_3 + old_2;
+
+    wire [62:0] arrive_integrator = {upper_sum, old_2, old_1 + sample_wide};
+    wire [62:0] arrive_comb = {old_2, comb_in - old_1, comb_in};
+    wire [62:0] arrive_result = arrive_word[1] ? arrive_comb : arrive_integrator;
+
+    // finish stage
+    wire [62:0] partial = finish_word[0] ? word_b : word_a;
+    wire [20:0] partial_1 = partial[20:0];
+    wire [20:0] partial_2 = partial[41:21];
+    wire [20:0] partial_3 = partial[62:42];
+
+    wire [62:0] finish_integrator = {partial_3 + partial_1, partial_2 + partial_1, partial_1};
+    wire [62:0] finish_comb = {partial_2 - partial_3, partial_2, partial_1};
+    wire [62:0] finish_result = finish_word[1] ? finish_comb : finish_integrator;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [20:0] comb_3 = comb_in - old_1 - old_2 - old_3;
+    wire [20:0] comb_3 = partial_2 - delay_sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [62:0] new_word = arrive_word[1] ? {comb_2, comb_1, comb_in} : {integrator_3, integrator_2, integrator_1};
-
     always @(posedge clk) begin
-        if (arrive_now && !arrive_word[0]) begin
-            word_a <= new_word;
+        if (arrive_valid && !arrive_word[0]) begin
+            word_a <= arrive_result;
+        end else if (finish_valid && !finish_word[0]) begin
+            word_a <= finish_result;
         end
 
-        if (arrive_now && arrive_word[0]) begin
-            word_b <= new_word;
+        if (arrive_valid && arrive_word[0]) begin
+            word_b <= arrive_result;
+        end else if (finish_valid && finish_word[0]) begin
+            word_b <= finish_result;
         end
 
-        if (arrive_now && arrive_word == 2'd2) begin
+        if (arrive_valid && arrive_word[1]) begin
+            delay_sum <= upper_sum;
+        end
+
+        if (finish_valid && finish_word == 2'd2) begin
             held_out_i <= comb_3[20:5];
         end
     end
 
     // output register
-    wire output_load = arrive_now && arrive_word == 2'd3;
+    wire output_load = finish_valid && finish_word == 2'd3;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

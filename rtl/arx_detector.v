@@ -37,8 +37,6 @@ module arx_detector (
     output wire [95:0]        delays
 );
 
-    integer j;
-    integer c;
 
     // schedule counter
     // count is the cycle number after the strobe, 0 when idle.
@@ -80,7 +78,8 @@ module arx_detector (
     assign apply_taken = apply;
     assign delays = delays_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : delay_update
+        integer c;
         if (!rst_n) begin
             delays_q <= 96'd0;
             changed <= 16'd0;
@@ -103,10 +102,10 @@ module arx_detector (
     reg [8:0] offset;
     reg       ontime_issue;
     reg       mid_issue;
-    integer   m;
-    integer   group;
 
-    always @(*) begin
+    always @(*) begin : read_requests
+        integer m;
+        integer group;
         det_a_en = 8'd0;
         det_b_en = 8'd0;
         det_a_addr = 72'd0;
@@ -142,7 +141,8 @@ module arx_detector (
     reg [63:0] ontime_words;
     reg [63:0] mid_words;
 
-    always @(*) begin
+    always @(*) begin : spine_select
+        integer j;
         for (j = 0; j < 4; j = j + 1) begin
             if (j[0] == 1'b0) begin
                 ontime_words[16 * j +: 16] = buf_a_dout[32 * (2 * spine_group + j / 2) +: 16];
@@ -170,7 +170,8 @@ module arx_detector (
 
     wire [63:0] group_previous = previous[64 * align_group +: 64];
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : align_stage
+        integer j;
         if (align_load) begin
             align_mid <= mid_words;
             align_current <= spine_ontime;
@@ -187,8 +188,14 @@ module arx_detector (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             previous <= 256'd0;
-        else if (align_load)
-            previous[64 * align_group +: 64] <= spine_ontime;
+        else if (align_load) begin
+            case (align_group)
+                2'd0: previous[63:0] <= spine_ontime;
+                2'd1: previous[127:64] <= spine_ontime;
+                2'd2: previous[191:128] <= spine_ontime;
+                default: previous[255:192] <= spine_ontime;
+            endcase
+        end
     end
 
     // weights from the SNR estimator
@@ -199,7 +206,8 @@ module arx_detector (
 
     reg [31:0] entry_weights;
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : entry_weights_stage
+        integer j;
         if (entry_load) begin
             for (j = 0; j < 4; j = j + 1)
                 entry_weights[8 * j +: 8] <= entry_changed[j] ? 8'd0 : snr_weights[8 * j +: 8];
@@ -214,7 +222,8 @@ module arx_detector (
     reg signed [16:0] product_ei [0:3];
     reg signed [16:0] product_eq [0:3];
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : product_stage
+        integer j;
         if (entry_load) begin
             for (j = 0; j < 4; j = j + 1) begin
                 product_ii[j] <= $signed(align_current[16 * j +: 8]) * $signed(align_previous[16 * j +: 8]);
@@ -234,7 +243,8 @@ module arx_detector (
     reg [31:0]        sum_weights;
     reg               weight_low_load;
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : sum_stage
+        integer j;
         if (sum_load) begin
             sum_weights <= entry_weights;
             for (j = 0; j < 4; j = j + 1) begin
@@ -242,18 +252,6 @@ module arx_detector (
                 channel_im[j] <= product_qi[j] - product_iq[j];
                 channel_err[j] <= product_ei[j] + product_eq[j];
             end
-        end
-    end
-
-    // products kept for the SNR estimator
-    reg [543:0] product_store;
-
-    wire [6:0] store_cycle = count - 7'd6;
-
-    always @(posedge clk) begin
-        if (weight_low_load) begin
-            for (j = 0; j < 4; j = j + 1)
-                product_store[136 * store_cycle[1:0] + 34 * j +: 34] <= {channel_im[j], channel_re[j]};
         end
     end
 
@@ -288,7 +286,8 @@ module arx_detector (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : weight_partial
+        integer j;
         if (weight_low_load) begin
             for (j = 0; j < 4; j = j + 1) begin
                 weighted_re_low[j] <= sum_weights[8 * j +: 8] * channel_re[j][8:0];
@@ -306,7 +305,8 @@ module arx_detector (
     reg signed [24:0] weighted_im [0:3];
     reg signed [25:0] weighted_err [0:3];
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : weight_combine
+        integer j;
         if (weight_high_load) begin
             for (j = 0; j < 4; j = j + 1) begin
                 weighted_re[j] <= {weighted_re_high[j][15:0], 9'd0} + {8'd0, weighted_re_low[j]};
@@ -393,6 +393,19 @@ module arx_detector (
     wire       emit_load = (count >= 7'd11) && (count <= 7'd71) && (emit_cycle[1:0] == 2'b00);
     wire [3:0] emit_channel = emit_cycle[5:2];
 
+    // products kept for the SNR estimator
+    // Stored in channel order and shifted out one channel per product.
+    reg [543:0] product_store;
+
+    always @(posedge clk) begin
+        if (weight_low_load)
+            product_store <= {channel_im[3], channel_re[3], channel_im[2], channel_re[2],
+                              channel_im[1], channel_re[1], channel_im[0], channel_re[0],
+                              product_store[543:136]};
+        else if (emit_load)
+            product_store <= {34'd0, product_store[543:34]};
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prod_valid <= 1'b0;
@@ -404,8 +417,8 @@ module arx_detector (
             prod_valid <= emit_load;
             if (emit_load) begin
                 prod_channel <= emit_channel;
-                prod_re <= product_store[34 * emit_channel +: 17];
-                prod_im <= product_store[34 * emit_channel + 17 +: 17];
+                prod_re <= product_store[16:0];
+                prod_im <= product_store[33:17];
                 prod_skip <= changed[emit_channel];
             end
         end

@@ -167,7 +167,12 @@ module arx_snr (
             weight_pending <= 1'b0;
         end else begin
             if (state_loaded) begin
-                weight_word[8 * write_channel[1:0] +: 8] <= new_weight;
+                case (write_channel[1:0])
+                    2'd0: weight_word[7:0] <= new_weight;
+                    2'd1: weight_word[15:8] <= new_weight;
+                    2'd2: weight_word[23:16] <= new_weight;
+                    default: weight_word[31:24] <= new_weight;
+                endcase
                 weight_group <= write_channel[3:2];
             end
             if (state_loaded && (write_channel[1:0] == 2'b11))
