@@ -1,0 +1,157 @@
+# Promontory-ARX implementation flow
+
+NUM_THREADS ?= 6
+RTL_DIR ?= rtl
+BUILD ?= build
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STD_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# The kit ships no bond pad view, so the one of its OpenROAD platform is read in place.
+BONDPAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+RC_TCL := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+SRAM_LIBS_SLOW := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LIBS_TYP := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+SRAM_LIBS_FAST := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+IO_LIB_SLOW := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+IO_LIB_TYP := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+IO_LIB_FAST := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+include flow/arx_xcorr.mk
+include flow/arx_chip.mk
+
+XCORR_DIR := $(BUILD)/arx_xcorr
+CHIP_DIR := $(BUILD)/arx_chip
+XCORR_VIEWS := $(XCORR_DIR)/arx_xcorr.lef $(XCORR_DIR)/arx_xcorr_slow.lib \
+    $(XCORR_DIR)/arx_xcorr_typ.lib $(XCORR_DIR)/arx_xcorr_fast.lib
+
+# Views per level
+xcorr_LEFS :=
+xcorr_LIBS_SLOW := $(STD_LIB_SLOW)
+xcorr_LIBS_TYP := $(STD_LIB_TYP)
+xcorr_LIBS_FAST := $(STD_LIB_FAST)
+xcorr_EXTRA_SYNTH_LIBS :=
+chip_LEFS := $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(XCORR_DIR)/arx_xcorr.lef
+chip_LIBS_SLOW := $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW) $(XCORR_DIR)/arx_xcorr_slow.lib
+chip_LIBS_TYP := $(STD_LIB_TYP) $(IO_LIB_TYP) $(SRAM_LIBS_TYP) $(XCORR_DIR)/arx_xcorr_typ.lib
+chip_LIBS_FAST := $(STD_LIB_FAST) $(IO_LIB_FAST) $(SRAM_LIBS_FAST) $(XCORR_DIR)/arx_xcorr_fast.lib
+chip_EXTRA_SYNTH_LIBS := $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW)
+xcorr_DIR := $(XCORR_DIR)
+chip_DIR := $(CHIP_DIR)
+xcorr_FLOOR_INPUTS :=
+chip_FLOOR_INPUTS := $(XCORR_VIEWS)
+
+.PHONY: synth-xcorr floorplan-xcorr pdn-xcorr place-xcorr views-xcorr
+.PHONY: synth-chip floorplan-chip pdn-chip place-chip place clean FORCE
+.PHONY: check-floorplan check-floorplan-xcorr check-floorplan-chip
+
+place: place-xcorr views-xcorr place-chip
+
+# Every stage of level $(1)
+define level_rules
+
+$(1)_ENV = TOP=$$($(1)_TOP) LEVEL=$$($(1)_TOP) LEVEL_DIR=$$($(1)_DIR) NUM_THREADS=$(NUM_THREADS) \
+    TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" EXTRA_LEFS="$$($(1)_LEFS)" \
+    LIBS_SLOW="$$($(1)_LIBS_SLOW)" LIBS_TYP="$$($(1)_LIBS_TYP)" LIBS_FAST="$$($(1)_LIBS_FAST)" \
+    SDC_FILE=$$($(1)_SDC) RC_TCL=$(RC_TCL) MIN_ROUTING_LAYER=$$($(1)_MIN_LAYER) MAX_ROUTING_LAYER=$$($(1)_MAX_LAYER)
+
+$$($(1)_DIR)/1_synth.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_VERILOG) flow/synth.tcl -- \
+	    $$($(1)_TOP) $$($(1)_BLACKBOX) $(STD_LIB_SLOW) $$($(1)_EXTRA_SYNTH_LIBS)
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
+	mkdir -p $$($(1)_DIR)/logs
+	$$($(1)_ENV) STD_LIB_SLOW=$(STD_LIB_SLOW) EXTRA_LIBS_SLOW="$$($(1)_EXTRA_SYNTH_LIBS)" \
+	    VERILOG_FILES="$$($(1)_VERILOG)" BLACKBOX_MODULES="$$($(1)_BLACKBOX)" CLOCK_PERIOD_PS=8695 \
+	    $(YOSYS) -q -l $$($(1)_DIR)/logs/1_synth.log -c flow/synth.tcl
+
+$$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v $$($(1)_FLOOR_INPUTS) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/1_synth.v $$($(1)_FLOORPLAN_TCL) flow/setup.tcl \
+	    $$($(1)_SDC) $$($(1)_FLOOR_INPUTS) -- $$($(1)_CORE_WIDTH) $$($(1)_UTILIZATION) \
+	    $$($(1)_CORE_MARGIN) $$($(1)_CORE_SIDE) $$($(1)_PADS_WEST) $$($(1)_PADS_NORTH) \
+	    $$($(1)_PADS_EAST) $$($(1)_PADS_SOUTH)
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
+	$$($(1)_ENV) CORE_WIDTH=$$($(1)_CORE_WIDTH) UTILIZATION=$$($(1)_UTILIZATION) \
+	    CORE_MARGIN=$$($(1)_CORE_MARGIN) CORE_SIDE=$$($(1)_CORE_SIDE) \
+	    PADS_WEST="$$($(1)_PADS_WEST)" PADS_NORTH="$$($(1)_PADS_NORTH)" \
+	    PADS_EAST="$$($(1)_PADS_EAST)" PADS_SOUTH="$$($(1)_PADS_SOUTH)" \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    -log $$($(1)_DIR)/logs/2_floorplan.log $$($(1)_FLOORPLAN_TCL)
+
+$$($(1)_DIR)/3_pdn.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/2_floorplan.odb $$($(1)_PDN_TCL) flow/setup.tcl --
+
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    -log $$($(1)_DIR)/logs/3_pdn.log $$($(1)_PDN_TCL)
+
+$$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/3_pdn.odb flow/place.tcl flow/setup.tcl \
+	    $$($(1)_SDC) -- $$($(1)_PLACE_DENSITY) $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER)
+
+$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
+	$$($(1)_ENV) PLACE_DENSITY=$$($(1)_PLACE_DENSITY) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    -log $$($(1)_DIR)/logs/4_place.log flow/place.tcl
+
+endef
+
+$(eval $(call level_rules,xcorr))
+$(eval $(call level_rules,chip))
+
+synth-xcorr: $(XCORR_DIR)/1_synth.v
+floorplan-xcorr: $(XCORR_DIR)/2_floorplan.odb
+pdn-xcorr: $(XCORR_DIR)/3_pdn.odb
+place-xcorr: $(XCORR_DIR)/4_place.odb
+views-xcorr: $(XCORR_VIEWS)
+synth-chip: $(CHIP_DIR)/1_synth.v
+floorplan-chip: $(CHIP_DIR)/2_floorplan.odb
+pdn-chip: $(CHIP_DIR)/3_pdn.odb
+place-chip: $(CHIP_DIR)/4_place.odb
+
+# Partition views for the top: the abstract, then one Liberty per corner, each in an
+# OpenROAD session of its own so that no corner's delays leak into another's view.
+$(XCORR_DIR)/views.stamp: $(XCORR_DIR)/4_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(XCORR_DIR)/4_place.odb flow/views.tcl flow/setup.tcl $(xcorr_SDC) --
+
+$(XCORR_VIEWS) &: $(XCORR_DIR)/views.stamp
+	for corner in slow typ fast; do \
+	    $(xcorr_ENV) CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	        -log $(XCORR_DIR)/logs/5_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
+# Floorplan targets held against the placed databases. Another database can be checked
+# by naming it, as in make check-floorplan-chip CHIP_CHECK_ODB=other.odb.
+XCORR_CHECK_ODB ?= $(XCORR_DIR)/4_place.odb
+CHIP_CHECK_ODB ?= $(CHIP_DIR)/4_place.odb
+
+check-floorplan: check-floorplan-xcorr check-floorplan-chip
+
+check-floorplan-xcorr: $(XCORR_CHECK_ODB)
+	$(xcorr_ENV) ODB=$(XCORR_CHECK_ODB) UTILIZATION_TARGET=$(xcorr_UTILIZATION_TARGET) \
+	    UTILIZATION_TOLERANCE=$(xcorr_UTILIZATION_TOLERANCE) \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/check_floorplan.tcl
+
+check-floorplan-chip: $(CHIP_CHECK_ODB)
+	$(chip_ENV) ODB=$(CHIP_CHECK_ODB) UTILIZATION_TARGET=$(chip_UTILIZATION_TARGET) \
+	    UTILIZATION_TOLERANCE=$(chip_UTILIZATION_TOLERANCE) CORE_SIDE=$(chip_CORE_SIDE) \
+	    PADS_WEST="$(chip_PADS_WEST)" PADS_NORTH="$(chip_PADS_NORTH)" \
+	    PADS_EAST="$(chip_PADS_EAST)" PADS_SOUTH="$(chip_PADS_SOUTH)" \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/check_floorplan.tcl
+
+clean:
+	rm -rf $(XCORR_DIR) $(CHIP_DIR)
+
+FORCE:

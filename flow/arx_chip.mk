@@ -1,0 +1,53 @@
+# Top-level settings by stage
+
+# Synthesis
+chip_TOP := arx_chip
+chip_VERILOG = $(wildcard $(RTL_DIR)/*.v)
+chip_BLACKBOX := arx_xcorr
+chip_SDC := flow/arx_chip.sdc
+
+# Floorplan
+# Core side for 53% utilization over the whole core, from the planned sizes:
+#   macros     8 x 685.49 x 219.77 + 702.83 x 136.97 + 2 x 784.48 x 64.36 = 1.402 mm2
+#   partition  11,000 cells, about 0.30 mm2 as an abstract
+#   cells      20,000 at 20 um2 with scan = 0.40 mm2
+#   side       sqrt((1.402 + 0.30 + 0.40) / 0.53) = 1,991 um, so 2,000 um
+# The macro columns (x 330 to 1981 um) need at least 1,991 um as well.
+chip_CORE_SIDE := 2000.0
+# Between the pads' inner edge and the core: the 19 um core ring and room to bring the
+# pad pins into the core.
+chip_CORE_MARGIN := 40.0
+chip_FLOORPLAN_TCL := flow/floorplan_chip.tcl
+
+# Pads in the order of each side's row, west and east from south to north, north and
+# south from west to east. Package pin 1 is the south end of the west side and the pins
+# run clockwise, so the east and south rows list the pins backwards.
+chip_PADS_WEST := u_pad_adc_data_0 u_pad_adc_data_1 u_pad_adc_data_2 u_pad_adc_data_3 \
+    u_pad_adc_data_4 u_pad_adc_data_5 u_pad_adc_data_6 u_pad_adc_data_7 \
+    u_pad_west_vdd_0 u_pad_adc_clk u_pad_west_vss_0 u_pad_adc_valid \
+    u_pad_adc_tag_0 u_pad_adc_tag_1 u_pad_adc_tag_2 u_pad_adc_tag_3 \
+    u_pad_adc_data_8 u_pad_adc_data_9 u_pad_adc_data_10 u_pad_adc_data_11 \
+    u_pad_adc_data_12 u_pad_adc_data_13 u_pad_adc_data_14 u_pad_adc_data_15
+chip_PADS_NORTH := u_pad_north_vdd_0 u_pad_north_vss_0 u_pad_rst_n u_pad_test_mode \
+    u_pad_north_iovdd_0 u_pad_north_iovss_0 u_pad_core_clk u_pad_scan_en \
+    u_pad_north_vdd_1 u_pad_north_vss_1
+chip_PADS_EAST := u_pad_east_iovss_0 u_pad_east_vss_0 \
+    u_pad_host_data_7 u_pad_host_data_6 u_pad_host_data_5 u_pad_host_data_4 \
+    u_pad_host_data_3 u_pad_host_data_2 u_pad_host_data_1 u_pad_host_data_0 \
+    u_pad_east_vdd_0 u_pad_east_iovdd_0 u_pad_host_sync u_pad_host_valid u_pad_host_clk
+chip_PADS_SOUTH := u_pad_tdo u_pad_trst_n u_pad_tdi u_pad_tms u_pad_tck \
+    u_pad_south_iovss_0 u_pad_south_iovdd_0 u_pad_south_vss_0 u_pad_south_vdd_0 \
+    u_pad_ring_dout u_pad_ring_din u_pad_ring_en u_pad_ring_clk
+
+# Power grid
+chip_PDN_TCL := flow/pdn_chip.tcl
+
+# Placement
+chip_PLACE_DENSITY := 0.55
+chip_MIN_LAYER := Metal2
+chip_MAX_LAYER := Metal5
+
+# Floorplan check
+# The specification's 53%, with 5 points either way for the tree and repair still to come.
+chip_UTILIZATION_TARGET := 53
+chip_UTILIZATION_TOLERANCE := 5
