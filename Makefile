@@ -54,7 +54,7 @@ chip_FLOOR_INPUTS := $(XCORR_VIEWS)
 
 .PHONY: synth-xcorr floorplan-xcorr pdn-xcorr place-xcorr views-xcorr
 .PHONY: synth-chip floorplan-chip pdn-chip place-chip place clean FORCE
-.PHONY: check-floorplan check-floorplan-xcorr check-floorplan-chip
+.PHONY: check-floorplan check-floorplan-xcorr check-floorplan-chip ci
 
 place: place-xcorr views-xcorr place-chip
 
@@ -150,6 +150,24 @@ check-floorplan-chip: $(CHIP_CHECK_ODB)
 	    PADS_WEST="$(chip_PADS_WEST)" PADS_NORTH="$(chip_PADS_NORTH)" \
 	    PADS_EAST="$(chip_PADS_EAST)" PADS_SOUTH="$(chip_PADS_SOUTH)" \
 	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/check_floorplan.tcl
+
+# Checks on every landing
+# The early runs take the partition's abstract and Liberty from this build folder.
+SIGNOFF ?= signoff
+SIGNOFF_DIR := $(BUILD)/signoff
+
+ci:
+	$(PYTHON) model/check_model.py
+	$(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	    --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci_chip
+	$(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	    --only lock,design,bench --out $(SIGNOFF_DIR)/ci_xcorr
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	    --early $(XCORR_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci_xcorr_early
+	$(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	    --early $(CHIP_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci_chip_early
 
 clean:
 	rm -rf $(XCORR_DIR) $(CHIP_DIR)

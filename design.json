@@ -90,7 +90,7 @@
       "+test=reset_trst",
       "+test=jtag",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault_tp256x32=77"
+      "+test=mbist_fault +sram_fault_tp256x32=77 +sram_fault_tp512x32=300 +sram_fault_last_tp512x32=301 +sram_fault_port_tp512x32=b"
     ]
   },
   "spec": "doc/plan.rst",

@@ -341,32 +341,35 @@ delay. Group g holds channels 4g to 4g + 3, which are buffer macros 2g and 2g + 
 weight word g. The datapath is four channels wide, and the previous on-time sample of
 every channel is held in detector registers.
 
-Cycle 0 is the cycle in which the strobe reaches the detector.
+Cycle 0 is the cycle in which the strobe reaches the detector. Every read request leaves
+the detector from a register and is formed one cycle before it is issued. Group 0's
+on-time addresses are therefore formed from s in cycle 0.
 
 ============ ================================================================================
 Cycle        Step
 ============ ================================================================================
-0            group 0 issues its on-time reads, with addresses formed from s without a register
-g            group g (1 to 3) issues its on-time reads on ports A and B of its two macros
-g + 1        group g issues its mid reads
-g + 2        group g's on-time words are in the read registers, and its SNR weights are read
-g + 3        the on-time words are in the spine register, the mid words in the read registers
-g + 4        group g enters the detector with its mid, held and weight values (cycles 4 to 7)
-g + 5        second product stage
-g + 6, g + 7 weighting, in two 8x9 multiply stages
-g + 8        four-way sum
-g + 9        group accumulate (cycles 9 to 12)
-13           err_sum ready, shifted and saturated into the two loop terms
-14           integrator I updated
-15           v clamped, and the step register is written at the end of the cycle
-16           new step in use, soft symbol passed to the host port
+0            strobe and s reach the detector, which forms group 0's on-time requests
+g + 1        group g issues its on-time reads on ports A and B of its two macros
+g + 2        group g issues its mid reads
+g + 3        group g's on-time words are in the read registers, and its SNR weights are read
+g + 4        the on-time words are in the spine register, the mid words in the read registers
+g + 5        group g enters the detector with its mid, held and weight values (cycles 5 to 8)
+g + 6        second product stage
+g + 7        weighting, as 4x9 products of each weight nibble
+g + 8        nibble products joined into the weighted high and low parts
+g + 9        high and low parts summed over the group
+g + 10       high and low sums joined into the group sum
+g + 11       group accumulate (cycles 11 to 14)
+15           err_sum ready, shifted and saturated into the two loop terms
+16           integrator I updated
+17           v clamped, and the step register is written at the end of the cycle
+18           new step in use, soft symbol passed to the host port
 ============ ================================================================================
 
-The strobe-to-update latency is therefore 16 cycles, which leaves 4 of the 20 in hand.
-The new step is used from the next completed sample, about 460 cycles later. After the
-symbol, the raw products go to the SNR estimator one channel every four cycles (cycles
-12 to 72), so the estimator can read, update and write one state word between two
-products.
+The strobe-to-update latency is therefore 18 cycles, which leaves 2 of the 20 in hand.
+The new step is used from the next completed sample, about 460 cycles later. The raw
+products go to the SNR estimator one channel every four cycles (cycles 13 to 73), so the
+estimator can read, update and write one state word between two products.
 
 Sweep timing against buffer depth
 =================================
@@ -598,9 +601,20 @@ Sizing parameter
 ==================== ============ ===================================================
 Parameter            Range        Value
 ==================== ============ ===================================================
-LANES (arx_xcorr,    6 to 10      set after the first synthesis
+LANES (arx_xcorr,    6 to 10      6
 arx_sweep)
 ==================== ============ ===================================================
+
+LANES is the one parameter that sets the size. The requirements ask for the value in 6
+to 10 that brings both levels nearest 31,000 cells. The first synthesis of each level
+(logic cells without buffers and ties) gave 49,625 cells at the top and 18,921 in the
+partition at 8 lanes, and the partition takes about 2,270 cells a lane (14,386 at 6
+lanes, 23,366 at 10). Both levels together are already above 31,000 at the smallest
+value, so we take 6 lanes. The top is about 2.5 times the planned 20,000 cells, mostly
+the detector, whose four-channel datapath holds 48 small multipliers.
+
+At 6 lanes a sweep takes about 46,400 cycles in the bench's workload (46,365 and 46,361
+for the two sweeps), which ends near A + 101, eleven samples before the apply point.
 
 Receive chain arithmetic
 ========================

@@ -7,13 +7,15 @@ chip_BLACKBOX := arx_xcorr
 chip_SDC := flow/arx_chip.sdc
 
 # Floorplan
-# Core side for 53% utilization over the whole core, from the planned sizes:
-#   macros     8 x 685.49 x 219.77 + 702.83 x 136.97 + 2 x 784.48 x 64.36 = 1.402 mm2
-#   partition  11,000 cells, about 0.30 mm2 as an abstract
-#   cells      20,000 at 20 um2 with scan = 0.40 mm2
-#   side       sqrt((1.402 + 0.30 + 0.40) / 0.53) = 1,991 um, so 2,000 um
-# The macro columns (x 330 to 1981 um) need at least 1,991 um as well.
-chip_CORE_SIDE := 2000.0
+# Core side for 53% utilization over the whole core, from the synthesized design as
+# placed (scan flops in, synthesis buffers replaced by the placer's repair):
+#   macros     8 x 685.49 x 219.77 + 702.83 x 136.97 + 2 x 784.48 x 64.36 = 1,402,446 um2
+#   partition  abstract of 865.92 x 438.48 um                              =   379,689 um2
+#   cells      8,448 scan flops 536,549 um2, other cells and ties 555,910 = 1,092,459 um2
+#   side       sqrt(2,874,594 / 0.53) = 2,328.9 um, so 77 x 30.24 = 2,328.48 um
+# IHP cells need no tap cells, so none are counted. The other cells include about
+# 100,000 um2 that placement adds back as buffers and ties after remove_buffers.
+chip_CORE_SIDE := 2328.48
 # Between the pads' inner edge and the core: the 19 um core ring and room to bring the
 # pad pins into the core.
 chip_CORE_MARGIN := 40.0
@@ -48,6 +50,6 @@ chip_MIN_LAYER := Metal2
 chip_MAX_LAYER := Metal5
 
 # Floorplan check
-# The specification's 53%, with 5 points either way for the tree and repair still to come.
+# The specification's 53%, held within a point on the placed chip.
 chip_UTILIZATION_TARGET := 53
-chip_UTILIZATION_TOLERANCE := 5
+chip_UTILIZATION_TOLERANCE := 1

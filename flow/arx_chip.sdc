@@ -20,6 +20,14 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 # timed against the clock as it leaves the chip.
 create_generated_clock -name host_clk -source [get_ports core_clk] -divide_by 8 [get_ports host_clk]
 
+# Before the clock tree the forwarded clock is ideal and misses the delay of its own
+# output pad, which the data to the host does see. Until the tree is built we stand in
+# the pad's Liberty delay into the 10 pF board load at the slow corner (4.0 ns at a
+# sharp input edge); propagated clocks count the real figure afterwards.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency -source 4.0 [get_clocks host_clk]
+}
+
 # adc_clk, ring_clk, tck
 # In test mode the clock muxes pass core_clk, and adc_clk and ring_clk then reach no
 # register.
@@ -93,7 +101,9 @@ set_output_delay {*}$outside -min 0.0 $host_outputs
 
 # Host data changes only on the core edge on which host_clk falls, half a host period
 # before the board samples on the rising edge. Move the launch back by the four core
-# cycles of that half period, and the hold check with it.
+# cycles of that half period, and the hold check with it. The top-level testbench holds
+# the RTL to this in every run: its host timing check fails any change of host_valid,
+# host_sync or host_data off a host_clk fall.
 set_multicycle_path -setup 4 -start -from [get_clocks core_clk] -to $host_outputs
 set_multicycle_path -hold 3 -start -from [get_clocks core_clk] -to $host_outputs
 

@@ -7,10 +7,11 @@ xcorr_BLACKBOX :=
 xcorr_SDC := flow/arx_xcorr.sdc
 
 # Floorplan
-# The partition stands in the top's upper middle from x 330 um up to the SNR macro at
-# x 1215 um, less the top's 10 um halo. So the core width is fixed at 858.24 um, and the
-# height follows from the cell area at 58% utilization. The clock tree, hold buffers and
-# timing repair add about 10 points to that, for a final density near 70%.
+# The partition stands in the top's upper middle from x 384 um, above the west buffer
+# column, with its south-east corner over the spine. Its core width is kept at 858.24 um,
+# which leaves about 290 um of detector logic between it and the SNR macro at x 1543 um,
+# and the height follows from the cell area at 58% utilization. The clock tree, hold
+# buffers and timing repair add about 10 points to that, for a final density near 70%.
 xcorr_CORE_WIDTH := 858.24
 xcorr_UTILIZATION := 0.58
 xcorr_CORE_MARGIN := 3.78

@@ -122,6 +122,20 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$high_wires == 0}] signal_layers "$high_wires signal shapes above Metal5"
 
+# Supplies
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr floating
+            if {$floating <= 5} {
+                puts "      [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+verdict [expr {$floating == 0}] supply_pins "$floating supply pins on no net"
+
 # Scan
 verdict [expr {$scan_flops > 0}] scan_flops "$scan_flops scan flops, $plain_flops without scan"
 

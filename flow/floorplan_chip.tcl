@@ -90,20 +90,30 @@ proc instances_of {master_name} {
     return $insts
 }
 
+# Plan coordinates
+# The plan draws the floorplan on a 2,000 um core. Its positions are scaled to the real
+# core side, while the macros and the pin channels keep their own sizes.
+set scale [expr {$core_side / 2000.0}]
+proc plan {coordinate} {
+    expr {$coordinate * $::scale}
+}
+
 # Buffer bank
 # Buffer macro m holds channels 2m and 2m+1, and pair g (macros 2g and 2g+1) serves
 # channel group g. Pairs 0 and 1 stand in the west column, 2 and 3 in the east one. In
-# each pair the lower macro is mirrored, so both pin edges face a 131 um channel.
+# each pair the lower macro is mirrored, so both pin edges face the channel between them.
+# The channel is 147 um high, inside the plan's 120 to 150 um.
 set buffers [instances_of RM_IHPSG13_2P_512x32_c2_bm_bist]
-set column_x {330.0 330.0 1296.0 1296.0}
-set pair_y {0.0 593.46 0.0 593.46}
-set channel 131.77
+set column_x [list [plan 330.0] [plan 330.0] [plan 1296.0] [plan 1296.0]]
+set pair_y [list 0.0 [plan 593.46] 0.0 [plan 593.46]]
+set channel 147.42
 for {set g 0} {$g < 4} {incr g} {
     set lower [lindex $buffers [expr {2 * $g}]]
     set upper [lindex $buffers [expr {2 * $g + 1}]]
     set height [expr {[[$lower getMaster] getHeight] / 1000.0}]
-    place_at $lower [lindex $column_x $g] [lindex $pair_y $g] MX
-    place_at $upper [lindex $column_x $g] [expr {[lindex $pair_y $g] + $height + $channel}] R0
+    set lower_y [expr {floor([lindex $pair_y $g] / 3.78) * 3.78}]
+    place_at $lower [lindex $column_x $g] $lower_y MX
+    place_at $upper [lindex $column_x $g] [expr {$lower_y + $height + $channel}] R0
 }
 
 # North band
@@ -123,20 +133,21 @@ foreach inst [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] {
 set history [lindex [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] 0]
 set decimator_height [expr {[[$decimator getMaster] getHeight] / 1000.0}]
 set history_height [expr {[[$history getMaster] getHeight] / 1000.0}]
-place_at $decimator 20.0 [expr {$core_top - $decimator_height}] R0
-place_at $history 864.48 [expr {$core_top - $history_height}] R0
+place_at $decimator [plan 20.0] [expr {$core_top - $decimator_height}] R0
+place_at $history [plan 864.48] [expr {$core_top - $history_height}] R0
 
 # SNR state
-# At 784 um wide it reaches from the east core edge to x 1215, just above the east
-# buffer column. It is mirrored so that its pins face the detector above it. One site
-# is left at the edge, because place_macro moves it onto the pin tracks.
+# It stands against the east core edge, above the east buffer column, and is mirrored
+# so that its pins face the detector above it. One site is left at the edge, because
+# place_macro moves it onto the pin tracks.
 set snr_width [expr {[[$snr getMaster] getWidth] / 1000.0}]
-place_at $snr [expr {$core_right - $snr_width - 0.48}] 1179.36 MX
+place_at $snr [expr {$core_right - $snr_width - 0.48}] [plan 1179.36] MX
 
 # Correlator partition
-# Its pins are on its south-east edge, over the top end of the spine.
+# It stands above the west column with its pins on its south-east edge, over the top
+# end of the spine.
 set partition [lindex [instances_of arx_xcorr] 0]
-place_at $partition 330.0 1187.28 R0
+place_at $partition [plan 330.0] [plan 1187.28] R0
 
 # Rows under and around the macros
 cut_rows -halo_width_x 10 -halo_width_y 10

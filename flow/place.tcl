@@ -13,16 +13,75 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Electrical repair
-repair_design -match_cell_footprint
+# repair_design leaves nets that case analysis holds constant alone, and so left
+# test_mode at 13 loads and a 1.44 ns slew on its pad. The mode pins switch on the
+# tester, so their case analysis is lifted while the nets are repaired. The margins
+# bring the BIST_EN nets across the buffer bank under the macros' 1 ns limit.
+set mode_pins [get_ports -quiet {test_mode scan_en}]
+unset_case_analysis $mode_pins
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $mode_pins
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
 # Setup repair on ideal clocks
 # Synthesis buffering was stripped at the floorplan, so the critical nets are sized
-# here once the wires are known.
+# here once the wires are known. The paths left after the RTL work have two or three
+# gates and lose their time to weak drivers on long wires into the macros' falling-edge
+# registers, which only sizing fixes; four passes left them at -1.1 ns, fifty at -0.08.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -max_passes 4
+repair_timing -setup -setup_margin 0.0 -max_passes 50
 estimate_parasitics -placement
+
+# Fanout along macro pin edges
+# repair_design leaves a net whose loads are a row of macro pins (a BIST data bit fanned
+# out to a whole DIN bus) at up to 14 loads, and its wire buffers along the edge at 9,
+# against the kit's limit of 8. Each such net is split into runs of neighbouring pins,
+# each run behind a buffer of its own.
+set fanout_limit 8
+set split_nets 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads {}
+    set on_macro 0
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            incr on_macro
+        } elseif {![string match sg13g2_buf_* [$master getName]]} {
+            incr other
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+    if {[llength $loads] <= $fanout_limit || !$on_macro || $other} continue
+    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+    set runs [expr {int(ceil([llength $loads] / double($fanout_limit - 1)))}]
+    set run_length [expr {int(ceil([llength $loads] / double($runs)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $run_length} {
+        set run [lrange $loads $first [expr {$first + $run_length - 1}]]
+        set pins {}
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach load $run {
+            lassign $load x y inst pin
+            lappend pins [get_pins "[$inst getName]/$pin"]
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
+        }
+        set location [list [expr {$x_sum / [llength $run] / $dbu}] [expr {$y_sum / [llength $run] / $dbu}]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins -location $location \
+            -buffer_name edge_split_${split_nets}_$first -net_name edge_split_net_${split_nets}_$first
+    }
+    incr split_nets
+}
+puts "split $split_nets nets at macro pin edges"
+
+# Supplies of the cells added since the power grid
+global_connect
 
 # Detailed placement
 detailed_placement

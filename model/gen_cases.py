@@ -10,7 +10,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from arx_model import CHANNELS, Config, Receiver  # noqa: E402
+from arx_model import (CHANNELS, WINDOW_LENGTH, WINDOW_START, Config, Receiver,  # noqa: E402
+                       lag_bases)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -20,6 +21,9 @@ ROLLOFF = 0.5
 PULSE_SPAN = 4
 PHASE_STEP = 1677722
 CARRIER = PHASE_STEP / float(1 << 24)
+
+# A displaced reference sample moves a lane's metric by a few hundred in these cases.
+TIE_MARGIN = 64
 
 # The order-3 CIC over 4 inputs is centred 4.5 ADC samples before its output instant,
 # and the 16-tap filter 7.5 buffer samples before its output.
@@ -64,7 +68,7 @@ class Transmission:
 
     def __init__(self, seed, symbols, delays, ref_channel=0, symbol_scale=1.0,
                  delay_steps=None, step_sample=0.0, gains=None, noise=1200.0,
-                 amplitude=6000.0, base=40):
+                 amplitude=6000.0, base=40, echoes=None):
         self.rng = np.random.default_rng(seed)
         self.increments = self.rng.integers(0, 4, symbols)
         self.increments[0] = 0
@@ -82,6 +86,7 @@ class Transmission:
         self.noise = noise
         self.amplitude = amplitude
         self.base = base
+        self.echoes = dict(echoes) if echoes else {}
 
         # Symbol centres are placed so that strobes at s = 3 mod 4 read the reference
         # channel at its filter peak, which is where the timing loop starts.
@@ -98,19 +103,26 @@ class Transmission:
 
     def channel_wave(self, channel, first, count):
         n = np.arange(first, first + count, dtype=float)
-        t = n - self.arrival(channel, n)
-        position = (t - self.start) / self.period
-        nearest = np.floor(position).astype(int)
-        baseband = np.zeros(count, dtype=complex)
-        for offset in range(-PULSE_SPAN, PULSE_SPAN + 1):
-            k = nearest + offset
-            valid = (k >= 0) & (k < len(self.symbols))
-            pulse = root_raised_cosine(position[valid] - k[valid])
-            baseband[valid] += self.symbols[k[valid]] * pulse
-        # A delay step moves the envelope alone, so the carrier stays continuous.
-        steady = n - 4.0 * (self.base + self.delays[channel])
-        carrier = np.exp(1j * (2 * math.pi * CARRIER * steady + self.carrier_phases[channel]))
-        wave = self.amplitude * self.gains[channel] * np.real(baseband * carrier)
+        paths = [(0, 1.0)]
+        if channel in self.echoes:
+            paths.append(self.echoes[channel])
+        signal = np.zeros(count)
+        for extra, weight in paths:
+            t = n - self.arrival(channel, n) - 4.0 * extra
+            position = (t - self.start) / self.period
+            nearest = np.floor(position).astype(int)
+            baseband = np.zeros(count, dtype=complex)
+            for offset in range(-PULSE_SPAN, PULSE_SPAN + 1):
+                k = nearest + offset
+                valid = (k >= 0) & (k < len(self.symbols))
+                pulse = root_raised_cosine(position[valid] - k[valid])
+                baseband[valid] += self.symbols[k[valid]] * pulse
+            # A delay step moves the envelope alone, so the carrier stays continuous, and
+            # an echo keeps the carrier phase of the direct path.
+            steady = n - 4.0 * (self.base + self.delays[channel])
+            carrier = np.exp(1j * (2 * math.pi * CARRIER * steady + self.carrier_phases[channel]))
+            signal += weight * np.real(baseband * carrier)
+        wave = self.amplitude * self.gains[channel] * signal
         wave += self.rng.normal(0.0, self.noise, count)
         return np.clip(np.round(wave), -32768, 32767).astype(np.int64)
 
@@ -166,6 +178,53 @@ def random_delays(seed, ref_channel, span=24):
     delays = [int(value) for value in rng.integers(-span, span + 1, CHANNELS)]
     delays[ref_channel] = 0
     return delays
+
+
+# Near ties in the sweep
+def lag_metrics(receiver, anchor, ref, channel):
+    start = anchor + WINDOW_START
+    ref_i = receiver.buffer_i[ref, start:start + WINDOW_LENGTH]
+    ref_q = receiver.buffer_q[ref, start:start + WINDOW_LENGTH]
+    metrics = {}
+    for lag in range(-32, 32):
+        test_i = receiver.buffer_i[channel, start + lag:start + lag + WINDOW_LENGTH]
+        test_q = receiver.buffer_q[channel, start + lag:start + lag + WINDOW_LENGTH]
+        real = int(np.dot(ref_i, test_i) + np.dot(ref_q, test_q))
+        imag = int(np.dot(ref_q, test_i) - np.dot(ref_i, test_q))
+        metrics[lag] = abs(real) + abs(imag)
+    return metrics
+
+
+def tie_margin(receiver, ref, channel, lag):
+    metrics = lag_metrics(receiver, receiver.sweeps[0]["anchor"], ref, channel)
+    best = metrics.pop(lag)
+    return best - max(metrics.values())
+
+
+def tune_echoes(make, channels, low=0.5, high=1.2, most=TIE_MARGIN):
+    """Finds for each channel the echo gain that leaves its lag ahead by 1 to most."""
+    low = dict((channel, low) for channel in channels)
+    high = dict((channel, high) for channel in channels)
+    gains = {}
+    for _ in range(40):
+        trial = dict(gains)
+        for channel in channels:
+            if channel not in gains:
+                trial[channel] = (low[channel] + high[channel]) / 2.0
+        receiver = make(trial)
+        for channel, lag in channels.items():
+            if channel in gains:
+                continue
+            margin = tie_margin(receiver, receiver.config.ref_channel, channel, lag)
+            if margin < 1:
+                high[channel] = trial[channel]
+            elif margin > most:
+                low[channel] = trial[channel]
+            else:
+                gains[channel] = trial[channel]
+        if len(gains) == len(channels):
+            break
+    return gains
 
 
 # Tag faults
@@ -282,11 +341,13 @@ def main():
     check(errors * 50 <= bits, "workload decodes with %d errors in %d bits" % (errors, bits))
     write_case("workload", config, [(words, receiver)],
                [("rate_first_record", first), ("rate_last_record", last),
-                ("rate_symbols_sent", sent), ("bit_errors", errors), ("bits", bits)])
+                ("rate_symbols_sent", sent), ("bit_errors", errors), ("bits", bits),
+                ("lanes", lanes)])
     summary.append(("workload", len(words), len(receiver.host), errors, bits, sets[0]))
 
-    # Drift: slow symbol clock, and four channels that move at sample 300
-    ref = 2
+    # Drift: slow symbol clock, and four channels that move at sample 300.
+    # The reference sits in buffer macro 0, which no other sweeping case reads it from.
+    ref = 1
     delays = random_delays(21, ref)
     steps = [0] * CHANNELS
     for channel, step in ((3, 1), (8, 2), (12, -1), (14, -3)):
@@ -308,20 +369,43 @@ def main():
                 ("rate_symbols_sent", sent), ("bit_errors", errors), ("bits", bits)])
     summary.append(("drift", len(words), len(receiver.host), errors, bits, sets))
 
-    # Delays at both ends of the lag range
+    # Delays at both ends of the lag range.
+    # Nine more channels sit on lane 5 of a pass, each with an echo one sample later that
+    # comes within TIE_MARGIN of the direct path. A reference that lane 4 takes during a
+    # stalled pair reaches lane 5 one pair early, which hands the channel to the echo.
     ref = 9
     delays = random_delays(31, ref, span=20)
     delays[4] = 31
     delays[11] = -32
     delays[0] = 30
     delays[15] = -31
-    transmission = Transmission(33, 200, delays, ref_channel=ref)
+    ties = {}
+    bases = [base for base in lag_bases(lanes)[:-1] if base + 6 < 32 - lanes]
+    for channel, base in zip((1, 2, 3, 5, 6, 7, 8, 10, 12), bases):
+        delays[channel] = base + 5
+        ties[channel] = base + 5
     config = default_config(ref)
+
+    def tied_case(gains):
+        echoes = dict((channel, (1, gain)) for channel, gain in gains.items())
+        transmission = Transmission(33, 200, delays, ref_channel=ref, echoes=echoes)
+        receiver = Receiver(config, lanes)
+        receiver.run(transmission.words(0, 560 * 4))
+        return receiver
+
+    gains = tune_echoes(tied_case, ties)
+    check(len(gains) == len(ties), "delays_edge ties not met on channels %s"
+          % sorted(set(ties) - set(gains)))
+    echoes = dict((channel, (1, gain)) for channel, gain in gains.items())
+    transmission = Transmission(33, 200, delays, ref_channel=ref, echoes=echoes)
     words = transmission.words(0, 560 * 4)
     receiver = Receiver(config, lanes)
     receiver.run(words)
     sets = applied_sets(receiver)
     check(sets == [delays], "delays_edge found %s, made with %s" % (sets, delays))
+    margins = [tie_margin(receiver, ref, channel, lag) for channel, lag in sorted(ties.items())]
+    check(all(1 <= margin <= TIE_MARGIN for margin in margins),
+          "delays_edge tie margins %s" % margins)
     write_case("delays_edge", config, [(words, receiver)], [])
     summary.append(("delays_edge", len(words), len(receiver.host), 0, 0, sets[0]))
 

@@ -2,7 +2,8 @@
 // arbitration. The writer pairs channels 2m and 2m+1 into one word of macro m at the
 // sample index modulo 512 and writes it through port A, holding it for a cycle or more
 // when the detector has that port. The correlator's reference and test reads are granted
-// together, in the request cycle, only when both ports are free.
+// together, in the request cycle, only when both ports are free, and the port state that
+// decides this is registered a cycle ahead from the detector's next requests.
 module arx_bufbank (
     input  wire         clk,
     input  wire         rst_n,
@@ -19,6 +20,8 @@ module arx_bufbank (
     input  wire [71:0]  det_a_addr,
     input  wire [7:0]   det_b_en,
     input  wire [71:0]  det_b_addr,
+    input  wire [7:0]   det_a_en_next,
+    input  wire [7:0]   det_b_en_next,
     output wire [255:0] buf_a_dout,
     output wire [255:0] buf_b_dout,
 
@@ -48,8 +51,6 @@ module arx_bufbank (
     // channel pairing
     reg  [15:0] even_half;
     reg  [31:0] hold_word;
-    reg  [2:0]  hold_macro;
-    reg         hold_valid;
 
     wire        even_arrives = wr_valid & ~wr_channel[0];
     wire        odd_arrives = wr_valid & wr_channel[0];
@@ -63,26 +64,25 @@ module arx_bufbank (
     end
 
     // holding register
-    wire [7:0]  write_go;
-    wire        write_done = |write_go;
+    // hold_pending[m] is set while the held word waits for port A of macro m. Its next
+    // value is formed per macro below and also feeds the registered port state.
+    reg  [7:0]  hold_pending;
+    wire [7:0]  hold_pending_next;
+    reg  [7:0]  write_go;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_word <= 32'd0;
-            hold_macro <= 3'd0;
         end else if (odd_arrives) begin
             hold_word <= {wr_q, wr_i, even_half};
-            hold_macro <= wr_channel[3:1];
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hold_valid <= 1'b0;
-        end else if (odd_arrives) begin
-            hold_valid <= 1'b1;
-        end else if (write_done) begin
-            hold_valid <= 1'b0;
+            hold_pending <= 8'd0;
+        end else begin
+            hold_pending <= hold_pending_next;
         end
     end
 
@@ -103,11 +103,29 @@ module arx_bufbank (
         end
     end
 
-    // port arbitration
-    wire [7:0]  port_a_free;
-    wire [7:0]  port_b_free;
-    wire        ref_port_free = ~xr_ref_en | port_a_free[xr_ref_macro];
-    wire        test_port_free = port_b_free[xr_test_macro];
+    // port state
+    // We register each port's use a cycle ahead, from the detector's next requests and
+    // the writer's next hold, so that the pair grant and the macro selects start from
+    // these flops. That logic has only half a period, up to the falling-edge macro
+    // input registers.
+    reg  [7:0]  port_a_busy;
+    reg  [7:0]  port_b_busy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_a_busy <= 8'd0;
+            port_b_busy <= 8'd0;
+            write_go <= 8'd0;
+        end else begin
+            port_a_busy <= det_a_en_next | hold_pending_next;
+            port_b_busy <= det_b_en_next;
+            write_go <= hold_pending_next & ~det_a_en_next;
+        end
+    end
+
+    // pair grant
+    wire        ref_port_free = ~xr_ref_en | ~port_a_busy[xr_ref_macro];
+    wire        test_port_free = ~port_b_busy[xr_test_macro];
 
     assign xr_grant = xr_req & ref_port_free & test_port_free;
 
@@ -149,19 +167,16 @@ module arx_bufbank (
         for (m = 0; m < 8; m = m + 1) begin : g_macro
             wire        det_a = det_a_en[m];
             wire        det_b = det_b_en[m];
-            wire        writer_wants = hold_valid & (hold_macro == m);
-            wire        writer_a = writer_wants & ~det_a;
-            wire        ref_a = xr_grant & xr_ref_en & (xr_ref_macro == m);
-            wire        test_b = xr_grant & (xr_test_macro == m);
+            wire        ref_a = xr_req & xr_ref_en & (xr_ref_macro == m) & ~port_a_busy[m] & test_port_free;
+            wire        test_b = xr_req & (xr_test_macro == m) & ~port_b_busy[m] & ref_port_free;
 
-            assign write_go[m] = writer_a;
-            assign port_a_free[m] = ~det_a & ~writer_wants;
-            assign port_b_free[m] = ~det_b;
+            assign hold_pending_next[m] = odd_arrives ? (wr_channel[3:1] == m) : (hold_pending[m] & ~write_go[m]);
 
-            wire        a_men = det_a | writer_a | ref_a;
+            wire        a_men = port_a_busy[m] | ref_a;
             wire        a_ren = det_a | ref_a;
-            wire [8:0]  a_addr = det_a ? det_a_addr[9 * m +: 9] : (writer_wants ? wr_index[8:0] : xr_ref_addr);
-            wire        b_men = det_b | test_b;
+            // Exactly one of the three address selects is set in every cycle.
+            wire [8:0]  a_addr = ({9{det_a}} & det_a_addr[9 * m +: 9]) | ({9{write_go[m]}} & wr_index[8:0]) | ({9{~port_a_busy[m]}} & xr_ref_addr);
+            wire        b_men = port_b_busy[m] | test_b;
             wire [8:0]  b_addr = det_b ? det_b_addr[9 * m +: 9] : xr_test_addr;
 
             wire        bist_en_a;
@@ -181,7 +196,7 @@ module arx_bufbank (
                 .clk         (clk),
                 .rst_n       (sys_rst_n),
                 .a_men       (a_men),
-                .a_wen       (writer_a),
+                .a_wen       (write_go[m]),
                 .a_ren       (a_ren),
                 .a_addr      (a_addr),
                 .a_din       (hold_word),

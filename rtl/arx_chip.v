@@ -654,6 +654,8 @@ module arx_chip (
     wire [71:0]  det_a_addr;
     wire [7:0]   det_b_en;
     wire [71:0]  det_b_addr;
+    wire [7:0]   det_a_en_next;
+    wire [7:0]   det_b_en_next;
     wire [255:0] buf_a_dout;
     wire [255:0] buf_b_dout;
     wire         xr_req;
@@ -681,6 +683,8 @@ module arx_chip (
         .det_a_addr        (det_a_addr),
         .det_b_en          (det_b_en),
         .det_b_addr        (det_b_addr),
+        .det_a_en_next     (det_a_en_next),
+        .det_b_en_next     (det_b_en_next),
         .buf_a_dout        (buf_a_dout),
         .buf_b_dout        (buf_b_dout),
         .xr_req            (xr_req),
@@ -832,6 +836,8 @@ module arx_chip (
         .det_a_addr   (det_a_addr),
         .det_b_en     (det_b_en),
         .det_b_addr   (det_b_addr),
+        .det_a_en_next (det_a_en_next),
+        .det_b_en_next (det_b_en_next),
         .buf_a_dout   (buf_a_dout),
         .buf_b_dout   (buf_b_dout),
         .snr_rd       (snr_rd),

@@ -2,9 +2,9 @@
 // mid-symbol samples of all 16 channels at their aligned offsets, one group of four
 // channels per cycle, and push each group through a four-channel pipeline: products
 // with the held previous sample, SNR weighting, a four-way sum and a group
-// accumulator. The summed timing error is ready in cycle 13 after the strobe, the
-// soft symbol goes out in cycle 16, and the raw products are then passed to the SNR
-// estimator one channel every four cycles.
+// accumulator. The summed timing error is ready in cycle 15 after the strobe and the
+// soft symbol goes out in cycle 18, while the raw products go to the SNR estimator one
+// channel every four cycles from cycle 13.
 module arx_detector (
     input  wire               clk,
     input  wire               rst_n,
@@ -14,10 +14,12 @@ module arx_detector (
     input  wire               apply_ready,
     input  wire [95:0]        next_delays,
     output wire               apply_taken,
-    output reg  [7:0]         det_a_en,
-    output reg  [71:0]        det_a_addr,
-    output reg  [7:0]         det_b_en,
-    output reg  [71:0]        det_b_addr,
+    output wire [7:0]         det_a_en,
+    output wire [71:0]        det_a_addr,
+    output wire [7:0]         det_b_en,
+    output wire [71:0]        det_b_addr,
+    output wire [7:0]         det_a_en_next,
+    output wire [7:0]         det_b_en_next,
     input  wire [255:0]       buf_a_dout,
     input  wire [255:0]       buf_b_dout,
     output wire               snr_rd,
@@ -40,7 +42,7 @@ module arx_detector (
 
     // schedule counter
     // count is the cycle number after the strobe, 0 when idle.
-    localparam LAST_CYCLE = 7'd72;
+    localparam LAST_CYCLE = 7'd73;
 
     reg [6:0] count;
 
@@ -55,16 +57,37 @@ module arx_detector (
             count <= count + 7'd1;
     end
 
-    wire [6:0] spine_cycle = count - 7'd2;
-    wire [6:0] align_cycle = count - 7'd3;
-    wire [6:0] entry_cycle = count - 7'd4;
+    // stage flags
+    // Group g is in the spine register stage in cycle g + 3, and every later stage
+    // follows one cycle behind. The flags are registers so that no count compare
+    // reaches the wide enables.
+    reg       spine_load;
+    reg       align_load;
+    reg       entry_load;
+    reg       sum_load;
+    reg [1:0] spine_group;
+    reg [1:0] align_group;
+    reg [1:0] entry_group;
 
-    wire       spine_load = (count >= 7'd2) && (count <= 7'd5);
-    wire       align_load = (count >= 7'd3) && (count <= 7'd6);
-    wire       entry_load = (count >= 7'd4) && (count <= 7'd7);
-    wire       sum_load = (count >= 7'd5) && (count <= 7'd8);
-    wire [1:0] spine_group = spine_cycle[1:0];
-    wire [1:0] align_group = align_cycle[1:0];
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spine_load <= 1'b0;
+            align_load <= 1'b0;
+            entry_load <= 1'b0;
+            sum_load <= 1'b0;
+            spine_group <= 2'd0;
+            align_group <= 2'd0;
+            entry_group <= 2'd0;
+        end else begin
+            spine_load <= (count >= 7'd2) && (count <= 7'd5);
+            align_load <= spine_load;
+            entry_load <= align_load;
+            sum_load <= entry_load;
+            spine_group <= count[1:0] - 2'd2;
+            align_group <= spine_group;
+            entry_group <= align_group;
+        end
+    end
 
     // delay hand-over
     reg [95:0] delays_q;
@@ -73,6 +96,7 @@ module arx_detector (
     reg [8:0]  mid_base;
 
     wire        apply = strobe & apply_ready;
+    wire [8:0]  ontime_start = strobe_index[8:0] - 9'd40;
     wire [95:0] delays_now = apply ? next_delays : delays_q;
 
     assign apply_taken = apply;
@@ -89,7 +113,7 @@ module arx_detector (
         end else if (strobe) begin
             delays_q <= delays_now;
             sym_applied <= apply;
-            ontime_base <= strobe_index[8:0] - 9'd40;
+            ontime_base <= ontime_start;
             mid_base <= strobe_index[8:0] - 9'd42;
             for (c = 0; c < 16; c = c + 1)
                 changed[c] <= apply && (next_delays[6 * c +: 6] != delays_q[6 * c +: 6]);
@@ -97,43 +121,67 @@ module arx_detector (
     end
 
     // buffer read requests
-    // Group 0 reads in the strobe cycle itself, so its on-time address is formed
-    // from strobe_index and the delay mux without a register in between.
-    reg [8:0] offset;
-    reg       ontime_issue;
-    reg       mid_issue;
+    // Every request leaves from a register. The one for cycle c is formed in cycle
+    // c - 1, so group 0's on-time request is formed in the strobe cycle from
+    // strobe_index and goes out in cycle 1. The addresses are selected on idle, a
+    // register that is set while count is 0, rather than on strobe. An address without
+    // its enable is never used, and this keeps the strobe out of the address adders.
+    reg [3:0] request_phase;
+    reg       idle;
 
-    always @(*) begin : read_requests
-        integer m;
-        integer group;
-        det_a_en = 8'd0;
-        det_b_en = 8'd0;
-        det_a_addr = 72'd0;
-        det_b_addr = 72'd0;
-        for (m = 0; m < 8; m = m + 1) begin
-            group = m / 2;
-            ontime_issue = (group == 0) ? strobe : (count == group[6:0]);
-            mid_issue = (count == group[6:0] + 7'd1);
-            det_a_en[m] = ontime_issue | mid_issue;
-            det_b_en[m] = ontime_issue | mid_issue;
-
-            offset = {{3{delays_now[12 * m + 5]}}, delays_now[12 * m +: 6]};
-            if (strobe)
-                det_a_addr[9 * m +: 9] = strobe_index[8:0] - 9'd40 + offset;
-            else if (mid_issue)
-                det_a_addr[9 * m +: 9] = mid_base + offset;
-            else
-                det_a_addr[9 * m +: 9] = ontime_base + offset;
-
-            offset = {{3{delays_now[12 * m + 11]}}, delays_now[12 * m + 6 +: 6]};
-            if (strobe)
-                det_b_addr[9 * m +: 9] = strobe_index[8:0] - 9'd40 + offset;
-            else if (mid_issue)
-                det_b_addr[9 * m +: 9] = mid_base + offset;
-            else
-                det_b_addr[9 * m +: 9] = ontime_base + offset;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_phase <= 4'd0;
+            idle <= 1'b1;
+        end else begin
+            request_phase <= {request_phase[2:0], strobe};
+            idle <= !strobe && ((count == 7'd0) || (count == LAST_CYCLE));
         end
     end
+
+    wire [95:0] request_delays = (idle & apply_ready) ? next_delays : delays_q;
+
+    genvar m;
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : g_request
+            wire       ontime_next;
+            wire       mid_next = request_phase[m / 2];
+
+            if (m < 2) begin : g_first
+                assign ontime_next = strobe;
+            end else begin : g_later
+                assign ontime_next = request_phase[m / 2 - 1];
+            end
+
+            wire [8:0] base = idle ? ontime_start : (mid_next ? mid_base : ontime_base);
+            wire [8:0] offset_a = {{3{request_delays[12 * m + 5]}}, request_delays[12 * m +: 6]};
+            wire [8:0] offset_b = {{3{request_delays[12 * m + 11]}}, request_delays[12 * m + 6 +: 6]};
+
+            wire       request_next = ontime_next | mid_next;
+            reg        request_en;
+            reg [8:0]  request_a_addr;
+            reg [8:0]  request_b_addr;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    request_en <= 1'b0;
+                    request_a_addr <= 9'd0;
+                    request_b_addr <= 9'd0;
+                end else begin
+                    request_en <= request_next;
+                    request_a_addr <= base + offset_a;
+                    request_b_addr <= base + offset_b;
+                end
+            end
+
+            assign det_a_en[m] = request_en;
+            assign det_b_en[m] = request_en;
+            assign det_a_en_next[m] = request_next;
+            assign det_b_en_next[m] = request_next;
+            assign det_a_addr[9 * m +: 9] = request_a_addr;
+            assign det_b_addr[9 * m +: 9] = request_b_addr;
+        end
+    endgenerate
 
     // spine register
     // Channel 4g+j sits on port A (j even) or B (j odd) of macro 2g + j/2, in the
@@ -202,7 +250,16 @@ module arx_detector (
     assign snr_rd = spine_load;
     assign snr_group = spine_group;
 
-    wire [3:0] entry_changed = changed[4 * entry_cycle[1:0] +: 4];
+    reg [3:0] entry_changed;
+
+    always @(*) begin
+        case (entry_group)
+            2'd0: entry_changed = changed[3:0];
+            2'd1: entry_changed = changed[7:4];
+            2'd2: entry_changed = changed[11:8];
+            default: entry_changed = changed[15:12];
+        endcase
+    end
 
     reg [31:0] entry_weights;
 
@@ -222,17 +279,18 @@ module arx_detector (
     reg signed [16:0] product_ei [0:3];
     reg signed [16:0] product_eq [0:3];
 
+    // From here on the pipeline registers load on every cycle. Their inputs hold still
+    // outside a strobe's window, and the load flags only pick out the cycles in which
+    // a group is present.
     always @(posedge clk) begin : product_stage
         integer j;
-        if (entry_load) begin
-            for (j = 0; j < 4; j = j + 1) begin
-                product_ii[j] <= $signed(align_current[16 * j +: 8]) * $signed(align_previous[16 * j +: 8]);
-                product_qq[j] <= $signed(align_current[16 * j + 8 +: 8]) * $signed(align_previous[16 * j + 8 +: 8]);
-                product_qi[j] <= $signed(align_current[16 * j + 8 +: 8]) * $signed(align_previous[16 * j +: 8]);
-                product_iq[j] <= $signed(align_current[16 * j +: 8]) * $signed(align_previous[16 * j + 8 +: 8]);
-                product_ei[j] <= $signed(align_diff[18 * j +: 9]) * $signed(align_mid[16 * j +: 8]);
-                product_eq[j] <= $signed(align_diff[18 * j + 9 +: 9]) * $signed(align_mid[16 * j + 8 +: 8]);
-            end
+        for (j = 0; j < 4; j = j + 1) begin
+            product_ii[j] <= $signed(align_current[16 * j +: 8]) * $signed(align_previous[16 * j +: 8]);
+            product_qq[j] <= $signed(align_current[16 * j + 8 +: 8]) * $signed(align_previous[16 * j + 8 +: 8]);
+            product_qi[j] <= $signed(align_current[16 * j + 8 +: 8]) * $signed(align_previous[16 * j +: 8]);
+            product_iq[j] <= $signed(align_current[16 * j +: 8]) * $signed(align_previous[16 * j + 8 +: 8]);
+            product_ei[j] <= $signed(align_diff[18 * j +: 9]) * $signed(align_mid[16 * j +: 8]);
+            product_eq[j] <= $signed(align_diff[18 * j + 9 +: 9]) * $signed(align_mid[16 * j + 8 +: 8]);
         end
     end
 
@@ -245,24 +303,62 @@ module arx_detector (
 
     always @(posedge clk) begin : sum_stage
         integer j;
-        if (sum_load) begin
-            sum_weights <= entry_weights;
-            for (j = 0; j < 4; j = j + 1) begin
-                channel_re[j] <= product_ii[j] + product_qq[j];
-                channel_im[j] <= product_qi[j] - product_iq[j];
-                channel_err[j] <= product_ei[j] + product_eq[j];
-            end
+        sum_weights <= entry_weights;
+        for (j = 0; j < 4; j = j + 1) begin
+            channel_re[j] <= product_ii[j] + product_qq[j];
+            channel_im[j] <= product_qi[j] - product_iq[j];
+            channel_err[j] <= product_ei[j] + product_eq[j];
         end
     end
 
-    // weighting, partial products
-    // The weight multiplies are split at bit 9 of the product so that each stage is
-    // one 8x9 multiply.
+    // weighting
+    // Each weight multiply is split at bit 9 of the product and again at the nibbles of
+    // the weight, so that a stage holds one 4x9 multiply or one short add.
+    reg        weight_join_load;
     reg        weight_high_load;
     reg        group_sum_load;
     reg        accumulate_load;
     reg        accumulate_first;
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weight_low_load <= 1'b0;
+            weight_join_load <= 1'b0;
+            weight_high_load <= 1'b0;
+            group_sum_load <= 1'b0;
+            accumulate_load <= 1'b0;
+            accumulate_first <= 1'b0;
+        end else begin
+            weight_low_load <= sum_load;
+            weight_join_load <= weight_low_load;
+            weight_high_load <= weight_join_load;
+            group_sum_load <= weight_high_load;
+            accumulate_load <= group_sum_load;
+            accumulate_first <= group_sum_load && (count == 7'd10);
+        end
+    end
+
+    // nibble products, channel j and weight nibble n at index 2j + n
+    reg        [12:0] nibble_re_low [0:7];
+    reg signed [11:0] nibble_re_high [0:7];
+    reg        [12:0] nibble_im_low [0:7];
+    reg signed [11:0] nibble_im_high [0:7];
+    reg        [12:0] nibble_err_low [0:7];
+    reg signed [12:0] nibble_err_high [0:7];
+
+    always @(posedge clk) begin : weight_nibble
+        integer k;
+        for (k = 0; k < 8; k = k + 1) begin
+            nibble_re_low[k] <= sum_weights[4 * k +: 4] * channel_re[k / 2][8:0];
+            nibble_re_high[k] <= $signed({1'b0, sum_weights[4 * k +: 4]}) * $signed(channel_re[k / 2][16:9]);
+            nibble_im_low[k] <= sum_weights[4 * k +: 4] * channel_im[k / 2][8:0];
+            nibble_im_high[k] <= $signed({1'b0, sum_weights[4 * k +: 4]}) * $signed(channel_im[k / 2][16:9]);
+            nibble_err_low[k] <= sum_weights[4 * k +: 4] * channel_err[k / 2][8:0];
+            nibble_err_high[k] <= $signed({1'b0, sum_weights[4 * k +: 4]}) * $signed(channel_err[k / 2][17:9]);
+        end
+    end
+
+    // weighted high and low parts
     reg        [16:0] weighted_re_low [0:3];
     reg signed [16:0] weighted_re_high [0:3];
     reg        [16:0] weighted_im_low [0:3];
@@ -270,50 +366,36 @@ module arx_detector (
     reg        [16:0] weighted_err_low [0:3];
     reg signed [17:0] weighted_err_high [0:3];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            weight_low_load <= 1'b0;
-            weight_high_load <= 1'b0;
-            group_sum_load <= 1'b0;
-            accumulate_load <= 1'b0;
-            accumulate_first <= 1'b0;
-        end else begin
-            weight_low_load <= sum_load;
-            weight_high_load <= weight_low_load;
-            group_sum_load <= weight_high_load;
-            accumulate_load <= group_sum_load;
-            accumulate_first <= group_sum_load && (count == 7'd8);
+    always @(posedge clk) begin : weight_join
+        integer j;
+        for (j = 0; j < 4; j = j + 1) begin
+            weighted_re_low[j] <= nibble_re_low[2 * j] + {nibble_re_low[2 * j + 1], 4'd0};
+            weighted_re_high[j] <= nibble_re_high[2 * j] + (nibble_re_high[2 * j + 1] <<< 4);
+            weighted_im_low[j] <= nibble_im_low[2 * j] + {nibble_im_low[2 * j + 1], 4'd0};
+            weighted_im_high[j] <= nibble_im_high[2 * j] + (nibble_im_high[2 * j + 1] <<< 4);
+            weighted_err_low[j] <= nibble_err_low[2 * j] + {nibble_err_low[2 * j + 1], 4'd0};
+            weighted_err_high[j] <= nibble_err_high[2 * j] + (nibble_err_high[2 * j + 1] <<< 4);
         end
     end
 
-    always @(posedge clk) begin : weight_partial
-        integer j;
-        if (weight_low_load) begin
-            for (j = 0; j < 4; j = j + 1) begin
-                weighted_re_low[j] <= sum_weights[8 * j +: 8] * channel_re[j][8:0];
-                weighted_re_high[j] <= $signed({1'b0, sum_weights[8 * j +: 8]}) * $signed(channel_re[j][16:9]);
-                weighted_im_low[j] <= sum_weights[8 * j +: 8] * channel_im[j][8:0];
-                weighted_im_high[j] <= $signed({1'b0, sum_weights[8 * j +: 8]}) * $signed(channel_im[j][16:9]);
-                weighted_err_low[j] <= sum_weights[8 * j +: 8] * channel_err[j][8:0];
-                weighted_err_high[j] <= $signed({1'b0, sum_weights[8 * j +: 8]}) * $signed(channel_err[j][17:9]);
-            end
-        end
-    end
+    // high and low sums
+    // The high and low partial products are summed over the group apart and joined
+    // in the next stage, so that no stage holds more than two short carry chains.
+    // The result is exact, because every sum fits its register.
+    reg signed [17:0] high_re;
+    reg signed [17:0] high_im;
+    reg signed [18:0] high_err;
+    reg        [18:0] low_re;
+    reg        [18:0] low_im;
+    reg        [18:0] low_err;
 
-    // weighting, recombined
-    reg signed [24:0] weighted_re [0:3];
-    reg signed [24:0] weighted_im [0:3];
-    reg signed [25:0] weighted_err [0:3];
-
-    always @(posedge clk) begin : weight_combine
-        integer j;
-        if (weight_high_load) begin
-            for (j = 0; j < 4; j = j + 1) begin
-                weighted_re[j] <= {weighted_re_high[j][15:0], 9'd0} + {8'd0, weighted_re_low[j]};
-                weighted_im[j] <= {weighted_im_high[j][15:0], 9'd0} + {8'd0, weighted_im_low[j]};
-                weighted_err[j] <= {weighted_err_high[j][16:0], 9'd0} + {9'd0, weighted_err_low[j]};
-            end
-        end
+    always @(posedge clk) begin
+        high_re <= (weighted_re_high[0] + weighted_re_high[1]) + (weighted_re_high[2] + weighted_re_high[3]);
+        high_im <= (weighted_im_high[0] + weighted_im_high[1]) + (weighted_im_high[2] + weighted_im_high[3]);
+        high_err <= (weighted_err_high[0] + weighted_err_high[1]) + (weighted_err_high[2] + weighted_err_high[3]);
+        low_re <= (weighted_re_low[0] + weighted_re_low[1]) + (weighted_re_low[2] + weighted_re_low[3]);
+        low_im <= (weighted_im_low[0] + weighted_im_low[1]) + (weighted_im_low[2] + weighted_im_low[3]);
+        low_err <= (weighted_err_low[0] + weighted_err_low[1]) + (weighted_err_low[2] + weighted_err_low[3]);
     end
 
     // four-way sum
@@ -322,11 +404,9 @@ module arx_detector (
     reg signed [27:0] group_err;
 
     always @(posedge clk) begin
-        if (group_sum_load) begin
-            group_re <= (weighted_re[0] + weighted_re[1]) + (weighted_re[2] + weighted_re[3]);
-            group_im <= (weighted_im[0] + weighted_im[1]) + (weighted_im[2] + weighted_im[3]);
-            group_err <= (weighted_err[0] + weighted_err[1]) + (weighted_err[2] + weighted_err[3]);
-        end
+        group_re <= {high_re, 9'd0} + {8'd0, low_re};
+        group_im <= {high_im, 9'd0} + {8'd0, low_im};
+        group_err <= {high_err, 9'd0} + {9'd0, low_err};
     end
 
     // group accumulator
@@ -377,9 +457,9 @@ module arx_detector (
             sym_i <= 8'd0;
             sym_q <= 8'd0;
         end else begin
-            err_valid <= (count == 7'd12);
-            sym_valid <= (count == 7'd15);
-            if (count == 7'd13) begin
+            err_valid <= (count == 7'd14);
+            sym_valid <= (count == 7'd17);
+            if (count == 7'd15) begin
                 sym_i <= saturate_8(shifted_re);
                 sym_q <= saturate_8(shifted_im);
             end
@@ -387,10 +467,10 @@ module arx_detector (
     end
 
     // products to the SNR estimator
-    // Channel k goes out in cycle 12 + 4k, which gives the estimator time for its
+    // Channel k goes out in cycle 13 + 4k, which gives the estimator time for its
     // read, update and write of one state word between two products.
-    wire [6:0] emit_cycle = count - 7'd11;
-    wire       emit_load = (count >= 7'd11) && (count <= 7'd71) && (emit_cycle[1:0] == 2'b00);
+    wire [6:0] emit_cycle = count - 7'd12;
+    wire       emit_load = (count >= 7'd12) && (count <= 7'd72) && (emit_cycle[1:0] == 2'b00);
     wire [3:0] emit_channel = emit_cycle[5:2];
 
     // products kept for the SNR estimator

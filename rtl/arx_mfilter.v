@@ -235,8 +235,13 @@ module arx_mfilter (
 
     always @(posedge clk) begin
         if (product_valid) begin
-            sum_i <= (product_first ? 30'sd0 : sum_i) + term_i;
-            sum_q <= (product_first ? 30'sd0 : sum_q) + term_q;
+            if (product_first) begin
+                sum_i <= term_i;
+                sum_q <= term_q;
+            end else begin
+                sum_i <= sum_i + term_i;
+                sum_q <= sum_q + term_q;
+            end
         end
 
         if (product_valid && product_last) begin

@@ -4,7 +4,7 @@
 // finished set is offered to the detector from sample A + 112 on, and a sweep that is
 // still running at a processed strobe from that point is aborted and counted.
 module arx_sweep #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -4,7 +4,7 @@
 // metric over its passes, and the pass that reaches lag +31 sends it. The lanes run on a
 // gated clock that is on only while a pass is streaming.
 module arx_xcorr #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -115,6 +115,9 @@ module arx_xcorr #(
     reg product_valid;
     reg product_first;
     reg product_last;
+    reg addend_valid;
+    reg addend_first;
+    reg addend_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -124,6 +127,9 @@ module arx_xcorr #(
             product_valid <= 1'b0;
             product_first <= 1'b0;
             product_last <= 1'b0;
+            addend_valid <= 1'b0;
+            addend_first <= 1'b0;
+            addend_last <= 1'b0;
         end else begin
             operand_valid <= pair_valid;
             operand_first <= pair_first;
@@ -131,10 +137,13 @@ module arx_xcorr #(
             product_valid <= operand_valid;
             product_first <= operand_first;
             product_last <= operand_last;
+            addend_valid <= product_valid;
+            addend_first <= product_first;
+            addend_last <= product_last;
         end
     end
 
-    wire pass_end = product_valid & product_last;
+    wire pass_end = addend_valid & addend_last;
 
     // lane clock
     reg  lanes_on;
@@ -156,15 +165,6 @@ module arx_xcorr #(
         .test_en (scan_en),
         .gclk    (lane_clk)
     );
-
-    // broadcast test sample
-    reg [15:0] operand_test;
-
-    always @(posedge lane_clk) begin
-        if (pair_valid) begin
-            operand_test <= pair_test;
-        end
-    end
 
     // lanes
     // verilator lint_off UNUSEDSIGNAL
@@ -192,9 +192,9 @@ module arx_xcorr #(
                 .pair_valid    (pair_valid),
                 .pair_clear    (clear),
                 .ref_in        (ref_in),
-                .test_sample   (operand_test),
-                .product_valid (product_valid),
-                .product_first (product_first),
+                .test_in       (pair_test),
+                .addend_valid  (addend_valid),
+                .addend_first  (addend_first),
                 .ref_sample    (lane_ref[16*lane +: 16]),
                 .sum_re        (lane_sum_re[25*lane +: 25]),
                 .sum_im        (lane_sum_im[25*lane +: 25])

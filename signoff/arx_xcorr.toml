@@ -2,10 +2,13 @@
 include = "signoff/arx_xcorr.limits.toml"
 design = "designs/arx_xcorr.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/arx_xcorr/1_synth.v"
-odb = "build/arx_xcorr/6_final.odb"
-gds = "build/arx_xcorr/6_final.gds"
+synth = "$build/arx_xcorr/1_synth.v"
+odb = "$build/arx_xcorr/6_final.odb"
+gds = "$build/arx_xcorr/6_final.gds"
 
 # The partition is tested where it stands, by the top's bench, which needs the pads'
 # Liberty and the macros' models
@@ -47,3 +50,81 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tb/models/arx_sram_mode
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v", "tb/models/arx_sram_model_core.v"]
+
+# Scan capture
+# Capture runs the partition on the 25 MHz scan clock, so its functional paths are timed
+# for setup and hold at that period.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# Port budgets
+# Every port is registered on both sides, so each crossing is one period from register
+# to register. The top's share is 5 ns, because its side runs from the spine to the
+# partition's pin edge, while the partition's port registers stand beside its pins and
+# need the remaining 3.4 ns. The same figures hold in every mode.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "xc_valid"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "xc_first"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "xc_last"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "xc_ref*"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "xc_test*"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "xc_lag_base*"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "xc_channel*"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "xc_delay_*"
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "xc_busy"
+output_ns = [0.0, 5.0]
+load_ff = 10

@@ -429,13 +429,8 @@ module arx_tb;
     // register ring
     real ring_frame_end = 0.0;
 
-    task automatic ring_frame(input logic [255:0] frame, output logic [255:0] readback);
-        @(posedge ring_clk);
-        #20;
-        ring_en = 1'b0;
-        repeat (4)
-            @(posedge ring_clk);
-        #20;
+    // Shifts one frame, starting 20 ns after a ring_clk edge that the caller has waited for.
+    task automatic ring_shift(input logic [255:0] frame, output logic [255:0] readback);
         for (int i = 0; i < 256; i++) begin
             ring_en = 1'b1;
             ring_din = frame[i];
@@ -449,6 +444,16 @@ module arx_tb;
         @(posedge ring_clk);
         ring_frame_end = $realtime;
         #20;
+    endtask
+
+    task automatic ring_frame(input logic [255:0] frame, output logic [255:0] readback);
+        @(posedge ring_clk);
+        #20;
+        ring_en = 1'b0;
+        repeat (4)
+            @(posedge ring_clk);
+        #20;
+        ring_shift(frame, readback);
     endtask
 
     task automatic check_config(input logic [255:0] readback, input logic [255:0] expected);
@@ -617,28 +622,36 @@ module arx_tb;
         cycles = capture_core_cycles - started;
     endtask
 
-    task automatic check_mbist(input logic [STATUS_LENGTH-1:0] status, input int fault_macro,
-                               input int fault_address);
+    // Macros 0 to 7 are the 512x32 buffers and macro 8 the 256x32 filter history.
+    task automatic check_mbist(input logic [STATUS_LENGTH-1:0] status, input logic [MACROS-1:0] failing,
+                               input int address_512, input int address_256,
+                               input logic port_512, input logic port_256);
         for (int macro = 0; macro < MACROS; macro++) begin
             logic failed_macro;
             logic port;
             logic [8:0] address;
+            int expected_address;
+            logic expected_port;
 
             failed_macro = status[2 + 11 * macro];
             port = status[3 + 11 * macro];
             address = status[4 + 11 * macro +: 9];
-            if (macro == fault_macro) begin
+            expected_address = (macro < 8) ? address_512 : address_256;
+            expected_port = (macro < 8) ? port_512 : port_256;
+            if (failing[macro]) begin
                 if (failed_macro !== 1'b1)
                     fail($sformatf("MBIST macro %0d passed, expected a failure", macro));
-                // port A is tested first, so the stuck bit is found there
-                if (port !== 1'b0 || address !== 9'(fault_address))
-                    fail($sformatf("MBIST macro %0d failed on port %b at %0d, expected port 0 at %0d",
-                                   macro, port, address, fault_address));
-            end else if (failed_macro !== 1'b0) begin
-                fail($sformatf("MBIST macro %0d failed on port %b at %0d", macro, port, address));
+                // Port A is tested first. A stuck bit seen on both ports is found there, and
+                // the port B pass, which fails at the same word again, must not overwrite it.
+                if (port !== expected_port || address !== 9'(expected_address))
+                    fail($sformatf("MBIST macro %0d failed on port %b at %0d, expected port %b at %0d",
+                                   macro, port, address, expected_port, expected_address));
+            end else if (failed_macro !== 1'b0 || port !== 1'b0 || address !== 9'd0) begin
+                fail($sformatf("MBIST macro %0d reads fail %b port %b address %0d, expected a pass",
+                               macro, failed_macro, port, address));
             end
         end
-        if (status[1] !== (fault_macro >= 0))
+        if (status[1] !== (failing != '0))
             fail($sformatf("MBIST fail bit %b", status[1]));
     endtask
 
@@ -658,6 +671,30 @@ module arx_tb;
     // runs
     bit status_read = 1'b0;
 
+    // A sweep streams 255 + LANES pairs per pass, over ceil(64 / LANES) passes for each of
+    // the 15 test channels, so stalls can only lengthen it. It must also end before the
+    // apply point 112 samples after its anchor, or it would be dropped and give no delay
+    // record. A count that ran on from the sweep before would pass that bound. The case
+    // gives LANES, since the bench cannot read the design's parameter.
+    task automatic check_sweep_cycles(input int sweep, input logic [15:0] cycles);
+        int  lanes;
+        int  lower;
+        int  upper;
+        real sample_ns;
+
+        if (!case_value.exists("lanes"))
+            fail("case.txt gives no lanes, so sweep_cycles cannot be bounded");
+        lanes = case_value["lanes"];
+        lower = 15 * ((64 + lanes - 1) / lanes) * (255 + lanes);
+        sample_ns = 4.0 * adc_period * adc_frame_cycles;
+        upper = int'(112.0 * sample_ns / core_period);
+        note($sformatf("sweep_cycles %0d after delay record %0d, bounds %0d to %0d at %0d lanes",
+                       cycles, sweep, lower, upper, lanes));
+        if (cycles < lower || cycles > upper)
+            fail($sformatf("sweep_cycles %0d after delay record %0d, outside %0d to %0d", cycles,
+                           sweep, lower, upper));
+    endtask
+
     task automatic run_stream(input string case_name, input bit measure);
         logic [31:0] status;
 
@@ -674,8 +711,10 @@ module arx_tb;
                     wait (delay_records > 0);
                     read_status(status);
                     $display("FIGURE sweep_cycles %0d", status[15:0]);
-                    if (status[15:0] == 16'd0)
-                        fail("sweep_cycles is zero after the first delay record");
+                    check_sweep_cycles(1, status[15:0]);
+                    wait (delay_records > 1);
+                    read_status(status);
+                    check_sweep_cycles(2, status[15:0]);
                     status_read = 1'b1;
                 end
             join_none
@@ -688,8 +727,9 @@ module arx_tb;
         if (measure) begin
             real rate;
 
-            if (delay_records == 0)
-                fail("no delay record, so sweep_cycles was not read");
+            if (delay_records < 2)
+                fail($sformatf("%0d delay records, so the second sweep_cycles was not read",
+                               delay_records));
             wait (status_read);
             rate = 62.5 * rate_records / case_value["rate_symbols_sent"];
             note($sformatf("%0d symbol records in the window, %0d symbols sent", rate_records,
@@ -724,6 +764,12 @@ module arx_tb;
             fail("reset case needs two segments");
         power_up();
         configure();
+
+        // a third frame leaves the ring's frame toggle set when rst_n falls
+        if (kind == "rst") begin
+            ring_frame(config_frame, readback);
+            check_config(readback, config_frame);
+        end
         ir_load(OP_BYPASS);
         host_begin_segment(0);
         adc_send(0, case_value["words0"]);
@@ -738,23 +784,20 @@ module arx_tb;
 
         if (kind == "rst") begin
             wait_record_start(40_000.0);
+
+            // The board runs ring_clk only during transfers, so the ring sees no edge
+            // from before rst_n falls until after it rises.
+            ring_run = 1'b0;
             #(12.0 * core_period + 0.37);
             rst_n = 1'b0;
             #(core_period);
             host_quiet = 1'b1;
-            note("rst_n asserted");
-
-            // shifts during rst_n must be ignored
-            @(posedge ring_clk);
-            #20;
-            ring_en = 1'b1;
-            ring_din = 1'b1;
-            repeat (8)
-                @(posedge ring_clk);
-            #20;
-            ring_en = 1'b0;
-            ring_din = 1'b0;
+            core_run = 1'b0;
+            note("ring_clk stopped, rst_n asserted, core_clk stopped");
             #2000;
+            if (ring_dout !== 1'b0 || host_valid !== 1'b0 || host_clk !== 1'b0)
+                fail($sformatf("ring_dout %b host_valid %b host_clk %b during rst_n", ring_dout,
+                               host_valid, host_clk));
 
             // Release just after a tag 0 is launched, so that it lands on the first adc_clk
             // edge. Taken as a start of instant, it would shift every later sample.
@@ -763,7 +806,6 @@ module arx_tb;
             while (adc_tag != 4'd0);
             #7.3;
             rst_n = 1'b1;
-            reset_end = $realtime;
             @(posedge adc_clk);
             adc_stop();
             note("rst_n released with an ADC word on the first adc_clk edge");
@@ -773,7 +815,20 @@ module arx_tb;
             if (data_out[0] !== 1'b0 || data_out[32:1] !== pattern)
                 fail("TAP lost BYPASS across rst_n");
 
-            configure();
+            // Exactly four idle edges, the least that the ring allows, come before the frame,
+            // and it is written before core_clk starts again. The core must still take it,
+            // because it sees a frame end by a change of the toggle from its reset value.
+            ring_en = 1'b0;
+            ring_run = 1'b1;
+            repeat (4)
+                @(posedge ring_clk);
+            #20;
+            ring_shift(config_frame, readback);
+            if (readback !== '0)
+                fail($sformatf("first readback after rst_n is %h, expected zero", readback));
+            core_run = 1'b1;
+            reset_end = $realtime;
+            note("four idle ring_clk edges and one frame with core_clk stopped, core_clk restarted");
         end else if (kind == "soft") begin
             soft_frame = config_frame;
             soft_frame[0] = 1'b1;
@@ -814,7 +869,7 @@ module arx_tb;
             adc_stop();
             reset_end = $realtime;
             mbist_read(status);
-            check_mbist(status, -1, 0);
+            check_mbist(status, '0, 0, 0, 1'b0, 1'b0);
             note($sformatf("MBIST in traffic done after %0d core cycles", cycles));
         end
 
@@ -832,6 +887,27 @@ module arx_tb;
         adc_wait_sent();
         adc_stop();
         host_wait_segment(1);
+
+        if (kind == "rst") begin
+            ring_frame(config_frame, readback);
+            check_config(readback, config_frame);
+
+            // shifts during rst_n, with ring_clk running, must be ignored
+            rst_n = 1'b0;
+            #300;
+            @(posedge ring_clk);
+            #20;
+            ring_en = 1'b1;
+            ring_din = 1'b1;
+            repeat (8)
+                @(posedge ring_clk);
+            #20;
+            ring_en = 1'b0;
+            ring_din = 1'b0;
+            #300;
+            rst_n = 1'b1;
+            configure();
+        end
     endtask
 
     task automatic run_reset_trst();
@@ -1216,6 +1292,94 @@ module arx_tb;
             fail($sformatf("host_clk gave %0d edges in 1 us after EXTEST", edges));
         host_timing_on = 1'b1;
         check_idcode_then("IDCODE after EXTEST");
+
+        run_test_mode();
+    endtask
+
+    // In test mode core_clk clocks the ring and the ADC pins. Inputs change on the falling
+    // edge, and ring_dout is read just before the rising edge that shifts it on.
+    task automatic core_ring_frame(input logic [255:0] frame, output logic [255:0] readback);
+        @(negedge core_clk);
+        ring_en = 1'b0;
+        repeat (8)
+            @(negedge core_clk);
+        for (int i = 0; i < 256; i++) begin
+            ring_en = 1'b1;
+            ring_din = frame[i];
+            #(core_period / 2.0 - 2.0);
+            readback[i] = ring_dout;
+            @(negedge core_clk);
+        end
+        ring_en = 1'b0;
+        ring_din = 1'b0;
+        repeat (8)
+            @(negedge core_clk);
+    endtask
+
+    // Scan capture: test_mode high, scan_en low, core_clk at 25 MHz, adc_clk and ring_clk
+    // held low. Words with tag 5 arrive outside any instant, so each one is dropped and
+    // counted, which only happens if core_clk reaches the ADC pin registers.
+    task automatic run_test_mode();
+        logic [255:0] frame;
+        logic [255:0] readback;
+        logic [31:0] expected_status;
+        real saved_period;
+        int words;
+
+        host_timing_on = 1'b0;
+        rst_n = 1'b0;
+        adc_run = 1'b0;
+        ring_run = 1'b0;
+        saved_period = core_period;
+        core_period = 40.0;
+        #200;
+        test_mode = 1'b1;
+        scan_en = 1'b0;
+        #200;
+        @(negedge core_clk);
+        rst_n = 1'b1;
+
+        // the memory clear must end before the words come
+        repeat (700)
+            @(negedge core_clk);
+        words = 37;
+        for (int i = 0; i < words; i++) begin
+            adc_valid = 1'b1;
+            adc_tag = 4'd5;
+            adc_data = 16'($urandom());
+            @(negedge core_clk);
+            adc_valid = 1'b0;
+            repeat (3)
+                @(negedge core_clk);
+        end
+        repeat (20)
+            @(negedge core_clk);
+
+        frame = {32'd0, $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(),
+                 $urandom()};
+        frame[0] = 1'b0;
+        core_ring_frame(frame, readback);
+        if (readback !== '0)
+            fail($sformatf("test mode: first ring readback %h, expected zero", readback));
+        core_ring_frame(frame, readback);
+        expected_status = {4'd0, 12'(words), 16'd0};
+        if (readback[223:0] !== frame[223:0] || readback[255:224] !== expected_status)
+            fail($sformatf("test mode: ring readback %h, expected status %h and configuration %h",
+                           readback, expected_status, frame[223:0]));
+        note($sformatf("test mode: ring frame read back on core_clk, %0d ADC words counted", words));
+
+        // back to functional mode through rst_n
+        rst_n = 1'b0;
+        #200;
+        test_mode = 1'b0;
+        core_period = saved_period;
+        adc_run = 1'b1;
+        ring_run = 1'b1;
+        #500;
+        rst_n = 1'b1;
+        #1000;
+        host_timing_on = 1'b1;
+        check_idcode_then("IDCODE after test mode");
     endtask
 
     task automatic run_mbist(input bit with_fault);
@@ -1223,6 +1387,10 @@ module arx_tb;
         longint cycles;
         longint first_update;
         int fault_address;
+        int buffer_fault_address;
+        string port_name;
+        logic buffer_port = 1'b0;
+        logic filter_port = 1'b0;
 
         power_up();
         ir_load(OP_MBIST_STATUS);
@@ -1234,13 +1402,20 @@ module arx_tb;
             mbist_start(first_update);
             mbist_wait_done(first_update, 12_000, cycles);
             mbist_read(status);
-            check_mbist(status, -1, 0);
+            check_mbist(status, '0, 0, 0, 1'b0, 1'b0);
             if (cycles > 10_400 + poll_cycles())
                 fail($sformatf("MBIST done after %0d core cycles, more than 10400 and one poll", cycles));
             $display("FIGURE bist_cycles %0d", cycles);
         end else begin
-            if (!$value$plusargs("sram_fault_tp256x32=%d", fault_address))
-                fail("mbist_fault needs +sram_fault_tp256x32=ADDRESS");
+            if (!$value$plusargs("sram_fault_tp256x32=%d", fault_address)
+                || !$value$plusargs("sram_fault_tp512x32=%d", buffer_fault_address))
+                fail("mbist_fault needs +sram_fault_tp256x32=ADDRESS and +sram_fault_tp512x32=ADDRESS");
+            // The port B fault covers two words. The last element then fails again at the
+            // later word, which must not replace the first failure.
+            if ($value$plusargs("sram_fault_port_tp512x32=%s", port_name))
+                buffer_port = (port_name == "b");
+            if ($value$plusargs("sram_fault_port_tp256x32=%s", port_name))
+                filter_port = (port_name == "b");
 
             // a TAP reset and a second MBIST_RUN during the run must not restart it
             mbist_start(first_update);
@@ -1252,8 +1427,10 @@ module arx_tb;
                 fail($sformatf("MBIST done after %0d core cycles, restarted by the second MBIST_RUN",
                                cycles));
             mbist_read(status);
-            check_mbist(status, 8, fault_address);
-            note($sformatf("macro 8 alone fails, at address %0d", fault_address));
+            check_mbist(status, 11'h1FF, buffer_fault_address, fault_address, buffer_port, filter_port);
+            note($sformatf("macros 0 to 7 fail on port %s at address %0d, macro 8 on port %s at %0d",
+                           buffer_port ? "B" : "A", buffer_fault_address, filter_port ? "B" : "A",
+                           fault_address));
         end
     endtask
 

@@ -1,6 +1,4 @@
-// Behavioural model of one port pair of an IHP SG13G2 SRAM macro, used by the bench
-// in place of the kit's model. A plusarg +sram_fault_KIND=ADDR makes bit 5 of that
-// word stuck at 1 in every macro of that kind, for the fault-injection BIST run.
+// Bench model of the port pair of an IHP SG13G2 SRAM macro, with an optional stuck bit
 module arx_sram_model_core #(
     parameter WIDTH = 32,
     parameter ADDR_BITS = 9,
@@ -26,28 +24,47 @@ module arx_sram_model_core #(
 );
 
     reg [WIDTH-1:0] mem [0:(1<<ADDR_BITS)-1];
-    integer fault_addr;
+    integer fault_first;
+    integer fault_last;
+    reg [7:0] fault_port;
 
+    // +sram_fault_KIND=ADDR sticks bit 5 of that word at 1 in every macro of the kind,
+    // +sram_fault_last_KIND=ADDR extends it over the words up to there, and
+    // +sram_fault_port_KIND=b shows it on port B reads alone (both ports without it).
     initial begin
-        fault_addr = -1;
+        fault_first = -1;
+        fault_port = "*";
         if (KIND == "tp512x32") begin
-            if (!$value$plusargs("sram_fault_tp512x32=%d", fault_addr))
-                fault_addr = -1;
+            if (!$value$plusargs("sram_fault_tp512x32=%d", fault_first))
+                fault_first = -1;
+            if (!$value$plusargs("sram_fault_last_tp512x32=%d", fault_last))
+                fault_last = fault_first;
+            if (!$value$plusargs("sram_fault_port_tp512x32=%s", fault_port))
+                fault_port = "*";
         end else if (KIND == "tp256x32") begin
-            if (!$value$plusargs("sram_fault_tp256x32=%d", fault_addr))
-                fault_addr = -1;
+            if (!$value$plusargs("sram_fault_tp256x32=%d", fault_first))
+                fault_first = -1;
+            if (!$value$plusargs("sram_fault_last_tp256x32=%d", fault_last))
+                fault_last = fault_first;
+            if (!$value$plusargs("sram_fault_port_tp256x32=%s", fault_port))
+                fault_port = "*";
         end else begin
-            if (!$value$plusargs("sram_fault_sp64x64=%d", fault_addr))
-                fault_addr = -1;
+            if (!$value$plusargs("sram_fault_sp64x64=%d", fault_first))
+                fault_first = -1;
+            fault_last = fault_first;
         end
     end
 
     function [WIDTH-1:0] faulty;
         input [ADDR_BITS-1:0] addr;
         input [WIDTH-1:0] word;
+        input port_b;
+        integer index;
         begin
             faulty = word;
-            if (fault_addr >= 0 && addr == fault_addr[ADDR_BITS-1:0])
+            index = {{(32-ADDR_BITS){1'b0}}, addr};
+            if (fault_first >= 0 && index >= fault_first && index <= fault_last
+                && (port_b || fault_port != "b"))
                 faulty[5] = 1'b1;
         end
     endfunction
@@ -56,7 +73,7 @@ module arx_sram_model_core #(
         if (a_men && a_wen)
             mem[a_addr] <= (mem[a_addr] & ~a_bm) | (a_din & a_bm);
         else if (a_men && a_ren)
-            a_dout <= faulty(a_addr, mem[a_addr]);
+            a_dout <= faulty(a_addr, mem[a_addr], 1'b0);
     end
 
     generate
@@ -65,7 +82,7 @@ module arx_sram_model_core #(
                 if (b_men && b_wen)
                     mem[b_addr] <= (mem[b_addr] & ~b_bm) | (b_din & b_bm);
                 else if (b_men && b_ren)
-                    b_dout <= faulty(b_addr, mem[b_addr]);
+                    b_dout <= faulty(b_addr, mem[b_addr], 1'b1);
             end
         end
     endgenerate
