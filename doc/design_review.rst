@@ -4,22 +4,25 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked
 from the requirements and the plan alone. A second review of the plan added cases 8 to
-12, and case 13 came from the first bench runs. Each row gives the failing case, its severity, the fix that is now in the plan or the
-specification, and the test or run that covers it. The result column says what that
-test or run showed on the design as it stands, and names the run.
+12, case 13 came from the first bench runs, and a review of the changed plan after the
+first placement added cases 14 to 21. Each row gives the failing case, its
+severity, the fix that is now in the plan or the specification, the test or run that
+covers it, and what that test or run showed on the design at the commit that the README
+names.
 
 Findings
 ========
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 28 20
+   :widths: 4 34 8 22 16 16
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - 1
      - A sweep window ending at A - 8 needs test samples up to A + 23 at lag +31. At 8
        lanes the first channel's last pass runs 1,841 to 2,104 cycles after the anchor,
@@ -30,6 +33,8 @@ Findings
        421 samples behind the write index.
      - Bench run delays_edge (channels at +31 and -32, delay record and host stream
        compared bit for bit); the model asserts that no read is newer than A - 9.
+     - delays_edge passes with channels at +31, +30, -31 and -32; the model's assertion
+       holds in every case.
    * - 2
      - No reset clears the SRAMs. The CIC integrators stay unknown in a four-state run,
        the recursive SNR estimate never forgets a random start, and the first sweeps and
@@ -40,6 +45,9 @@ Findings
        anchor with 384 samples written, and strobes are processed from s = 74.
      - Four-state Icarus reset simulation, gatesim from random starts and all ones, the
        bench's access in the first cycle after each reset.
+     - Every bench run starts from the clear and passes. The four-state Icarus reset
+       simulation (make reset-sim) finds no control output unknown after reset, and
+       fails as it should with the resets left out. Gate-level runs are not made yet.
    * - 3
      - The soft and BIST resets did not reach the ADC domain. A read pointer reset alone
        jumps several Gray bits, and capture resumes on whatever tag arrives, so channels
@@ -49,6 +57,8 @@ Findings
        FIFO pointers reset together. Capture restarts at the next tag 0 and counts
        dropped words.
      - Bench runs reset_soft and reset_bist with the ADC running, and tag_error.
+     - reset_soft and reset_bist pass bit for bit after the reset; tag_error passes
+       with drop_count 72.
    * - 4
      - A delay update corrupts one symbol: the held previous sample was taken at the old
        delay, so a step from +31 to -32 multiplies samples 59 apart at full weight.
@@ -56,6 +66,7 @@ Findings
      - A channel whose delay changes at a strobe gets zero weight in the sum and in the
        timing error at that strobe, and its SNR state is not updated.
      - Bench run drift, compared bit for bit with the model.
+     - drift passes with four delays changing at one applied set.
    * - 5
      - At 6, 7, 9 or 10 lanes the last pass ran past +31, which wraps to -32 in the 6-bit
        lag field.
@@ -64,6 +75,8 @@ Findings
        it, and a lag met twice keeps the lower lag on a tie.
      - Model check over LANES 6 to 10 (model/check_model.py); bench at the chosen LANES
        with a channel at +31.
+     - check_model.py gives the same delays and host bytes for LANES 6 to 10 (44 of 44
+       checks); the bench runs at 6 lanes.
    * - 6
      - New delays took effect at the next strobe after the sweep ended, a cycle count
        that includes stalls, so the host stream depended on the adc_clk phase.
@@ -71,6 +84,7 @@ Findings
      - New delays apply at the first processed strobe at or after sample A + 112; a sweep
        still running then is dropped and flagged.
      - Bench runs workload and adc_slow give the same host stream at 25 and 20 MHz.
+     - adc_slow gives the workload's host stream at 20 MHz.
    * - 7
      - The output pads' Liberty caps their pins at 2.1 pF against the 10 pF board load,
        so the electrical check fails on all 13 outputs although timing closes.
@@ -78,6 +92,7 @@ Findings
      - Each output pad's outside pin is listed under [[timing.macro_pin]] and held to the
        range of its delay tables, which reach 15 pF.
      - Sign-off electrical check of the first full run.
+     - Not run yet: needs the full sign-off.
    * - 8
      - Tags 0 to 6 of a decimating instant arrive, then tag 9. Channels 0 to 6 are in the
        decimator and 7 to 15 are not, so the buffer writer either pairs samples of
@@ -86,6 +101,7 @@ Findings
      - A started instant is always completed as 16 samples, with zeros for the missing
        tags, before capture accepts another tag 0.
      - Bench run tag_error at each decimation phase, against the model.
+     - tag_error passes, with faults at all four phases.
    * - 9
      - A soft or BIST reset clears the host_clk divider in mid-pulse, so the host sees an
        8.7 ns high pulse, and host_valid can change 8.7 ns before a rising edge.
@@ -94,6 +110,8 @@ Findings
        host_sync and host_data only on the core edge where host_clk falls.
      - Bench runs reset_soft and reset_bist check host_clk pulse widths and that
        host_valid falls only with host_clk.
+     - reset_soft and reset_bist pass; every run checks host_clk's pulse widths and
+       that the host outputs change only as host_clk falls.
    * - 10
      - Scan capture (test_mode 1, scan_en 0) was never timed, although it clocks the ADC,
        ring and core trees together and captures functional paths between them.
@@ -102,6 +120,8 @@ Findings
        constraints and to both sign-off configurations, with setup and hold at both
        corners.
      - Sign-off timing in mode capture.
+     - The constraints and the early sign-off check pass in capture mode; setup and
+       hold on propagated clocks wait for the clock trees.
    * - 11
      - The event that loads the ring's shadow was undefined. Loading every 256 shifts gives
        the first chip of a four-chip ring the fourth chip's word.
@@ -109,6 +129,8 @@ Findings
      - The shadow loads once, at the ring_clk edge where ring_en is first seen low after a
        frame, and ring_en stays high for the whole board frame.
      - Four-chip ring run of the board script; bench ring configuration and readback.
+     - The bench's ring frames, including one paused mid-frame, load and read back; the
+       four-chip board simulation is not built yet.
    * - 12
      - With ring_clk stopped while rst_n rises, the ring's reset synchronizer swallows the
        first two edges of the first frame, so every chip loads a frame displaced by two
@@ -117,6 +139,8 @@ Findings
      - At least four ring_clk edges with ring_en low must come after rst_n rises and
        before each frame; the readback is loaded on them.
      - Bench runs with ring_clk stopped through reset (reset_rst).
+     - reset_rst stops ring_clk through rst_n, gives exactly four idle edges and
+       passes.
    * - 13
      - A tag fault on a decimating instant is completed with up to 15 zero samples at
        8 decimator cycles each, about 120 cycles in which the capture FIFO is not read.
@@ -127,3 +151,76 @@ Findings
        before (80 cycles per instant on average, against 92), and the FIFO holds 32
        words.
      - Bench run tag_error, with faults at every decimation phase.
+     - tag_error passes with the 32-word FIFO.
+   * - 14
+     - The floorplan was drawn for a 2,000 um core. Scaled to 2,328.48 um, the buffer
+       columns (fixed macro stacks) end at y 1,274 while the partition starts at y
+       1,380, so the spine's top no longer meets the partition's pins.
+     - moderate
+     - Core sized from the synthesized design for 53%. The band between the spine and
+       the partition is to be closed when the partition's pins and the top's pin
+       channels are placed.
+     - Run 4 placement, check-floorplan.
+     - Placed at 53.1% with no overflow; the 105 um band is still open.
+   * - 15
+     - A stuck ADC tag bit (adc_tag[3] low) breaks every second instant, so each 8
+       words make one instant of 16 samples. The decimator then needs 160 cycles per
+       115 of input, the capture FIFO fills in about 800 cycles, and what happens to
+       the word that finds it full is not specified.
+     - moderate
+     - To be specified: a word that finds the FIFO full is lost, and the host stream
+       then depends on arrival times. A stuck-tag case for the bench.
+     - Not built yet.
+     - Open.
+   * - 16
+     - tdo changes on the falling edge of tck, and a 50 ns output budget at 10 MHz
+       leaves nothing before the next device's rising-edge sample, so two chips in one
+       JTAG chain break the second one's 50 ns tdi budget.
+     - moderate
+     - To be taken to the customer: the edge that the 50 ns is counted to, and a
+       maximum tck-to-tdo figure.
+     - Sign-off timing of tdo against the falling-edge sample.
+     - Open.
+   * - 17
+     - The ring's budgets are maxima (40 ns out, 50 ns in), so no minimum delay checks
+       hold between two chips on the board, whose margin is then the difference of
+       their clock insertion delays plus board skew.
+     - moderate
+     - To be specified: a minimum ring_dout delay and a ring_din hold time with a
+       board-skew allowance.
+     - Not built yet.
+     - Open.
+   * - 18
+     - Done is set when the March ends, and the memory clear runs about 500 cycles
+       longer. A tester that loads MBIST_RUN again as soon as it reads done starts a
+       run inside the clear, which is undefined.
+     - moderate
+     - Proposed: set done after the clear (about 10,760 cycles, inside 12,000) and
+       ignore MBIST_RUN until then.
+     - Not built yet.
+     - Open.
+   * - 19
+     - A square 64-lead QFN has 16 leads a side numbered counter-clockwise seen from
+       above; the pad ring has 24, 10, 15 and 13 pads a side numbered clockwise, so the
+       BSDL's pin map follows no package outline.
+     - moderate
+     - To be taken to the customer with the package outline; the pin numbers then
+       follow it.
+     - Not built yet.
+     - Open.
+   * - 20
+     - With adc_clk stopped through a reset and restarted with tag 0 on its first edge,
+       the ADC domain's reset synchronizer releases only on the second edge, so that
+       instant is lost.
+     - minor
+     - Two adc_clk edges with adc_valid low are required after any reset (interface
+       specification, ADC port).
+     - Specification.
+     - Fixed in the specification.
+   * - 21
+     - A soft or BIST reset clears the status fields at a time unrelated to ring_clk,
+       while idle ring_clk edges load them without a synchronizer.
+     - minor
+     - Proposed: the status snapshot changes only at the copy at the end of a frame.
+     - Not built yet.
+     - Open.

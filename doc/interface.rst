@@ -66,7 +66,9 @@ While the datapath is in reset, and during the memory clear that follows it, adc
 ignored: words are discarded without being counted. After the clear, capture starts
 outside an instant, so the first accepted word is the next tag 0. The clear writes 512
 words, one per core cycle, and ends about 4.5 us after the datapath reset is released.
-A source that wants a known first instant waits at least 6 us after the reset ends.
+A source that wants a known first instant waits at least 6 us after the reset ends, and
+gives at least two adc_clk edges with adc_valid low after the reset, which release the
+ADC domain's reset synchronizer.
 
 Host port
 =========

@@ -379,8 +379,8 @@ the previous sweep has finished. It covers lags -32 to +31 for the 15 non-refere
 channels over the 256-sample window from A - 295 to A - 40. So the newest test sample,
 read at lag +31, is A - 9, and the oldest, read at lag -32, is A - 327. Because every
 read is at least nine samples behind the write index, no read meets a word being
-written. With the planned figures a sweep ends by about A + 94, when reads reach back at
-most 421 samples, inside the 512-word buffer.
+written. At 6 lanes a sweep ends by about A + 103, when reads reach back at
+most 430 samples, inside the 512-word buffer.
 
 A pass streams 255 + LANES pairs and covers LANES lags. There are ceil(64 / LANES) passes
 per channel, and the last starts at lag 32 - LANES, so it overlaps the one before and no
@@ -402,9 +402,9 @@ LANES  Passes     Sweep length (cycles)   Sweep ends at
 ====== ========== ======================= ==============
 
 New delays take effect at the first processed strobe at or after sample A + 112, a point
-fixed in samples whatever the stalls were. At 6 lanes a sweep ends at least 10 samples
-before it, and even if the last read of A - 327 came as late as A + 102, the reach-back
-would be 429 samples, 83 inside the buffer. A sweep still running at the apply point is
+fixed in samples whatever the stalls were. At 6 lanes the longest measured sweep (47,369 cycles) ends 9 samples
+before it, and even if the last read of A - 327 came as late as A + 103, the reach-back
+would be 430 samples, 82 inside the buffer. A sweep still running at the apply point is
 flagged and its results are dropped.
 
 Memory BIST
@@ -441,16 +441,20 @@ RM_IHPSG13_2P_256x32_c2_bm_bist 1     702.83 x 136.97     0.096
 RM_IHPSG13_1P_64x64_c2_bm_bist  2     784.48 x 64.36      0.101
 =============================== ===== =================== ===========
 
-The macros take 1.402 mm2, the partition about 0.30 mm2 at 11,000 cells, and the top's
-own 20,000 cells about 0.40 mm2 at 20 um2 each with scan. That is 2.10 mm2, and at 53%
-the core needs sqrt(2.10 / 0.53) = 1,992 um a side, so we take 2,000 um (52.6%).
+The macros take 1.402 mm2. The first synthesis of the top came to 51,541 logic cells,
+about 2.5 times the planned 20,000, and the placed cells with scan flops take
+1.092 mm2. The partition's abstract at 6 lanes takes 0.380 mm2. At 53% the core then
+needs sqrt(2.875 / 0.53) = 2,329 um a side, and we take 2,328.48 um (77 x 30.24 um),
+which placed at 53.1%. The drawing below was made for a 2,000 um core from the planned
+cell counts, and the flow scales its positions by 2,328.48 / 2,000 while every macro and
+every pin channel keeps its own size.
 
 From the die edge inwards the ring holds 70 um for the seal ring, the 70 um bond pads,
 the 180 um pad cells, and a 40 um margin for the 19 um core ring and the pad pins. The
 core corner is then rounded up to a multiple of 30.24 um, which is a whole number of
 sites (0.48 um) and of rows (3.78 um), so it sits at 362.88 um and the die is
-2 x 362.88 + 2,000 = 2,725.76 um square. Between the corner cells each side has
-2,085.76 um for pads, and the west side, the longest, needs 24 x 80 = 1,920 um.
+2 x 362.88 + 2,328.48 = 3,054.24 um square. Between the corner cells each side has about
+2,414 um for pads, and the west side, the longest, needs 24 x 80 = 1,920 um.
 
 Coordinates below are in um from the core's south-west corner. Macros are placed only as
 R0 or MX.
@@ -520,19 +524,20 @@ Buffer pair g (macros 2g and 2g + 1) serves channel group g. In each pair the lo
 is MX and the upper one R0, so both pin edges face a channel between them. The channel
 holds both macros' falling-edge input registers (178 each), read registers (64 each) and
 BIST collars (35 flops each), up to about 554 scan flops of 69 um2 (sg13g2_sdfrbp_1) or
-38,200 um2. We make it 131.77 um wide, so that these flops fill 42% of its
-685.49 x 131.77 um. That leaves room for buffers and for the pin access of the 376 signal
-pins on each macro edge. A pair is then 2 x 219.77 + 131.77 = 571.31 um high, and the two
-pairs of a column stand 22.15 um apart, back to back, so the columns end at y 1164.77.
-The spine between the columns is 280 um wide, and its top end meets the partition's pins
-and the detector.
+38,200 um2, which fill 38% of a 685.49 x 146.89 um channel and leave room for buffers
+and for the pin access of the 376 signal pins on each macro edge. In the placed design
+the west column starts at x 384.08 and the east one at x 1,508.72, the lower macros of
+the pairs at y 0 and 687.96 and the upper ones at y 366.66 and 1,054.62. The columns end
+at y 1,274.39, and the spine between them is 439 um wide. Its top end meets the
+partition's pins and the detector.
 
-The SNR macro, at 784 um wide, reaches from the east core edge to x 1215, just above the
-east column, and is mirrored so that its pins face the detector above it. The partition
-is 858.24 um wide, from x 330 up to the SNR macro less a 10 um halo, and its height
-follows from its cell area at 58% utilization. All macros have a 10 um halo without rows.
+The partition stands at x 384 to 1,250 and y 1,380 to 1,818, above the west column, and
+the SNR macro (MX, pins north) at x 1,544 to 2,328 and y 1,372, above the east column,
+with the detector, timing loop and host port north of it. The decimator macro sits
+against the north edge at x 23, and the filter history at x 1,006 to 1,709, clear of the
+keep-out. All macros have a 10 um halo without rows.
 
-The keep-out in the north-east corner is a fifth of the core edge on each side, 400 um
+The keep-out in the north-east corner is a fifth of the core edge on each side, 465.7 um
 square, and holds no cells, macros or signal wires on Metal1 to Metal5. It is reserved
 for the next revision's process monitor and supply clamp, and only the supply straps
 cross it.
@@ -608,7 +613,7 @@ arx_sweep)
 LANES is the one parameter that sets the size. The requirements ask for the value in 6
 to 10 that brings both levels nearest 31,000 cells. The first synthesis of each level
 (logic cells without buffers and ties) gave 49,625 cells at the top and 18,921 in the
-partition at 8 lanes, and the partition takes about 2,270 cells a lane (14,386 at 6
+partition at 8 lanes, and the partition takes about 2,250 cells a lane (14,386 at 6
 lanes, 23,366 at 10). Both levels together are already above 31,000 at the smallest
 value, so we take 6 lanes. The top is about 2.5 times the planned 20,000 cells, mostly
 the detector, whose four-channel datapath holds 48 small multipliers.
