@@ -145,7 +145,7 @@ Bits      Field             Meaning                                             
 ========= ================= ============================================================ =======
 0         soft_reset        1 holds the datapath in reset (see Resets)                   0
 3:1       reserved          read back as written, no function                            0
-7:4       ref_channel       reference channel of the delay sweep                         0
+7:4       ref_channel       reference channel, taken when a sweep starts                  0
 31:8      phase_step        mixer NCO increment per sampling instant                     0
 35:32     mf_shift          matched filter output shift, S = 8 + mf_shift                0
 40:36     out_shift         combined symbol output shift                                 0

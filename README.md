@@ -15,7 +15,7 @@ full size on both levels.
 
 ## Targets and results
 
-Figures are from commit `COMMIT` (runs in [runs/runs.rst](runs/runs.rst)). Nothing is
+Figures are from commit `4b64a20`, reproduced from a clean clone of it (runs in [runs/runs.rst](runs/runs.rst)). Nothing is
 signed off yet: the clock tree, routing, GDS and the full `signoff run` are still to come.
 
 | Target | Specification | Measured | Where | State |
