@@ -221,6 +221,7 @@ Findings
      - A soft or BIST reset clears the status fields at a time unrelated to ring_clk,
        while idle ring_clk edges load them without a synchronizer.
      - minor
-     - Proposed: the status snapshot changes only at the copy at the end of a frame.
-     - Not built yet.
-     - Open.
+     - None needed: the ring reads a snapshot that the core takes only when it copies a
+       frame, and that only rst_n clears, which resets the ring as well.
+     - Reading of arx_ring against the case.
+     - The case does not arise in the design as built.

@@ -78,9 +78,9 @@ reruns when the content of its inputs changes.
   state), and the reference-read selects of buffer macros 1 and 3, whose channels no
   case uses as reference; a case that changes the reference channel between sweeps
   would reach them.
-- Findings 14 to 21 of the review table (doc/design_review.rst): the band between the
+- Findings 14 to 19 of the review table (doc/design_review.rst): the band between the
   spine and the partition, the capture FIFO under a stuck tag bit, the tdo budget in a
-  JTAG chain, ring hold between chips, a BIST start during the memory clear, the package
-  lead numbering, and the status snapshot read by the ring.
+  JTAG chain, ring hold between chips, a BIST start during the memory clear, and the
+  package lead numbering.
 - The design is about twice the planned cell count, mostly the detector's 48
   multipliers; the core grew to 2,328.48 um to keep 53%.
