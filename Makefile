@@ -52,7 +52,7 @@ chip_DIR := $(CHIP_DIR)
 xcorr_FLOOR_INPUTS :=
 chip_FLOOR_INPUTS := $(XCORR_VIEWS)
 
-.PHONY: synth-xcorr floorplan-xcorr pdn-xcorr place-xcorr views-xcorr
+.PHONY: synth-xcorr floorplan-xcorr pdn-xcorr place-xcorr views-xcorr cts-xcorr groute-xcorr
 .PHONY: synth-chip floorplan-chip pdn-chip place-chip place clean FORCE
 .PHONY: check-floorplan check-floorplan-xcorr check-floorplan-chip pictures reset-sim reset-sim-bad ci
 
@@ -106,6 +106,31 @@ $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	    -log $$($(1)_DIR)/logs/4_place.log flow/place.tcl
 
+$$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/4_place.odb flow/cts.tcl $$($(1)_SDC) -- \
+	    $$($(1)_CTS_CLUSTER_SIZE) $$($(1)_CTS_CLUSTER_DIAMETER) $$($(1)_CTS_BUF_DISTANCE) \
+	    $$($(1)_CTS_BUF_LIST) $$($(1)_CTS_ROOT_BUF) $$($(1)_CTS_SETUP_MARGIN) $$($(1)_CTS_HOLD_MARGIN)
+
+$$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
+	$$($(1)_ENV) CTS_CLUSTER_SIZE=$$($(1)_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$$($(1)_CTS_CLUSTER_DIAMETER) \
+	    CTS_BUF_DISTANCE=$$($(1)_CTS_BUF_DISTANCE) CTS_BUF_LIST="$$($(1)_CTS_BUF_LIST)" \
+	    CTS_ROOT_BUF=$$($(1)_CTS_ROOT_BUF) CTS_SETUP_MARGIN=$$($(1)_CTS_SETUP_MARGIN) \
+	    CTS_HOLD_MARGIN=$$($(1)_CTS_HOLD_MARGIN) \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    -log $$($(1)_DIR)/logs/5_cts.log flow/cts.tcl
+
+$$($(1)_DIR)/6_groute.stamp: $$($(1)_DIR)/5_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/5_cts.odb flow/groute.tcl $$($(1)_SDC) -- \
+	    $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER) $$($(1)_GRT_ADJUSTMENTS) $$($(1)_GRT_SETUP_MARGIN) \
+	    $$($(1)_GRT_SETUP_PASSES) $$($(1)_GRT_HOLD_MARGIN) $$($(1)_GRT_ANTENNA_ITERATIONS)
+
+$$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/6_groute.stamp
+	$$($(1)_ENV) GRT_ADJUSTMENTS="$$($(1)_GRT_ADJUSTMENTS)" GRT_SETUP_MARGIN=$$($(1)_GRT_SETUP_MARGIN) \
+	    GRT_SETUP_PASSES=$$($(1)_GRT_SETUP_PASSES) GRT_HOLD_MARGIN=$$($(1)_GRT_HOLD_MARGIN) \
+	    GRT_ANTENNA_ITERATIONS=$$($(1)_GRT_ANTENNA_ITERATIONS) \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    -log $$($(1)_DIR)/logs/6_groute.log flow/groute.tcl
+
 endef
 
 $(eval $(call level_rules,xcorr))
@@ -116,6 +141,8 @@ floorplan-xcorr: $(XCORR_DIR)/2_floorplan.odb
 pdn-xcorr: $(XCORR_DIR)/3_pdn.odb
 place-xcorr: $(XCORR_DIR)/4_place.odb
 views-xcorr: $(XCORR_VIEWS)
+cts-xcorr: $(XCORR_DIR)/5_cts.odb
+groute-xcorr: $(XCORR_DIR)/6_groute.odb
 synth-chip: $(CHIP_DIR)/1_synth.v
 floorplan-chip: $(CHIP_DIR)/2_floorplan.odb
 pdn-chip: $(CHIP_DIR)/3_pdn.odb

@@ -29,3 +29,25 @@ xcorr_MAX_LAYER := Metal5
 # The partition is held to its own planned density, with room for the tree and repair.
 xcorr_UTILIZATION_TARGET := 62
 xcorr_UTILIZATION_TOLERANCE := 6
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf cluster takes 8 sinks
+# at most. Setup is pushed towards 0.3 ns of slack here because it reads about 0.5 ns
+# worse once the nets are globally routed. Hold is repaired at the fast corner, 50 ps
+# beyond the SDC's uncertainty.
+xcorr_CTS_CLUSTER_SIZE := 8
+xcorr_CTS_CLUSTER_DIAMETER := 60
+xcorr_CTS_BUF_DISTANCE := 100
+xcorr_CTS_BUF_LIST := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+xcorr_CTS_ROOT_BUF := sg13g2_buf_16
+xcorr_CTS_SETUP_MARGIN := 0.3
+xcorr_CTS_HOLD_MARGIN := 0.05
+
+# Global route
+# Setup is repaired towards 0.15 ns of slack, because the reroute and the antenna
+# diodes that follow the repair take some of it back.
+xcorr_GRT_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+xcorr_GRT_SETUP_MARGIN := 0.15
+xcorr_GRT_SETUP_PASSES := 50
+xcorr_GRT_HOLD_MARGIN := 0.05
+xcorr_GRT_ANTENNA_ITERATIONS := 5

@@ -113,3 +113,21 @@ arx_chip  49,625                       51,541 (8,463 flops)
 arx_xcorr 18,921                       14,412 (1,267 flops)
 Total     68,546                       65,953
 ========= ============================ ===========================
+
+Run 5 took the partition of run 4 through the clock tree and global route (make
+cts-xcorr groute-xcorr, not yet part of make place or CI), with propagated clocks:
+
+=============== ============ ============ ============ ========= ======== =========
+Level           Stage        WNS (ns)     TNS (ns)     Hold (ns) Overflow Antennas
+=============== ============ ============ ============ ========= ======== =========
+arx_xcorr       cts          +0.085       0            +0.071    
+arx_xcorr       groute       +0.028       0            +0.061    0        0
+=============== ============ ============ ============ ========= ======== =========
+
+Setup is at the slow corner and hold at the fast one, both on global-route estimates.
+The register clock latency is 1.37 to 1.74 ns at the slow corner (skew 0.36 ns) and
+0.60 to 0.76 ns at the fast one. The tree added 283 buffers, including delay buffers on
+the ungated branch to balance it against the gated lanes, and the route stage placed 53
+antenna diodes at the input pins (the top's wires reach them, and the abstract carries
+no antenna data) and 31 more in repair. The limiting path, re_negative_reg to metric[24],
+has about 24 logic levels and is an RTL matter. Detailed routing and extraction are next.

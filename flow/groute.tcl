@@ -1,0 +1,118 @@
+# Global route, repair on routed parasitics and antenna repair
+
+# Corners
+define_corners slow fast
+foreach lib $::env(LIBS_SLOW) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FAST) {
+    read_liberty -corner fast $lib
+}
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+file mkdir $reports
+
+read_db $level_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(RC_TCL)
+set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
+set block [ord::get_db_block]
+
+# Diodes at the input pins
+# The partition's abstract carries no antenna area, so the top's wires into a pin are
+# never counted against the gates behind it. Every input net gets a diode beside its pin,
+# which protects those gates whatever the top routes there.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$diode getHeight])}]
+    set inst [odb::dbInst_create $block $diode pin_diode_[$bterm getName]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$bterm getNet]
+}
+global_connect
+detailed_placement
+
+# Layers and capacity
+# Metal2 carries most pin access on this grid, so it keeps the largest reserve.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# First route
+global_route -verbose -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports/6_groute_congestion.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/6_groute_setup_before_repair.rpt
+set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
+set tns_before [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+set hold_before [sta::worst_slack_scene [sta::find_scene fast] min]
+
+# Electrical repair
+# The mode pins switch on the tester, so their case analysis is lifted while their nets
+# are repaired, as at placement.
+set mode_pins [get_ports {test_mode scan_en}]
+unset_case_analysis $mode_pins
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $mode_pins
+
+# Reroute the repaired nets
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_drv.rpt
+
+# Setup repair
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(GRT_SETUP_PASSES)
+
+# Hold repair with the shift paths
+estimate_parasitics -global_routing
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_passes 50
+set_case_analysis 0 $scan_enable
+
+# Reroute the repaired nets
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_timing.rpt
+
+# Antennas
+set antenna_before [check_antennas -report_file $reports/6_groute_antenna_before.rpt]
+repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin 10
+check_placement -verbose
+set antenna_after [check_antennas -report_file $reports/6_groute_antenna.rpt]
+global_connect
+
+# Reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/6_groute_setup.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded > $reports/6_groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_drv.rpt
+report_clock_skew -setup -scenes slow > $reports/6_groute_skew.rpt
+report_clock_skew -hold -scenes fast >> $reports/6_groute_skew.rpt
+report_clock_latency -scenes slow > $reports/6_groute_latency.rpt
+report_clock_latency -scenes fast >> $reports/6_groute_latency.rpt
+
+set fh [open $reports/6_groute_summary.txt w]
+puts $fh [format "setup_wns_slow_before_repair_ns  %.3f" [expr {min(0.0, $setup_before) * 1e9}]]
+puts $fh [format "setup_tns_slow_before_repair_ns  %.3f" [expr {$tns_before * 1e9}]]
+puts $fh [format "hold_slack_fast_before_repair_ns  %.3f" [expr {$hold_before * 1e9}]]
+puts $fh [format "setup_wns_slow_ns  %.3f" [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene slow] max]) * 1e9}]]
+puts $fh [format "setup_tns_slow_ns  %.3f" [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}]]
+puts $fh [format "setup_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]]
+puts $fh [format "hold_slack_fast_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]
+puts $fh [format "hold_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e9}]]
+puts $fh "antenna_nets_before_repair  $antenna_before"
+puts $fh "antenna_nets  $antenna_after"
+close $fh
+
+write_guides $level_dir/6_groute.guide
+write_db $level_dir/6_groute.odb
