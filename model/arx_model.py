@@ -126,7 +126,14 @@ class Receiver:
         if self.sweep_samples > APPLY_OFFSET - APPLY_MARGIN:
             raise ModelError("a sweep at %d lanes may not finish before its apply strobe"
                              % lanes)
+        self.changes = {}
         self.reset()
+
+    # A configuration loaded by the ring while samples stream is swapped in here once
+    # the given number of buffer samples is written, so a change at an anchor's count is
+    # first taken by that anchor's sweep. The frame must reach the core before then.
+    def change_config(self, written, config):
+        self.changes[written] = config
 
     # Memory clear: every register and macro word starts at zero
     def reset(self):
@@ -250,6 +257,8 @@ class Receiver:
     # Sample completion: anchor, then strobe
     def _sample_completed(self, n):
         written = n + 1
+        if written in self.changes:
+            self.config = self.changes[written]
         if written % ANCHOR_SPACING == 0 and written >= FIRST_ANCHOR:
             self._sweep(written)
 

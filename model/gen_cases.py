@@ -10,8 +10,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from arx_model import (CHANNELS, WINDOW_LENGTH, WINDOW_START, Config, Receiver,  # noqa: E402
-                       lag_bases)
+from arx_model import (ANCHOR_SPACING, CHANNELS, FIRST_ANCHOR, WINDOW_LENGTH,  # noqa: E402
+                       WINDOW_START, Config, Receiver, lag_bases)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -21,6 +21,16 @@ ROLLOFF = 0.5
 PULSE_SPAN = 4
 PHASE_STEP = 1677722
 CARRIER = PHASE_STEP / float(1 << 24)
+
+# The bench loads the second configuration once the first delay record is out, which is
+# before the next anchor's sample is written.
+CHANGE_ANCHOR = FIRST_ANCHOR + ANCHOR_SPACING
+
+# Arrival of the second reference in workload and drift, in buffer samples after the
+# first. Whole symbols of four samples keep the strobes on the filter peak when every
+# delay moves by that much.
+WORKLOAD_SHIFT = 8
+DRIFT_SHIFT = -4
 
 # A displaced reference sample moves a lane's metric by a few hundred in these cases.
 TIE_MARGIN = 64
@@ -136,10 +146,12 @@ class Transmission:
             words += [(channel, value) for channel, value in enumerate(samples)]
         return words
 
-    def symbol_at(self, strobe):
+    def symbol_at(self, strobe, reference=None):
         """Transmitted symbol (fractional index) on the reference channel's on-time read."""
+        if reference is None:
+            reference = self.ref_channel
         time = 4.0 * (strobe - 40 - FILTER_CENTRE) + 3 - CIC_CENTRE
-        time -= self.arrival(self.ref_channel, 4.0 * strobe)
+        time -= self.arrival(reference, 4.0 * strobe)
         return (time - self.start) / self.period
 
 
@@ -149,11 +161,23 @@ def decide(soft_i, soft_q):
     return 1 if soft_q >= 0 else 3
 
 
-def bit_errors(transmission, records):
+def bit_errors(transmission, records, references=()):
+    """Decision errors, where a (strobe, channel) in references moves the reference."""
     errors = 0
     bits = 0
+    previous = None
     for record in records:
-        k = int(round(transmission.symbol_at(record["strobe"])))
+        # A set that moves every delay zeroes every weight at its strobe.
+        erased = previous is not None and all(new != old for new, old
+                                              in zip(record["delays"], previous))
+        previous = record["delays"]
+        if erased:
+            continue
+        reference = None
+        for strobe, channel in references:
+            if record["strobe"] >= strobe:
+                reference = channel
+        k = int(round(transmission.symbol_at(record["strobe"], reference)))
         if k < 1 or k >= len(transmission.increments):
             continue
         sent = GRAY[int(transmission.increments[k])]
@@ -279,13 +303,16 @@ def write_hex(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_case(name, config, segments, info):
+def write_case(name, config, segments, info, second=None):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     for old in os.listdir(folder):
         os.remove(os.path.join(folder, old))
     write_hex(os.path.join(folder, "config.hex"), [config.to_hex()])
     keys = [("segments", len(segments))]
+    if second is not None:
+        write_hex(os.path.join(folder, "config2.hex"), [second.to_hex()])
+        keys.append(("config2_anchor", CHANGE_ANCHOR))
     for number, (words, receiver) in enumerate(segments):
         write_hex(os.path.join(folder, "seg%d.adc.hex" % number),
                   ["%x%04x" % (tag, sample & 0xFFFF) for tag, sample in words])
@@ -316,6 +343,22 @@ def applied_sets(receiver):
     return [record["delays"] for record in receiver.records if record["flags"] & 1]
 
 
+def changed_reference(config, second, lanes, words):
+    receiver = Receiver(config, lanes)
+    receiver.change_config(CHANGE_ANCHOR, second)
+    receiver.run(words)
+    return receiver
+
+
+def reference_moves(receiver, references):
+    strobes = [record["strobe"] for record in receiver.records if record["flags"] & 1]
+    return list(zip(strobes, references))
+
+
+def relative(delays, ref):
+    return [delay - delays[ref] for delay in delays]
+
+
 def check(condition, message):
     if not condition:
         sys.exit("gen_cases: " + message)
@@ -325,56 +368,71 @@ def main():
     lanes = rtl_lanes()
     summary = []
 
-    # Workload
+    # Workload, with the reference moved from buffer macro 2 to macro 1 for the second sweep
     ref = 5
+    second_ref = 2
     delays = random_delays(7, ref)
+    delays[second_ref] = WORKLOAD_SHIFT
     transmission = Transmission(11, 200, delays, ref_channel=ref)
     config = default_config(ref)
+    second = default_config(second_ref)
     words = transmission.words(0, 660 * 4)
-    receiver = Receiver(config, lanes)
-    receiver.run(words)
+    receiver = changed_reference(config, second, lanes, words)
     sets = applied_sets(receiver)
-    check(len(sets) == 2 and all(found == delays for found in sets),
+    check(sets == [delays, relative(delays, second_ref)],
           "workload delays %s, made with %s" % (sets, delays))
     first, last, sent = rate_window(transmission, receiver)
-    errors, bits = bit_errors(transmission, receiver.records[first:])
+    moves = reference_moves(receiver, (ref, second_ref))
+    errors, bits = bit_errors(transmission, receiver.records[first:], moves)
     check(errors * 50 <= bits, "workload decodes with %d errors in %d bits" % (errors, bits))
     write_case("workload", config, [(words, receiver)],
                [("rate_first_record", first), ("rate_last_record", last),
                 ("rate_symbols_sent", sent), ("bit_errors", errors), ("bits", bits),
-                ("lanes", lanes)])
-    summary.append(("workload", len(words), len(receiver.host), errors, bits, sets[0]))
+                ("lanes", lanes)], second)
+    summary.append(("workload", len(words), len(receiver.host), errors, bits, sets))
 
     # Drift: slow symbol clock, and four channels that move at sample 300.
-    # The reference sits in buffer macro 0, which no other sweeping case reads it from.
+    # The reference moves from buffer macro 0 to macro 3 for the second sweep.
     ref = 1
+    second_ref = 6
     delays = random_delays(21, ref)
+    delays[second_ref] = DRIFT_SHIFT
     steps = [0] * CHANNELS
     for channel, step in ((3, 1), (8, 2), (12, -1), (14, -3)):
         steps[channel] = step
     transmission = Transmission(23, 200, delays, ref_channel=ref, symbol_scale=1.002,
                                 delay_steps=steps, step_sample=300)
     config = default_config(ref)
+    second = default_config(second_ref)
     words = transmission.words(0, 660 * 4)
-    receiver = Receiver(config, lanes)
-    receiver.run(words)
+    receiver = changed_reference(config, second, lanes, words)
     sets = applied_sets(receiver)
-    moved = [c for c in range(CHANNELS) if len(sets) == 2 and sets[0][c] != sets[1][c]]
-    check(len(sets) == 2 and moved, "drift applied sets %s do not move" % sets)
+
+    # The second window straddles the step, so a moved channel may land part of the way.
+    before = relative(delays, second_ref)
+    kept = len(sets) == 2 and sets[0] == delays
+    for channel in range(CHANNELS):
+        kept = kept and (sets[1][channel] == before[channel]) == (steps[channel] == 0)
+    check(kept, "drift applied sets %s, made with %s and steps %s" % (sets, delays, steps))
     first, last, sent = rate_window(transmission, receiver)
-    errors, bits = bit_errors(transmission, receiver.records[first:])
+    moves = reference_moves(receiver, (ref, second_ref))
+    errors, bits = bit_errors(transmission, receiver.records[first:], moves)
     check(errors * 50 <= bits, "drift decodes with %d errors in %d bits" % (errors, bits))
     write_case("drift", config, [(words, receiver)],
                [("rate_first_record", first), ("rate_last_record", last),
-                ("rate_symbols_sent", sent), ("bit_errors", errors), ("bits", bits)])
+                ("rate_symbols_sent", sent), ("bit_errors", errors), ("bits", bits)], second)
     summary.append(("drift", len(words), len(receiver.host), errors, bits, sets))
 
-    # Delays at both ends of the lag range.
+    # Delays at both ends of the lag range, from reference 9 in buffer macro 4 and then
+    # from reference 14 in macro 7. The second reference arrives with the first, because
+    # any other delay would push the edge channels out of the lag range.
     # Nine more channels sit on lane 5 of a pass, each with an echo one sample later that
     # comes within TIE_MARGIN of the direct path. A reference that lane 4 takes during a
     # stalled pair reaches lane 5 one pair early, which hands the channel to the echo.
     ref = 9
+    second_ref = 14
     delays = random_delays(31, ref, span=20)
+    delays[second_ref] = 0
     delays[4] = 31
     delays[11] = -32
     delays[0] = 30
@@ -385,12 +443,13 @@ def main():
         delays[channel] = base + 5
         ties[channel] = base + 5
     config = default_config(ref)
+    second = default_config(second_ref)
 
     def tied_case(gains):
         echoes = dict((channel, (1, gain)) for channel, gain in gains.items())
         transmission = Transmission(33, 200, delays, ref_channel=ref, echoes=echoes)
         receiver = Receiver(config, lanes)
-        receiver.run(transmission.words(0, 560 * 4))
+        receiver.run(transmission.words(0, 640 * 4))
         return receiver
 
     gains = tune_echoes(tied_case, ties)
@@ -398,16 +457,19 @@ def main():
           % sorted(set(ties) - set(gains)))
     echoes = dict((channel, (1, gain)) for channel, gain in gains.items())
     transmission = Transmission(33, 200, delays, ref_channel=ref, echoes=echoes)
-    words = transmission.words(0, 560 * 4)
-    receiver = Receiver(config, lanes)
-    receiver.run(words)
+    words = transmission.words(0, 640 * 4)
+    receiver = changed_reference(config, second, lanes, words)
     sets = applied_sets(receiver)
-    check(sets == [delays], "delays_edge found %s, made with %s" % (sets, delays))
+    # From channel 14 a tied channel may go to its echo one sample later.
+    kept = len(sets) == 2 and sets[0] == delays
+    for channel in range(CHANNELS):
+        kept = kept and sets[1][channel] - delays[channel] in ((0, 1) if channel in ties else (0,))
+    check(kept, "delays_edge found %s, made with %s" % (sets, delays))
     margins = [tie_margin(receiver, ref, channel, lag) for channel, lag in sorted(ties.items())]
     check(all(1 <= margin <= TIE_MARGIN for margin in margins),
           "delays_edge tie margins %s" % margins)
-    write_case("delays_edge", config, [(words, receiver)], [])
-    summary.append(("delays_edge", len(words), len(receiver.host), 0, 0, sets[0]))
+    write_case("delays_edge", config, [(words, receiver)], [], second)
+    summary.append(("delays_edge", len(words), len(receiver.host), 0, 0, sets))
 
     # Tag faults at every decimation phase
     ref = 0

@@ -158,6 +158,7 @@ module arx_tb;
     // case files
     int          case_value [string];
     logic [255:0] config_frame = '0;
+    logic [255:0] second_frame = '0;
     logic [19:0] adc_words [2][$];
     logic [8:0]  host_expected [2][$];
 
@@ -185,6 +186,15 @@ module arx_tb;
         if ($fscanf(fd, "%h", config_frame) != 1)
             fail("config.hex holds no frame");
         $fclose(fd);
+
+        if (case_value.exists("config2_anchor")) begin
+            fd = $fopen(case_path(case_name, "config2.hex"), "r");
+            if (fd == 0)
+                fail({"cannot open ", case_path(case_name, "config2.hex")});
+            if ($fscanf(fd, "%h", second_frame) != 1)
+                fail("config2.hex holds no frame");
+            $fclose(fd);
+        end
 
         adc_words[0].delete();
         adc_words[1].delete();
@@ -668,8 +678,31 @@ module arx_tb;
         #1000;
     endtask
 
+    // The model takes the second configuration from the sweep at config2_anchor on, so
+    // the frame must reach the core after the previous sweep has started and before the
+    // anchor's sample is written. Each buffer sample takes 64 ADC words.
+    task automatic load_second_config();
+        logic [255:0] readback;
+        logic [255:0] first_frame;
+        int anchor;
+        int words;
+
+        first_frame = config_frame;
+        config_frame = second_frame;
+        ring_frame(config_frame, readback);
+        check_config(readback, first_frame);
+        #(16.0 * core_period);
+
+        anchor = case_value["config2_anchor"];
+        words = adc_next;
+        note($sformatf("second configuration in after %0d ADC words, anchor %0d", words, anchor));
+        if (words >= 64 * anchor || words <= 64 * (anchor - 128))
+            fail($sformatf("second configuration in after %0d ADC words, outside %0d to %0d",
+                           words, 64 * (anchor - 128), 64 * anchor));
+    endtask
+
     // runs
-    bit status_read = 1'b0;
+    bit ring_done = 1'b0;
 
     // A sweep streams 255 + LANES pairs per pass, over ceil(64 / LANES) passes for each of
     // the 15 test channels, so stalls can only lengthen it. It must also end before the
@@ -704,18 +737,27 @@ module arx_tb;
         host_begin_segment(0);
         adc_send(0, case_value["words0"]);
 
-        status_read = 1'b0;
-        if (measure) begin
+        ring_done = 1'b0;
+        if (measure || case_value.exists("config2_anchor")) begin
             fork
                 begin
+                    logic [255:0] readback;
+
                     wait (delay_records > 0);
-                    read_status(status);
-                    $display("FIGURE sweep_cycles %0d", status[15:0]);
-                    check_sweep_cycles(1, status[15:0]);
-                    wait (delay_records > 1);
-                    read_status(status);
-                    check_sweep_cycles(2, status[15:0]);
-                    status_read = 1'b1;
+                    if (case_value.exists("config2_anchor"))
+                        load_second_config();
+                    if (measure) begin
+                        read_status(status);
+                        $display("FIGURE sweep_cycles %0d", status[15:0]);
+                        check_sweep_cycles(1, status[15:0]);
+                        wait (delay_records > 1);
+                        read_status(status);
+                        check_sweep_cycles(2, status[15:0]);
+                    end else begin
+                        ring_frame(config_frame, readback);
+                        check_config(readback, config_frame);
+                    end
+                    ring_done = 1'b1;
                 end
             join_none
         end
@@ -730,11 +772,13 @@ module arx_tb;
             if (delay_records < 2)
                 fail($sformatf("%0d delay records, so the second sweep_cycles was not read",
                                delay_records));
-            wait (status_read);
+            wait (ring_done);
             rate = 62.5 * rate_records / case_value["rate_symbols_sent"];
             note($sformatf("%0d symbol records in the window, %0d symbols sent", rate_records,
                            case_value["rate_symbols_sent"]));
             $display("FIGURE symbol_rate_ksps %0.2f", rate);
+        end else if (case_value.exists("config2_anchor")) begin
+            wait (ring_done);
         end
     endtask
 
