@@ -33,7 +33,7 @@ signed off yet: the clock tree, routing, GDS and the full `signoff run` are stil
 | Static IR drop | 3% per rail (2.4% top, 0.6% partition) | not run | | open |
 | Supply pad currents, seal ring, fill, DRC, LVS | | not run | | open |
 | Scan | four chains, balanced within ten flops | scan flops swapped in, chains not stitched | | open |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants | met, survivors listed below |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants | met, survivors listed below |
 | No control output unknown after reset | four-state simulation | 800 checks, 0 unknown | make reset-sim | met (RTL) |
 | Coverage | 90% lines and branches from RTL freeze | not run | | open |
 
@@ -74,10 +74,8 @@ reruns when the content of its inputs changes.
   both levels, with the project's own scripts for flat timing, macro-path slack, the
   detector latency, pad currents and the four-chip board simulation.
 - Surviving mutants: the partition clock gate's test-enable pin (no port shows it in
-  functional mode), the capture unit's clear branch (redundant under every reachable
-  state), and the reference-read selects of buffer macros 1 and 3, whose channels no
-  case uses as reference; a case that changes the reference channel between sweeps
-  would reach them.
+  functional mode) and the capture unit's clear branch (redundant under every reachable
+  state). Buffer macros 5 and 6 never serve as the sweep's reference in the cases.
 - Findings 14 to 19 of the review table (doc/design_review.rst): the band between the
   spine and the partition, the capture FIFO under a stuck tag bit, the tdo budget in a
   JTAG chain, ring hold between chips, a BIST start during the memory clear, and the
