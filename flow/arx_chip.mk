@@ -53,3 +53,36 @@ chip_MAX_LAYER := Metal5
 # The specification's 53%, held within a point on the placed chip.
 chip_UTILIZATION_TARGET := 53
 chip_UTILIZATION_TOLERANCE := 1
+
+# Clock tree
+# The clock tree and repair time the partition by the views of its routed database. The
+# placed views were written on an unbuffered clock net (12.97 ns of clock path at the slow
+# corner), which would pull the whole core_clk tree out of balance.
+chip_CTS_CLUSTER_SIZE := 8
+chip_CTS_CLUSTER_DIAMETER := 60
+chip_CTS_BUF_DISTANCE := 200
+chip_CTS_BUF_LIST := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+chip_CTS_ROOT_BUF := sg13g2_buf_16
+chip_CTS_SETUP_MARGIN := 0.3
+chip_CTS_HOLD_MARGIN := 0.05
+
+CHIP_ROUTED_VIEW_SLOW := $(BUILD)/arx_xcorr/arx_xcorr_groute_slow.lib
+CHIP_ROUTED_VIEW_FAST := $(BUILD)/arx_xcorr/arx_xcorr_groute_fast.lib
+CHIP_ROUTED_STAGES := $(BUILD)/arx_chip/5_cts.odb $(BUILD)/arx_chip/6_groute.odb
+
+$(CHIP_ROUTED_VIEW_SLOW) $(CHIP_ROUTED_VIEW_FAST): $(BUILD)/arx_xcorr/6_groute.odb ;
+
+$(CHIP_ROUTED_STAGES): private chip_LIBS_SLOW := $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW) $(CHIP_ROUTED_VIEW_SLOW)
+$(CHIP_ROUTED_STAGES): private chip_LIBS_FAST := $(STD_LIB_FAST) $(IO_LIB_FAST) $(SRAM_LIBS_FAST) $(CHIP_ROUTED_VIEW_FAST)
+$(BUILD)/arx_chip/5_cts.odb: $(CHIP_ROUTED_VIEW_SLOW) $(CHIP_ROUTED_VIEW_FAST)
+
+# Global route
+chip_GRT_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+chip_GRT_SETUP_MARGIN := 0.15
+chip_GRT_SETUP_PASSES := 50
+chip_GRT_HOLD_MARGIN := 0.05
+chip_GRT_ANTENNA_ITERATIONS := 5
+
+.PHONY: cts-chip groute-chip
+cts-chip: $(BUILD)/arx_chip/5_cts.odb
+groute-chip: $(BUILD)/arx_chip/6_groute.odb

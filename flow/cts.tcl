@@ -15,6 +15,7 @@ set reports $level_dir/reports
 file mkdir $reports
 
 read_db $level_dir/4_place.odb
+set block [ord::get_db_block]
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
 set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
@@ -50,7 +51,10 @@ estimate_parasitics -placement
 
 # Port budgets on the built tree
 # The SDC is read again so that its port delays count from the registers' mean clock
-# arrival at each corner instead of the ideal edge.
+# arrival at each corner instead of the ideal edge. The source latency that stands in for
+# the forwarded clock's pad before the tree is cleared first, because a second read_sdc
+# keeps it and would hide the tree's own latency on that clock.
+unset_clock_latency -source [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -80,6 +84,48 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+# Macro clocks against their read registers
+# Each DOUT bit goes straight into a register, so a macro clock that arrives after that
+# register's clock takes the difference out of the macro path's setup margin. The lead
+# is the register's clock arrival less the macro's, each the latest edge at the slow corner.
+sta::worst_slack_cmd max
+set lead_worst {}
+set fh [open $reports/5_cts_macro_clock.rpt w]
+puts $fh [format "%-40s %-4s %9s %9s %9s" macro port macro_ns register_ns lead_ns]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port {A B} {
+        set clock_pin [get_pins -quiet "[$inst getName]/${port}_CLK"]
+        if {$clock_pin eq ""} continue
+        set macro_path [sta::vertex_worst_arrival_path [lindex [$clock_pin vertices] 0] max]
+        if {$macro_path eq "NULL"} continue
+        set macro_arrival [$macro_path arrival]
+        set register_arrival {}
+        foreach iterm [$inst getITerms] {
+            if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set load_clock [get_pins -quiet "[[$load getInst] getName]/CLK"]
+                if {$load_clock eq ""} continue
+                set path [sta::vertex_worst_arrival_path [lindex [$load_clock vertices] 0] max]
+                if {$path eq "NULL"} continue
+                set arrival [$path arrival]
+                if {$register_arrival eq "" || $arrival < $register_arrival} {
+                    set register_arrival $arrival
+                }
+            }
+        }
+        if {$register_arrival eq ""} continue
+        set lead [expr {$register_arrival - $macro_arrival}]
+        if {$lead_worst eq "" || $lead < $lead_worst} {
+            set lead_worst $lead
+        }
+        puts $fh [format "%-40s %-4s %9.3f %9.3f %9.3f" [$inst getName] $port \
+            [expr {$macro_arrival * 1e9}] [expr {$register_arrival * 1e9}] [expr {$lead * 1e9}]]
+    }
+}
+close $fh
+
 # Reports
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/5_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded > $reports/5_cts_hold.rpt
@@ -98,6 +144,9 @@ puts $fh [format "setup_tns_slow_ns  %.3f" [expr {[sta::total_negative_slack_sce
 puts $fh [format "setup_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]]
 puts $fh [format "hold_slack_fast_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]
 puts $fh [format "hold_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e9}]]
+if {$lead_worst ne ""} {
+    puts $fh [format "macro_clock_lead_worst_ns  %.3f" [expr {$lead_worst * 1e9}]]
+}
 puts $fh "buffers_placed  $buffers_placed"
 puts $fh "buffers_tree  [expr {$buffers_tree - $buffers_placed}]"
 puts $fh "buffers_repair  [expr {$buffers_repaired - $buffers_tree}]"

@@ -20,13 +20,23 @@ source $::env(RC_TCL)
 set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
 set block [ord::get_db_block]
 
+set has_pads 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isPad]} {
+        set has_pads 1
+        break
+    }
+}
+
 # Diodes at the input pins
 # The partition's abstract carries no antenna area, so the top's wires into a pin are
 # never counted against the gates behind it. Every input net gets a diode beside its pin,
-# which protects those gates whatever the top routes there.
+# which protects those gates whatever the top routes there. The top's own pins are pad
+# pins outside the core and get none.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
+    if {$has_pads} break
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
     set box [$bterm getBBox]
     set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode getWidth])}]
@@ -91,8 +101,51 @@ check_placement -verbose
 set antenna_after [check_antennas -report_file $reports/6_groute_antenna.rpt]
 global_connect
 
-# Reports
 estimate_parasitics -global_routing
+
+# Macro clocks against their read registers
+# Each DOUT bit goes straight into a register, so a macro clock that arrives after that
+# register's clock takes the difference out of the macro path's setup margin. The lead
+# is the register's clock arrival less the macro's, each the latest edge at the slow corner.
+sta::worst_slack_cmd max
+set lead_worst {}
+set fh [open $reports/6_groute_macro_clock.rpt w]
+puts $fh [format "%-40s %-4s %9s %9s %9s" macro port macro_ns register_ns lead_ns]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port {A B} {
+        set clock_pin [get_pins -quiet "[$inst getName]/${port}_CLK"]
+        if {$clock_pin eq ""} continue
+        set macro_path [sta::vertex_worst_arrival_path [lindex [$clock_pin vertices] 0] max]
+        if {$macro_path eq "NULL"} continue
+        set macro_arrival [$macro_path arrival]
+        set register_arrival {}
+        foreach iterm [$inst getITerms] {
+            if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set load_clock [get_pins -quiet "[[$load getInst] getName]/CLK"]
+                if {$load_clock eq ""} continue
+                set path [sta::vertex_worst_arrival_path [lindex [$load_clock vertices] 0] max]
+                if {$path eq "NULL"} continue
+                set arrival [$path arrival]
+                if {$register_arrival eq "" || $arrival < $register_arrival} {
+                    set register_arrival $arrival
+                }
+            }
+        }
+        if {$register_arrival eq ""} continue
+        set lead [expr {$register_arrival - $macro_arrival}]
+        if {$lead_worst eq "" || $lead < $lead_worst} {
+            set lead_worst $lead
+        }
+        puts $fh [format "%-40s %-4s %9.3f %9.3f %9.3f" [$inst getName] $port \
+            [expr {$macro_arrival * 1e9}] [expr {$register_arrival * 1e9}] [expr {$lead * 1e9}]]
+    }
+}
+close $fh
+
+# Reports
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/6_groute_setup.rpt
 report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded > $reports/6_groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_drv.rpt
@@ -112,7 +165,20 @@ puts $fh [format "hold_slack_fast_ns  %.3f" [expr {[sta::worst_slack_scene [sta:
 puts $fh [format "hold_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e9}]]
 puts $fh "antenna_nets_before_repair  $antenna_before"
 puts $fh "antenna_nets  $antenna_after"
+if {$lead_worst ne ""} {
+    puts $fh [format "macro_clock_lead_worst_ns  %.3f" [expr {$lead_worst * 1e9}]]
+}
 close $fh
+
+# Timing views of the routed partition
+# The top's clock tree and repair read these instead of the placed views, because only
+# here does the clock pin carry the latency of the partition's own tree.
+if {!$has_pads} {
+    foreach scene {slow fast} {
+        write_timing_model -scene $scene -library_name $::env(TOP)_groute_$scene \
+            -cell_name $::env(TOP) $level_dir/$::env(TOP)_groute_$scene.lib
+    }
+}
 
 write_guides $level_dir/6_groute.guide
 write_db $level_dir/6_groute.odb

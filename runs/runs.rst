@@ -131,3 +131,14 @@ the ungated branch to balance it against the gated lanes, and the route stage pl
 antenna diodes at the input pins (the top's wires reach them, and the abstract carries
 no antenna data) and 31 more in repair. The limiting path, re_negative_reg to metric[24],
 has about 24 logic levels and is an RTL matter. Detailed routing and extraction are next.
+
+Run 6 took the top of run 4 through the clock tree and global route (make cts-chip
+groute-chip), with the partition timed by the views of its routed database. It does
+not close yet; see the `record <03-top-clock-tree.rst>`_.
+
+=============== ============ ============ ============ ========= ======== =========
+Level           Stage        WNS (ns)     TNS (ns)     Hold (ns) Overflow Antennas
+=============== ============ ============ ============ ========= ======== =========
+arx_chip        cts          -0.912       -7.085       -6.573    
+arx_chip        groute       -0.939       -8.556       -6.718    0        0
+=============== ============ ============ ============ ========= ======== =========
