@@ -24,7 +24,7 @@ signed off yet: the clock tree, routing, GDS and the full `signoff run` are stil
 | Memory BIST | at most 12,000 core cycles | 10,271 | bench run mbist | met (RTL) |
 | Strobe to timing-error update | at most 20 core cycles | 18 (designed schedule) | doc/plan.rst | met in RTL, own script not yet written |
 | Core clock, setup at slow corner | 115 MHz, WNS 0 at sign-off | placed, ideal clocks: arx_chip -0.118 ns, arx_xcorr -0.322 ns | run 4 | trial target (-0.43 ns) met; sign-off open |
-| Hold at fast corner | 50 ps uncertainty | partition after the tree and global route: +0.061 ns (setup +0.028 ns); top not run | run 5, commit 897cd1a | open |
+| Hold at fast corner | 50 ps uncertainty | partition after the tree and global route: +0.061 ns (setup +0.028 ns); top core_clk +0.04 ns (setup -0.38 ns), host ports not yet judged one corner at a time | runs 5 and 6, commit eea97b8 | open |
 | Square core at 53% | 53% | 2,328.48 um core at 53.1%, die 3,054.24 um | run 4 | met at placement |
 | North-east keep-out | no cells or signal wires | empty (placement and Metal1-5 blockages) | make check-floorplan | met at placement |
 | 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified | make check-floorplan | met |
