@@ -51,6 +51,8 @@ xcorr_DIR := $(XCORR_DIR)
 chip_DIR := $(CHIP_DIR)
 xcorr_FLOOR_INPUTS :=
 chip_FLOOR_INPUTS := $(XCORR_VIEWS)
+xcorr_PLACE_INPUTS :=
+chip_PLACE_INPUTS := $(XCORR_DIR)/scan_chains.txt
 
 .PHONY: synth-xcorr floorplan-xcorr pdn-xcorr place-xcorr views-xcorr cts-xcorr groute-xcorr
 .PHONY: synth-chip floorplan-chip pdn-chip place-chip place clean FORCE
@@ -98,11 +100,11 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 	    -log $$($(1)_DIR)/logs/3_pdn.log $$($(1)_PDN_TCL)
 
 $$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/3_pdn.odb flow/place.tcl flow/setup.tcl \
-	    $$($(1)_SDC) -- $$($(1)_PLACE_DENSITY) $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER)
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/setup.tcl \
+	    $$($(1)_SDC) $$($(1)_PLACE_INPUTS) -- $$($(1)_PLACE_DENSITY) $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER)
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
-	$$($(1)_ENV) PLACE_DENSITY=$$($(1)_PLACE_DENSITY) QT_QPA_PLATFORM=offscreen \
+	$$($(1)_ENV) PLACE_DENSITY=$$($(1)_PLACE_DENSITY) PARTITION_CHAINS=$$($(1)_PLACE_INPUTS) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	    -log $$($(1)_DIR)/logs/4_place.log flow/place.tcl
 
@@ -152,6 +154,8 @@ place-chip: $(CHIP_DIR)/4_place.odb
 # OpenROAD session of its own so that no corner's delays leak into another's view.
 $(XCORR_DIR)/views.stamp: $(XCORR_DIR)/4_place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(XCORR_DIR)/4_place.odb flow/views.tcl flow/setup.tcl $(xcorr_SDC) --
+
+$(XCORR_DIR)/scan_chains.txt: $(XCORR_DIR)/4_place.odb
 
 $(XCORR_VIEWS) &: $(XCORR_DIR)/views.stamp
 	for corner in slow typ fast; do \

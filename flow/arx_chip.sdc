@@ -59,6 +59,20 @@ if {$scan_en} {
     set_case_analysis 1 [get_ports rst_n]
 }
 
+# Scan data
+# Outside shift, scan_en holds every scan flop on its functional input, so nothing is
+# read through SCD. The chains still join the ADC, ring and core trees, and the scan
+# inputs on the ADC data pads reach the chain heads, so those links are bounded like
+# crossings. A scan input's bound is the 40 ns shift period it is read at.
+if {!$scan_en} {
+    set scan_inputs [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3]}]
+    set_max_delay 40.0 -ignore_clock_latency -from $scan_inputs -to [get_pins */SCD]
+}
+if {!$test_mode} {
+    set_max_delay 8.695 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks ring_clk]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

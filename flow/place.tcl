@@ -10,6 +10,9 @@ set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold 
 # Global placement
 # A site of padding on each side of every cell leaves room for pin access.
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Scan chains
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Electrical repair

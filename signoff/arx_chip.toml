@@ -9,8 +9,8 @@ build = "build"
 
 [files]
 synth = "$build/arx_chip/1_synth.v"
-odb = "$build/arx_chip/6_final.odb"
-gds = "$build/arx_chip/6_final.gds"
+odb = "$build/arx_chip/8_final.odb"
+gds = "$build/arx_chip/8_final.gds"
 
 # The pads' Liberty sits beside the standard cells' at each corner
 [[corner]]
@@ -55,7 +55,7 @@ model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v", "tb/models/arx_sram_model
 [[macro]]
 name = "arx_xcorr"
 lef = "$build/arx_xcorr/arx_xcorr.lef"
-gds = "$build/arx_xcorr/6_final.gds"
+gds = "$build/arx_xcorr/8_final.gds"
 lib = { slow = "$build/arx_xcorr/arx_xcorr_slow.lib", typical = "$build/arx_xcorr/arx_xcorr_typ.lib", fast = "$build/arx_xcorr/arx_xcorr_fast.lib" }
 
 # Scan capture
@@ -167,3 +167,26 @@ name = ["u_pad_host_clk/pad", "u_pad_host_valid/pad", "u_pad_host_sync/pad",
     "u_pad_host_data_3/pad", "u_pad_host_data_4/pad", "u_pad_host_data_5/pad",
     "u_pad_host_data_6/pad", "u_pad_host_data_7/pad", "u_pad_ring_dout/pad", "u_pad_tdo/pad"]
 reason = "the output pads' Liberty caps their pins at about 2.1 pF, while their delay tables reach 15 pF and the board load is 10 pF"
+
+# Scan
+# The floorplan swaps in the scan flops and placement stitches the chains, so the
+# synthesized netlist has neither. Functional mode holds scan_en low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, behind the test-mode multiplexers of the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chain sections of different clock trees"
+
+# Cases beyond the nominal operating point: a strong signal at the loop's highest gains
+# on a carrier that walks the NCO over the whole sine table, and sustained broken
+# instants that make every sweep outlast its apply point
+[[extra_bench]]
+top = "arx_tb"
+files = ["tb/models/arx_sram_model_core.v", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+    "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+    "tb/arx_tb.sv"]
+plusargs = ["+test=saturation", "+test=abort"]

@@ -7,8 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/arx_xcorr/1_synth.v"
-odb = "$build/arx_xcorr/6_final.odb"
-gds = "$build/arx_xcorr/6_final.gds"
+odb = "$build/arx_xcorr/8_final.odb"
+gds = "$build/arx_xcorr/8_final.gds"
 
 # The partition is tested where it stands, by the top's bench, which needs the pads'
 # Liberty and the macros' models
@@ -128,3 +128,17 @@ load_ff = 10
 name = "xc_busy"
 output_ns = [0.0, 5.0]
 load_ff = 10
+
+# Scan
+# The floorplan swaps in the scan flops and placement stitches the chains, so the
+# synthesized netlist has neither. Functional mode holds scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chain sections of different clock trees"
