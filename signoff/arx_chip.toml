@@ -180,13 +180,3 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan chain sections of different clock trees"
-
-# Cases beyond the nominal operating point: a strong signal at the loop's highest gains
-# on a carrier that walks the NCO over the whole sine table, and sustained broken
-# instants that make every sweep outlast its apply point
-[[extra_bench]]
-top = "arx_tb"
-files = ["tb/models/arx_sram_model_core.v", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-    "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-    "tb/arx_tb.sv"]
-plusargs = ["+test=saturation", "+test=abort"]

@@ -173,6 +173,7 @@ module arx_tb;
         logic [19:0] word;
         logic [11:0] entry;
 
+        case_value.delete();
         fd = $fopen(case_path(case_name, "case.txt"), "r");
         if (fd == 0)
             fail({"cannot open ", case_path(case_name, "case.txt")});
@@ -220,7 +221,7 @@ module arx_tb;
                 fail($sformatf("segment %0d has %0d bytes, case.txt says %0d", segment,
                                host_expected[segment].size(), case_value[$sformatf("bytes%0d", segment)]));
         end
-        watchdog = (adc_words[0].size() + adc_words[1].size()) / 16.0 * 1300.0 + 1_500_000.0;
+        watchdog = $realtime + (adc_words[0].size() + adc_words[1].size()) / 16.0 * 1300.0 + 1_500_000.0;
         note($sformatf("case %s: %0d segments, %0d words and %0d bytes in segment 0", case_name,
                        case_value["segments"], adc_words[0].size(), host_expected[0].size()));
     endtask
@@ -295,6 +296,8 @@ module arx_tb;
     int          delay_records = 0;
     int          segment_delay_records [2] = '{0, 0};
     int          delay_changes = 0;
+    int          clamped_records = 0;
+    int          dropped_records = 0;
     bit          delay_edges_seen [2] = '{1'b0, 1'b0};
     logic [7:0]  last_delays [16];
     event        record_started;
@@ -325,6 +328,10 @@ module arx_tb;
                 && symbol_records[0] >= case_value["rate_first_record"]
                 && symbol_records[0] <= case_value["rate_last_record"])
                 rate_records++;
+            if (record[3][2])
+                clamped_records++;
+            if (record[3][1])
+                dropped_records++;
             symbol_records[host_segment]++;
         end
     endtask
@@ -780,6 +787,39 @@ module arx_tb;
         end else if (case_value.exists("config2_anchor")) begin
             wait (ring_done);
         end
+    endtask
+
+    // A second case in the same run. Its frame goes in with the soft reset bit set and
+    // then without it, so the datapath restarts from the memory clear under the case's
+    // configuration, and the host stream must match from its first record.
+    task automatic run_after_soft_reset(input string case_name);
+        logic [255:0] readback;
+        logic [255:0] previous;
+        logic [255:0] soft_frame;
+
+        previous = config_frame;
+        read_case(case_name);
+        soft_frame = config_frame;
+        soft_frame[0] = 1'b1;
+        host_quiet = 1'b1;
+        ring_frame(soft_frame, readback);
+        check_config(readback, previous);
+        ring_frame(config_frame, readback);
+        check_config(readback, soft_frame);
+
+        // the memory clear takes about 4.5 us, and the source waits 6 us
+        #8000;
+        host_quiet = 1'b0;
+        symbol_records[0] = 0;
+        segment_delay_records[0] = 0;
+        delay_records = 0;
+        clamped_records = 0;
+        dropped_records = 0;
+        host_begin_segment(0);
+        adc_send(0, case_value["words0"]);
+        adc_wait_sent();
+        adc_stop();
+        host_wait_segment(0);
     endtask
 
     task automatic wait_record_start(input real timeout);
@@ -1255,6 +1295,8 @@ module arx_tb;
         check_idcode_then("IDCODE instruction");
         note("IDCODE path test passed");
 
+        run_tap_pauses();
+
         // SAMPLE: each input pad reaches its own cell, with the clocks held
         host_timing_on = 1'b0;
         ir_load(bsdl_opcode["SAMPLE"][3:0]);
@@ -1338,6 +1380,88 @@ module arx_tb;
         check_idcode_then("IDCODE after EXTEST");
 
         run_test_mode();
+    endtask
+
+    // Pause, Exit2 and empty scans in both columns of the TAP controller. Each scan starts
+    // and ends in Run-Test/Idle.
+    task automatic run_tap_pauses();
+        logic ignored;
+        logic [31:0] identification;
+        logic [3:0] captured;
+        logic [SCAN_MAX-1:0] data_out;
+        logic [127:0] pattern;
+
+        // IDCODE in two halves, with a pause between them and another before Update-DR
+        tap_reset();
+        tap_align();
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        for (int i = 0; i < 16; i++)
+            tap_edge(i == 15, 1'b0, identification[i]);
+        repeat (3)
+            tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        for (int i = 16; i < 32; i++)
+            tap_edge(i == 31, 1'b0, identification[i]);
+        tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        if (identification !== IDCODE)
+            fail($sformatf("IDCODE %h across Pause-DR, expected %h", identification, IDCODE));
+
+        // an empty DR scan, Capture-DR straight to Exit1-DR, leaves IDCODE selected
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        check_idcode_then("IDCODE after an empty DR scan");
+
+        // BYPASS into the IR in two halves, with pauses
+        tap_align();
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b0, OP_BYPASS[0], captured[0]);
+        tap_edge(1'b1, OP_BYPASS[1], captured[1]);
+        repeat (3)
+            tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b0, OP_BYPASS[2], captured[2]);
+        tap_edge(1'b1, OP_BYPASS[3], captured[3]);
+        tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        if (captured !== IR_CAPTURE)
+            fail($sformatf("IR capture %b across Pause-IR, expected %b", captured, IR_CAPTURE));
+        pattern = signature();
+        dr_scan(1 + 128, SCAN_MAX'(pattern), data_out);
+        if (data_out[0] !== 1'b0)
+            fail("BYPASS shifted in across Pause-IR does not capture 0");
+        check_signature("bypass after Pause-IR", data_out, 1 + 128, pattern, 1);
+
+        // An empty IR scan updates the IR with its capture value 0101, an unused code,
+        // which must select the bypass register. IDCODE goes in first to show the change.
+        ir_load(OP_IDCODE);
+        tap_align();
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        pattern = signature();
+        dr_scan(1 + 128, SCAN_MAX'(pattern), data_out);
+        if (data_out[0] !== 1'b0)
+            fail("an empty IR scan does not select the bypass register");
+        check_signature("bypass after an empty IR scan", data_out, 1 + 128, pattern, 1);
+        note("pause and empty scan paths passed");
     endtask
 
     // In test mode core_clk clocks the ring and the ADC pins. Inputs change on the falling
@@ -1461,12 +1585,19 @@ module arx_tb;
             if ($value$plusargs("sram_fault_port_tp256x32=%s", port_name))
                 filter_port = (port_name == "b");
 
-            // a TAP reset and a second MBIST_RUN during the run must not restart it
+            // A TAP reset and a second MBIST_RUN during the run must not restart it. A ring
+            // frame that sets soft_reset is shifted meanwhile and ends in the memory clear
+            // after the run.
             mbist_start(first_update);
+            clear_frame_hold = 1'b1;
+            fork
+                soft_reset_in_clear();
+            join_none
             #(3000.0 * core_period);
             tap_reset();
             ir_load(OP_MBIST_RUN);
             mbist_wait_done(first_update, 12_000, cycles);
+            clear_frame_hold = 1'b0;
             if (cycles > 10_400 + poll_cycles())
                 fail($sformatf("MBIST done after %0d core cycles, restarted by the second MBIST_RUN",
                                cycles));
@@ -1475,13 +1606,92 @@ module arx_tb;
             note($sformatf("macros 0 to 7 fail on port %s at address %0d, macro 8 on port %s at %0d",
                            buffer_port ? "B" : "A", buffer_fault_address, filter_port ? "B" : "A",
                            fault_address));
+            check_restart_after_clear();
+
+            // the status survives the soft reset
+            ir_load(OP_MBIST_STATUS);
+            mbist_read(status);
+            check_mbist(status, 11'h1FF, buffer_fault_address, fault_address, buffer_port, filter_port);
         end
     endtask
 
+    // Soft reset during the memory clear. The frame stops ring_clk before its last edge
+    // until the run is seen done, which the interface allows, so that it ends about a
+    // microsecond into the 4.5 us clear.
+    bit  clear_frame_hold = 1'b0;
+    real clear_frame_end = 0.0;
+    real clear_done_time = 0.0;
+
+    task automatic soft_reset_in_clear();
+        logic [255:0] frame;
+
+        frame = config_frame;
+        frame[0] = 1'b1;
+        @(posedge ring_clk);
+        #20;
+        ring_en = 1'b0;
+        repeat (4)
+            @(posedge ring_clk);
+        #20;
+        for (int i = 0; i < 255; i++) begin
+            ring_en = 1'b1;
+            ring_din = frame[i];
+            @(posedge ring_clk);
+            #20;
+        end
+        ring_run = 1'b0;
+        ring_din = frame[255];
+        wait (!clear_frame_hold);
+        clear_done_time = $realtime;
+        ring_run = 1'b1;
+        @(posedge ring_clk);
+        #20;
+        ring_en = 1'b0;
+        ring_din = 1'b0;
+        @(posedge ring_clk);
+        clear_frame_end = $realtime;
+    endtask
+
+    // After the clear was cut short, the datapath must still come up once soft_reset is
+    // cleared: words with tag 5 outside an instant are then dropped and counted.
+    task automatic check_restart_after_clear();
+        logic [255:0] readback;
+        logic [255:0] frame;
+        logic [31:0] status;
+        int words;
+
+        wait (clear_frame_end > 0.0);
+        note($sformatf("soft_reset frame ended %0.0f ns after the run was seen done",
+                       clear_frame_end - clear_done_time));
+        if (clear_frame_end - clear_done_time > 3000.0)
+            fail("the soft_reset frame ended after the memory clear");
+        frame = config_frame;
+        frame[0] = 1'b1;
+        ring_frame(config_frame, readback);
+        check_config(readback, frame);
+
+        #8000;
+        words = 21;
+        adc_words[0].delete();
+        for (int i = 0; i < words; i++)
+            adc_words[0].push_back({4'd5, 16'($urandom())});
+        adc_send(0, words);
+        adc_wait_sent();
+        adc_stop();
+        #2000;
+        read_status(status);
+        if (status[27:16] != 12'(words))
+            fail($sformatf("drop_count %0d after a soft reset in the memory clear, expected %0d",
+                           status[27:16], words));
+        note($sformatf("datapath up after a soft reset in the memory clear, %0d words counted", words));
+    endtask
+
     // watchdog
+    // Polled, because a run that follows one case with another moves the limit.
     initial begin
         #1;
-        #(watchdog);
+        while ($realtime < watchdog)
+            #1000;
         fail($sformatf("watchdog after %0.0f us of simulated time", watchdog / 1000.0));
     end
 
@@ -1504,6 +1714,11 @@ module arx_tb;
                 run_stream("drift", 1'b0);
                 if (delay_changes == 0)
                     fail("no delay record changed a delay");
+
+                // the loop at its limits
+                run_after_soft_reset("saturation");
+                if (clamped_records == 0)
+                    fail("no symbol record has the clamped flag");
             end
             "delays_edge": begin
                 run_stream("delays_edge", 1'b0);
@@ -1523,6 +1738,19 @@ module arx_tb;
                 end else if (status[27:16] == 12'd0) begin
                     fail("tags out of order but drop_count is zero");
                 end
+
+                // sustained broken instants, which outrun every sweep
+                run_after_soft_reset("abort");
+                read_status(status);
+                note($sformatf("sweeps_dropped %0d, sweep_cycles %0d, %0d records flag a dropped sweep",
+                               status[31:28], status[15:0], dropped_records));
+                if (dropped_records == 0)
+                    fail("no symbol record flags a dropped sweep");
+                if (status[31:28] != 4'(case_value["sweeps_dropped0"]) || status[15:0] != 16'd0
+                    || status[27:16] != 12'(case_value["drop_count0"]))
+                    fail($sformatf("sweeps_dropped %0d, sweep_cycles %0d and drop_count %0d, expected %0d, 0 and %0d",
+                                   status[31:28], status[15:0], status[27:16],
+                                   case_value["sweeps_dropped0"], case_value["drop_count0"]));
             end
             "reset_rst":   run_reset("rst");
             "reset_soft":  run_reset("soft");
