@@ -182,6 +182,12 @@ check-floorplan-chip: $(CHIP_CHECK_ODB)
 	    PADS_EAST="$(chip_PADS_EAST)" PADS_SOUTH="$(chip_PADS_SOUTH)" \
 	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/check_floorplan.tcl
 
+# The project's own checks: flat timing, macro paths, pad list and currents, the routed
+# design against the floorplan, the scan flush, the board and latency simulations
+include flow/checks.mk
+include tb/scan.mk
+include tb/sims.mk
+
 # Checks on every landing
 # The early runs take the partition's abstract and Liberty from this build folder.
 SIGNOFF ?= signoff
@@ -190,17 +196,20 @@ SIGNOFF_DIR := $(BUILD)/signoff
 ci:
 	$(PYTHON) model/check_model.py
 	$(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) \
-	    --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci_chip
+	    --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_chip
 	$(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) \
-	    --only lock,design,bench --out $(SIGNOFF_DIR)/ci_xcorr
+	    --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/ci_xcorr
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-routed check-routed-bad CHECK_STAGE=4_place
 	$(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) \
 	    --early $(XCORR_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci_xcorr_early
 	$(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) \
 	    --early $(CHIP_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci_chip_early
-	$(MAKE) reset-sim reset-sim-bad
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) pad-list-check pad-list-check-bad CHECK_STAGE=4_place
+	$(MAKE) -j 4 reset-sim reset-sim-bad latency latency-bad board-sim board-sim-bad \
+	    scan-sim-small scan-sim-bad
+	@echo "ci: 17 passed, 0 failed"
 
 clean:
 	rm -rf $(XCORR_DIR) $(CHIP_DIR)

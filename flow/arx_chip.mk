@@ -70,7 +70,13 @@ CHIP_ROUTED_VIEW_SLOW := $(BUILD)/arx_xcorr/arx_xcorr_groute_slow.lib
 CHIP_ROUTED_VIEW_FAST := $(BUILD)/arx_xcorr/arx_xcorr_groute_fast.lib
 CHIP_ROUTED_STAGES := $(BUILD)/arx_chip/5_cts.odb $(BUILD)/arx_chip/6_groute.odb
 
-$(CHIP_ROUTED_VIEW_SLOW) $(CHIP_ROUTED_VIEW_FAST): $(BUILD)/arx_xcorr/6_groute.odb ;
+# One OpenROAD session a corner, so that no corner's delays leak into another's view
+$(CHIP_ROUTED_VIEW_SLOW) $(CHIP_ROUTED_VIEW_FAST) &: $(BUILD)/arx_xcorr/6_groute.odb flow/views.tcl
+	for corner in slow fast; do \
+	    $(xcorr_ENV) CORNER=$$corner STAGE=6_groute VIEW_NAME=arx_xcorr_groute \
+	        $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	        -log $(BUILD)/arx_xcorr/logs/6_views_$$corner.log flow/views.tcl || exit 1; \
+	done
 
 $(CHIP_ROUTED_STAGES): private chip_LIBS_SLOW := $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW) $(CHIP_ROUTED_VIEW_SLOW)
 $(CHIP_ROUTED_STAGES): private chip_LIBS_FAST := $(STD_LIB_FAST) $(IO_LIB_FAST) $(SRAM_LIBS_FAST) $(CHIP_ROUTED_VIEW_FAST)

@@ -115,11 +115,12 @@ set_output_delay {*}$outside -min 0.0 $host_outputs
 
 # Host data changes only on the core edge on which host_clk falls, half a host period
 # before the board samples on the rising edge. Move the launch back by the four core
-# cycles of that half period, and the hold check with it. The top-level testbench holds
-# the RTL to this in every run: its host timing check fails any change of host_valid,
-# host_sync or host_data off a host_clk fall.
+# cycles of that half period. For hold the same change comes four core cycles after the
+# previous rising edge, so that launch edge is taken for the hold check. The top-level
+# testbench holds the RTL to this in every run: its host timing check fails any change
+# of host_valid, host_sync or host_data off a host_clk fall.
 set_multicycle_path -setup 4 -start -from [get_clocks core_clk] -to $host_outputs
-set_multicycle_path -hold 3 -start -from [get_clocks core_clk] -to $host_outputs
+set_multicycle_path -hold 7 -start -from [get_clocks core_clk] -to $host_outputs
 
 # Register ring
 # In test mode the ring flops run on core_clk, so the ring pins are held to the scan

@@ -58,6 +58,11 @@ unset_clock_latency -source [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Slew
+# The kit allows 2.5 ns, and after the tree the worst paths lost about 2 ns in nets at
+# 1.2 to 1.4 ns, so repair holds every net to 1 ns.
+set_max_transition 1.0 [current_design]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/5_cts_setup_before_repair.rpt
 set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]

@@ -16,6 +16,11 @@ read_db $level_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Slew
+# The kit allows 2.5 ns, and after the tree the worst paths lost about 2 ns in nets at
+# 1.2 to 1.4 ns, so repair holds every net to 1 ns.
+set_max_transition 1.0 [current_design]
 source $::env(RC_TCL)
 set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
 set block [ord::get_db_block]
@@ -169,16 +174,6 @@ if {$lead_worst ne ""} {
     puts $fh [format "macro_clock_lead_worst_ns  %.3f" [expr {$lead_worst * 1e9}]]
 }
 close $fh
-
-# Timing views of the routed partition
-# The top's clock tree and repair read these instead of the placed views, because only
-# here does the clock pin carry the latency of the partition's own tree.
-if {!$has_pads} {
-    foreach scene {slow fast} {
-        write_timing_model -scene $scene -library_name $::env(TOP)_groute_$scene \
-            -cell_name $::env(TOP) $level_dir/$::env(TOP)_groute_$scene.lib
-    }
-}
 
 write_guides $level_dir/6_groute.guide
 write_db $level_dir/6_groute.odb

@@ -2,6 +2,11 @@
 source flow/setup.tcl
 read_db $level_dir/3_pdn.odb
 read_sdc $::env(SDC_FILE)
+
+# Slew
+# The kit allows 2.5 ns, and after the tree the worst paths lost about 2 ns in nets at
+# 1.2 to 1.4 ns, so repair holds every net to 1 ns.
+set_max_transition 1.0 [current_design]
 source $::env(RC_TCL)
 
 # Pad cells must never serve as buffers, and the clock gates stay as the RTL has them.

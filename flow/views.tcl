@@ -1,12 +1,56 @@
 # Partition views for the top: abstract and one Liberty corner per session
 source flow/setup.tcl
-read_db $level_dir/4_place.odb
+set stage 4_place
+if {[info exists ::env(STAGE)]} {
+    set stage $::env(STAGE)
+}
+set odb $level_dir/$stage.odb
+if {[info exists ::env(ODB)]} {
+    set odb $::env(ODB)
+}
+set view_name $::env(TOP)
+if {[info exists ::env(VIEW_NAME)]} {
+    set view_name $::env(VIEW_NAME)
+}
+read_db $odb
+set block [ord::get_db_block]
+
+# Clocks
+# Once the partition has its own tree, the clock pin carries that tree's latency.
+set tree_built 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        set tree_built 1
+        break
+    }
+}
+set ::clock_tree_built $tree_built
 set ::writing_views 1
 read_sdc $::env(SDC_FILE)
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(RC_TCL)
-estimate_parasitics -placement
+
+# Parasitics from the most advanced wiring in the database
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+puts "views of $odb: tree $tree_built, routed $routed, corner $corner"
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $level_dir/arx_xcorr.lef
+    write_abstract_lef -bloat_occupied_layers $level_dir/$view_name.lef
 }
-write_timing_model -library_name arx_xcorr_$corner -cell_name arx_xcorr $level_dir/arx_xcorr_$corner.lib
+write_timing_model -library_name ${view_name}_$corner -cell_name $::env(TOP) \
+    $level_dir/${view_name}_$corner.lib
