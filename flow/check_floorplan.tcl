@@ -57,12 +57,33 @@ verdict [expr {abs($utilization - $target) <= $tolerance}] utilization \
     [format "%.1f%% against %s%% +/- %s" $utilization $target $tolerance]
 
 # Macros
+# With the plan's orientation of each macro given, every macro must match its own.
+# The database escapes the brackets in instance names, so names are compared without them.
+set planned [dict create]
+if {[info exists ::env(MACRO_ORIENTATIONS)]} {
+    set planned [dict create {*}$::env(MACRO_ORIENTATIONS)]
+    set placed {}
+    foreach inst $macros {
+        lappend placed [string map {\\ {}} [$inst getName]]
+    }
+    foreach name [dict keys $planned] {
+        if {$name ni $placed} {
+            verdict 0 macro_orientation "$name missing"
+        }
+    }
+}
 foreach inst $macros {
     set orient [$inst getOrient]
     set box [$inst getBBox]
     set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
         && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
-    verdict [expr {$orient in {R0 MX}}] macro_orientation "[$inst getName] $orient"
+    if {[info exists ::env(MACRO_ORIENTATIONS)]} {
+        set name [string map {\\ {}} [$inst getName]]
+        set expected [expr {[dict exists $planned $name] ? [dict get $planned $name] : "unplanned"}]
+        verdict [expr {$orient eq $expected}] macro_orientation "$name $orient, planned $expected"
+    } else {
+        verdict [expr {$orient in {R0 MX}}] macro_orientation "[$inst getName] $orient"
+    }
     verdict $inside macro_in_core [$inst getName]
     verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] macro_fixed \
         "[$inst getName] [$inst getPlacementStatus]"
@@ -95,7 +116,16 @@ foreach net [$block getNets] {
     $paths begin $wire
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $shape]} {
-            if {[[$shape cget -layer] getRoutingLevel] > $top_signal} {
+            set layer [$shape cget -layer]
+            set drawn [$shape cget -shape]
+            if {[$drawn isVia]} {
+                set via [$drawn getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$drawn getVia]
+                }
+                set layer [$via getTopLayer]
+            }
+            if {[$layer getRoutingLevel] > $top_signal} {
                 incr high_wires
             }
         }
@@ -138,6 +168,261 @@ verdict [expr {$floating == 0}] supply_pins "$floating supply pins on no net"
 
 # Scan
 verdict [expr {$scan_flops > 0}] scan_flops "$scan_flops scan flops, $plain_flops without scan"
+
+# Scan chains
+# Each chain is followed from its scan input port through the scan data pins (SCD) to a
+# scan output port, through buffers, the input pads and the lockup latches. At the top
+# a chain runs through the partition on its scan_in pin and comes back on the scan_out
+# pin that the partition's own check paired with it, adding that segment's flops.
+proc net_of {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+proc output_net {inst pins} {
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return [net_of $iterm]
+        }
+    }
+    return ""
+}
+
+# The next chain element on a net: a scan flop, a lockup latch, the partition or a
+# scan output port. The search passes buffers and input pads, and the output
+# multiplexer and output pads only where no flop follows, since the functional host
+# data flops reach the same pads.
+proc chain_step {net} {
+    set elements {}
+    set ports {}
+    set frontier [list $net]
+    set seen [dict create]
+    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach current $frontier {
+            if {[dict exists $seen [$current getName]]} continue
+            dict set seen [$current getName] 1
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getName] in $::scan_out_ports} {
+                    lappend ports [list port [$bterm getName]]
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+                    lappend elements [list flop $inst]
+                } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+                    lappend elements [list lockup $inst]
+                } elseif {[$inst getName] eq "u_xcorr" && [string match scan_in* $pin]} {
+                    lappend elements [list partition $pin]
+                } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] || $master eq "sg13g2_IOPadIn"} {
+                    set out [output_net $inst {X p2c}]
+                    if {$out ne ""} {
+                        lappend next $out
+                    }
+                } elseif {[string match sg13g2_mux2_* $master] || [string match sg13g2_IOPad*Out* $master]} {
+                    set out [output_net $inst {X pad}]
+                    if {$out ne ""} {
+                        lappend next $out
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {[llength $elements] == 1} {
+        return [lindex $elements 0]
+    }
+    if {[llength $elements] > 1} {
+        return [list fork [llength $elements]]
+    }
+    if {[llength $ports] == 1} {
+        return [lindex $ports 0]
+    }
+    return [list none [llength $ports]]
+}
+
+# A flop is falling-edge when its clock passes an odd number of inverters from the
+# root of its tree.
+set clock_parity [dict create]
+proc falling_edge {inst} {
+    set net [net_of [$inst findITerm CLK]]
+    if {$net eq ""} {
+        return 0
+    }
+    set clock_net [$net getName]
+    if {[dict exists $::clock_parity $clock_net]} {
+        return [dict get $::clock_parity $clock_net]
+    }
+    set inverted 0
+    for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_(clk)?inv_} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_(clk)?buf_} $master]} {
+            break
+        }
+        set net [net_of [$driver findITerm A]]
+    }
+    dict set ::clock_parity $clock_net $inverted
+    return $inverted
+}
+
+if {[info exists ::env(SCAN_IN_PORTS)]} {
+    set scan_in_ports $::env(SCAN_IN_PORTS)
+    set scan_out_ports $::env(SCAN_OUT_PORTS)
+    set segments [dict create]
+    if {[info exists ::env(PARTITION_CHAINS)] && $::env(PARTITION_CHAINS) ne ""} {
+        set fh [open $::env(PARTITION_CHAINS) r]
+        foreach line [split [read $fh] "\n"] {
+            if {[regexp {^chain (\S+) (\S+) (\d+)$} $line -> in_pin out_pin length]} {
+                dict set segments $in_pin [list $out_pin $length]
+            } elseif {[string trim $line] ne ""} {
+                puts "Error: unexpected line in $::env(PARTITION_CHAINS): $line"
+                exit 1
+            }
+        }
+        close $fh
+    }
+
+    set on_chain [dict create]
+    set lengths {}
+    set chain_records {}
+    set ends {}
+    set firsts {}
+    set lockups 0
+    foreach port $scan_in_ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            verdict 0 scan_chain "$port missing"
+            continue
+        }
+        set net [$bterm getNet]
+        set flops 0
+        set head_falling 1
+        set falling_late 0
+        set first ""
+        set end ""
+        while {$end eq ""} {
+            lassign [chain_step $net] kind item
+            switch $kind {
+                flop {
+                    if {[dict exists $on_chain [$item getName]]} {
+                        set end "loop at [$item getName]"
+                        break
+                    }
+                    dict set on_chain [$item getName] $port
+                    incr flops
+                    set falling [falling_edge $item]
+                    if {$first eq ""} {
+                        set first [expr {$falling ? "falling" : "rising"}]
+                    }
+                    if {!$falling} {
+                        set head_falling 0
+                    } elseif {!$head_falling} {
+                        incr falling_late
+                    }
+                    set net [output_net $item {Q}]
+                }
+                lockup {
+                    incr lockups
+                    set net [output_net $item {Q}]
+                }
+                partition {
+                    if {![dict exists $segments $item]} {
+                        set end "partition pin $item without a segment"
+                        break
+                    }
+                    lassign [dict get $segments $item] out_pin length
+                    incr flops $length
+                    set head_falling 0
+                    set net [net_of [[$block findInst u_xcorr] findITerm $out_pin]]
+                }
+                port {
+                    set end $item
+                }
+                fork {
+                    set end "fork into $item scan inputs"
+                }
+                none {
+                    set end "dead end after $flops flops"
+                }
+            }
+            if {$net eq "" && $end eq ""} {
+                set end "open net after $flops flops"
+            }
+        }
+        set complete [expr {$end in $scan_out_ports && $end ni $ends}]
+        verdict $complete scan_chain "$port to $end, $flops flops, first flop $first"
+        verdict [expr {$falling_late == 0}] scan_falling_first "$port: $falling_late falling-edge flops after rising ones"
+        if {$complete} {
+            lappend ends $end
+            lappend lengths $flops
+            lappend chain_records [list $port $end $flops]
+            lappend firsts $first
+        }
+    }
+
+    # Falling-edge heads, where the level has enough falling-edge flops for every chain
+    set falling_count 0
+    set unscanned 0
+    set off_chain 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        if {[falling_edge $inst]} {
+            incr falling_count
+        }
+        if {[dict exists $on_chain [$inst getName]]} continue
+        set scan_data [net_of [$inst findITerm SCD]]
+        set tied 0
+        if {$scan_data ne ""} {
+            foreach iterm [$scan_data getITerms] {
+                if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {$tied} {
+            incr unscanned
+        } else {
+            incr off_chain
+            if {$off_chain <= 5} {
+                puts "      [$inst getName] is on no chain"
+            }
+        }
+    }
+    verdict [expr {$off_chain == 0}] scan_coverage \
+        "$off_chain scan flops on no chain, $unscanned held out with a tied scan input, $lockups lockup latches"
+    set falling_heads [llength [lsearch -all -exact $firsts falling]]
+    set wanted [expr {min($falling_count, [llength $scan_in_ports])}]
+    verdict [expr {$falling_heads >= $wanted}] scan_falling_head \
+        "$falling_heads chains start on a falling-edge flop, $falling_count such flops in the level"
+    verdict [expr {[llength $lengths] == $::env(SCAN_CHAINS)}] scan_chain_count \
+        "[llength $lengths] complete chains of $::env(SCAN_CHAINS)"
+    if {[llength $lengths]} {
+        set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+        verdict [expr {$spread <= $::env(SCAN_BALANCE)}] scan_balance \
+            "lengths [join $lengths { }], spread $spread against $::env(SCAN_BALANCE)"
+    }
+    if {[info exists ::env(CHAINS_OUT)] && $::env(CHAINS_OUT) ne ""} {
+        set fh [open $::env(CHAINS_OUT) w]
+        foreach record $chain_records {
+            puts $fh "chain [join $record { }]"
+        }
+        close $fh
+    }
+}
 
 # Pads and keep-out, at the top only
 if {[info exists ::env(PADS_WEST)]} {

@@ -1,0 +1,224 @@
+# Checks on the placed or routed databases beyond what signoff measures
+
+# Stage under check
+# Until the routed databases exist the checks read the placed ones, with estimated
+# parasitics and ideal clocks. Set 8_final to check the routed design. Any stage after
+# placement is timed with propagated clocks, and only 8_final is extracted.
+CHECK_STAGE ?= 4_place
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 2
+STA ?= sta
+
+CHECK_ROUTED := $(if $(filter 8_final,$(CHECK_STAGE)),1,0)
+CHECK_CLOCK_TREE := $(if $(filter 4_place,$(CHECK_STAGE)),0,1)
+CHIP_CHECK_DB := $(CHIP_DIR)/$(CHECK_STAGE).odb
+XCORR_CHECK_DB := $(XCORR_DIR)/$(CHECK_STAGE).odb
+
+# A routed level brings its own netlist, a placed one has it written from the database.
+ifeq ($(CHECK_ROUTED),1)
+CHECK_PARASITICS := extract
+CHIP_CHECK_NETLIST := $(CHIP_DIR)/$(CHECK_STAGE).v
+XCORR_CHECK_NETLIST := $(XCORR_DIR)/$(CHECK_STAGE).v
+CHIP_NETLIST_OUT :=
+XCORR_NETLIST_OUT :=
+else
+CHECK_PARASITICS := estimate
+CHIP_CHECK_NETLIST := $(CHECK_DIR)/arx_chip.v
+XCORR_CHECK_NETLIST := $(CHECK_DIR)/arx_xcorr.v
+CHIP_NETLIST_OUT := $(CHIP_CHECK_NETLIST)
+XCORR_NETLIST_OUT := $(XCORR_CHECK_NETLIST)
+endif
+
+# The kit's extraction rules: maximum RC for the slow corner, minimum for the fast one
+RCX_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RCX_RULES_slow := $(RCX_DIR)/ihp-sg13g2.max.magic.rules
+RCX_RULES_fast := $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+
+# Flat libraries: the partition is read as its netlist, so its own views stay out.
+FLAT_LIBS_slow := $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW)
+FLAT_LIBS_fast := $(STD_LIB_FAST) $(IO_LIB_FAST) $(SRAM_LIBS_FAST)
+chip_LIBS_slow = $(chip_LIBS_SLOW)
+chip_LIBS_fast = $(chip_LIBS_FAST)
+xcorr_LIBS_slow = $(xcorr_LIBS_SLOW)
+xcorr_LIBS_fast = $(xcorr_LIBS_FAST)
+
+CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_STA = $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+.PHONY: check-parasitics flat-timing flat-timing-bad macro-slack macro-slack-bad
+
+# Parasitics of both levels at both corners
+# $(1) level, $(2) corner, $(3) database, $(4) netlist written from it, if any
+define level_parasitics
+	@echo "parasitics of arx_$(1) at the $(2) corner ($(CHECK_PARASITICS))"
+	@LIBS="$($(1)_LIBS_$(2))" ODB=$(3) NETLIST_OUT=$(4) CORNER=$(2) PARASITICS=$(CHECK_PARASITICS) \
+	    RCX_RULES=$(RCX_RULES_$(2)) RC_TCL=$(RC_TCL) SPEF_OUT=$(CHECK_DIR)/arx_$(1)_$(2).spef \
+	    $(CHECK_OPENROAD) -log $(CHECK_DIR)/logs/parasitics_$(1)_$(2).log flow/parasitics.tcl
+endef
+
+check-parasitics:
+	mkdir -p $(CHECK_DIR)/logs
+	test -f $(CHIP_CHECK_DB) && test -f $(XCORR_CHECK_DB)
+	$(call level_parasitics,xcorr,slow,$(XCORR_CHECK_DB),$(XCORR_NETLIST_OUT))
+	$(call level_parasitics,xcorr,fast,$(XCORR_CHECK_DB),)
+	$(call level_parasitics,chip,slow,$(CHIP_CHECK_DB),$(CHIP_NETLIST_OUT))
+	$(call level_parasitics,chip,fast,$(CHIP_CHECK_DB),)
+	test -f $(CHIP_CHECK_NETLIST) && test -f $(XCORR_CHECK_NETLIST)
+
+# One flat session: $(1) mode, $(2) corner, $(3) summary, then extra settings
+define flat_session
+	CORNER=$(2) SIGNOFF_MODE=$(1) LIBS="$(FLAT_LIBS_$(2))" SDC_FILE=$(chip_SDC) \
+	    CHIP_NETLIST=$(CHIP_CHECK_NETLIST) XCORR_NETLIST=$(XCORR_CHECK_NETLIST) \
+	    CHIP_SPEF=$(CHECK_DIR)/arx_chip_$(2).spef XCORR_SPEF=$(CHECK_DIR)/arx_xcorr_$(2).spef \
+	    CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) SUMMARY=$(3)
+endef
+
+# Flat timing
+# Every mode and corner runs, so that each leaves its summary, and the target fails
+# after them if any failed.
+flat-timing: check-parasitics
+	@status=0; \
+	for mode in func shift; do \
+	    $(call flat_session,$$mode,slow,$(CHECK_DIR)/flat_$${mode}_slow.txt) \
+	        $(CHECK_STA) flow/flat_timing.tcl > $(CHECK_DIR)/logs/flat_$${mode}_slow.log 2>&1 || status=1; \
+	    $(call flat_session,$$mode,fast,$(CHECK_DIR)/flat_$${mode}_fast.txt) \
+	        $(CHECK_STA) flow/flat_timing.tcl > $(CHECK_DIR)/logs/flat_$${mode}_fast.log 2>&1 || status=1; \
+	done; \
+	grep -h "^func\|^shift\|^Error" $(CHECK_DIR)/logs/flat_*_*.log; \
+	exit $$status
+
+# A partition netlist with ports alone, and an impossible setup uncertainty, must each fail.
+FLAT_BAD := tests/cases/flat_timing_bad
+flat-timing-bad: check-parasitics
+	mkdir -p $(CHECK_DIR)/bad
+	@! $(call flat_session,func,slow,$(CHECK_DIR)/bad/flat_stub.txt) XCORR_NETLIST=$(FLAT_BAD)/arx_xcorr_ports.v \
+	    $(CHECK_STA) flow/flat_timing.tcl > $(CHECK_DIR)/bad/flat_stub.log 2>&1
+	grep -q "the flat design is incomplete" $(CHECK_DIR)/bad/flat_stub.log
+	@! $(call flat_session,func,slow,$(CHECK_DIR)/bad/flat_late.txt) EXTRA_SDC=$(FLAT_BAD)/setup_uncertainty.sdc \
+	    $(CHECK_STA) flow/flat_timing.tcl > $(CHECK_DIR)/bad/flat_late.log 2>&1
+	grep -q "^func slow setup: .*FAIL$$" $(CHECK_DIR)/bad/flat_late.log
+	@echo "flat-timing-bad: both bad inputs failed as expected"
+
+# Macro paths
+# The specification's margin on every functional macro path, for the SRAM model update
+MACRO_MARGIN_NS := 0.4
+MACRO_COUNT := 11
+
+macro-slack: check-parasitics
+	@$(call flat_session,func,slow,$(CHECK_DIR)/macro_slack.txt) MACRO_MARGIN_NS=$(MACRO_MARGIN_NS) \
+	    MACRO_COUNT=$(MACRO_COUNT) $(CHECK_STA) flow/macro_slack.tcl > $(CHECK_DIR)/logs/macro_slack.log 2>&1; \
+	status=$$?; grep -h "macros, \|^Error" $(CHECK_DIR)/logs/macro_slack.log; exit $$status
+
+# A setup uncertainty of 4 ns takes every macro read and input below the margin.
+macro-slack-bad: check-parasitics
+	mkdir -p $(CHECK_DIR)/bad
+	@! $(call flat_session,func,slow,$(CHECK_DIR)/bad/macro_slack.txt) MACRO_MARGIN_NS=$(MACRO_MARGIN_NS) \
+	    MACRO_COUNT=$(MACRO_COUNT) EXTRA_SDC=tests/cases/macro_slack_bad/setup_uncertainty.sdc \
+	    $(CHECK_STA) flow/macro_slack.tcl > $(CHECK_DIR)/bad/macro_slack.log 2>&1
+	grep -q "A_DOUT .*FAIL$$" $(CHECK_DIR)/bad/macro_slack.txt
+	grep -q "A_ADDR .*FAIL$$" $(CHECK_DIR)/bad/macro_slack.txt
+	@echo "macro-slack-bad: the late macro paths failed as expected"
+
+# Pad list
+# Generated from the top's database. The check fails when the committed list no longer
+# matches it, and the bad case (leads 10 and 11 swapped) must fail.
+PACKAGE_LEADS := 64
+PAD_LIST := doc/pad_list.csv
+PAD_LIST_RUN = $(OPENROAD) -python -no_splash scripts/pad_list.py $(CHIP_CHECK_DB) \
+    --name arx_chip/$(CHECK_STAGE).odb --leads $(PACKAGE_LEADS)
+
+.PHONY: pad-list pad-list-check pad-list-check-bad
+
+pad-list:
+	$(PAD_LIST_RUN) --out $(PAD_LIST)
+
+pad-list-check:
+	$(PAD_LIST_RUN) --check $(PAD_LIST)
+
+pad-list-check-bad:
+	! $(PAD_LIST_RUN) --check tests/cases/pad_list_bad/pad_list.csv
+	@echo "pad-list-check-bad: the altered list failed as expected"
+
+# Routed design against the floorplan and scan targets
+# flow/check_floorplan.tcl runs on the final databases with the chains, the planned
+# macro orientations and the chip's own utilization tolerance. The partition runs first,
+# since the top adds its chain segments.
+SCAN_CHAINS := 4
+SCAN_BALANCE := 10
+CHECK_SCAN_ENV = SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BALANCE=$(SCAN_BALANCE)
+xcorr_PLAN_ENV = $(CHECK_SCAN_ENV) MACRO_ORIENTATIONS="" \
+    SCAN_IN_PORTS="scan_in[0] scan_in[1] scan_in[2] scan_in[3]" \
+    SCAN_OUT_PORTS="scan_out[0] scan_out[1] scan_out[2] scan_out[3]"
+# Buffer pair g is macros 2g (lower, mirrored) and 2g + 1.
+CHIP_MACRO_ORIENTATIONS := \
+    u_bufbank.g_macro[0].u_ram.u_macro MX u_bufbank.g_macro[1].u_ram.u_macro R0 \
+    u_bufbank.g_macro[2].u_ram.u_macro MX u_bufbank.g_macro[3].u_ram.u_macro R0 \
+    u_bufbank.g_macro[4].u_ram.u_macro MX u_bufbank.g_macro[5].u_ram.u_macro R0 \
+    u_bufbank.g_macro[6].u_ram.u_macro MX u_bufbank.g_macro[7].u_ram.u_macro R0 \
+    u_decimator.u_ram.u_macro R0 u_mfilter.u_ram.u_macro R0 u_snr.u_ram.u_macro MX u_xcorr R0
+chip_PLAN_ENV = $(CHECK_SCAN_ENV) MACRO_ORIENTATIONS="$(CHIP_MACRO_ORIENTATIONS)" \
+    SCAN_IN_PORTS="adc_data[0] adc_data[1] adc_data[2] adc_data[3]" \
+    SCAN_OUT_PORTS="host_data[0] host_data[1] host_data[2] host_data[3]" \
+    PARTITION_CHAINS=$(CHECK_DIR)/arx_xcorr_chains.txt
+
+# $(1) database, $(2) log
+define check_routed_chip
+	$(chip_ENV) $(chip_PLAN_ENV) ODB=$(1) UTILIZATION_TARGET=$(chip_UTILIZATION_TARGET) \
+	    UTILIZATION_TOLERANCE=$(chip_UTILIZATION_TOLERANCE) CORE_SIDE=$(chip_CORE_SIDE) \
+	    PADS_WEST="$(chip_PADS_WEST)" PADS_NORTH="$(chip_PADS_NORTH)" \
+	    PADS_EAST="$(chip_PADS_EAST)" PADS_SOUTH="$(chip_PADS_SOUTH)" \
+	    $(CHECK_OPENROAD) flow/check_floorplan.tcl > $(2) 2>&1
+endef
+
+.PHONY: check-routed check-routed-xcorr check-routed-bad
+
+check-routed-xcorr:
+	mkdir -p $(CHECK_DIR)/logs
+	rm -f $(CHECK_DIR)/arx_xcorr_chains.txt
+	@$(xcorr_ENV) $(xcorr_PLAN_ENV) ODB=$(XCORR_CHECK_DB) UTILIZATION_TARGET=$(xcorr_UTILIZATION_TARGET) \
+	    UTILIZATION_TOLERANCE=$(xcorr_UTILIZATION_TOLERANCE) CHAINS_OUT=$(CHECK_DIR)/arx_xcorr_chains.txt \
+	    $(CHECK_OPENROAD) flow/check_floorplan.tcl > $(CHECK_DIR)/logs/check_routed_xcorr.log 2>&1; \
+	status=$$?; grep -v "^pass" $(CHECK_DIR)/logs/check_routed_xcorr.log | tail -20; exit $$status
+
+check-routed: check-routed-xcorr
+	@$(call check_routed_chip,$(CHIP_CHECK_DB),$(CHECK_DIR)/logs/check_routed_chip.log); \
+	status=$$?; grep -v "^pass" $(CHECK_DIR)/logs/check_routed_chip.log | tail -20; exit $$status
+
+# A copy of the top with a cell in the keep-out, a buffer macro turned, a signal wire on
+# TopMetal1 and a broken chain must fail on each of them.
+CHECK_ROUTED_BAD := $(CHECK_DIR)/bad/arx_chip_damaged.odb
+check-routed-bad: check-routed-xcorr
+	mkdir -p $(CHECK_DIR)/bad
+	ODB=$(CHIP_CHECK_DB) OUT=$(CHECK_ROUTED_BAD) $(CHECK_OPENROAD) tests/cases/check_routed_bad/damage.tcl
+	@! $(call check_routed_chip,$(CHECK_ROUTED_BAD),$(CHECK_DIR)/bad/check_routed.log)
+	for item in keepout_cells macro_orientation signal_layers scan_chain; do \
+	    grep -q "^FAIL  $$item " $(CHECK_DIR)/bad/check_routed.log || { echo "$$item was not caught"; exit 1; }; \
+	done
+	@echo "check-routed-bad: every damage was caught"
+
+# Supply pad currents
+# The static IR analysis of the sign-off run leaves one current file per supply net, in
+# amperes. Each core supply pad's current is held to the DC limits of the straps that
+# join it to the core ring.
+PAD_CURRENT_DIR ?= $(SIGNOFF_DIR)/arx_chip/ir
+PAD_CURRENTS_RUN = $(OPENROAD) -python -no_splash scripts/pad_currents.py $(CHIP_CHECK_DB) --tech-lef $(TECH_LEF)
+
+.PHONY: pad-currents pad-currents-bad
+
+pad-currents:
+	mkdir -p $(CHECK_DIR)
+	$(PAD_CURRENTS_RUN) --current VDD=$(PAD_CURRENT_DIR)/VDD.current.csv \
+	    --current VSS=$(PAD_CURRENT_DIR)/VSS.current.csv --out $(CHECK_DIR)/pad_currents.txt
+
+# A west vdd pad that draws 5 A, and a current file with an unreadable line, must fail.
+PAD_CURRENTS_BAD := tests/cases/pad_currents_bad
+pad-currents-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! $(PAD_CURRENTS_RUN) --current VDD=$(PAD_CURRENTS_BAD)/VDD.current.csv \
+	    --current VSS=$(PAD_CURRENTS_BAD)/VSS.current.csv --out $(CHECK_DIR)/bad/pad_currents.txt
+	grep -q "^u_pad_west_vdd_0 .* FAIL over the limit$$" $(CHECK_DIR)/bad/pad_currents.txt
+	! $(PAD_CURRENTS_RUN) --current VDD=$(PAD_CURRENTS_BAD)/VDD.current.csv \
+	    --current VSS=$(PAD_CURRENTS_BAD)/VSS_unreadable.current.csv --out $(CHECK_DIR)/bad/pad_currents_unreadable.txt \
+	    2> $(CHECK_DIR)/bad/pad_currents_unreadable.log
+	grep -q "unreadable line" $(CHECK_DIR)/bad/pad_currents_unreadable.log
+	@echo "pad-currents-bad: both bad inputs failed as expected"
