@@ -33,6 +33,10 @@ include flow/arx_chip.mk
 
 XCORR_DIR := $(BUILD)/arx_xcorr
 CHIP_DIR := $(BUILD)/arx_chip
+# The partition's views: those of its placed database, which the top is floorplanned and
+# placed with, and those of its final database, which sign-off and the hand-off read
+XCORR_PLACE_VIEWS := $(XCORR_DIR)/arx_xcorr_place.lef $(XCORR_DIR)/arx_xcorr_place_slow.lib \
+    $(XCORR_DIR)/arx_xcorr_place_typ.lib $(XCORR_DIR)/arx_xcorr_place_fast.lib
 XCORR_VIEWS := $(XCORR_DIR)/arx_xcorr.lef $(XCORR_DIR)/arx_xcorr_slow.lib \
     $(XCORR_DIR)/arx_xcorr_typ.lib $(XCORR_DIR)/arx_xcorr_fast.lib
 
@@ -42,15 +46,15 @@ xcorr_LIBS_SLOW := $(STD_LIB_SLOW)
 xcorr_LIBS_TYP := $(STD_LIB_TYP)
 xcorr_LIBS_FAST := $(STD_LIB_FAST)
 xcorr_EXTRA_SYNTH_LIBS :=
-chip_LEFS := $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(XCORR_DIR)/arx_xcorr.lef
-chip_LIBS_SLOW := $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW) $(XCORR_DIR)/arx_xcorr_slow.lib
-chip_LIBS_TYP := $(STD_LIB_TYP) $(IO_LIB_TYP) $(SRAM_LIBS_TYP) $(XCORR_DIR)/arx_xcorr_typ.lib
-chip_LIBS_FAST := $(STD_LIB_FAST) $(IO_LIB_FAST) $(SRAM_LIBS_FAST) $(XCORR_DIR)/arx_xcorr_fast.lib
+chip_LEFS := $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(XCORR_DIR)/arx_xcorr_place.lef
+chip_LIBS_SLOW := $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW) $(XCORR_DIR)/arx_xcorr_place_slow.lib
+chip_LIBS_TYP := $(STD_LIB_TYP) $(IO_LIB_TYP) $(SRAM_LIBS_TYP) $(XCORR_DIR)/arx_xcorr_place_typ.lib
+chip_LIBS_FAST := $(STD_LIB_FAST) $(IO_LIB_FAST) $(SRAM_LIBS_FAST) $(XCORR_DIR)/arx_xcorr_place_fast.lib
 chip_EXTRA_SYNTH_LIBS := $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW)
 xcorr_DIR := $(XCORR_DIR)
 chip_DIR := $(CHIP_DIR)
 xcorr_FLOOR_INPUTS :=
-chip_FLOOR_INPUTS := $(XCORR_VIEWS)
+chip_FLOOR_INPUTS := $(XCORR_PLACE_VIEWS)
 xcorr_PLACE_INPUTS :=
 chip_PLACE_INPUTS := $(XCORR_DIR)/scan_chains.txt
 
@@ -142,7 +146,7 @@ synth-xcorr: $(XCORR_DIR)/1_synth.v
 floorplan-xcorr: $(XCORR_DIR)/2_floorplan.odb
 pdn-xcorr: $(XCORR_DIR)/3_pdn.odb
 place-xcorr: $(XCORR_DIR)/4_place.odb
-views-xcorr: $(XCORR_VIEWS)
+views-xcorr: $(XCORR_PLACE_VIEWS)
 cts-xcorr: $(XCORR_DIR)/5_cts.odb
 groute-xcorr: $(XCORR_DIR)/6_groute.odb
 synth-chip: $(CHIP_DIR)/1_synth.v
@@ -157,9 +161,9 @@ $(XCORR_DIR)/views.stamp: $(XCORR_DIR)/4_place.odb FORCE
 
 $(XCORR_DIR)/scan_chains.txt: $(XCORR_DIR)/4_place.odb
 
-$(XCORR_VIEWS) &: $(XCORR_DIR)/views.stamp
+$(XCORR_PLACE_VIEWS) &: $(XCORR_DIR)/views.stamp
 	for corner in slow typ fast; do \
-	    $(xcorr_ENV) CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    $(xcorr_ENV) CORNER=$$corner VIEW_NAME=arx_xcorr_place $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	        -log $(XCORR_DIR)/logs/5_views_$$corner.log flow/views.tcl || exit 1; \
 	done
 
@@ -184,6 +188,7 @@ check-floorplan-chip: $(CHIP_CHECK_ODB)
 
 # The project's own checks: flat timing, macro paths, pad list and currents, the routed
 # design against the floorplan, the scan flush, the board and latency simulations
+include flow/route.mk
 include flow/checks.mk
 include tb/scan.mk
 include tb/sims.mk
@@ -210,6 +215,28 @@ ci:
 	$(MAKE) -j 4 reset-sim reset-sim-bad latency latency-bad board-sim board-sim-bad \
 	    scan-sim-small scan-sim-bad
 	@echo "ci: 17 passed, 0 failed"
+
+# Sign-off of every level from a clean checkout
+# Each level is built to its GDS and signed off, the partition first, then the project's
+# own checks run on the final databases. Every step runs even when an earlier one
+# failed, and the target fails if any did.
+OWN_CHECKS := flat-timing macro-slack pad-currents check-routed pad-list-check \
+    scan-sim-xcorr scan-sim-chip latency board-sim reset-sim
+
+.PHONY: signoff
+
+signoff:
+	status=0; \
+	$(MAKE) final-xcorr || status=1; \
+	$(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	    --out $(SIGNOFF_DIR)/arx_xcorr || status=1; \
+	$(MAKE) final-chip || status=1; \
+	$(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	    --out $(SIGNOFF_DIR)/arx_chip || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check CHECK_STAGE=8_final || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(XCORR_DIR) $(CHIP_DIR)
