@@ -243,12 +243,16 @@ clean:
 
 FORCE:
 
-# Layout pictures for the run records, from the placed databases
-pictures: $(XCORR_DIR)/4_place.odb $(CHIP_DIR)/4_place.odb
-	ODB=$(CHIP_DIR)/4_place.odb PNG=runs/arx_chip_place.png RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+# Layout pictures for the run records, from the routed databases, and the congestion
+# map of the top's global route
+pictures: $(XCORR_DIR)/8_final.odb $(CHIP_DIR)/8_final.odb
+	ODB=$(CHIP_DIR)/8_final.odb PNG=runs/arx_chip_final.png RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
-	ODB=$(XCORR_DIR)/4_place.odb PNG=runs/arx_xcorr_place.png RESOLUTION=1.5 QT_QPA_PLATFORM=offscreen \
+	ODB=$(XCORR_DIR)/8_final.odb PNG=runs/arx_xcorr_final.png RESOLUTION=1.5 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+	ODB=$(CHIP_DIR)/5_cts.odb PNG=runs/arx_chip_congestion.png RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+	    CONGESTION=1 MIN_ROUTING_LAYER=$(chip_MIN_LAYER) MAX_ROUTING_LAYER=$(chip_MAX_LAYER) \
+	    GRT_ADJUSTMENTS="$(chip_GRT_ADJUSTMENTS)" $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/picture.tcl
 
 # Four-state reset simulation in Icarus: no control output may be unknown after reset.
 # Icarus cannot read the kit's specify blocks, so the two kit cells that the RTL

@@ -87,15 +87,17 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 # twelve output pads' pad pins) are held to the tables' range instead.
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# Port delays
+# Every pin is a pad, so the board's budgets count from the clock's edge at its own pad,
+# not from the registers' clock arrival inside.
 
 # ADC interface
 set adc_inputs [get_ports {adc_valid adc_tag[*] adc_data[*]}]
 if {$test_mode} {
     # Scan data enters on adc_data[3:0] and the capture flops run on core_clk.
-    set outside [at_mean_arrival core_clk]
+    set outside [list -clock core_clk]
 } else {
-    set outside [at_mean_arrival adc_clk]
+    set outside [list -clock adc_clk]
 }
 set_input_delay {*}$outside -max 18.0 $adc_inputs
 set_input_delay {*}$outside -min 4.0 $adc_inputs
@@ -105,11 +107,11 @@ set host_outputs [get_ports {host_valid host_sync host_data[*]}]
 set scan_outputs [get_ports {host_data[0] host_data[1] host_data[2] host_data[3]}]
 if {$test_mode} {
     set host_outputs [get_ports {host_valid host_sync host_data[4] host_data[5] host_data[6] host_data[7]}]
-    set outside [at_mean_arrival core_clk]
+    set outside [list -clock core_clk]
     set_output_delay {*}$outside -max 30.0 $scan_outputs
     set_output_delay {*}$outside -min 0.0 $scan_outputs
 }
-set outside [at_mean_arrival host_clk]
+set outside [list -clock host_clk]
 set_output_delay {*}$outside -max 30.0 $host_outputs
 set_output_delay {*}$outside -min 0.0 $host_outputs
 
@@ -128,13 +130,13 @@ set_multicycle_path -hold 7 -start -from [get_clocks core_clk] -to $host_outputs
 set ring_inputs [get_ports {ring_en ring_din}]
 set ring_outputs [get_ports ring_dout]
 if {$test_mode} {
-    set outside [at_mean_arrival core_clk]
+    set outside [list -clock core_clk]
     set_input_delay {*}$outside -max 18.0 $ring_inputs
     set_input_delay {*}$outside -min 4.0 $ring_inputs
     set_output_delay {*}$outside -max 30.0 $ring_outputs
     set_output_delay {*}$outside -min 0.0 $ring_outputs
 } else {
-    set outside [at_mean_arrival ring_clk]
+    set outside [list -clock ring_clk]
     set_input_delay {*}$outside -max 50.0 $ring_inputs
     set_input_delay {*}$outside -min 0.0 $ring_inputs
     set_output_delay {*}$outside -max 40.0 $ring_outputs
@@ -142,7 +144,7 @@ if {$test_mode} {
 }
 
 # Test access port
-set outside [at_mean_arrival tck]
+set outside [list -clock tck]
 set_input_delay {*}$outside -max 50.0 [get_ports {tms tdi}]
 set_input_delay {*}$outside -min 0.0 [get_ports {tms tdi}]
 
@@ -157,7 +159,7 @@ set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports tdo]
 # test mode the synchronizers pass rst_n straight through, and the tester drives it like
 # a scan input.
 if {$test_mode} {
-    set outside [at_mean_arrival core_clk]
+    set outside [list -clock core_clk]
     set_input_delay {*}$outside -max 18.0 [get_ports rst_n]
     set_input_delay {*}$outside -min 4.0 [get_ports rst_n]
     set async_resets [get_ports trst_n]

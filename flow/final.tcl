@@ -8,6 +8,16 @@ set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 set block [ord::get_db_block]
 
+# Instance names
+# A name that ends in a bus index, such as the pin diode pin_diode_xc_ref[9], reads back
+# from SPEF as a bus bit, and the sign-off power run then loses those parasitics.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string index $name end] eq "\]"} {
+        $inst rename [string map {[ _ ] _} $name]
+    }
+}
+
 # Hand-off files
 # They are written ahead of extraction, which drops the router's patches.
 write_db $level_dir/8_final.odb

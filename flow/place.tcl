@@ -2,11 +2,6 @@
 source flow/setup.tcl
 read_db $level_dir/3_pdn.odb
 read_sdc $::env(SDC_FILE)
-
-# Slew
-# The kit allows 2.5 ns, and after the tree the worst paths lost about 2 ns in nets at
-# 1.2 to 1.4 ns, so repair holds every net to 1 ns.
-set_max_transition 1.0 [current_design]
 source $::env(RC_TCL)
 
 # Pad cells must never serve as buffers, and the clock gates stay as the RTL has them.
@@ -27,6 +22,20 @@ estimate_parasitics -placement
 # bring the BIST_EN nets across the buffer bank under the macros' 1 ns limit.
 set mode_pins [get_ports -quiet {test_mode scan_en}]
 unset_case_analysis $mode_pins
+
+# Port buffers
+# The partition's ports get a buffer each, so that the top sees one known load and
+# drive at every pin. The top's ports are pads.
+set has_pads 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isPad]} {
+        set has_pads 1
+        break
+    }
+}
+if {!$has_pads} {
+    buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+}
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $mode_pins
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -52,9 +52,11 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tb/models/arx_sram_mode
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v", "tb/models/arx_sram_model_core.v"]
 
+# The top is laid out on the abstract of the placed partition, whose obstructions cover
+# every routing layer over it. Its timing views are those of the final partition.
 [[macro]]
 name = "arx_xcorr"
-lef = "$build/arx_xcorr/arx_xcorr.lef"
+lef = "$build/arx_xcorr/arx_xcorr_place.lef"
 gds = "$build/arx_xcorr/8_final.gds"
 lib = { slow = "$build/arx_xcorr/arx_xcorr_slow.lib", typical = "$build/arx_xcorr/arx_xcorr_typ.lib", fast = "$build/arx_xcorr/arx_xcorr_fast.lib" }
 
@@ -173,6 +175,7 @@ reason = "the output pads' Liberty caps their pins at about 2.1 pF, while their 
 # synthesized netlist has neither. Functional mode holds scan_en low.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
+ports = ["u_xcorr/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, behind the test-mode multiplexers of the RTL"
 

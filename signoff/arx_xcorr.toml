@@ -142,3 +142,8 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan chain sections of different clock trees"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-mode logic of its own, since its lane clock gate is opened by scan_en; the port stays so that its abstract keeps the planned interface"
