@@ -252,7 +252,7 @@ pictures: $(XCORR_DIR)/8_final.odb $(CHIP_DIR)/8_final.odb
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 	ODB=$(CHIP_DIR)/5_cts.odb PNG=runs/arx_chip_congestion.png RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
 	    CONGESTION=1 MIN_ROUTING_LAYER=$(chip_MIN_LAYER) MAX_ROUTING_LAYER=$(chip_MAX_LAYER) \
-	    GRT_ADJUSTMENTS="$(chip_GRT_ADJUSTMENTS)" $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/picture.tcl
+	    GRT_ADJUSTMENTS="$(chip_GRT_ADJUSTMENTS)" $(OPENROAD) -no_init -no_splash -gui -threads 2 flow/picture.tcl
 
 # Four-state reset simulation in Icarus: no control output may be unknown after reset.
 # Icarus cannot read the kit's specify blocks, so the two kit cells that the RTL

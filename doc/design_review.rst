@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked
 from the requirements and the plan alone. A second review of the plan added cases 8 to
 12, case 13 came from the first bench runs, and a review of the changed plan after the
-first placement added cases 14 to 21. Each row gives the failing case, its
+first placement added cases 14 to 21. Cases 22 to 24 came from the first full pass to
+sign-off (runs 7 and 8). Each row gives the failing case, its
 severity, the fix that is now in the plan or the specification, the test or run that
 covers it, and what that test or run showed on the design at the commit that the README
 names.
@@ -225,3 +226,44 @@ Findings
        frame, and that only rst_n clears, which resets the ring as well.
      - Reading of arx_ring against the case.
      - The case does not arise in the design as built.
+   * - 22
+     - The core ring reaches the supply pads only on the west and east sides. The six
+       core supply pads on the north and south sides feed the core along the pad ring's
+       own rails, with no strap of the grid to judge against the LEF's DC limits.
+     - moderate
+     - Proposed: pad connections of the core ring on all four sides in
+       flow/pdn_chip.tcl.
+     - make pad-currents on the routed top.
+     - Open: 6 of 10 core supply pads have no strap.
+   * - 23
+     - Synthesis merges the BIST enable registers of the eight buffer macros (for
+       example bist_a_men_q) into one, which then drives the BIST pins of all eight
+       macros across the die. The keep attribute on the wrappers' registers does not
+       stop the merge.
+     - serious
+     - Proposed: one register per macro that synthesis cannot merge, by a pass of our
+       own or a distinct register in each wrapper.
+     - Sign-off slack, func, slow corner.
+     - Open: -0.76 ns on A_BIST_MEN of buffer macro 0 in run 7.
+   * - 24
+     - The sign-off command's rtl check finds 1,013 of 9,610 registers of the top whose
+       next state in the final netlist differs from the RTL over random cycles (the
+       detector's nibble products among them), while the bench passes on the RTL and
+       on both netlists from random starts.
+     - serious until explained
+     - To be diagnosed: whether the random states are unreachable ones on which the
+       RTL's signed products are read differently, or a synthesis fault.
+     - Sign-off rtl on arx_chip.
+     - Open.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``4b64a20``, the last commit that changed rtl/ or
+design.json. The first full pass (runs 7 and 8) called for no RTL change that could be
+made and tested within it: its misses in timing and structure come from the flow, the
+constraints and case 23, and case 24 is not yet explained. Any later change to rtl/
+needs a reason from a report, a review case or a failing test, and is recorded here.
+
+At 53% utilization the core is a square of 2,328.48 um and the die 3,054.24 um. The
+placed top measures 53.5% (run 8), within the one point that the floorplan check allows.

@@ -10,7 +10,16 @@ if {[info exists ::env(CONGESTION)] && $::env(CONGESTION)} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -allow_congestion
+    gui::fit
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    gui::set_display_controls "Layers/*" visible false
 }
-save_image -resolution $::env(RESOLUTION) $::env(PNG)
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -area $area -resolution $::env(RESOLUTION) $::env(PNG)
+if {[info exists ::env(CONGESTION)] && $::env(CONGESTION)} {
+    exit
+}

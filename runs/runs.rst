@@ -2,14 +2,16 @@
 Runs
 ====
 
-Every run below was made by ``make place`` (synthesis, floorplan, power grid and
+Runs 1 to 4 were made by ``make place`` (synthesis, floorplan, power grid and
 placement of arx_xcorr, its views, then the same for arx_chip) at the slow corner in func
 mode, with scan flops, 5% OCV derates, 0.25 ns setup uncertainty and ideal clocks. WNS
 and TNS are setup figures from the placement reports, hold is the worst hold slack on
 ideal clocks, overflow is the global-route estimate on the placed cells, and
-utilization is cells, macros and the partition over the core. No run has reached the
-clock tree, routing or DRC yet, so the DRC column is empty. Records of the runs that
-decided something follow the table.
+utilization is cells, macros and the partition over the core. Runs 7 and 8 went on to
+the final stage (``make final-chip``), and their figures are those of the sign-off
+command (slack check, func mode, setup at the slow corner and hold at the fast one;
+DRC is the kit's deck on the GDS). Records of the runs that decided something follow
+the table.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +105,50 @@ decided something follow the table.
      - 
      - 2,328.48, 53.1%
      - `2 <02-timing-and-core.rst>`_
+   * - 7
+     - arx_xcorr
+     - 6
+     - final
+     - +0.307
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 858 x 431, 62.9%
+     - `4 <04-first-full-pass.rst>`_
+   * - 7
+     - arx_chip
+     - 6
+     - final
+     - -0.763
+     - -8.208
+     - -0.022
+     - 0
+     - density, pad ring, off-grid
+     - 2,328.48, 54.1% placed, 55.6% routed
+     - `4 <04-first-full-pass.rst>`_
+   * - 8
+     - arx_xcorr
+     - 6
+     - final
+     - +0.051
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 858 x 431, 65.7% routed
+     - `4 <04-first-full-pass.rst>`_
+   * - 8
+     - arx_chip
+     - 6
+     - groute
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,328.48, 53.5% placed
+     - `4 <04-first-full-pass.rst>`_
 
 Cell counts at synthesis (logic cells, buffers and ties aside):
 

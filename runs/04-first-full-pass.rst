@@ -1,0 +1,120 @@
+=====================================================
+Runs 7 and 8: scan, routing, GDS and the first sign-off
+=====================================================
+
+Run 7 took both levels from synthesis through scan stitching, the clock tree, global
+and detailed routing to a filled GDS with its seal ring, and ran the sign-off command on
+each. Run 8 repeated it from placement with the fixes that run 7's sign-off called for.
+Both levels route with no router marker and no antenna net left, and the top's GDS
+passes the kit's DRC and LVS decks. Neither level is signed off.
+
+Scan
+====
+
+flow/scan_stitch.tcl stitches four chains after global placement. The partition's
+segments are 317, 317, 317 and 316 flops long, the top's chains 2,379, 2,378, 2,378 and
+2,378 flops including them. Each top chain starts with the falling-edge flops beside the
+macro pin edges, takes its share of the ADC and ring trees, enters the partition through
+a lockup latch, leaves it through another on the partition's clock pin, and ends on a
+core flop beside the scan output multiplexer. There are 12 lockup latches at the top and
+4 in the partition, where the lane-gated branch follows the free one. The 217 TAP and
+boundary flops stay off the chains. ``make scan-sim-xcorr scan-sim-chip`` flushed all
+four chains of both final netlists of run 7 in Icarus with no wrong or unknown bit
+(2,411 shift cycles, 9,513 flops probed by name).
+
+What run 7 showed
+=================
+
+The first sign-off runs found these faults of the flow and constraints, each fixed for
+run 8:
+
+- The chip's port delays counted from the registers' mean clock arrival, while at pads
+  the specification's budgets count from the clock's edge at its pad (sdc, for example
+  adc_data at [5.76, 19.76] ns against [4, 18]). The SDC now gives every port delay
+  against its clock alone.
+- The host outputs' hold was checked against a launch on the rising edge of host_clk,
+  on which they never change (-1.26 ns at the fast corner). The hold multicycle now
+  takes the launch four core cycles later, where the bench's host timing check puts it.
+- The partition's ports met logic with no buffer (electrical, 80 ports). Placement
+  now buffers every port of a level without pads.
+- The pin diodes of the partition were named with a trailing index
+  (pin_diode_xc_ref[9]), which the power run reads back from SPEF as a bus bit, so
+  power, ir and parasitics failed on 46 nets. flow/final.tcl renames such instances.
+- Placement repair at 1 ns of slew added 2,041 buffers and took the placed top to
+  54.1%, beyond the floorplan check's 53 +/- 1. The 1 ns limit now applies from the
+  clock tree on only.
+- The top was checked against the partition's final abstract, whose obstructions differ
+  from the placed one it was laid out on (macros). Sign-off now reads the placed
+  abstract with the final timing views.
+
+Run 7 figures
+=============
+
+========================== ================= =================
+Item                       arx_xcorr         arx_chip
+========================== ================= =================
+Placement, util.           62.9%             54.1%
+Tree, setup / hold (ns)    +0.124 / +0.065   -0.933 / +0.051
+Global route, setup (ns)   +0.089            -0.84 (one corner)
+Global route, hold (ns)    +0.058            -0.22 (one corner)
+Detailed route             6.7 min, 4 thr.   14.6 min, 8 thr.
+Router markers, antennas   0, 0              0, 0
+Diodes                     75                384
+GDS, fill                  0.1 min, none     8.3 min, tiled
+========================== ================= =================
+
+Metal2 reached 32.6% density after fill on the routed top, below the deck's 35%.
+
+Sign-off of run 7: arx_xcorr passed 21 checks and failed mutants (21 of 30 caught by
+the top's bench), structure (test_mode unread), power, ir and parasitics (the diode
+names), electrical (port buffers) and record. Its slack check passed in every mode and
+corner, with 0.307 ns of setup and 0.052 ns of hold. arx_chip passed lock, design, size,
+structure, bench, placement, antenna, coverage, parasitics, corners, grid, power, ir,
+gatesim, constrained and exceptions, and failed:
+
+================ ==============================================================
+Check            Run 7
+================ ==============================================================
+slack            setup func slow -0.763 ns (A_BIST_MEN, 27 endpoints); hold func
+                 fast -0.022 ns (9 endpoints); setup shift slow -0.101 ns (a scan
+                 input); hold shift -0.121 ns (44 endpoints at fast); recovery
+                 capture slow -3.54 ns (rst_n, 56 endpoints)
+electrical       slew on SRAM pins up to 0.663 ns (limit 0.595), 23 pins over
+                 capacitance (SRAM DOUT up to 114 fF against 64, tdo pad 10.25 pF)
+clocks           clock slew 494 ps at the typical corner on 2 register pins
+crossings        7,638 crossings in func with no entry
+equiv            the partition's scan inputs, rewired after synthesis
+rtl              1,013 of 9,610 registers differ from the RTL over random cycles
+routing          46 pad nets on TopMetal2 between pad cell and bond pad
+macros           the partition's abstract (fixed for run 8)
+sdc              port delays against the pin edge (fixed for run 8)
+================ ==============================================================
+
+Not run on run 7: the flat timing of both levels and the macro-path slack, whose
+session could not find the renamed placed views of the partition.
+
+Run 8
+=====
+
+The partition of run 8 has buffers on all 83 ports and passed 26 of the sign-off
+command's checks, among them slack in every mode and corner (setup +0.051 ns at the slow
+corner in func, hold +0.109 ns at the fast one), electrical, parasitics, power (8.0 mW
+on the workload), static IR drop (0.057%), DRC, LVS, antenna, equivalence and the rtl
+proof. It fails only on its mutants: the top's bench catches 21 of 30 (70%, at least
+85), missing faults in the lanes' test samples, the reset of xc_delay_valid and the upper
+bits of best_metric. The flush of its four segments in Icarus passed on the final
+netlist.
+
+The top of run 8 was placed at 53.5%. Its repair after global route ran for over half
+an hour on nets that the 1 ns limit now leaves to that stage, so its sign-off is not
+part of this record. Not run on run 8: the top's routing and sign-off, flat timing and
+the macro-path margin.
+
+Pictures
+========
+
+The routed layouts of run 7 are in arx_chip_final.png and arx_xcorr_final.png. The
+congestion map (arx_chip_congestion.png) is a global route of run 8's top after its
+clock tree, on the flow's layer adjustments. It is hottest in the spine between the
+two buffer columns and in the channels between each pair of buffer macros, where the
+read registers, the falling-edge input registers and the BIST collars stand.

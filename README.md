@@ -8,34 +8,44 @@ correlator (the hardened partition arx_xcorr), and combines the 16 aligned chann
 into 62.5 ksymbols/s of soft bits for a host. A register ring configures it, an IEEE
 1149.1 TAP gives boundary scan and memory BIST over all 11 macros, and scan runs in four
 chains. This repository holds the RTL, the bit-accurate reference model, the testbench,
-the constraints and our own Yosys and OpenROAD flow, taken so far through placement at
-full size on both levels.
+the constraints and our own Yosys and OpenROAD flow, taken at full size through scan,
+clock trees, routing and a filled GDS with its seal ring on both levels, and through
+the sign-off command on each. The design is not signed off.
 
-![Placed arx_chip, run 4](runs/arx_chip_place.png)
+![Routed arx_chip, run 7](runs/arx_chip_final.png)
 
 ## Targets and results
 
-Figures are from commit `4b64a20`, reproduced from a clean clone of it (runs in [runs/runs.rst](runs/runs.rst)). Nothing is
-signed off yet: the clock tree, routing, GDS and the full `signoff run` are still to come.
+The RTL is frozen at commit `4b64a20` (doc/design_review.rst, RTL freeze). arx_xcorr's
+figures come from run 8, made by the flow of commit `01e3ebf`, and arx_chip's from
+run 7, made by the flow of commit `22bb0bb`, whose sign-off misses commit `01e3ebf`
+fixes for run 8 ([runs/04-first-full-pass.rst](runs/04-first-full-pass.rst)). The top
+of run 8 had not finished its global route when these figures were taken. Open items
+stand in signoff/pending and tb/pending.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
 | Symbol rate | 62.5 ksymbols/s | 62.5 | bench run workload | met (RTL) |
 | Memory BIST | at most 12,000 core cycles | 10,271 | bench run mbist | met (RTL) |
-| Strobe to timing-error update | at most 20 core cycles | 18 (designed schedule) | doc/plan.rst | met in RTL, own script not yet written |
-| Core clock, setup at slow corner | 115 MHz, WNS 0 at sign-off | placed, ideal clocks: arx_chip -0.118 ns, arx_xcorr -0.322 ns | run 4 | trial target (-0.43 ns) met; sign-off open |
-| Hold at fast corner | 50 ps uncertainty | partition after the tree and global route: +0.061 ns (setup +0.028 ns); top core_clk +0.04 ns (setup -0.38 ns), host ports not yet judged one corner at a time | runs 5 and 6, commit eea97b8 | open |
-| Square core at 53% | 53% | 2,328.48 um core at 53.1%, die 3,054.24 um | run 4 | met at placement |
-| North-east keep-out | no cells or signal wires | empty (placement and Metal1-5 blockages) | make check-floorplan | met at placement |
-| 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified | make check-floorplan | met |
+| Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
+| arx_xcorr sign-off | SIGNOFF PASS | 26 checks pass, mutants fail (70% against 85%) | run 8 | open |
+| arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.051 ns setup (slow), +0.109 ns hold (fast), every mode | run 8, signoff slack | met |
+| arx_chip sign-off | SIGNOFF PASS | 16 checks pass, 11 fail | run 7 | open |
+| arx_chip setup and hold | WNS 0 at 115 MHz, 50 ps hold | func setup -0.763 ns (BIST enables, review case 23), func hold -0.022 ns, shift hold -0.121 ns, capture recovery -3.54 ns | run 7, signoff slack | open |
+| Macro-path setup slack | 0.4 ns | not run on one consistent pair of final netlists | make macro-slack | open |
+| Flat timing of both levels | no negative slack | not run on one consistent pair of final netlists | make flat-timing | open |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.057%; top passes | run 8, run 7 | met |
+| Supply pad currents | within the LEF's DC limits | 4 of 10 pads at most 3.5%; 6 north and south pads have no strap | make pad-currents, run 7 | open |
+| DRC, LVS, antennas | clean | partition clean; top: density, pad ring and off-grid markers, 1 LVS fault at the partition's edge, antennas clean | run 8, run 7 | open |
+| Square core at 53% | 53% | core 2,328.48 um (die 3,054.24 um), 53.5% placed; 55.6% routed in run 7 | make check-floorplan, check-routed | met at placement |
+| North-east keep-out | no cells or signal wires | empty on the routed top | make check-routed | met |
+| 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified, doc/pad_list.csv | make check-routed, pad-list-check | met |
+| Scan | four chains, balanced within ten flops | 2,379/2,378/2,378/2,378 (partition 317/317/317/316), flushed in Icarus | make check-routed, scan-sim-chip | met |
 | Sizing | LANES 6 to 10 nearest 31,000 cells | LANES 6: 51,541 + 14,412 = 65,953 logic cells | synthesis | estimate exceeded, recorded in the plan |
-| Macro-path setup slack | 0.4 ns | not measured | | open |
-| Static IR drop | 3% per rail (2.4% top, 0.6% partition) | not run | | open |
-| Supply pad currents, seal ring, fill, DRC, LVS | | not run | | open |
-| Scan | four chains, balanced within ten flops | scan flops swapped in, chains not stitched | | open |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants | met, survivors listed below |
+| Mutants | 85% of 30, 70% of 20 | arx_chip 29 of 30, 19 of 20; arx_xcorr 21 of 30 | signoff mutants | open at arx_xcorr |
+| Coverage | 90% lines and branches from RTL freeze | arx_chip 99.9% and 99.6%, arx_xcorr 100% | signoff coverage (in CI) | met |
 | No control output unknown after reset | four-state simulation | 800 checks, 0 unknown | make reset-sim | met (RTL) |
-| Coverage | 90% lines and branches from RTL freeze | not run | | open |
+| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 55 checks pass | make board-sim | met (RTL) |
 
 ## Running it
 
@@ -48,37 +58,61 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-check, the sign-off checks lock, design, bench and mutants on
-arx_chip and lock, design and bench on arx_xcorr, the flow through placement on both
-levels, the floorplan check, `signoff run --early` on both levels, and the four-state
-Icarus reset simulation (with its run that must fail). From a clean checkout it took
-13.5 minutes on 8 threads. Other targets:
-`make place`, `make synth-chip`, `make place-xcorr`, `make check-floorplan`,
-`make pictures`, `make reset-sim`. `build/` may be a link to a folder outside the checkout; each stage
-reruns when the content of its inputs changes.
+It runs the model's self-check, the sign-off checks lock, design, bench, coverage and
+mutants on arx_chip and lock, design, bench and coverage on arx_xcorr, the flow through
+placement on both levels (scan stitched), the floorplan check and the chain, keep-out,
+pad and layer check on the placed levels with its run that must fail, `signoff run
+--early` on both levels, the pad list check, and the RTL simulations: the four-state
+reset simulation, the strobe-to-update latency, the four-chip board and the scan flush
+of a small stitched netlist, each with its run that must fail.
+
+    make signoff
+
+builds both levels from a clean checkout to their GDS (about 45 minutes on 8 threads),
+runs `signoff run` on arx_xcorr and then arx_chip, and then the project's own checks on
+the final databases: `make flat-timing macro-slack pad-currents check-routed
+pad-list-check scan-sim-xcorr scan-sim-chip latency board-sim reset-sim`. A whole
+sign-off run took 25 minutes on arx_xcorr and over an hour on arx_chip, most of it the
+kit's DRC deck. Each own check has a `-bad` target that must fail. The stages are
+`synth-`, `floorplan-`, `pdn-`, `place-`, `cts-`, `groute-`, `route-` and
+`final-` followed by `xcorr` or `chip`; `make pictures` draws the routed levels.
+`build/` may be a link to a folder outside the checkout; each stage reruns when the
+content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
 | rtl/ | the design, one module per file |
-| tb/ | the top-level testbench and the bench's SRAM models |
+| tb/ | the top-level testbench, the bench's SRAM models, and the reset, latency, board and scan simulations |
 | model/ | the reference model, its self-check and the case generator |
-| tests/cases/ | bench cases written by model/gen_cases.py |
+| tests/cases/ | bench cases written by model/gen_cases.py, and the inputs on which the own checks must fail |
 | flow/ | constraints and the flow scripts, one per stage |
 | signoff/ | sign-off configurations and the specification's limits |
-| doc/ | the plan (specification), the interface specification, the review table, the BSDL |
+| doc/ | the plan (specification), the interface specification, the review table, the BSDL, the pad list |
 | runs/ | run table, run records, layout pictures |
 
 ## Open items
 
-- Clock trees, scan stitching, routing, fill, seal ring, GDS and the full sign-off of
-  both levels, with the project's own scripts for flat timing, macro-path slack, the
-  detector latency, pad currents and the four-chip board simulation.
-- Surviving mutants: the partition clock gate's test-enable pin (no port shows it in
-  functional mode) and the capture unit's clear branch (redundant under every reachable
-  state). Buffer macros 5 and 6 never serve as the sweep's reference in the cases.
-- Findings 14 to 19 of the review table (doc/design_review.rst): the band between the
-  spine and the partition, the capture FIFO under a stuck tag bit, the tdo budget in a
-  JTAG chain, ring hold between chips, a BIST start during the memory clear, and the
-  package lead numbering.
+Every miss stands with its figure in signoff/pending and tb/pending. In short:
+
+- arx_chip timing: the BIST enables of the eight buffer macros come from one register
+  that synthesis merges (review case 23), shift hold at the capture pointer
+  synchronizers, and rst_n recovery in capture. The host port's hold check now starts
+  from its real launch edge.
+- arx_chip sign-off: 7,638 crossings still to list, 1,013 registers that the rtl check
+  finds different from the RTL (review case 24), electrical limits at SRAM pins and the
+  tdo pad, clock slew on two pins, the pad nets on TopMetal2, Metal2 density and the pad
+  ring and off-grid markers of the DRC deck, and one LVS fault at the partition's edge.
+- arx_xcorr: 21 of 30 mutants caught, since the partition is tested only through the
+  top's bench.
+- The north and south supply pads have no strap to the core ring (review case 22).
+- Flat timing and the macro-path margin still wait for a run of both levels from one
+  commit; run 8 of the top is under way.
+- Three branches of the RTL cannot be reached by any legal input: the SNR weight clamp
+  and negative margin (arx_snr.v, lines 159 and 160) and the sweep cycle counter's
+  saturation (arx_sweep.v, line 279).
+- Surviving mutants of arx_chip: the partition clock gate's test-enable pin (no port
+  shows it in functional mode) and the capture unit's clear branch (redundant under
+  every reachable state).
+- Findings 14 to 19 of the review table (doc/design_review.rst).
 - The design is about twice the planned cell count, mostly the detector's 48
   multipliers; the core grew to 2,328.48 um to keep 53%.
