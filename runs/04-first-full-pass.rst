@@ -65,12 +65,14 @@ GDS, fill                  0.1 min, none     8.3 min, tiled
 
 Metal2 reached 32.6% density after fill on the routed top, below the deck's 35%.
 
-Sign-off of run 7: arx_xcorr passed 21 checks and failed mutants (21 of 30 caught by
+Sign-off of run 7 (arx_xcorr 20 minutes on 4 threads, arx_chip 85 minutes on 8):
+arx_xcorr passed 21 checks and failed mutants (21 of 30 caught by
 the top's bench), structure (test_mode unread), power, ir and parasitics (the diode
 names), electrical (port buffers) and record. Its slack check passed in every mode and
 corner, with 0.307 ns of setup and 0.052 ns of hold. arx_chip passed lock, design, size,
-structure, bench, placement, antenna, coverage, parasitics, corners, grid, power, ir,
-gatesim, constrained and exceptions, and failed:
+structure, bench, coverage, mutants, gatesim, placement, antenna, parasitics, corners,
+grid, power (72.1 mW on the workload), ir (0.688% drop), constrained, exceptions and
+goals, and failed:
 
 ================ ==============================================================
 Check            Run 7
@@ -86,12 +88,48 @@ crossings        7,638 crossings in func with no entry
 equiv            the partition's scan inputs, rewired after synthesis
 rtl              1,013 of 9,610 registers differ from the RTL over random cycles
 routing          46 pad nets on TopMetal2 between pad cell and bond pad
+drc              283: Metal2 density 32.6% (M2.j), Metal2 and Metal3 fill coverage
+                 (M2Fil.h, M3Fil.h), fill at the seal ring's corners (AFil.c1,
+                 GFil.d), 248 Metal1 shapes off the 5 nm grid
+lvs              one top wire on the partition's Metal2 at its edge
+levels, record   the partition's run fails; no recorded row of the top
 macros           the partition's abstract (fixed for run 8)
 sdc              port delays against the pin edge (fixed for run 8)
 ================ ==============================================================
 
 Not run on run 7: the flat timing of both levels and the macro-path slack, whose
 session could not find the renamed placed views of the partition.
+
+Worst slack by mode and corner
+==============================
+
+From the sign-off command's slack check (ns; setup includes recovery and latch checks).
+arx_chip is run 7, arx_xcorr run 8.
+
+======= ======= =============== =============== ================ ================
+Mode    Corner  arx_chip setup  arx_chip hold   arx_xcorr setup  arx_xcorr hold
+======= ======= =============== =============== ================ ================
+func    slow    -0.763          +0.208          +0.051           +0.206
+func    typical +0.866          +0.061          +2.043           +0.153
+func    fast    +1.843          -0.022          +2.588           +0.109
+shift   slow    -0.101          -0.081          +18.690          +0.206
+shift   typical +0.609          -0.107          +19.081          +0.153
+shift   fast    +1.014          -0.121          +19.306          +0.109
+capture slow    -3.536          -0.081          +18.690          +0.206
+capture typical -1.413          -0.107          +19.081          +0.153
+capture fast    -0.249          -0.121          +19.306          +0.109
+======= ======= =============== =============== ================ ================
+
+The top's worst paths: func setup from u_bufbank.g_macro[0].u_ram.bist_a_men_q_reg to
+A_BIST_MEN of buffer macro 0 (the merged BIST enable of case 23); func hold from
+u_sweep.xc_first_reg to the partition's xc_first pin; shift setup from adc_data[3] to
+the scan input of u_decimator.u_ram.a_din_q[12]_reg, the first flop of chain 3; shift
+and capture hold from u_capture.g_pointer_sync[4].u_read_sync.d_reg to its
+synchronizer's first stage, a clock-domain crossing whose hold the func-mode
+constraints drop, so that hold repair never saw it, while in test mode both ends run on
+core_clk; capture recovery from rst_n, which the
+synchronizers pass straight through in test mode, to the reset pins of the macro input
+registers (a_men_q_reg of buffer macro 4).
 
 Run 8
 =====

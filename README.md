@@ -30,13 +30,13 @@ stand in signoff/pending and tb/pending.
 | Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
 | arx_xcorr sign-off | SIGNOFF PASS | 26 checks pass, mutants fail (70% against 85%) | run 8 | open |
 | arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.051 ns setup (slow), +0.109 ns hold (fast), every mode | run 8, signoff slack | met |
-| arx_chip sign-off | SIGNOFF PASS | 16 checks pass, 11 fail | run 7 | open |
+| arx_chip sign-off | SIGNOFF PASS | 18 checks pass, 13 fail (85 minutes on 8 threads) | run 7 | open |
 | arx_chip setup and hold | WNS 0 at 115 MHz, 50 ps hold | func setup -0.763 ns (BIST enables, review case 23), func hold -0.022 ns, shift hold -0.121 ns, capture recovery -3.54 ns | run 7, signoff slack | open |
 | Macro-path setup slack | 0.4 ns | not run on one consistent pair of final netlists | make macro-slack | open |
 | Flat timing of both levels | no negative slack | not run on one consistent pair of final netlists | make flat-timing | open |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.057%; top passes | run 8, run 7 | met |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.057% (run 8), top 0.688% (run 7) | signoff ir | met |
 | Supply pad currents | within the LEF's DC limits | 4 of 10 pads at most 3.5%; 6 north and south pads have no strap | make pad-currents, run 7 | open |
-| DRC, LVS, antennas | clean | partition clean; top: density, pad ring and off-grid markers, 1 LVS fault at the partition's edge, antennas clean | run 8, run 7 | open |
+| DRC, LVS, antennas | clean | partition clean (run 8); top 283 DRC violations (Metal2 density and fill, fill at the seal ring's corners, Metal1 off grid), 1 LVS fault at the partition's edge, antennas clean (run 7) | signoff drc, lvs, antenna | open |
 | Square core at 53% | 53% | core 2,328.48 um (die 3,054.24 um), 53.5% placed; 55.6% routed in run 7 | make check-floorplan, check-routed | met at placement |
 | North-east keep-out | no cells or signal wires | empty on the routed top | make check-routed | met |
 | 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified, doc/pad_list.csv | make check-routed, pad-list-check | met |
@@ -72,7 +72,7 @@ builds both levels from a clean checkout to their GDS (about 45 minutes on 8 thr
 runs `signoff run` on arx_xcorr and then arx_chip, and then the project's own checks on
 the final databases: `make flat-timing macro-slack pad-currents check-routed
 pad-list-check scan-sim-xcorr scan-sim-chip latency board-sim reset-sim`. A whole
-sign-off run took 25 minutes on arx_xcorr and over an hour on arx_chip, most of it the
+sign-off run took 25 minutes on arx_xcorr and 85 minutes on arx_chip, most of it the
 kit's DRC deck. Each own check has a `-bad` target that must fail. The stages are
 `synth-`, `floorplan-`, `pdn-`, `place-`, `cts-`, `groute-`, `route-` and
 `final-` followed by `xcorr` or `chip`; `make pictures` draws the routed levels.
