@@ -29,10 +29,12 @@ CHIP_NETLIST_OUT := $(CHIP_CHECK_NETLIST)
 XCORR_NETLIST_OUT := $(XCORR_CHECK_NETLIST)
 endif
 
-# The kit's extraction rules: maximum RC for the slow corner, minimum for the fast one
+# The kit's extraction rules, the same file at both corners as sign-off reads it
+# The maximum and minimum rules of the same folder gave three times the wire
+# capacitance of sign-off's extraction on the routed top.
 RCX_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-RCX_RULES_slow := $(RCX_DIR)/ihp-sg13g2.max.magic.rules
-RCX_RULES_fast := $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+RCX_RULES_slow := $(RCX_DIR)/IHP_rcx_patterns.rules
+RCX_RULES_fast := $(RCX_DIR)/IHP_rcx_patterns.rules
 
 # Flat libraries: the partition is read as its netlist, so its own views stay out.
 FLAT_LIBS_slow := $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW)

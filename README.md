@@ -21,7 +21,7 @@ figures come from run 8, made by the flow of commit `01e3ebf`, and arx_chip's fr
 run 7, made by the flow of commit `22bb0bb`, whose sign-off misses commit `01e3ebf`
 fixes for run 8 ([runs/04-first-full-pass.rst](runs/04-first-full-pass.rst)). The top
 of run 8 had not finished its global route when these figures were taken. Open items
-stand in signoff/pending and tb/pending.
+stand in signoff/pending.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
@@ -92,7 +92,7 @@ content of its inputs changes.
 
 ## Open items
 
-Every miss stands with its figure in signoff/pending and tb/pending. In short:
+Every miss stands with its figure in signoff/pending. In short:
 
 - arx_chip timing: the BIST enables of the eight buffer macros come from one register
   that synthesis merges (review case 23), shift hold at the capture pointer
