@@ -1,12 +1,13 @@
-=====================================================
+=======================================================
 Runs 7 and 8: scan, routing, GDS and the first sign-off
-=====================================================
+=======================================================
 
 Run 7 took both levels from synthesis through scan stitching, the clock tree, global
 and detailed routing to a filled GDS with its seal ring, and ran the sign-off command on
 each. Run 8 repeated it from placement with the fixes that run 7's sign-off called for.
-Both levels route with no router marker and no antenna net left, and the top's GDS
-passes the kit's DRC and LVS decks. Neither level is signed off.
+Both levels route with no router marker and no antenna net left. The partition's GDS
+passes the kit's DRC and LVS decks; the top's has 283 DRC violations and one LVS fault
+(run 7). Neither level is signed off.
 
 Scan
 ====
@@ -143,10 +144,46 @@ proof. It fails only on its mutants: the top's bench catches 21 of 30 (70%, at l
 bits of best_metric. The flush of its four segments in Icarus passed on the final
 netlist.
 
-The top of run 8 was placed at 53.5%. Its repair after global route ran for over half
-an hour on nets that the 1 ns limit now leaves to that stage, so its sign-off is not
-part of this record. Not run on run 8: the top's routing and sign-off, flat timing and
-the macro-path margin.
+The top of run 8 was placed at 53.5% and routed in 17.1 minutes on 8 threads with no
+router marker and no antenna net left (47 diodes added); its global route stage took
+over half an hour, most of it repair at the 1 ns slew limit on nets that placement
+no longer repairs. Its sign-off run left out drc, lvs, rtl and the simulations, for
+time (10 minutes on 8 threads). sdc and macros now pass, as do placement, structure,
+antenna, parasitics, corners, grid, power (80.0 mW), ir (0.829% drop), constrained and
+exceptions. Still open:
+
+================ ==============================================================
+Check            Run 8
+================ ==============================================================
+slack            setup func slow -0.896 ns, detector align_load to previous[36]
+                 (60 endpoints); hold func fast -0.075 ns into the partition's
+                 xc_test (14 endpoints); output setup shift slow -0.372 ns at
+                 ring_dout. Shift hold and capture recovery now pass.
+electrical       A_MEN slew 0.607 ns against 0.595; 19 pins over capacitance
+clocks           463 ps clock slew at the typical corner on 6 register pins
+crossings        7,638 crossings in func with no entry
+equiv            did not run: [[inserted]] ports takes only netlist ports
+routing          the 46 pad nets on TopMetal2
+================ ==============================================================
+
+The project's own checks on run 8, both levels final:
+
+=================== ===========================================================
+Check               Result
+=================== ===========================================================
+flat-timing         func setup -0.479 ns (27 endpoints), func hold -0.311 ns (39),
+                    shift setup -0.134 ns (1), shift hold -0.311 ns (72)
+macro-slack         31 of 201 pin groups under 0.4 ns, worst -0.479 ns at
+                    A_BIST_WEN of buffer macro 0; functional worst -0.038 ns at
+                    A_WEN of buffer macro 5; every DOUT read path meets it
+check-routed        all pass but utilization, 55.3% against 53 +/- 1
+pad-currents        4 pads at most 3.9% of their straps' limit, 6 without a strap
+scan-sim-chip       pass, 9,513 flops probed
+=================== ===========================================================
+
+The flat timing first read the kit's maximum and minimum OpenRCX rules, which gave
+three times sign-off's wire capacitance and a func setup of -13 ns. It now reads the
+same rules file as sign-off, and its figures lie near sign-off's own.
 
 Pictures
 ========

@@ -141,13 +141,13 @@ the table.
    * - 8
      - arx_chip
      - 6
-     - groute
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 2,328.48, 53.5% placed
+     - final
+     - -0.896
+     - -17.91
+     - -0.075
+     - 0
+     - not run
+     - 2,328.48, 53.5% placed, 55.3% routed
      - `4 <04-first-full-pass.rst>`_
 
 Cell counts at synthesis (logic cells, buffers and ties aside):

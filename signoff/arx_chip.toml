@@ -175,7 +175,6 @@ reason = "the output pads' Liberty caps their pins at about 2.1 pF, while their 
 # synthesized netlist has neither. Functional mode holds scan_en low.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["u_xcorr/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, behind the test-mode multiplexers of the RTL"
 

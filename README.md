@@ -16,12 +16,11 @@ the sign-off command on each. The design is not signed off.
 
 ## Targets and results
 
-The RTL is frozen at commit `4b64a20` (doc/design_review.rst, RTL freeze). arx_xcorr's
-figures come from run 8, made by the flow of commit `01e3ebf`, and arx_chip's from
-run 7, made by the flow of commit `22bb0bb`, whose sign-off misses commit `01e3ebf`
-fixes for run 8 ([runs/04-first-full-pass.rst](runs/04-first-full-pass.rst)). The top
-of run 8 had not finished its global route when these figures were taken. Open items
-stand in signoff/pending.
+The RTL is frozen at commit `4b64a20` (doc/design_review.rst, RTL freeze). Run 8 was
+made by the flow of commit `01e3ebf` on both levels: arx_xcorr has a whole sign-off run,
+arx_chip one without drc, lvs, rtl and the simulations, which its whole run 7 (flow of
+commit `22bb0bb`) supplies ([runs/04-first-full-pass.rst](runs/04-first-full-pass.rst)).
+Open items stand in signoff/pending.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
@@ -30,14 +29,14 @@ stand in signoff/pending.
 | Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
 | arx_xcorr sign-off | SIGNOFF PASS | 26 checks pass, mutants fail (70% against 85%) | run 8 | open |
 | arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.051 ns setup (slow), +0.109 ns hold (fast), every mode | run 8, signoff slack | met |
-| arx_chip sign-off | SIGNOFF PASS | 18 checks pass, 13 fail (85 minutes on 8 threads) | run 7 | open |
-| arx_chip setup and hold | WNS 0 at 115 MHz, 50 ps hold | func setup -0.763 ns (BIST enables, review case 23), func hold -0.022 ns, shift hold -0.121 ns, capture recovery -3.54 ns | run 7, signoff slack | open |
-| Macro-path setup slack | 0.4 ns | not run on one consistent pair of final netlists | make macro-slack | open |
-| Flat timing of both levels | no negative slack | not run on one consistent pair of final netlists | make flat-timing | open |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.057% (run 8), top 0.688% (run 7) | signoff ir | met |
-| Supply pad currents | within the LEF's DC limits | 4 of 10 pads at most 3.5%; 6 north and south pads have no strap | make pad-currents, run 7 | open |
+| arx_chip sign-off | SIGNOFF PASS | run 7: 18 checks pass, 13 fail; run 8 (part): sdc, macros, power, ir pass, 6 checks open | runs 7 and 8 | open |
+| arx_chip setup and hold | WNS 0 at 115 MHz, 50 ps hold | func setup -0.896 ns (detector), func hold -0.075 ns, shift ring_dout output -0.372 ns; shift hold and capture recovery met | run 8, signoff slack | open |
+| Macro-path setup slack | 0.4 ns | 31 of 201 pin groups under it, worst -0.479 ns (BIST, case 23); functional worst -0.038 ns; all reads meet it | run 8, make macro-slack | open |
+| Flat timing of both levels | no negative slack | func setup -0.479 ns, hold -0.311 ns; shift setup -0.134 ns, hold -0.311 ns | run 8, make flat-timing | open |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.057%, top 0.829% | run 8, signoff ir | met |
+| Supply pad currents | within the LEF's DC limits | 4 of 10 pads at most 3.9%; 6 north and south pads have no strap | run 8, make pad-currents | open |
 | DRC, LVS, antennas | clean | partition clean (run 8); top 283 DRC violations (Metal2 density and fill, fill at the seal ring's corners, Metal1 off grid), 1 LVS fault at the partition's edge, antennas clean (run 7) | signoff drc, lvs, antenna | open |
-| Square core at 53% | 53% | core 2,328.48 um (die 3,054.24 um), 53.5% placed; 55.6% routed in run 7 | make check-floorplan, check-routed | met at placement |
+| Square core at 53% | 53% | core 2,328.48 um (die 3,054.24 um), 53.5% placed, 55.3% routed | run 8, make check-floorplan, check-routed | met at placement |
 | North-east keep-out | no cells or signal wires | empty on the routed top | make check-routed | met |
 | 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified, doc/pad_list.csv | make check-routed, pad-list-check | met |
 | Scan | four chains, balanced within ten flops | 2,379/2,378/2,378/2,378 (partition 317/317/317/316), flushed in Icarus | make check-routed, scan-sim-chip | met |
@@ -94,10 +93,9 @@ content of its inputs changes.
 
 Every miss stands with its figure in signoff/pending. In short:
 
-- arx_chip timing: the BIST enables of the eight buffer macros come from one register
-  that synthesis merges (review case 23), shift hold at the capture pointer
-  synchronizers, and rst_n recovery in capture. The host port's hold check now starts
-  from its real launch edge.
+- arx_chip timing: detector paths in func setup, hold into the partition's inputs,
+  ring_dout in shift, and the BIST enables of the eight buffer macros, which come from
+  one register that synthesis merges (review case 23).
 - arx_chip sign-off: 7,638 crossings still to list, 1,013 registers that the rtl check
   finds different from the RTL (review case 24), electrical limits at SRAM pins and the
   tdo pad, clock slew on two pins, the pad nets on TopMetal2, Metal2 density and the pad
@@ -105,8 +103,7 @@ Every miss stands with its figure in signoff/pending. In short:
 - arx_xcorr: 21 of 30 mutants caught, since the partition is tested only through the
   top's bench.
 - The north and south supply pads have no strap to the core ring (review case 22).
-- Flat timing and the macro-path margin still wait for a run of both levels from one
-  commit; run 8 of the top is under way.
+- Flat timing and the macro-path margin fail on run 8 (see the table).
 - Three branches of the RTL cannot be reached by any legal input: the SNR weight clamp
   and negative margin (arx_snr.v, lines 159 and 160) and the sweep cycle counter's
   saturation (arx_sweep.v, line 279).
