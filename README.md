@@ -63,7 +63,8 @@ placement on both levels (scan stitched), the floorplan check and the chain, kee
 pad and layer check on the placed levels with its run that must fail, `signoff run
 --early` on both levels, the pad list check, and the RTL simulations: the four-state
 reset simulation, the strobe-to-update latency, the four-chip board and the scan flush
-of a small stitched netlist, each with its run that must fail.
+of a small stitched netlist, each with its run that must fail. From a clean checkout of
+commit `f44b708` it took 19 minutes on 8 threads.
 
     make signoff
 
