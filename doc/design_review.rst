@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 from the requirements and the plan alone. A second review of the plan added cases 8 to
 12, case 13 came from the first bench runs, and a review of the changed plan after the
 first placement added cases 14 to 21. Cases 22 to 24 came from the first full pass to
-sign-off (runs 7 and 8). Each row gives the failing case, its
+sign-off (runs 7 and 8), and cases 25 and 26 from the reports of run 8. Each row gives the failing case, its
 severity, the fix that is now in the plan or the specification, the test or run that
 covers it, and what that test or run showed on the design at the commit that the README
 names.
@@ -231,30 +231,60 @@ Findings
        core supply pads on the north and south sides feed the core along the pad ring's
        own rails, with no strap of the grid to judge against the LEF's DC limits.
      - moderate
-     - Proposed: pad connections of the core ring on all four sides in
-       flow/pdn_chip.tcl.
+     - flow/pdn_chip.tcl adds a vertical pair at every north and south core supply
+       pad after pdngen: VSS on TopMetal1 from the inner ring to the pads' VSS rail,
+       VDD on TopMetal2 from the outer ring over it to the VDD rail behind.
      - make pad-currents on the routed top.
-     - Open: 6 of 10 core supply pads have no strap.
+     - Fixed in the flow; to be measured on run 9.
    * - 23
      - Synthesis merges the BIST enable registers of the eight buffer macros (for
        example bist_a_men_q) into one, which then drives the BIST pins of all eight
        macros across the die. The keep attribute on the wrappers' registers does not
        stop the merge.
      - serious
-     - Proposed: one register per macro that synthesis cannot merge, by a pass of our
-       own or a distinct register in each wrapper.
-     - Sign-off slack, func, slow corner.
-     - Open: -0.76 ns on A_BIST_MEN of buffer macro 0 in run 7.
+     - The keep in flow/synth.tcl selected $dff and $adff cells, while read_slang
+       gives asynchronous-reset registers as $aldff, so it reached none. It now takes
+       every flop type, splits the wrappers' registers into bits and keeps each bit,
+       since a keep on a wide cell is lost when later passes split it.
+     - Sign-off slack, func, slow corner; make macro-slack.
+     - Fixed in synthesis: every wrapper keeps its own BIST registers in the netlist
+       of run 9.
    * - 24
      - The sign-off command's rtl check finds 1,013 of 9,610 registers of the top whose
        next state in the final netlist differs from the RTL over random cycles (the
        detector's nibble products among them), while the bench passes on the RTL and
        on both netlists from random starts.
      - serious until explained
-     - To be diagnosed: whether the random states are unreachable ones on which the
-       RTL's signed products are read differently, or a synthesis fault.
+     - Diagnosed: a naming fault, not a functional one. Synthesis joined the write
+       ports of each 8-entry register array into two 52-bit words, so the flops named
+       nibble_re_low[1][0..51] held entries 4 to 7, and the check paired them with
+       RTL entry 1. Of the 78 registers that differ, 76 are such nibble products and
+       2 are arrays of the buffer bank. flow/synth.tcl now maps arrays to flops word by
+       word right after proc, so every flop carries its own entry's name.
      - Sign-off rtl on arx_chip.
-     - Open.
+     - Fixed in synthesis; to be measured on run 9.
+
+   * - 25
+     - The detector's align enable drives about 520 flops (the held samples and the
+       align registers) from one register; in run 8 its buffer tree of weak cells took
+       7 ns and missed setup by 0.896 ns on 60 endpoints.
+     - serious
+     - The enable is registered in eight copies marked keep, each enabling a quarter of
+       the held samples or of the align registers. The latency does not change.
+     - Sign-off slack, func, slow corner; bench.
+     - Bench passes; to be measured on run 9.
+   * - 26
+     - The ring's readback loads the core's status snapshot into bits 255:224 on
+       ring_clk with no synchronizer and no qualifier, relying on the snapshot settling
+       40 ns after the frame end. The crossings check finds 32 crossings that follow
+       no scheme.
+     - moderate
+     - The core's acknowledge of the frame end (toggle_seen) returns through an
+       arx_sync to ring_clk, and bits 255:224 are loaded only while it matches the
+       frame toggle. With the four idle edges that a frame needs before it, the
+       readback shows the snapshot of the last frame end, as before.
+     - Sign-off crossings; bench and board simulation.
+     - Bench passes; to be measured on run 9.
 
 RTL freeze
 ==========
@@ -264,6 +294,8 @@ design.json. The first full pass (runs 7 and 8) called for no RTL change that co
 made and tested within it: its misses in timing and structure come from the flow, the
 constraints and case 23, and case 24 is not yet explained. Any later change to rtl/
 needs a reason from a report, a review case or a failing test, and is recorded here.
+Two changes followed: the align enable's copies in arx_detector (case 25) and the
+readback acknowledge in arx_ring (case 26).
 
 At 53% utilization the core is a square of 2,328.48 um and the die 3,054.24 um. The
 placed top measures 53.5% (run 8), within the one point that the floorplan check allows.

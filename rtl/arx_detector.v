@@ -69,10 +69,16 @@ module arx_detector (
     reg [1:0] align_group;
     reg [1:0] entry_group;
 
+    // The align enable reaches about 520 flops across the detector, so it is registered
+    // in eight copies, each beside a quarter of the held samples or of the align
+    // registers. The keep stops synthesis from merging them back into one.
+    (* keep *) reg [7:0] align_load_copy;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             spine_load <= 1'b0;
             align_load <= 1'b0;
+            align_load_copy <= 8'd0;
             entry_load <= 1'b0;
             sum_load <= 1'b0;
             spine_group <= 2'd0;
@@ -81,6 +87,7 @@ module arx_detector (
         end else begin
             spine_load <= (count >= 7'd2) && (count <= 7'd5);
             align_load <= spine_load;
+            align_load_copy <= {8{spine_load}};
             entry_load <= align_load;
             sum_load <= entry_load;
             spine_group <= count[1:0] - 2'd2;
@@ -220,11 +227,11 @@ module arx_detector (
 
     always @(posedge clk) begin : align_stage
         integer j;
-        if (align_load) begin
-            align_mid <= mid_words;
-            align_current <= spine_ontime;
-            align_previous <= group_previous;
-            for (j = 0; j < 4; j = j + 1) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            if (align_load_copy[4 + j]) begin
+                align_mid[16 * j +: 16] <= mid_words[16 * j +: 16];
+                align_current[16 * j +: 16] <= spine_ontime[16 * j +: 16];
+                align_previous[16 * j +: 16] <= group_previous[16 * j +: 16];
                 align_diff[18 * j +: 9] <= {group_previous[16 * j + 7], group_previous[16 * j +: 8]}
                                          - {spine_ontime[16 * j + 7], spine_ontime[16 * j +: 8]};
                 align_diff[18 * j + 9 +: 9] <= {group_previous[16 * j + 15], group_previous[16 * j + 8 +: 8]}
@@ -233,16 +240,15 @@ module arx_detector (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : held_samples
+        integer g;
         if (!rst_n)
             previous <= 256'd0;
-        else if (align_load) begin
-            case (align_group)
-                2'd0: previous[63:0] <= spine_ontime;
-                2'd1: previous[127:64] <= spine_ontime;
-                2'd2: previous[191:128] <= spine_ontime;
-                default: previous[255:192] <= spine_ontime;
-            endcase
+        else begin
+            for (g = 0; g < 4; g = g + 1) begin
+                if (align_load_copy[g] && align_group == g)
+                    previous[64 * g +: 64] <= spine_ontime;
+            end
         end
     end
 

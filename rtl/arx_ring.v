@@ -2,7 +2,8 @@
 // While ring_en is high the register shifts toward ring_dout. Every edge with ring_en low
 // reloads it with the readback frame, and the first such edge after a frame also loads the
 // shadow and flips a toggle. The core synchronizes the toggle, then copies the shadow and
-// takes its status snapshot in the same cycle, while the shadow cannot change.
+// takes its status snapshot in the same cycle, while the shadow cannot change. Its
+// acknowledge returns through a second synchronizer before the snapshot is read back.
 module arx_ring (
     input  wire         ring_clk,
     input  wire         ring_rst_n,
@@ -23,16 +24,22 @@ module arx_ring (
 
     wire frame_end = shifting && !ring_en;
 
-    // The readback takes status_snapshot from the core domain without a synchronizer. The
-    // snapshot only changes within a few core cycles of a frame end, and the next ring_clk
-    // edge comes at least 100 ns later, so the value loaded is always settled.
+    // The status part of the readback is loaded only once the core's acknowledge of the
+    // last frame end has come back through a synchronizer, so the snapshot never changes
+    // while it is being loaded. Until then those 32 bits hold their last value.
+    wire snapshot_ack;
+    wire snapshot_ready = (snapshot_ack == frame_toggle);
+
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             frame <= 256'd0;
         end else if (ring_en) begin
             frame <= {ring_din, frame[255:1]};
         end else begin
-            frame <= {status_snapshot, shadow};
+            frame[223:0] <= shadow;
+            if (snapshot_ready) begin
+                frame[255:224] <= status_snapshot;
+            end
         end
     end
 
@@ -86,6 +93,14 @@ module arx_ring (
             end
         end
     end
+
+    // acknowledge back to the ring domain
+    arx_sync u_ack_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (toggle_seen),
+        .q     (snapshot_ack)
+    );
 
     assign config_bits = {32'd0, config_copy};
 
