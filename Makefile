@@ -193,28 +193,59 @@ include flow/checks.mk
 include tb/scan.mk
 include tb/sims.mk
 
+# Hand-off views of both levels
+include flow/handoff.mk
+
 # Checks on every landing
 # The early runs take the partition's abstract and Liberty from this build folder.
 SIGNOFF ?= signoff
 SIGNOFF_DIR := $(BUILD)/signoff
 
+# Every step runs even when an earlier one failed. Each is counted in the status file,
+# and the last line gives the counts. The target fails if any step failed or never
+# reported. The simulations run four at a time, and a check and its run that must fail
+# share one simulator build, so each such pair runs in turn within one job.
+CI_STEPS := scripts/ci_steps.sh
+CI_STATUS := $(BUILD)/ci/steps.txt
+CI_STEP = $(CI_STEPS) run $(CI_STATUS)
+
+.PHONY: ci-steps-bad
+
 ci:
-	$(PYTHON) model/check_model.py
-	$(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	@$(CI_STEPS) begin $(CI_STATUS)
+	@$(CI_STEP) model $(PYTHON) model/check_model.py
+	@$(CI_STEP) signoff-chip $(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) \
 	    --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_chip
-	$(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) \
-	    --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/ci_xcorr
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-routed check-routed-bad CHECK_STAGE=4_place
-	$(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	@$(CI_STEP) signoff-xcorr $(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	    --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_xcorr
+	@$(CI_STEP) place $(MAKE) place
+	@$(CI_STEP) check-floorplan $(MAKE) check-floorplan
+	@$(CI_STEP) check-routed $(MAKE) check-routed CHECK_STAGE=4_place
+	@$(CI_STEP) check-routed-bad $(MAKE) check-routed-bad CHECK_STAGE=4_place
+	@$(CI_STEP) early-xcorr $(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) \
 	    --early $(XCORR_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci_xcorr_early
-	$(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	@$(CI_STEP) early-chip $(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) \
 	    --early $(CHIP_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci_chip_early
-	$(MAKE) pad-list-check pad-list-check-bad CHECK_STAGE=4_place
-	$(MAKE) -j 4 reset-sim reset-sim-bad latency latency-bad board-sim board-sim-bad \
-	    scan-sim-small scan-sim-bad
-	@echo "ci: 17 passed, 0 failed"
+	@$(CI_STEP) pad-list-check $(MAKE) pad-list-check CHECK_STAGE=4_place
+	@$(CI_STEP) pad-list-check-bad $(MAKE) pad-list-check-bad CHECK_STAGE=4_place
+	@for pair in "reset-sim reset-sim-bad" "latency latency-bad" "board-sim board-sim-bad" \
+	    "scan-sim-small scan-sim-bad"; do \
+	    for target in $$pair; do $(CI_STEP) $$target $(MAKE) $$target; done & \
+	done; wait
+	@$(CI_STEPS) end $(CI_STATUS)
+
+# A failing step and one killed before it reports must both count as failed.
+CI_BAD_STATUS := $(BUILD)/ci/bad/steps.txt
+ci-steps-bad:
+	@$(CI_STEPS) begin $(CI_BAD_STATUS)
+	@$(CI_STEPS) run $(CI_BAD_STATUS) passing true
+	@$(CI_STEPS) run $(CI_BAD_STATUS) failing false
+	@! $(CI_STEPS) run $(CI_BAD_STATUS) killed sh -c 'kill -9 $$PPID'
+	! $(CI_STEPS) end $(CI_BAD_STATUS) > $(BUILD)/ci/bad/end.log
+	cat $(BUILD)/ci/bad/end.log
+	grep -q "^ci: 1 passed, 2 failed$$" $(BUILD)/ci/bad/end.log
+	grep -q "killed(no result)" $(BUILD)/ci/bad/end.log
+	@echo "ci-steps-bad: the failed and the killed step were both counted as failed"
 
 # Sign-off of every level from a clean checkout
 # Each level is built to its GDS and signed off, the partition first, then the project's

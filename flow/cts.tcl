@@ -44,6 +44,34 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -apply_ndr none
 set buffers_tree [count_buffers]
 
+# Clock inverters
+# Falling-edge registers hang on inverters that repair_clock_inverters copies to each
+# leaf at the size synthesis gave them, and an inv_1 behind a leaf buffer reached 463 ps
+# of slew at eight loads. Every inverter whose loads are all clock pins is sized up.
+set clock_inverter [[ord::get_db] findMaster sg13g2_inv_4]
+set inverters_sized 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set clock_loads 0
+    set other_loads 0
+    foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[[$load getMTerm] getName] in {CLK GATE_N GATE}} {
+            incr clock_loads
+        } else {
+            incr other_loads
+        }
+    }
+    if {$clock_loads == 0 || $other_loads > 0} continue
+    if {[[$inst getMaster] getName] in {sg13g2_inv_1 sg13g2_inv_2}} {
+        $inst swapMaster $clock_inverter
+        incr inverters_sized
+    }
+}
+puts "clock inverters sized up: $inverters_sized"
+
 # Legalize the tree
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -79,6 +107,22 @@ estimate_parasitics -placement
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_passes 50
+
+# Hold in test mode
+# In shift and capture the clock muxes pass core_clk to the ADC and ring registers, so
+# the paths between those trees, the synchronizer stages among them, are timed for hold
+# only there. The muxes are flipped for a second round and set back after it.
+set clock_muxes [get_cells -quiet {u_adc_clk_mux.u_mux u_ring_clk_mux.u_mux}]
+if {[llength $clock_muxes]} {
+    set test_mode_port [get_ports test_mode]
+    set_case_analysis 1 $test_mode_port
+    unset_disable_timing -from A1 -to X $clock_muxes
+    set_disable_timing -from A0 -to X $clock_muxes
+    repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_passes 50
+    set_case_analysis 0 $test_mode_port
+    unset_disable_timing -from A0 -to X $clock_muxes
+    set_disable_timing -from A1 -to X $clock_muxes
+}
 set_case_analysis 0 $scan_enable
 set buffers_repaired [count_buffers]
 

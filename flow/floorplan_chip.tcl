@@ -158,8 +158,15 @@ cut_rows -halo_width_x 10 -halo_width_y 10
 set dbu [$block getDbUnitsPerMicron]
 set keepout_x1 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set keepout_y1 [expr {[[$block getCoreArea] yMax] / double($dbu)}]
-set keepout_x0 [expr {$keepout_x1 - $keepout_edge}]
-set keepout_y0 [expr {$keepout_y1 - $keepout_edge}]
+# A fifth of the side is off the 5 nm manufacturing grid, so the west and south edges
+# are moved out to the next site and row boundaries. The rails that the power grid cuts
+# there then end on the grid.
+set site_width 0.48
+set row_height 3.78
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set keepout_x0 [expr {$core_x0 + floor(($keepout_x1 - $keepout_edge - $core_x0) / $site_width) * $site_width}]
+set keepout_y0 [expr {$core_y0 + floor(($keepout_y1 - $keepout_edge - $core_y0) / $row_height) * $row_height}]
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 set tech [ord::get_db_tech]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -174,13 +174,23 @@ if with_fill:
     if seal_file:
         inner = microns(40.0)
         edge = pya.Region(die) - pya.Region(die.enlarged(-inner, -inner))
+        # The seal ring's corners are cut at 45 degrees inside that band's corners, so
+        # a square at each die corner is kept clear as well.
+        corner = microns(160.0)
+        for x, y in ((die.left, die.bottom), (die.right - corner, die.bottom),
+                     (die.left, die.top - corner), (die.right - corner, die.top - corner)):
+            edge.insert(pya.Box(x, y, x + corner, y + corner))
     pads = pya.Region()
+    io_fillers = pya.Region()
     srams = pya.Region()
     outlines = pya.Region()
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("bondpad"):
             pads.insert(instance.bbox().enlarged(microns(5.0), microns(5.0)))
+        elif name.startswith("sg13g2_Filler") or name.startswith("sg13g2_Corner"):
+            pads.insert(instance.bbox())
+            io_fillers.insert(instance.bbox())
         elif name.startswith("sg13g2_") and name[7:8].isupper():
             pads.insert(instance.bbox())
         elif name.startswith("RM_IHPSG13_"):
@@ -190,6 +200,10 @@ if with_fill:
     blocked.merge()
     blocked_lower = blocked + srams
     blocked_lower.merge()
+
+    # The pad ring's fillers and corners draw no Metal2 and no transistor, and they take
+    # a fifth of the die, so Metal2 fill goes over them too to reach the 35% density.
+    blocked_metal2 = (edge + (pads - io_fillers) + srams).merged()
 
     # Activ and GatPoly
     # Neither may lie over a cell, so every cell's outline is kept clear by 1.5 um,
@@ -231,7 +245,12 @@ if with_fill:
             for name, ((number, datatype), sizes, space) in FILL_PATTERNS.items():
                 drawn = flat_region(*DRAWN[name], window.enlarged(microns(space), microns(space)))
                 area[name] += (drawn & window_region).area()
-                keepout = blocked_lower if number in (8, 10, 30, 50) else blocked
+                if number == 10:
+                    keepout = blocked_metal2
+                elif number in (8, 30, 50):
+                    keepout = blocked_lower
+                else:
+                    keepout = blocked
                 free = window_region - keepout - drawn.sized(microns(space))
                 for cell, (size, pitch) in zip(patterns[name], sizes):
                     if free.is_empty():

@@ -92,6 +92,22 @@ estimate_parasitics -global_routing
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_passes 50
+
+# Hold in test mode
+# In shift and capture the clock muxes pass core_clk to the ADC and ring registers, so
+# the paths between those trees, the synchronizer stages among them, are timed for hold
+# only there. The muxes are flipped for a second round and set back after it.
+set clock_muxes [get_cells -quiet {u_adc_clk_mux.u_mux u_ring_clk_mux.u_mux}]
+if {[llength $clock_muxes]} {
+    set test_mode_port [get_ports test_mode]
+    set_case_analysis 1 $test_mode_port
+    unset_disable_timing -from A1 -to X $clock_muxes
+    set_disable_timing -from A0 -to X $clock_muxes
+    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_passes 50
+    set_case_analysis 0 $test_mode_port
+    unset_disable_timing -from A0 -to X $clock_muxes
+    set_disable_timing -from A1 -to X $clock_muxes
+}
 set_case_analysis 0 $scan_enable
 
 # Reroute the repaired nets

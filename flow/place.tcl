@@ -11,6 +11,41 @@ set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold 
 # A site of padding on each side of every cell leaves room for pin access.
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# Macro read registers
+# Each DOUT bit feeds one register, and the macro drives at most 64 fF, so the register
+# is taken to its pin, just beyond the macro's halo, before the chains are stitched.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set read_offset [expr {round(14.0 * $dbu)}]
+set read_registers 0
+foreach macro [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+    set macro_box [$macro getBBox]
+    set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [$load getInst] ne $macro} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1} continue
+        set register [[lindex $loads 0] getInst]
+        if {![string match sg13g2_*df* [[$register getMaster] getName]] || [$register isFixed]} continue
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$pin_box yMin] < $macro_middle} {
+            set y [expr {[$macro_box yMin] - $read_offset}]
+        } else {
+            set y [expr {[$macro_box yMax] + $read_offset}]
+        }
+        $register setLocation $x $y
+        incr read_registers
+    }
+}
+puts "read registers moved to their macro pins: $read_registers"
+
 # Scan chains
 source flow/scan_stitch.tcl
 estimate_parasitics -placement

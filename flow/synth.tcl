@@ -19,12 +19,24 @@ foreach module $::env(BLACKBOX_MODULES) {
 read_slang {*}$::env(VERILOG_FILES) {*}$slang_args
 hierarchy -check -top $top
 
+# Register arrays
+# Arrays are mapped to flops word by word before synthesis can join their write ports
+# into wide words, which would name each flop after a word that it does not hold.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Macro input registers
 # Every macro wrapper launches its pins from registers of its own beside the pin edge.
 # Identical ones (the broadcast BIST address, for example) would otherwise be merged into
-# one register that drives every macro across the die.
-yosys proc
-setattr -set keep 1 w:*.u_ram.*_q {%ci1:+[Q]} {t:$dff} {t:$adff} %u %i
+# one register that drives every macro across the die. Registers marked keep in the RTL
+# are replicas of one enable, each beside its own loads. These are split into bits here,
+# because a keep on a wide register does not reach the bit cells that later passes merge.
+select -set kept_wires w:*.u_ram.*_q w:* a:keep %i %u
+select -set kept_flops @kept_wires {%ci1:+[Q]} {t:$aldff} {t:$adff} {t:$dff} %u %u %i
+techmap @kept_flops
+setattr -set keep 1 @kept_wires %ci1 {t:$_*DFF*} %i
 
 # Generic synthesis
 synth -top $top -flatten

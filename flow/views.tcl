@@ -49,8 +49,30 @@ if {$routed} {
 }
 puts "views of $odb: tree $tree_built, routed $routed, corner $corner"
 
+# Abstract
+# The obstruction on each layer is widened to the whole outline. Bloated from the
+# occupied area alone it stops a few um short of the edge, where the top could route a
+# wire beside one that the partition draws later.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $level_dir/$view_name.lef
+    set lef_file $level_dir/$view_name.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set outline [format "RECT  0 0 %.3f %.3f ;" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+    set fh [open $lef_file]
+    set text [read $fh]
+    close $fh
+    set obs_start [string first "  OBS" $text]
+    set obs_end [string first "  END\nEND $::env(TOP)" $text $obs_start]
+    if {$obs_start < 0 || $obs_end < 0} {
+        error "no obstruction section in $lef_file"
+    }
+    set obs [string range $text $obs_start $obs_end]
+    regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obs $outline obs
+    set text [string replace $text $obs_start $obs_end $obs]
+    set fh [open $lef_file w]
+    puts -nonewline $fh $text
+    close $fh
 }
 write_timing_model -library_name ${view_name}_$corner -cell_name $::env(TOP) \
     $level_dir/${view_name}_$corner.lib

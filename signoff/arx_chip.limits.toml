@@ -225,3 +225,9 @@ min = 62.5
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# Outline fixed at RTL freeze: a 2,328.48 um square core at 53% placed utilization
+# inside a 3,054.24 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 9328382

@@ -182,3 +182,122 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan chain sections of different clock trees"
+
+# Clock-domain crossings
+# The ring's status readback (u_ring.status_snapshot into u_ring.frame) has no entry. It
+# follows no scheme, since ring_clk loads the snapshot with no synchronized select.
+
+# Capture FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.g_pointer_sync[*].u_write_sync.d_reg", "u_capture.g_pointer_sync[*].u_read_sync.d_reg"]
+reason = "Gray-coded FIFO pointers, one arx_sync per bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.fifo_word[*][*]_reg"]
+reason = "the core reads an entry only while the synchronized write pointer shows it written"
+
+# ADC pins shared with scan
+# adc_data[3:0] also carry scan_in, and the maximum delay on that scan path makes them
+# look asynchronous.
+[[crossing]]
+scheme = "other"
+from = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]"]
+to = ["u_capture.pin_data[*]_reg"]
+reason = "ADC data pins, held to 4 to 18 ns against the clock of the capture flops like the other twelve bits"
+
+# Register ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.frame_toggle_reg"]
+reason = "frame-end toggle into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow[*]_reg"]
+reason = "the shadow changes only at a frame end, and the core copies it on the synchronized toggle"
+
+# Memory BIST handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_request_reg", "mbist_done_reg"]
+reason = "BIST request level from the TAP, and the done level back to it"
+
+# The status bits are held from before done rises until the next run or rst_n, and are
+# read only with done, which is bit 0 of the same capture.
+[[crossing]]
+scheme = "other"
+from = ["mbist_status[*]_reg", "buf_fail_addr[*]_reg", "decim_fail_addr[*]_reg", "decim_fail_reg",
+    "mf_fail_reg", "mf_fail_port_reg", "snr_fail_reg",
+    "u_bufbank.g_macro[*].u_collar.fail_reg", "u_bufbank.g_macro[*].u_collar.fail_port_reg"]
+to = ["u_tap.data_shift[*]_reg"]
+reason = "BIST status, stable while done is high and flagged valid by the synchronized done bit"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "soft_reset_reg", "bist_busy_reg"]
+to = ["u_sys_rst_sync.*", "u_dp_rst_sync.*", "u_adc_rst_sync.*", "u_ring_rst_sync.*"]
+modes = ["func"]
+reason = "asserted asynchronously and released through arx_reset_sync in each domain"
+
+# In scan capture the reset synchronizers pass rst_n straight through, and the tester
+# drives it against core_clk like a scan input.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "raw reset passed through the synchronizers in scan capture, driven by the tester against core_clk"
+
+# trst_n resets the TAP directly, as IEEE 1149.1 defines it. Released with tms high, the
+# controller stays in Test-Logic-Reset, where every TAP register reloads its reset value.
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "asynchronous TAP reset of IEEE 1149.1, released with tms high so that no TAP register changes"
+
+# Boundary register
+[[crossing]]
+scheme = "other"
+from = ["adc_clk", "adc_valid", "adc_tag", "adc_data", "core_clk", "rst_n", "ring_clk", "ring_en", "ring_din"]
+to = ["u_boundary.*", "bsr_tdo_reg"]
+reason = "boundary cells sample the input pads on tck; the board holds them in EXTEST, and a SAMPLE of a live pin is a snapshot"
+
+[[crossing]]
+scheme = "other"
+from = ["host_clk_core_reg", "host_valid_core_reg", "host_sync_core_reg", "host_data_core[*]_reg",
+    "u_boundary.g_output[*].u_drive.data_in_reg"]
+to = ["u_boundary.*"]
+reason = "boundary cells sample what the core drives onto the output pads, a snapshot taken by SAMPLE"
+
+# _88731_ is ir[1], which synthesis left unnamed.
+[[crossing]]
+scheme = "other"
+from = ["u_tap.ir[*]_reg", "_88731_", "u_boundary.g_output[*].u_drive.g_output.hold_reg"]
+to = ["host_valid", "host_sync", "host_data", "ring_dout"]
+reason = "EXTEST drives the output pads from the update stages, and the board samples them on tck"
+
+# Once ring_en is named for its boundary cell, the check takes all its paths as
+# asynchronous, although the board drives it 50 ns after ring_clk (core_clk in test modes).
+[[crossing]]
+scheme = "other"
+from = ["ring_en"]
+to = ["u_ring.*"]
+reason = "ring enable, a board input timed 50 ns after the ring clock like ring_din"
+
+# In scan capture the host_data[3:0] pads carry chain ends, and boundary scan holds only
+# with test_mode low.
+[[crossing]]
+scheme = "other"
+from = ["u_detector.align_mid[37]_reg", "u_sweep.xc_test[*]_reg", "u_timing.prop_term[12]_reg"]
+to = ["u_boundary.*"]
+modes = ["capture"]
+reason = "scan chain ends seen by the boundary cells, which are not used in test mode"
+
+# Scan links
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_xcorr.scan_in"]
+reason = "lockup latches into the partition's chain heads, read only in shift while scan_en is high"
