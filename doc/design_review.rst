@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 from the requirements and the plan alone. A second review of the plan added cases 8 to
 12, case 13 came from the first bench runs, and a review of the changed plan after the
 first placement added cases 14 to 21. Cases 22 to 24 came from the first full pass to
-sign-off (runs 7 and 8), and cases 25 and 26 from the reports of run 8. Each row gives the failing case, its
+sign-off (runs 7 and 8), cases 25 and 26 from the reports of run 8, and case 27 from the partition's own bench. Each row gives the failing case, its
 severity, the fix that is now in the plan or the specification, the test or run that
 covers it, and what that test or run showed on the design at the commit that the README
 names.
@@ -285,6 +285,16 @@ Findings
        readback shows the snapshot of the last frame end, as before.
      - Sign-off crossings; bench and board simulation.
      - Bench passes; to be measured on run 9.
+   * - 27
+     - At the partition's ports, a first pair that comes one to three cycles after the
+       last pair of a pass does not cancel that pass's search: the old last pair is
+       still in the lane pipeline, so its search runs, xc_busy falls during the new
+       pass and a result can mix the two passes. arx_sweep always waits for xc_busy
+       to fall, so the top never does this.
+     - minor
+     - A first pair clears the last-pair flags still in the lane pipeline.
+     - Partition bench, run adjacent.
+     - Bench passes on the RTL.
 
 RTL freeze
 ==========
@@ -294,8 +304,9 @@ design.json. The first full pass (runs 7 and 8) called for no RTL change that co
 made and tested within it: its misses in timing and structure come from the flow, the
 constraints and case 23, and case 24 is not yet explained. Any later change to rtl/
 needs a reason from a report, a review case or a failing test, and is recorded here.
-Two changes followed: the align enable's copies in arx_detector (case 25) and the
-readback acknowledge in arx_ring (case 26).
+Three changes followed: the align enable's copies in arx_detector (case 25), the
+readback acknowledge in arx_ring (case 26) and the cancel of in-flight last pairs in
+arx_xcorr (case 27).
 
 At 53% utilization the core is a square of 2,328.48 um and the die 3,054.24 um. The
 placed top measures 53.5% (run 8), within the one point that the floorplan check allows.

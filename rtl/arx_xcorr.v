@@ -109,6 +109,8 @@ module arx_xcorr #(
     end
 
     // lane pipeline flags
+    // A first pair also drops the last-pair flags still in flight, so that a pass that
+    // starts within three cycles of the previous pass's last pair cancels its search.
     reg operand_valid;
     reg operand_first;
     reg operand_last;
@@ -133,13 +135,13 @@ module arx_xcorr #(
         end else begin
             operand_valid <= pair_valid;
             operand_first <= pair_first;
-            operand_last <= pair_last;
+            operand_last <= pair_last & ~pass_start;
             product_valid <= operand_valid;
             product_first <= operand_first;
-            product_last <= operand_last;
+            product_last <= operand_last & ~pass_start;
             addend_valid <= product_valid;
             addend_first <= product_first;
-            addend_last <= product_last;
+            addend_last <= product_last & ~pass_start;
         end
     end
 
