@@ -113,7 +113,7 @@ $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	    -log $$($(1)_DIR)/logs/4_place.log flow/place.tcl
 
 $$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/4_place.odb flow/cts.tcl $$($(1)_SDC) -- \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/4_place.odb flow/cts.tcl flow/repair.tcl $$($(1)_SDC) -- \
 	    $$($(1)_CTS_CLUSTER_SIZE) $$($(1)_CTS_CLUSTER_DIAMETER) $$($(1)_CTS_BUF_DISTANCE) \
 	    $$($(1)_CTS_BUF_LIST) $$($(1)_CTS_ROOT_BUF) $$($(1)_CTS_SETUP_MARGIN) $$($(1)_CTS_HOLD_MARGIN)
 
@@ -126,7 +126,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 	    -log $$($(1)_DIR)/logs/5_cts.log flow/cts.tcl
 
 $$($(1)_DIR)/6_groute.stamp: $$($(1)_DIR)/5_cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/5_cts.odb flow/groute.tcl $$($(1)_SDC) -- \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/5_cts.odb flow/groute.tcl flow/repair.tcl $$($(1)_SDC) -- \
 	    $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER) $$($(1)_GRT_ADJUSTMENTS) $$($(1)_GRT_SETUP_MARGIN) \
 	    $$($(1)_GRT_SETUP_PASSES) $$($(1)_GRT_HOLD_MARGIN) $$($(1)_GRT_ANTENNA_ITERATIONS)
 
@@ -192,6 +192,7 @@ include flow/route.mk
 include flow/checks.mk
 include tb/scan.mk
 include tb/sims.mk
+include tb/bist.mk
 
 # Hand-off views of both levels
 include flow/handoff.mk

@@ -27,6 +27,12 @@ module arx_sram_model_core #(
     integer fault_first;
     integer fault_last;
     reg [7:0] fault_port;
+`ifdef ARX_SRAM_FAULT_SELECT
+    string fault_instance;
+    string instance_path;
+    integer instance_offset;
+    reg instance_selected;
+`endif
 
     // +sram_fault_KIND=ADDR sticks bit 5 of that word at 1 in every macro of the kind,
     // +sram_fault_last_KIND=ADDR extends it over the words up to there, and
@@ -53,6 +59,25 @@ module arx_sram_model_core #(
                 fault_first = -1;
             fault_last = fault_first;
         end
+
+`ifdef ARX_SRAM_FAULT_SELECT
+        // +sram_fault_instance=TEXT keeps the fault only in the macros whose instance
+        // path contains TEXT (u_snr, g_macro[5]), so one macro of a kind fails alone.
+        // Icarus prints an escaped netlist name without its backslash, so the same TEXT
+        // serves the RTL and the netlist.
+        if ($value$plusargs("sram_fault_instance=%s", fault_instance)) begin
+            instance_path = $sformatf("%m");
+            instance_selected = 1'b0;
+            for (instance_offset = 0;
+                 instance_offset + fault_instance.len() <= instance_path.len();
+                 instance_offset = instance_offset + 1)
+                if (instance_path.substr(instance_offset, instance_offset + fault_instance.len() - 1)
+                    == fault_instance)
+                    instance_selected = 1'b1;
+            if (!instance_selected)
+                fault_first = -1;
+        end
+`endif
     end
 
     function [WIDTH-1:0] faulty;

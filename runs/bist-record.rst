@@ -1,0 +1,145 @@
+======================================
+Memory BIST run on the final netlists
+======================================
+
+The memory BIST is started from the TAP. An Update-IR of MBIST_RUN starts March C- on
+port A of all 11 macros at once, then on port B of the nine two-port macros, and each
+macro's collar keeps its first failure. MBIST_STATUS reads the done bit, the fail bit
+and, for every macro, its fail bit, failing port and first failing address.
+
+``make bist-record`` runs tb/bist/arx_bist_tb.sv in Icarus on the final netlists of
+arx_chip and its partition arx_xcorr (``BIST_NETLIST=final``, the default), or on the
+RTL (``BIST_NETLIST=rtl``). core_clk runs at 115 MHz (8.695 ns), adc_clk at 40 ns,
+ring_clk and tck at 100 ns, with test_mode and scan_en held low. After reset the bench
+reads IDCODE, loads MBIST_RUN, then MBIST_STATUS, and polls the done bit. Each poll goes
+round Capture-DR, Shift-DR, Exit1-DR, Update-DR and Select-DR-Scan, so polls are five
+tck periods (57.5 core cycles) apart. It then reads the 123-bit status with a marker
+behind it, which checks the register's length. The cycle figure counts core_clk edges
+from the falling tck edge of Update-IR to the capture that first reads done.
+
+The standard cells are simulated from their Liberty functions (yosys read_liberty), as
+in the scan flush, with the clock gates and bond pads of tb/scan/arx_scan_cells.v and
+the kit's pad models. The SRAMs are the behavioural models of tb/models.
+
+Netlists
+========
+
+The build folder was being rebuilt while these runs were made, so they used copies of
+run 8's netlists, named by BIST_CHIP_NETLIST and BIST_XCORR_NETLIST: the top's
+8_final.v and the partition netlist that sign-off wrote from run 8's final database. The testbench and models came from the tree at 476f923 with
+tb/bist.mk, tb/bist/ and the fault hook below added.
+
+========= ================================ ================= ===================
+Level     Netlist                          sha256 (first 16) Written
+========= ================================ ================= ===================
+arx_chip  run 8, arx_chip/8_final.v        ed53d09f3e67c324  2026-12-22 17:42
+arx_xcorr run 8, sign-off's final.v        99a4480f3a29758f  2026-12-22 16:45
+========= ================================ ================= ===================
+
+Clean run
+=========
+
+=========================================================== ===========
+Measure                                                     Core cycles
+=========================================================== ===========
+Update-IR of MBIST_RUN to the first capture that reads done 10,275
+Update-IR to the last capture that read not done            10,218
+Done at the latest, by the interface specification          10,400
+Limit                                                       12,000
+=========================================================== ===========
+
+The 10,275 cycles include the two-flop synchronizer that brings done to tck and up to
+one poll interval. Every macro passed, with port and address fields at zero, and the
+fail bit low:
+
+===== ================ ====================== ======
+Macro Function         Kind                   Result
+===== ================ ====================== ======
+0-7   buffer           RM_IHPSG13_2P_512x32   pass
+8     matched filter   RM_IHPSG13_2P_256x32   pass
+9     decimator        RM_IHPSG13_1P_64x64    pass
+10    SNR              RM_IHPSG13_1P_64x64    pass
+===== ================ ====================== ======
+
+Injected faults
+===============
+
+The models stick bit 5 of one word at 1, set by plusargs per macro kind. A plusarg of
+that kind reaches every macro of it (all eight buffers, or both single-port macros), so
+we added a hook to tb/models/arx_sram_model_core.v. With ARX_SRAM_FAULT_SELECT defined,
+``+sram_fault_instance=TEXT`` keeps the fault only in the macros whose instance path
+contains TEXT. Only tb/bist.mk sets the define. Without it the models compile exactly
+as before. A fault seen on both ports is found on port A, which is tested first, and the
+port B pass, which fails at the same word, must not overwrite it. A fault seen on port B
+reads alone must be reported on port B.
+
+======== ===== ====================== ========= ======= =============== =================
+Run      Macro Kind                   Address   Seen on Reported        Other macros
+======== ===== ====================== ========= ======= =============== =================
+buffer_a 5     RM_IHPSG13_2P_512x32   421       A and B fail, A, 421    pass
+buffer_b 5     RM_IHPSG13_2P_512x32   138       B       fail, B, 138    pass
+filter_a 8     RM_IHPSG13_2P_256x32   203       A and B fail, A, 203    pass
+filter_b 8     RM_IHPSG13_2P_256x32   77        B       fail, B, 77     pass
+snr      10    RM_IHPSG13_1P_64x64    45        A       fail, A, 45     pass
+======== ===== ====================== ========= ======= =============== =================
+
+Every fault run also read done after 10,275 cycles with the fail bit high. The RTL gives
+the same figures in all six runs.
+
+Runs that must fail
+===================
+
+``make bist-record-bad`` runs three cases that must each fail on their own check, with
+a time-out not counted. The final netlists gave:
+
+.. code-block:: text
+
+   bad_address: ERROR macro 5 failed on port A at 421, expected port A at 420
+   bad_macro:   ERROR macro 4 passed, expected a failure
+                ERROR macro 5 reads fail 1, port 0, address 421, expected a pass
+   bad_limit:   ERROR not done 10045 core cycles after Update-IR
+
+Run times
+=========
+
+On the final netlists one run takes 210 to 325 s of wall time for about 115 us of
+simulated time, the longer ones while place and route shared the machine. The six
+runs and the three that must fail took 21.4 minutes, two at a time. On the RTL a run
+takes 3 to 4 s.
+
+Timing
+======
+
+The simulation has no delays, so it shows the BIST's function on the routed netlists,
+not its operation at speed. The SRAM models have no timing at all, and Icarus does not
+evaluate timing checks, so a back-annotated run would still not check setup or hold at
+any macro pin. We did not write or run SDF. At speed, the figures rest on sign-off's
+slack check and on ``make macro-slack``, which time the macro pins with the kit's SRAM
+Liberty views ``RM_IHPSG13_*_c2_bm_bist_slow_1p08V_125C`` for setup and
+``_fast_1p32V_m55C`` for hold (revision 1.0.0).
+
+On run 8 these do not hold for BIST. The macro-slack check reports negative setup slack
+at the slow corner on the port A BIST enables of four buffer macros:
+
+.. code-block:: text
+
+   11 macros, 201 pin groups, 31 below 0.40 ns, worst -0.479 ns at u_bufbank.g_macro[0].u_ram.u_macro/A_BIST_WEN
+   u_bufbank.g_macro[0].u_ram.u_macro  A_BIST_WEN  -0.479    A_BIST_MEN  -0.329
+   u_bufbank.g_macro[1].u_ram.u_macro  A_BIST_WEN  -0.183    A_BIST_MEN  -0.063
+   u_bufbank.g_macro[4].u_ram.u_macro  A_BIST_WEN  -0.220    A_BIST_MEN  -0.209
+   u_bufbank.g_macro[5].u_ram.u_macro  A_BIST_WEN  -0.217    A_BIST_MEN  -0.206
+
+So the 115 MHz BIST of buffer macros 0, 1, 4 and 5 is not shown at the slow corner on
+run 8. The A_BIST_EN and B_BIST_EN pins have no check in the kit's views and are
+reported untimed.
+
+Not checked
+===========
+
+- Delays: no SDF run, for the reasons above.
+- The decimator macro (9) had no injected fault. The single-port kind was tested on
+  the SNR macro alone.
+- The models offer one fault, bit 5 stuck at 1. No stuck-at-0, coupling or address
+  decoder fault was injected.
+- The done time is known to one poll interval (57.5 core cycles). The sequencer's own
+  done is not observed.
