@@ -46,11 +46,15 @@ set_case_analysis $scan_en [get_ports scan_en]
 
 # The clock muxes' idle input is also cut by its arc, because check_setup counts clocks
 # past a mux without regard to the case analysis on its select.
+# The flow leaves the arcs to the case analysis alone, because it flips test_mode in one
+# session to repair hold in both modes.
 set clock_muxes [get_cells {u_adc_clk_mux.u_mux u_ring_clk_mux.u_mux}]
-if {$test_mode} {
-    set_disable_timing -from A0 -to X $clock_muxes
-} else {
-    set_disable_timing -from A1 -to X $clock_muxes
+if {![info exists ::flow_mode_by_case]} {
+    if {$test_mode} {
+        set_disable_timing -from A0 -to X $clock_muxes
+    } else {
+        set_disable_timing -from A1 -to X $clock_muxes
+    }
 }
 
 # The tester holds rst_n released while it shifts, since the reset synchronizers pass

@@ -16,8 +16,10 @@ file mkdir $reports
 
 read_db $level_dir/4_place.odb
 set block [ord::get_db_block]
+set ::flow_mode_by_case 1
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
+source flow/repair.tcl
 set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
 
 proc count_buffers {} {
@@ -99,6 +101,10 @@ set hold_before [sta::worst_slack_scene [sta::find_scene fast] min]
 
 # Setup repair
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_passes 50
+if {[remove_delay_chains]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_passes 50
+}
 estimate_parasitics -placement
 
 # Hold repair
@@ -111,18 +117,12 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_passes 50
 # Hold in test mode
 # In shift and capture the clock muxes pass core_clk to the ADC and ring registers, so
 # the paths between those trees, the synchronizer stages among them, are timed for hold
-# only there. The muxes are flipped for a second round and set back after it.
-set clock_muxes [get_cells -quiet {u_adc_clk_mux.u_mux u_ring_clk_mux.u_mux}]
-if {[llength $clock_muxes]} {
-    set test_mode_port [get_ports test_mode]
-    set_case_analysis 1 $test_mode_port
-    unset_disable_timing -from A1 -to X $clock_muxes
-    set_disable_timing -from A0 -to X $clock_muxes
-    repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_passes 50
-    set_case_analysis 0 $test_mode_port
-    unset_disable_timing -from A0 -to X $clock_muxes
-    set_disable_timing -from A1 -to X $clock_muxes
-}
+# only there. The SDC leaves the muxes to the case analysis in this flow, so a second
+# round with test_mode high sees them.
+set test_mode_port [get_ports test_mode]
+set_case_analysis 1 $test_mode_port
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_passes 50
+set_case_analysis 0 $test_mode_port
 set_case_analysis 0 $scan_enable
 set buffers_repaired [count_buffers]
 
@@ -198,6 +198,7 @@ if {$lead_worst ne ""} {
 }
 puts $fh "buffers_placed  $buffers_placed"
 puts $fh "buffers_tree  [expr {$buffers_tree - $buffers_placed}]"
+puts $fh "delay_chain_buffers  [llength [delay_chain_buffers]]"
 puts $fh "buffers_repair  [expr {$buffers_repaired - $buffers_tree}]"
 close $fh
 

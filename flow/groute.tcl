@@ -14,6 +14,7 @@ file mkdir $reports
 
 read_db $level_dir/5_cts.odb
 set ::clock_tree_built 1
+set ::flow_mode_by_case 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -22,6 +23,7 @@ set_propagated_clock [all_clocks]
 # 1.2 to 1.4 ns, so repair holds every net to 1 ns.
 set_max_transition 1.0 [current_design]
 source $::env(RC_TCL)
+source flow/repair.tcl
 set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
 set block [ord::get_db_block]
 
@@ -86,6 +88,10 @@ global_route -end_incremental -congestion_report_file $reports/6_groute_congesti
 # Setup repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(GRT_SETUP_PASSES)
+if {[remove_delay_chains]} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(GRT_SETUP_PASSES)
+}
 
 # Hold repair with the shift paths
 estimate_parasitics -global_routing
@@ -96,18 +102,12 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_passes 50
 # Hold in test mode
 # In shift and capture the clock muxes pass core_clk to the ADC and ring registers, so
 # the paths between those trees, the synchronizer stages among them, are timed for hold
-# only there. The muxes are flipped for a second round and set back after it.
-set clock_muxes [get_cells -quiet {u_adc_clk_mux.u_mux u_ring_clk_mux.u_mux}]
-if {[llength $clock_muxes]} {
-    set test_mode_port [get_ports test_mode]
-    set_case_analysis 1 $test_mode_port
-    unset_disable_timing -from A1 -to X $clock_muxes
-    set_disable_timing -from A0 -to X $clock_muxes
-    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_passes 50
-    set_case_analysis 0 $test_mode_port
-    unset_disable_timing -from A0 -to X $clock_muxes
-    set_disable_timing -from A1 -to X $clock_muxes
-}
+# only there. The SDC leaves the muxes to the case analysis in this flow, so a second
+# round with test_mode high sees them.
+set test_mode_port [get_ports test_mode]
+set_case_analysis 1 $test_mode_port
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_passes 50
+set_case_analysis 0 $test_mode_port
 set_case_analysis 0 $scan_enable
 
 # Reroute the repaired nets
@@ -185,6 +185,7 @@ puts $fh [format "setup_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta
 puts $fh [format "hold_slack_fast_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]
 puts $fh [format "hold_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e9}]]
 puts $fh "antenna_nets_before_repair  $antenna_before"
+puts $fh "delay_chain_buffers  [llength [delay_chain_buffers]]"
 puts $fh "antenna_nets  $antenna_after"
 if {$lead_worst ne ""} {
     puts $fh [format "macro_clock_lead_worst_ns  %.3f" [expr {$lead_worst * 1e9}]]
