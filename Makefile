@@ -260,11 +260,12 @@ OWN_CHECKS := flat-timing macro-slack pad-currents check-routed pad-list-check \
 signoff:
 	status=0; \
 	$(MAKE) final-xcorr || status=1; \
-	$(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	$(SIGNOFF) run signoff/arx_xcorr.toml -j $(NUM_THREADS) -D build=$(BUILD) --record \
 	    --out $(SIGNOFF_DIR)/arx_xcorr || status=1; \
 	$(MAKE) final-chip || status=1; \
-	$(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) \
+	$(SIGNOFF) run signoff/arx_chip.toml -j $(NUM_THREADS) -D build=$(BUILD) --record \
 	    --out $(SIGNOFF_DIR)/arx_chip || status=1; \
+	$(MAKE) check-floorplan || { echo "signoff: check-floorplan failed"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check CHECK_STAGE=8_final || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

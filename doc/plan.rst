@@ -431,7 +431,9 @@ Floorplan
 =========
 
 The core is square, sized for 53% utilization by standard cells and macros over the whole
-core. The macro sizes come from the kit's LEF.
+core. The 53% is measured on the placed design, with scan flops and the placer's repair
+buffers but before the clock tree, hold buffers and antenna diodes, which add about two
+points by the routed database. The macro sizes come from the kit's LEF.
 
 =============================== ===== =================== ===========
 Macro                           Count Size (um)           Area (mm2)

@@ -53,8 +53,15 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set target $::env(UTILIZATION_TARGET)
 set tolerance $::env(UTILIZATION_TOLERANCE)
-verdict [expr {abs($utilization - $target) <= $tolerance}] utilization \
-    [format "%.1f%% against %s%% +/- %s" $utilization $target $tolerance]
+# The target holds the placed design. A routed database adds the tree, hold buffers and
+# diodes, so its figure is reported beside it and not judged.
+if {[info exists ::env(UTILIZATION_REPORT_ONLY)] && $::env(UTILIZATION_REPORT_ONLY)} {
+    puts [format "info  %-22s %.1f%% routed, not judged (the %s%% +/- %s target holds the placed design)" \
+        utilization $utilization $target $tolerance]
+} else {
+    verdict [expr {abs($utilization - $target) <= $tolerance}] utilization \
+        [format "%.1f%% against %s%% +/- %s" $utilization $target $tolerance]
+}
 
 # Macros
 # With the plan's orientation of each macro given, every macro must match its own.

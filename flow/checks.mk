@@ -166,6 +166,7 @@ chip_PLAN_ENV = $(CHECK_SCAN_ENV) MACRO_ORIENTATIONS="$(CHIP_MACRO_ORIENTATIONS)
 # $(1) database, $(2) log
 define check_routed_chip
 	$(chip_ENV) $(chip_PLAN_ENV) ODB=$(1) UTILIZATION_TARGET=$(chip_UTILIZATION_TARGET) \
+	    UTILIZATION_REPORT_ONLY=$(CHECK_ROUTED) \
 	    UTILIZATION_TOLERANCE=$(chip_UTILIZATION_TOLERANCE) CORE_SIDE=$(chip_CORE_SIDE) \
 	    PADS_WEST="$(chip_PADS_WEST)" PADS_NORTH="$(chip_PADS_NORTH)" \
 	    PADS_EAST="$(chip_PADS_EAST)" PADS_SOUTH="$(chip_PADS_SOUTH)" \
@@ -178,6 +179,7 @@ check-routed-xcorr:
 	mkdir -p $(CHECK_DIR)/logs
 	rm -f $(CHECK_DIR)/arx_xcorr_chains.txt
 	@$(xcorr_ENV) $(xcorr_PLAN_ENV) ODB=$(XCORR_CHECK_DB) UTILIZATION_TARGET=$(xcorr_UTILIZATION_TARGET) \
+	    UTILIZATION_REPORT_ONLY=$(CHECK_ROUTED) \
 	    UTILIZATION_TOLERANCE=$(xcorr_UTILIZATION_TOLERANCE) CHAINS_OUT=$(CHECK_DIR)/arx_xcorr_chains.txt \
 	    $(CHECK_OPENROAD) flow/check_floorplan.tcl > $(CHECK_DIR)/logs/check_routed_xcorr.log 2>&1; \
 	status=$$?; grep -v "^pass" $(CHECK_DIR)/logs/check_routed_xcorr.log | tail -20; exit $$status

@@ -27,13 +27,15 @@ memory_collect
 memory_map
 opt_clean
 
-# Macro input registers
-# Every macro wrapper launches its pins from registers of its own beside the pin edge.
-# Identical ones (the broadcast BIST address, for example) would otherwise be merged into
-# one register that drives every macro across the die. Registers marked keep in the RTL
-# are replicas of one enable, each beside its own loads. These are split into bits here,
-# because a keep on a wide register does not reach the bit cells that later passes merge.
-select -set kept_wires w:*.u_ram.*_q w:* a:keep %i %u
+# Macro enable registers
+# Every macro wrapper launches its enables from registers of its own beside the pin
+# edge. Identical ones (the BIST enables of the eight buffer macros) would otherwise be
+# merged into one register that drives every macro across the die. The broadcast BIST
+# address and data may merge, since their paths have the margin. Registers marked keep
+# in the RTL are replicas of one enable, each beside its own loads. These are split into
+# bits here, because a keep on a wide register does not reach the bit cells that later
+# passes merge.
+select -set kept_wires w:*.u_ram.*men_q w:*.u_ram.*wen_q w:*.u_ram.*ren_q w:*.u_ram.bist_en_*_q %u %u %u w:* a:keep %i %u
 select -set kept_flops @kept_wires {%ci1:+[Q]} {t:$aldff} {t:$adff} {t:$dff} %u %u %i
 techmap @kept_flops
 setattr -set keep 1 @kept_wires %ci1 {t:$_*DFF*} %i
