@@ -24,12 +24,18 @@ Ring       ring_clk                     in    south   up to 10 MHz, asynchronous
 Ring       ring_en, ring_din            in    south   50 ns max after ring_clk rises
 Ring       ring_dout                    out   south   40 ns max after ring_clk rises
 TAP        tck                          in    south   up to 10 MHz, asynchronous
-TAP        tms, tdi, trst_n             in    south   50 ns max after tck rises
-TAP        tdo                          out   south   changes on the falling edge of tck, 50 ns
+TAP        tms, tdi                     in    south   50 ns max after tck rises
+TAP        trst_n                       in    south   asynchronous, active low
+TAP        tdo                          out   south   50 ns max after tck falls, for a sample
+                                                      on the next falling edge
 Control    core_clk                     in    north   115 MHz (25 MHz in scan shift)
 Control    rst_n                        in    north   asynchronous, active low
 Control    test_mode, scan_en           in    north   static in each mode
 ========== ============================ ===== ======= ==========================================
+
+Outside EXTEST every output pad shows the core's value. Under EXTEST the boundary
+register drives host_clk, host_valid, host_sync, host_data and ring_dout instead, in every
+reset but trst_n (section "Test access port").
 
 In scan shift (test_mode = 1, scan_en = 1) adc_data[3:0] carry scan_in[3:0] and
 host_data[3:0] carry scan_out[3:0], timed against core_clk with the same budgets. In scan
@@ -62,6 +68,13 @@ A started instant is therefore always carried through as 16 samples, and every c
 keeps one common sample index. The dropped-word count saturates at 4,095 and is read
 back on the ring.
 
+Words cross into the core through a 32-word FIFO. A word that arrives while the FIFO is
+full is lost at the ADC side and is not counted. This cannot happen with a well-formed
+stream, but it can with a stuck tag bit (design review, case 15). The tag checker sees
+the gap as a tag out of order, unless whole instants were lost. After such a loss the host stream depends on when
+the words arrived, so a testbench can only check that the chip recovers at the next
+whole instant.
+
 While the datapath is in reset, and during the memory clear that follows it, adc_valid is
 ignored: words are discarded without being counted. After the clear, capture starts
 outside an instant, so the first accepted word is the next tag 0. The clear writes 512
@@ -78,6 +91,10 @@ host_sync and host_data change only on the core edge on which host_clk falls, so
 host samples them on the rising edge of host_clk. One byte is transferred in each
 host_clk period in which host_valid is high. host_sync is high with the first byte of
 each record. Records are sent back to back or with idle periods between them.
+
+Symbol records wait in a two-record FIFO. A record that finds it full is lost, which
+cannot happen in operation, because a strobe comes every 1,840 core cycles on average
+and a record takes at most 21 host_clk periods (168 core cycles).
 
 Symbol record, one for every processed strobe (4 bytes):
 
@@ -166,13 +183,33 @@ ring_clk edge that ends the frame, and the next ring_clk edge comes at least 100
 later. The status fields are cleared by a datapath reset. The configuration is cleared by
 rst_n only.
 
+Frames against the datapath resets
+----------------------------------
+
+soft_reset is a configuration bit like any other, so it takes effect when the core copies
+the frame that carries it. The datapath reset asserts in the core cycle of that copy and
+reaches the ADC domain at once. A frame with soft_reset = 0 releases it after two
+core_clk edges in the core and two adc_clk edges in the ADC domain, and the memory clear
+follows (section "Resets").
+
+The ring and the core copy run on rst_n alone, so frames are taken normally while the
+datapath is held by soft_reset or by a BIST run. Their configuration fields are in force
+from the first cycle after the release. The datapath is released only when soft_reset is
+0 and no BIST run is active, whichever of the two ends last.
+
+The status snapshot follows the copies. The frame that sets soft_reset snapshots the
+status before the reset, and the next frame reads it back. A frame copied while the
+datapath is held snapshots zeros.
+
 Test access port
 ================
 
 The TAP follows IEEE 1149.1. trst_n resets it asynchronously, as do five tck rising
 edges with tms high. The instruction register is 4 bits long, captures 0101, and after
-reset holds IDCODE. tdo is driven only in Shift-IR and Shift-DR and is high impedance
-otherwise; it changes on the falling edge of tck.
+reset holds IDCODE. It and the update stages load on the falling edge of tck. tdo is
+enabled on the falling edge of tck in Shift-IR and Shift-DR and disabled on the falling
+edge after them, so it is high impedance otherwise; it changes on the falling edge of
+tck.
 
 ============== ======= ============================== ==========================================
 Instruction    Code    Data register                  Action
@@ -214,6 +251,9 @@ Bits         Cells
 50, 51       ring_dout observe cell, ring_dout output cell
 ============ ====================================================================
 
+The BSDL names SAMPLE and PRELOAD as two instructions with the same code, as IEEE
+1149.1-2001 allows.
+
 MBIST status register (bit 0 is shifted out first):
 
 ============== ==========================================================================
@@ -228,17 +268,91 @@ Bits           Contents
 
 Macro numbers: 0 to 7 are the buffer macros (macro m holds channels 2m and 2m+1), 8 the
 matched filter history, 9 the decimator state and 10 the SNR state. The status is kept
-through a soft or BIST reset and cleared by rst_n.
+through a soft or BIST reset and cleared by rst_n. Bits 122:1 are valid only in a capture
+in which done reads 1, since they change during a run without a synchronizer. The TAP
+synchronizes done to tck, so done shows two tck edges after the run ends.
+
+Memory BIST
+-----------
 
 A run executes March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0) on port A
 of all 11 macros together over 512 addresses, then on port B of the nine two-port
-macros. A macro with fewer words skips the addresses it lacks. The run holds the
-datapath in reset, and the macros are cleared when it ends. It takes 10,240 core cycles
-plus setup, and the status reads done no later than 10,400 core cycles after Update-IR.
-An Update-IR of MBIST_RUN during a run is ignored. A TAP reset does not stop a run.
+macros. A macro with fewer words skips the addresses it lacks. It takes 10,240 core
+cycles plus setup, and the status reads done no later than 10,400 core cycles after
+Update-IR.
 
-Memory BIST and the memory clear share the macros' BIST ports, so during either no
-functional access reaches a macro.
+Update-IR of MBIST_RUN raises a request level, which falls at the next Capture-IR or
+TAP reset. The core synchronizes it and starts a run on its rising edge, two to three
+core cycles after Update-IR. From that cycle until done rises the run holds the datapath
+in reset, exactly as soft_reset does. Traffic is therefore cut as follows:
+
+* ADC words are ignored from the start, and the capture FIFO is emptied.
+* host_valid and host_sync fall at the next host_clk fall, cutting a record short, and
+  the record sequence number restarts at 0 after the run.
+* A running sweep is abandoned without a result and without counting a dropped sweep,
+  and the status fields read zero after the run.
+* The ring and the TAP keep working, and the configuration is kept.
+
+When the run ends, done rises and the datapath is released two core_clk edges later (or
+when soft_reset is cleared, if it is set). The memory clear then writes all 11 macros
+(about 4.5 us), and capture starts again at the next tag 0.
+
+============================================ ==================================================
+Request                                      Outcome
+============================================ ==================================================
+MBIST_RUN during a run                       ignored; the run in progress goes on
+MBIST_RUN during the memory clear            the run starts at once; the clear starts again
+                                             after it
+MBIST_RUN while soft_reset is set            the run starts; the clear waits for soft_reset
+                                             to be cleared
+TAP reset (trst_n or tms) during a run       the run goes on; its status is read later
+rst_n during a run                           the run stops, and the status is cleared
+rst_n while the TAP still holds MBIST_RUN    a new run starts two to three core cycles after
+                                             the synchronizers release (see below)
+============================================ ==================================================
+
+The request level is held in the TAP, which rst_n does not reset. If the last
+instruction loaded is MBIST_RUN and no Capture-IR or TAP reset has followed, every
+release of rst_n therefore starts a run, and the datapath is held about 89 us longer than
+after an ordinary reset. A board that pulses rst_n after a BIST should first load
+another instruction or reset the TAP.
+
+Correlator partition
+====================
+
+The partition arx_xcorr runs on the core clock and the datapath reset. Every port is
+registered on both sides, and its signals are only seen by arx_sweep at the top level.
+
+============================================= ===== ====== ==================================
+Port                                          Dir   Bits   Meaning
+============================================= ===== ====== ==================================
+clk, rst_n                                    in    1, 1   core clock, datapath reset
+test_mode, scan_en, scan_in                   in    1,1,4  scan control and chain inputs
+scan_out                                      out   4      chain outputs
+xc_valid                                      in    1      a sample pair is present
+xc_first, xc_last                             in    1, 1   first and last pair of a pass
+xc_ref, xc_test                               in    16, 16 reference and test samples ({Q, I})
+xc_lag_base                                   in    6      signed lag of lane 0, taken with
+                                                           the first pair
+xc_channel                                    in    4      test channel, taken with the first
+                                                           pair
+xc_delay_valid                                out   1      one-cycle pulse with a result
+xc_delay_channel, xc_delay_lag, xc_delay_peak out   4,6,16 result, held until the next one
+xc_busy                                       out   1      a pass or its search is in progress
+============================================= ===== ====== ==================================
+
+A pass is the pairs from one with xc_first to one with xc_last, and cycles with xc_valid
+low may fall anywhere between them. Lane j sums the products for lag xc_lag_base + j as
+the design plan gives them (section "Receive chain arithmetic", "Delay sweep"). After
+the last pair the partition searches the LANES sums in lag order. A pass with lag base
+-32 starts a channel's best metric afresh, and the pass with lag base 32 - LANES (26 at
+6 lanes) reports it. xc_delay_valid rises at the 8 + LANES clock edge after the one that
+takes the last pair (the 14th at 6 lanes), and xc_busy falls at that edge. xc_busy rises
+at the edge after the one that takes the first pair.
+
+A first pair always starts a new pass. It cancels a search still running and any last
+pair still in the lane pipeline, so that pass reports nothing. This is how a sweep
+aborted at its apply point is dropped.
 
 Resets
 ======
@@ -246,10 +360,11 @@ Resets
 ============= ======================================= ==========================================
 Reset         Scope                                   Ports while asserted
 ============= ======================================= ==========================================
-rst_n         everything but the TAP; configuration   adc_valid ignored, ring shifts ignored
-              cleared                                 with ring_dout low, host_valid low,
-                                                      host_clk low
-trst_n        the TAP alone                           tdo high impedance
+rst_n         everything but the TAP; configuration,  adc_valid ignored, ring shifts ignored
+              BIST status and host_clk divider        with ring_dout low, host_valid low,
+              cleared                                 host_clk low
+trst_n        the TAP and the boundary register       tdo high impedance, output pads back to
+                                                      the core's values
 soft_reset    datapath in the core and ADC domains    adc_valid ignored, host_valid low after
               (capture, mixer, decimator, filter,     the next host_clk fall; ring and TAP
               buffer, sweep, partition, detector,     unaffected
@@ -257,37 +372,97 @@ soft_reset    datapath in the core and ADC domains    adc_valid ignored, host_va
 BIST run      as soft_reset                           as soft_reset
 ============= ======================================= ==========================================
 
+Every reset asserts asynchronously. rst_n, soft_reset and the BIST run reach each clock
+domain through a synchronizer of its own, which releases on the second rising edge of
+its own clock after the reset is removed. The TAP has no synchronizer, and trst_n should
+be released with tms high, so that the controller stays in Test-Logic-Reset whichever
+tck edge sees the release.
+
 On leaving any datapath reset the 11 macros are written with zeros through their BIST
 ports (512 core cycles), with adc_valid still ignored. Then the first sweep waits for an
 anchor with at least 384 samples written, and strobes are processed from the first one
 whose reads reach only written samples (design plan, section "Receive chain
-arithmetic"). rst_n reaches the core, ADC and ring domains through a reset synchronizer
-in each. The soft and BIST resets reach the ADC domain through its own synchronizer, so
-both pointers of the capture FIFO reset together.
+arithmetic").
+
+A reset of one domain alone
+---------------------------
+
+============================= ==================================================================
+Domain in reset               What the other domains see
+============================= ==================================================================
+TAP (trst_n or five tms       Nothing but the end of EXTEST. A BIST run goes on, and one
+high)                         requested by an MBIST_RUN still in the TAP is not repeated.
+Datapath (soft_reset or a     The ring, the TAP, the configuration, the BIST status and the
+BIST run)                     host_clk divider go on. The ADC domain is reset with the core
+                              datapath, so both FIFO pointers restart together.
+ADC domain with adc_clk       Its synchronizer stays in reset until two adc_clk edges come.
+stopped                       The core side releases and runs the memory clear meanwhile,
+                              and sees an empty FIFO until the ADC side releases.
+Ring domain with ring_clk     Its synchronizer stays in reset until two ring_clk edges come,
+stopped                       so the first two edges of any frame would be lost (design
+                              review, case 12). The core keeps the configuration it has.
+============================= ==================================================================
+
+rst_n is the only reset of the ring and core domains, and they are always reset
+together. A frame in progress when rst_n asserts is lost, and ring_dout goes low.
+
+The first access after each reset
+---------------------------------
+
+=========== ===========================================================================
+Reset ends  First access that is taken
+=========== ===========================================================================
+rst_n       The TAP at any time, since rst_n does not reach it. A ring frame after at
+            least four ring_clk edges with ring_en low. An ADC word from the next tag 0
+            after the memory clear, at least 6 us after the release and after two adc_clk
+            edges with adc_valid low. The first host record after the first processed
+            strobe.
+trst_n      The first tck rising edge: with tms low it leaves Test-Logic-Reset.
+soft_reset  The ring at every edge throughout. ADC words as after rst_n.
+BIST run    As after soft_reset; the status can be read from the capture that reads done.
+=========== ===========================================================================
+
+An MBIST_RUN loaded while rst_n is low is held by the request level and starts a run
+as soon as the core's synchronizers release.
 
 Shared resources
 ================
+
+The table gives the outcome wherever two requests can meet on one address or resource
+in the same cycle.
 
 ============================ ==============================================================
 Resource                     Outcome when requests meet
 ============================ ==============================================================
 Buffer macro port A          the detector (even channel) wins, then the writer, then the
                              correlator reference stream; a refused writer waits in its
-                             holding register (at most four cycles); a refused correlator
-                             pair stalls the stream for that cycle
+                             holding register, at most two cycles, since the detector holds
+                             a macro's ports for two cycles at each strobe; a refused
+                             correlator pair stalls the stream for that cycle
 Buffer macro port B          the detector (odd channel) wins, then the correlator test
                              stream
 A correlator pair            the reference read (port A) and the test read (port B) are
-                             granted together or not at all
+                             granted together or not at all, so a stall never splits a pair
 Writer holding register      holds one word; a new word never arrives before the held one
                              is written, since words come at most one per 16 cycles
 Buffer word written and read the sweep and detector never read a word being written: the
 in one cycle                 newest reads are A - 9 and s - 9
 SNR macro                    the detector's weight reads (four, after each strobe) come
-                             first; the estimator's updates follow in the same strobe
-                             period, and the order of updates is free
-Decimator macro              one user, the decimator; no conflict
+                             first, then a pending state write, then a state read, then a
+                             weight word write; each update touches one channel's words, so
+                             the order of updates changes no result
+Decimator macro              one user, the decimator, whose reads and write-backs take
+                             fixed phases of its own schedule; no conflict
 Matched filter macro         write port A, read port B; a sample is written before it is
                              read
-Macros during BIST or clear  the BIST ports win over every functional request
+Macros during BIST or clear  the BIST ports win over every functional request, and none is
+                             made, since the datapath is in reset then
+Configuration fields         the whole frame is copied in one core cycle, so the datapath
+                             sees all fields change together; ref_channel is taken when a
+                             sweep starts, and a sweep running at the copy keeps the old one
+Ring frame and soft_reset    see section "Register ring", "Frames against the datapath
+                             resets"
+MBIST_RUN and traffic        see section "Test access port", "Memory BIST"
+Boundary register and pads   under EXTEST the output cells win over the core at the output
+                             pads, in every reset but trst_n; the core runs on unseen
 ============================ ==============================================================

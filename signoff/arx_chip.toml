@@ -174,9 +174,9 @@ reason = "the output pads' Liberty caps their pins at about 2.1 pF, while their 
 # The floorplan swaps in the scan flops and placement stitches the chains, so the
 # synthesized netlist has neither. Functional mode holds scan_en low.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_xcorr/scan_in*" = 0 }
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, behind the test-mode multiplexers of the RTL"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, behind the test-mode multiplexers of the RTL; the stitch also drives the partition's scan inputs from the top's chain sections, which the partition reads only while scan_en is high"
 
 [[allow]]
 what = "latch"

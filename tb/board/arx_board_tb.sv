@@ -2,9 +2,14 @@
 `timescale 1ns/1ps
 `include "bsdl.vh"
 
+// The gate-level run may build fewer devices, since each netlist is slow in Icarus.
+`ifndef BOARD_CHIPS
+`define BOARD_CHIPS 4
+`endif
+
 module arx_board_tb;
 
-    localparam integer CHIPS = 4;
+    localparam integer CHIPS = `BOARD_CHIPS;
     localparam integer IR_BITS = `BSDL_IR_LENGTH;
     localparam integer ID_BITS = 32;
     localparam integer FRAME_BITS = 256;
@@ -12,6 +17,7 @@ module arx_board_tb;
     localparam integer RING_BITS = CHIPS * FRAME_BITS;
     localparam integer SIGNATURE_BITS = 128;
     localparam integer BOUNDARY_BITS = `BSDL_BOUNDARY_LENGTH;
+    localparam integer STATUS_BITS = `BSDL_STATUS_LENGTH;
     localparam integer SCAN_MAX = 2048;
 
     // board pins
@@ -25,11 +31,37 @@ module arx_board_tb;
     reg              ring_en = 1'b0;
     reg              ring_din = 1'b0;
 
+    // The boundary test holds the core and ring clocks, each core clock at its own level,
+    // so that every observed pin is static.
+    reg              clocks_held = 1'b0;
+    reg  [CHIPS-1:0] core_clk_hold = {CHIPS{1'b0}};
+
+    // Pins of each BSDL port P, bit chip * width + index of P_pins
+    reg  [CHIPS-1:0]    adc_clk_pins = {CHIPS{1'b0}};
+    reg  [CHIPS-1:0]    adc_valid_pins = {CHIPS{1'b0}};
+    reg  [4*CHIPS-1:0]  adc_tag_pins = {4*CHIPS{1'b0}};
+    reg  [16*CHIPS-1:0] adc_data_pins = {16*CHIPS{1'b0}};
+    wire [CHIPS-1:0]    host_clk_pins;
+    wire [CHIPS-1:0]    host_valid_pins;
+    wire [CHIPS-1:0]    host_sync_pins;
+    wire [8*CHIPS-1:0]  host_data_pins;
+    wire [CHIPS-1:0]    core_clk_pins = core_clk;
+    wire [CHIPS-1:0]    rst_n_pins = {CHIPS{rst_n}};
+    wire [CHIPS-1:0]    scan_en_pins = {CHIPS{1'b0}};
+    wire [CHIPS-1:0]    ring_clk_pins = {CHIPS{ring_clk}};
+    wire [CHIPS-1:0]    ring_en_pins = {CHIPS{ring_en}};
+    wire [CHIPS-1:0]    ring_din_pins;
+    wire [CHIPS-1:0]    ring_dout_pins;
+
+    `include "bsdl_pins.vh"
+
     // Board faults, for the runs that must fail. open_jtag=K leaves the tdi after chip K
     // on its pull-up, open_ring=K holds the ring_din after chip K low, and flip_ring=N
     // inverts the bit that chip 2 takes from chip 1 at shift N of the first signature
-    // frame.
+    // frame. swap_cells=N exchanges the BSDL's boundary cells N and N + 1 in what the
+    // boundary test expects.
     integer open_jtag = -1;
+    integer swap_cells = -1;
     integer open_ring = -1;
     integer flip_ring = -1;
     reg     ring_glitch = 1'b0;
@@ -44,6 +76,8 @@ module arx_board_tb;
 
     assign jtag_net[0] = tdi;
     assign ring_net[0] = ring_din;
+    assign ring_din_pins = ring_net[CHIPS-1:0];
+    assign ring_dout_pins = chip_ring_dout;
 
     wire tdo = jtag_net[CHIPS];
     wire ring_dout = ring_net[CHIPS];
@@ -51,20 +85,15 @@ module arx_board_tb;
     genvar chip;
     generate
         for (chip = 0; chip < CHIPS; chip = chip + 1) begin : board
-            wire       host_clk;
-            wire       host_valid;
-            wire       host_sync;
-            wire [7:0] host_data;
-
             arx_chip u_chip (
-                .adc_clk    (1'b0),
-                .adc_valid  (1'b0),
-                .adc_tag    (4'd0),
-                .adc_data   (16'd0),
-                .host_clk   (host_clk),
-                .host_valid (host_valid),
-                .host_sync  (host_sync),
-                .host_data  (host_data),
+                .adc_clk    (adc_clk_pins[chip]),
+                .adc_valid  (adc_valid_pins[chip]),
+                .adc_tag    (adc_tag_pins[4 * chip +: 4]),
+                .adc_data   (adc_data_pins[16 * chip +: 16]),
+                .host_clk   (host_clk_pins[chip]),
+                .host_valid (host_valid_pins[chip]),
+                .host_sync  (host_sync_pins[chip]),
+                .host_data  (host_data_pins[8 * chip +: 8]),
                 .ring_clk   (ring_clk),
                 .ring_en    (ring_en),
                 .ring_din   (ring_net[chip]),
@@ -87,7 +116,10 @@ module arx_board_tb;
             // each chip has its own 115 MHz oscillator
             initial begin
                 #(1.3 + 2.1 * chip);
-                forever #4.3475 core_clk[chip] = ~core_clk[chip];
+                forever begin
+                    #4.3475;
+                    core_clk[chip] = clocks_held ? core_clk_hold[chip] : ~core_clk[chip];
+                end
             end
         end
     endgenerate
@@ -100,7 +132,10 @@ module arx_board_tb;
 
     initial begin
         #13.7;
-        forever #50.0 ring_clk = ~ring_clk;
+        forever begin
+            #50.0;
+            ring_clk = clocks_held ? 1'b0 : ~ring_clk;
+        end
     end
 
     // results
@@ -216,9 +251,10 @@ module arx_board_tb;
                     fail($sformatf("%0s: chip %0d captured IR %b, BSDL gives %b", label, device,
                                    captured, `BSDL_IR_CAPTURE));
             end
-            $display("[%0.3f us] %0s: IR captures %b %b %b %b (chips 0 to 3)", $realtime / 1000.0,
-                     label, data_out[3 * IR_BITS +: IR_BITS], data_out[2 * IR_BITS +: IR_BITS],
-                     data_out[IR_BITS +: IR_BITS], data_out[0 +: IR_BITS]);
+            $write("[%0.3f us] %0s: IR captures", $realtime / 1000.0, label);
+            for (device = 0; device < CHIPS; device = device + 1)
+                $write(" %b", data_out[position(device) * IR_BITS +: IR_BITS]);
+            $display(" (chips 0 to %0d)", CHIPS - 1);
         end
     endtask
 
@@ -257,16 +293,17 @@ module arx_board_tb;
                     fail($sformatf("%0s: chip %0d IDCODE %h, expected %h", label, device,
                                    identification, expected));
             end
-            $display("[%0.3f us] %0s: IDCODE %h %h %h %h (chips 0 to 3)", $realtime / 1000.0, label,
-                     data_out[3 * ID_BITS +: ID_BITS], data_out[2 * ID_BITS +: ID_BITS],
-                     data_out[ID_BITS +: ID_BITS], data_out[0 +: ID_BITS]);
+            $write("[%0.3f us] %0s: IDCODE", $realtime / 1000.0, label);
+            for (device = 0; device < CHIPS; device = device + 1)
+                $write(" %h", data_out[position(device) * ID_BITS +: ID_BITS]);
+            $display(" (chips 0 to %0d)", CHIPS - 1);
             check_signature(label, data_out, CHIPS * ID_BITS + SIGNATURE_BITS, signature,
                             CHIPS * ID_BITS, 1'b1);
         end
     endtask
 
     // Chain integrity as in "Design of a Boundary Scan Chain Test Algorithm", section 3,
-    // for four devices: instruction, bypass, boundary and IDCODE paths.
+    // for the whole chain: instruction, bypass, boundary and IDCODE paths.
     task run_jtag;
         reg     [SCAN_MAX-1:0] data_in;
         reg     [SCAN_MAX-1:0] data_out;
@@ -333,6 +370,184 @@ module arx_board_tb;
             load_instruction(`BSDL_OP_IDCODE);
             check_idcodes("IDCODE instruction");
             tap_reset();
+        end
+    endtask
+
+    // BSDL against the devices
+    // Every opcode that the BSDL gives to BYPASS must select one bit that captures 0.
+    task run_bypass_codes;
+        reg     [SCAN_MAX-1:0] data_out;
+        reg     [SIGNATURE_BITS-1:0] signature;
+        reg     [IR_BITS*`BSDL_BYPASS_COUNT-1:0] codes;
+        integer code;
+        begin
+            codes = `BSDL_BYPASS_CODES;
+            for (code = 0; code < `BSDL_BYPASS_COUNT; code = code + 1) begin
+                load_instruction(codes[code * IR_BITS +: IR_BITS]);
+                signature = random_signature();
+                tap_scan(1'b0, CHIPS + SIGNATURE_BITS, {{SCAN_MAX-SIGNATURE_BITS{1'b0}}, signature},
+                         data_out);
+                checks = checks + 1;
+                if (data_out[CHIPS-1:0] !== {CHIPS{1'b0}})
+                    fail($sformatf("bypass code %b: captured %b", codes[code * IR_BITS +: IR_BITS],
+                                   data_out[CHIPS-1:0]));
+                check_signature($sformatf("bypass code %b", codes[code * IR_BITS +: IR_BITS]), data_out,
+                                CHIPS + SIGNATURE_BITS, signature, CHIPS, 1'b1);
+            end
+        end
+    endtask
+
+    // The MBIST status register has the BSDL's length, and reads all zeros before any run.
+    task run_status_length;
+        reg [SCAN_MAX-1:0] data_out;
+        reg [SIGNATURE_BITS-1:0] signature;
+        begin
+            load_instruction(`BSDL_OP_MBIST_STATUS);
+            signature = random_signature();
+            tap_scan(1'b0, CHIPS * STATUS_BITS + SIGNATURE_BITS,
+                     {{SCAN_MAX-SIGNATURE_BITS{1'b0}}, signature}, data_out);
+            checks = checks + 1;
+            if (data_out[CHIPS*STATUS_BITS-1:0] !== {CHIPS*STATUS_BITS{1'b0}})
+                fail("MBIST status: a chip reads other than zero before any run");
+            check_signature("MBIST status", data_out, CHIPS * STATUS_BITS + SIGNATURE_BITS, signature,
+                            CHIPS * STATUS_BITS, 1'b1);
+            tap_reset();
+        end
+    endtask
+
+    // The BSDL cell that the test expects in boundary bit B, after +swap_cells
+    function integer expected_cell(input integer bit_index);
+        begin
+            if (bit_index == swap_cells)
+                expected_cell = bit_index + 1;
+            else if (bit_index == swap_cells + 1)
+                expected_cell = bit_index - 1;
+            else
+                expected_cell = bit_index;
+        end
+    endfunction
+
+    // New random levels on every input pin that a chip has alone, and on ring_en and the
+    // first ring_din, or all low when quiet. adc_valid is low whenever adc_clk moves, so
+    // no ADC word is taken, and ring_clk is held low while ring_en may be high.
+    reg [CHIPS*BOUNDARY_BITS-1:0] pins_expected;
+
+    task drive_inputs(input quiet);
+        integer device;
+        begin
+            adc_valid_pins = {CHIPS{1'b0}};
+            #1;
+            for (device = 0; device < CHIPS; device = device + 1) begin
+                adc_clk_pins[device] = quiet ? 1'b0 : $random(seed);
+                adc_tag_pins[4 * device +: 4] = quiet ? 4'd0 : $random(seed);
+                adc_data_pins[16 * device +: 16] = quiet ? 16'd0 : $random(seed);
+                core_clk_hold[device] = quiet ? 1'b0 : $random(seed);
+            end
+            #1;
+            adc_valid_pins = quiet ? {CHIPS{1'b0}} : $random(seed);
+            ring_en = quiet ? 1'b0 : $random(seed);
+            ring_din = quiet ? 1'b0 : $random(seed);
+            #200;
+        end
+    endtask
+
+    // What each cell must capture: the level on its pin, for every cell but the output
+    // cells, whose capture the BSDL leaves to the core
+    task take_pins;
+        integer device;
+        integer bit_index;
+        begin
+            for (device = 0; device < CHIPS; device = device + 1)
+                for (bit_index = 0; bit_index < BOUNDARY_BITS; bit_index = bit_index + 1)
+                    pins_expected[position(device) * BOUNDARY_BITS + bit_index] =
+                        bsdl_pin(expected_cell(bit_index), device);
+        end
+    endtask
+
+    task check_capture(input string label, input [SCAN_MAX-1:0] data_out);
+        reg     [BOUNDARY_BITS-1:0] outputs;
+        integer device;
+        integer bit_index;
+        integer index;
+        begin
+            outputs = `BSDL_OUTPUT_CELLS;
+            for (device = 0; device < CHIPS; device = device + 1) begin
+                checks = checks + 1;
+                for (bit_index = 0; bit_index < BOUNDARY_BITS; bit_index = bit_index + 1) begin
+                    index = position(device) * BOUNDARY_BITS + bit_index;
+                    if (!outputs[expected_cell(bit_index)] && data_out[index] !== pins_expected[index])
+                        fail($sformatf("%0s: chip %0d boundary bit %0d captured %b, its pin is at %b",
+                                       label, device, bit_index, data_out[index], pins_expected[index]));
+                end
+            end
+            $display("[%0.3f us] %0s: every observe cell holds its pin", $realtime / 1000.0, label);
+        end
+    endtask
+
+    // Every output cell must drive its pin with the value last updated into it.
+    task check_driven(input string label, input [SCAN_MAX-1:0] data_in);
+        reg     [BOUNDARY_BITS-1:0] outputs;
+        integer device;
+        integer bit_index;
+        integer index;
+        begin
+            outputs = `BSDL_OUTPUT_CELLS;
+            #200;
+            for (device = 0; device < CHIPS; device = device + 1) begin
+                checks = checks + 1;
+                for (bit_index = 0; bit_index < BOUNDARY_BITS; bit_index = bit_index + 1) begin
+                    index = position(device) * BOUNDARY_BITS + bit_index;
+                    if (outputs[expected_cell(bit_index)]
+                        && bsdl_pin(expected_cell(bit_index), device) !== data_in[index])
+                        fail($sformatf("%0s: chip %0d boundary bit %0d drives %b, updated with %b",
+                                       label, device, bit_index, bsdl_pin(expected_cell(bit_index), device),
+                                       data_in[index]));
+                end
+            end
+            $display("[%0.3f us] %0s: every output cell drives its pin", $realtime / 1000.0, label);
+        end
+    endtask
+
+    function [SCAN_MAX-1:0] random_boundary();
+        integer part;
+        begin
+            random_boundary = {SCAN_MAX{1'b0}};
+            for (part = 0; part < (CHIPS * BOUNDARY_BITS + 31) / 32; part = part + 1)
+                random_boundary[part * 32 +: 32] = $random(seed);
+            random_boundary = random_boundary & ~({SCAN_MAX{1'b1}} << (CHIPS * BOUNDARY_BITS));
+        end
+    endfunction
+
+    // Boundary cells against the BSDL's list: SAMPLE with a PRELOAD of the output cells,
+    // then EXTEST, in which the ring_din cell of each chip also sees the ring_dout that
+    // the chip before it drives.
+    task run_boundary;
+        reg [SCAN_MAX-1:0] data_in;
+        reg [SCAN_MAX-1:0] data_out;
+        begin
+            clocks_held = 1'b1;
+            #200;
+
+            drive_inputs(1'b0);
+            load_instruction(`BSDL_OP_PRELOAD);
+            take_pins();
+            data_in = random_boundary();
+            tap_scan(1'b0, CHIPS * BOUNDARY_BITS, data_in, data_out);
+            check_capture("SAMPLE/PRELOAD", data_out);
+
+            load_instruction(`BSDL_OP_EXTEST);
+            check_driven("EXTEST after PRELOAD", data_in);
+
+            drive_inputs(1'b0);
+            take_pins();
+            data_in = random_boundary();
+            tap_scan(1'b0, CHIPS * BOUNDARY_BITS, data_in, data_out);
+            check_capture("EXTEST", data_out);
+            check_driven("EXTEST", data_in);
+
+            tap_reset();
+            drive_inputs(1'b1);
+            clocks_held = 1'b0;
         end
     endtask
 
@@ -412,7 +627,7 @@ module arx_board_tb;
                     fail($sformatf("%0s: chip %0d read back %h, expected %h (bits differ: %h)",
                                    label, device, readback, expected, readback ^ expected));
             end
-            $display("[%0.3f us] %0s: four readback words match", $realtime / 1000.0, label);
+            $display("[%0.3f us] %0s: %0d readback words match", $realtime / 1000.0, label, CHIPS);
         end
     endtask
 
@@ -466,7 +681,7 @@ module arx_board_tb;
         end
     endtask
 
-    // A run takes under a millisecond of board time.
+    // A run takes about 1.04 ms of board time.
     initial begin
         #3_000_000;
         fail("time-out");
@@ -481,14 +696,26 @@ module arx_board_tb;
             $display("open_ring %0d", open_ring);
         if ($value$plusargs("flip_ring=%d", flip_ring))
             $display("flip_ring %0d", flip_ring);
+        if ($value$plusargs("swap_cells=%d", swap_cells))
+            $display("swap_cells %0d", swap_cells);
+        $display("%0d chips", CHIPS);
         #200;
         rst_n = 1'b1;
         #1000;
 
         run_jtag();
         $display("[%0.3f us] JTAG chain integrity passed", $realtime / 1000.0);
-        run_ring();
-        $display("[%0.3f us] ring check passed", $realtime / 1000.0);
+        run_boundary();
+        run_bypass_codes();
+        run_status_length();
+        $display("[%0.3f us] boundary cells, bypass codes and status length match the BSDL",
+                 $realtime / 1000.0);
+        if ($test$plusargs("jtag_only")) begin
+            $display("ring check left out (+jtag_only)");
+        end else begin
+            run_ring();
+            $display("[%0.3f us] ring check passed", $realtime / 1000.0);
+        end
 
         $display("%0d checks, 0 failed", checks);
         $display("BOARD PASS");
