@@ -177,10 +177,12 @@ Bits      Field             Meaning                                             
 ========= ================= ============================================================ =======
 
 The core takes a snapshot of the status fields when it copies the configuration at the
-end of a frame, and the readback of the next frame shows it. The ring reads the snapshot
-without a synchronizer. This is safe because the snapshot is stable 40 ns after the
-ring_clk edge that ends the frame, and the next ring_clk edge comes at least 100 ns
-later. The status fields are cleared by a datapath reset. The configuration is cleared by
+end of a frame, and the readback of the next frame shows it. The core's acknowledge of
+the frame end returns to ring_clk through a two-stage synchronizer, and bits 255:224 are
+loaded only once it has arrived, on the fourth ring_clk edge with ring_en low after the
+frame (the third edge after the one that ends it). Until then those bits keep their last
+value. The four idle edges that must come before each frame therefore load the new
+snapshot. The status fields are cleared by a datapath reset. The configuration is cleared by
 rst_n only.
 
 Frames against the datapath resets
