@@ -83,7 +83,7 @@ set_case_analysis 0 $mode_pins
 # Reroute the repaired nets
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_drv.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_groute_congestion_drv.rpt
 
 # Setup repair
 estimate_parasitics -global_routing
@@ -113,7 +113,7 @@ set_case_analysis 0 $scan_enable
 # Reroute the repaired nets
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_groute_congestion_timing.rpt
 
 # Antennas
 set antenna_before [check_antennas -report_file $reports/6_groute_antenna_before.rpt]
