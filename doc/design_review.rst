@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 from the requirements and the plan alone. A second review of the plan added cases 8 to
 12, case 13 came from the first bench runs, and a review of the changed plan after the
 first placement added cases 14 to 21. Cases 22 to 24 came from the first full pass to
-sign-off (runs 7 and 8), cases 25 and 26 from the reports of run 8, and case 27 from the partition's own bench. Each row gives the failing case, its
+sign-off (runs 7 and 8), cases 25 and 26 from the reports of run 8, case 27 from the partition's own bench and
+case 28 from the board bench. Each row gives the failing case, its
 severity, the fix that is now in the plan or the specification, the test or run that
 covers it, and what that test or run showed on the design at the commit that the README
 names.
@@ -169,19 +170,21 @@ Findings
        115 of input, the capture FIFO fills in about 800 cycles, and what happens to
        the word that finds it full is not specified.
      - moderate
-     - To be specified: a word that finds the FIFO full is lost, and the host stream
-       then depends on arrival times. A stuck-tag case for the bench.
+     - Specified in the interface specification: a word that finds the FIFO full is
+       lost and not counted, and the host stream then depends on arrival times. The
+       stuck-tag case for the bench is not written yet.
      - Not built yet.
-     - Open.
+     - Open: specified, not tested.
    * - 16
      - tdo changes on the falling edge of tck, and a 50 ns output budget at 10 MHz
        leaves nothing before the next device's rising-edge sample, so two chips in one
        JTAG chain break the second one's 50 ns tdi budget.
      - moderate
      - To be taken to the customer: the edge that the 50 ns is counted to, and a
-       maximum tck-to-tdo figure.
+       maximum tck-to-tdo figure. The design assumes that the board samples tdo on
+       the falling edge of tck, as the integration notes state.
      - Sign-off timing of tdo against the falling-edge sample.
-     - Open.
+     - Open (outside the project).
    * - 17
      - The ring's budgets are maxima (40 ns out, 50 ns in), so no minimum delay checks
        hold between two chips on the board, whose margin is then the difference of
@@ -197,18 +200,21 @@ Findings
        run inside the clear, which is undefined.
      - moderate
      - Proposed: set done after the clear (about 10,760 cycles, inside 12,000) and
-       ignore MBIST_RUN until then.
+       ignore MBIST_RUN until then. The RTL as it stands starts a run at once on an
+       MBIST_RUN during the clear and restarts the clear after it; done rises about
+       520 core cycles before the datapath is back (interface specification).
      - Not built yet.
-     - Open.
+     - Open: RTL change and its test to come.
    * - 19
      - A square 64-lead QFN has 16 leads a side numbered counter-clockwise seen from
        above; the pad ring has 24, 10, 15 and 13 pads a side numbered clockwise, so the
        BSDL's pin map follows no package outline.
      - moderate
      - To be taken to the customer with the package outline; the pin numbers then
-       follow it.
-     - Not built yet.
-     - Open.
+       follow it. The design uses the proposed lead map of doc/pad_list.csv, which the
+       BSDL and the integration notes give.
+     - make pad-list-check; the board bench checks the BSDL's pin map against the list.
+     - Open (outside the project).
    * - 20
      - With adc_clk stopped through a reset and restarted with tag 0 on its first edge,
        the ADC domain's reset synchronizer releases only on the second edge, so that
@@ -295,6 +301,16 @@ Findings
      - A first pair clears the last-pair flags still in the lane pipeline.
      - Partition bench, run adjacent.
      - Bench passes on the RTL.
+   * - 28
+     - The MBIST request level sits in the TAP, which rst_n does not reset. Every
+       release of rst_n after an MBIST_RUN, with no Capture-IR or TAP reset since,
+       starts a new BIST run and holds the datapath about 89 us longer.
+     - moderate
+     - Documented in the interface specification and the integration notes, with the
+       board's workaround (a TAP reset or another instruction before rst_n rises).
+       An RTL fix belongs with case 18.
+     - Board bench (RTL).
+     - Open.
 
 RTL freeze
 ==========

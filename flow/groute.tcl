@@ -23,7 +23,6 @@ set_propagated_clock [all_clocks]
 # 1.2 to 1.4 ns, so repair holds every net to 1 ns.
 set_max_transition 1.0 [current_design]
 source $::env(RC_TCL)
-source flow/repair.tcl
 set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
 set block [ord::get_db_block]
 
@@ -88,10 +87,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # Setup repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(GRT_SETUP_PASSES)
-if {[remove_delay_chains]} {
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(GRT_SETUP_PASSES)
-}
 
 # Hold repair with the shift paths
 estimate_parasitics -global_routing
@@ -185,7 +180,6 @@ puts $fh [format "setup_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta
 puts $fh [format "hold_slack_fast_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]
 puts $fh [format "hold_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e9}]]
 puts $fh "antenna_nets_before_repair  $antenna_before"
-puts $fh "delay_chain_buffers  [llength [delay_chain_buffers]]"
 puts $fh "antenna_nets  $antenna_after"
 if {$lead_worst ne ""} {
     puts $fh [format "macro_clock_lead_worst_ns  %.3f" [expr {$lead_worst * 1e9}]]
