@@ -50,44 +50,54 @@ Open items stand in signoff/pending.
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off and
 is required; only SIGNOFF PASS signs off. The flow needs Yosys with read_slang,
-OpenROAD, Verilator, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2
+kit in `$PDK_ROOT`. `.ci/run` installs from Debian what is missing and Debian has
+(make, Python 3 and NumPy, Icarus), and stops with a message for the rest.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
 It runs the model's self-check, the sign-off checks lock, design, bench, coverage and
-mutants on arx_chip and lock, design, bench and coverage on arx_xcorr, the flow through
-placement on both levels (scan stitched), the floorplan check and the chain, keep-out,
-pad and layer check on the placed levels with its run that must fail, `signoff run
---early` on both levels, the pad list check, and the RTL simulations: the four-state
-reset simulation, the strobe-to-update latency, the four-chip board and the scan flush
-of a small stitched netlist, each with its run that must fail. From a clean checkout of
-commit `f44b708` it took 19 minutes on 8 threads.
+mutants on both levels, the flow through placement on both levels (scan stitched), the
+floorplan check (placed utilization 53 +/- 1) and the chain, keep-out, pad and layer
+check on the placed levels with its run that must fail, `signoff run --early` on both
+levels, the pad list check, and the RTL simulations: the four-state reset simulation,
+the strobe-to-update latency, the four-chip board and the scan flush of a small
+stitched netlist, each with its run that must fail. Its last line counts the steps that
+passed and failed. From a clean clone of commit `bb52c93` it printed `ci: 19 passed, 0
+failed` after 25 minutes on 4 threads, while a place-and-route run used 10 more.
 
     make signoff
 
-builds both levels from a clean checkout to their GDS (about 45 minutes on 8 threads),
-runs `signoff run` on arx_xcorr and then arx_chip, and then the project's own checks on
-the final databases: `make flat-timing macro-slack pad-currents check-routed
-pad-list-check scan-sim-xcorr scan-sim-chip latency board-sim reset-sim`. A whole
-sign-off run took 25 minutes on arx_xcorr and 85 minutes on arx_chip, most of it the
-kit's DRC deck. Each own check has a `-bad` target that must fail. The stages are
-`synth-`, `floorplan-`, `pdn-`, `place-`, `cts-`, `groute-`, `route-` and
-`final-` followed by `xcorr` or `chip`; `make pictures` draws the routed levels.
-`build/` may be a link to a folder outside the checkout; each stage reruns when the
-content of its inputs changes.
+builds both levels from a clean checkout to their GDS, runs `signoff run --record` on
+arx_xcorr and then arx_chip, and then the project's own checks: the floorplan check on
+the placed levels and `make flat-timing macro-slack pad-currents check-routed
+pad-list-check scan-sim-xcorr scan-sim-chip latency board-sim reset-sim` on the final
+databases. A whole sign-off run took 6 minutes on arx_xcorr and 85 minutes on arx_chip
+(run 7), most of it the kit's DRC deck. Each own check has a `-bad` target that must
+fail. The stages are `synth-`, `floorplan-`, `pdn-`, `place-`, `cts-`, `groute-`,
+`route-` and `final-` followed by `xcorr` or `chip`; `make pictures` draws the routed
+levels. `build/` may be a link to a folder outside the checkout; each stage reruns when
+the content of its inputs changes.
+
+    make handoff
+
+writes the hand-off views of both levels from their final databases into
+`build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply
+pins, SPEF at three corners, SDC of each mode; doc/handoff_views.rst). `make
+bist-record` runs the memory BIST through the TAP on the final netlists
+([runs/bist-record.rst](runs/bist-record.rst)).
 
 | Folder | Contents |
 |---|---|
 | rtl/ | the design, one module per file |
-| tb/ | the top-level testbench, the bench's SRAM models, and the reset, latency, board and scan simulations |
+| tb/ | the top-level and partition testbenches, the SRAM models, and the reset, latency, board, BIST and scan simulations |
 | model/ | the reference model, its self-check and the case generator |
 | tests/cases/ | bench cases written by model/gen_cases.py, and the inputs on which the own checks must fail |
 | flow/ | constraints and the flow scripts, one per stage |
 | signoff/ | sign-off configurations and the specification's limits |
-| doc/ | the plan (specification), the interface specification, the review table, the BSDL, the pad list |
+| doc/ | the plan (specification), the interface specification, the integration notes, the review table, the BSDL, the pad list |
 | runs/ | run table, run records, layout pictures |
 
 ## Open items
