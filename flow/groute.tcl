@@ -79,10 +79,12 @@ unset_case_analysis $mode_pins
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $mode_pins
 
-# Reroute the repaired nets
-global_route -start_incremental
+# Reroute after the repair
+# The incremental route left congestion that the first route did not have, and then no
+# routes for the parasitics (run 9), so the design is routed again in full.
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_groute_congestion_drv.rpt
+global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports/6_groute_congestion_drv.rpt
 
 # Setup repair
 estimate_parasitics -global_routing
@@ -105,10 +107,10 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_passes 50
 set_case_analysis 0 $test_mode_port
 set_case_analysis 0 $scan_enable
 
-# Reroute the repaired nets
-global_route -start_incremental
+# Reroute after the repair
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_groute_congestion_timing.rpt
+global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports/6_groute_congestion_timing.rpt
 
 # Antennas
 set antenna_before [check_antennas -report_file $reports/6_groute_antenna_before.rpt]
