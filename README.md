@@ -10,41 +10,44 @@ into 62.5 ksymbols/s of soft bits for a host. A register ring configures it, an 
 chains. This repository holds the RTL, the bit-accurate reference model, the testbench,
 the constraints and our own Yosys and OpenROAD flow, taken at full size through scan,
 clock trees, routing and a filled GDS with its seal ring on both levels, and through
-the sign-off command on each. The design is not signed off.
+the sign-off command on each. The partition arx_xcorr is signed off; the top arx_chip
+is not.
 
 ![Routed arx_chip, run 7](runs/arx_chip_final.png)
 
 ## Targets and results
 
-The RTL is frozen at commit `4b64a20` (doc/design_review.rst, RTL freeze). Run 8 was
-made by the flow of commit `01e3ebf` on both levels: arx_xcorr has a whole sign-off run,
-arx_chip one without drc, lvs, rtl and the simulations, which its whole run 7 (flow of
-commit `22bb0bb`) supplies ([runs/04-first-full-pass.rst](runs/04-first-full-pass.rst)).
-Open items stand in signoff/pending.
+The RTL was frozen at commit `4b64a20` and changed since for review cases 25 to 27
+(doc/design_review.rst, RTL freeze). Run 9 is the flow of commit `542bf37` with the
+partition's global-route target of commit `4927a06`
+([runs/05-closure-run9.rst](runs/05-closure-run9.rst)). **arx_xcorr is signed off:
+SIGNOFF PASS in run 9.** arx_chip is not signed off: run 9 reached the clock tree and
+global route, and its figures below that name run 7 or 8 are older. Open items stand in
+signoff/pending.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
 | Symbol rate | 62.5 ksymbols/s | 62.5 | bench run workload | met (RTL) |
-| Memory BIST | at most 12,000 core cycles | 10,271 | bench run mbist | met (RTL) |
+| Memory BIST | at most 12,000 core cycles | 10,271 (bench), 10,275 on run 8's final netlists, all 11 macros pass, 5 injected faults found at their addresses | bench run mbist, make bist-record | met (no delays) |
 | Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
-| arx_xcorr sign-off | SIGNOFF PASS | 26 checks pass, mutants fail (70% against 85%) | run 8 | open |
-| arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.051 ns setup (slow), +0.109 ns hold (fast), every mode | run 8, signoff slack | met |
-| arx_chip sign-off | SIGNOFF PASS | run 7: 18 checks pass, 13 fail; run 8 (part): sdc, macros, power, ir pass, 6 checks open | runs 7 and 8 | open |
-| arx_chip setup and hold | WNS 0 at 115 MHz, 50 ps hold | func setup -0.896 ns (detector), func hold -0.075 ns, shift ring_dout output -0.372 ns; shift hold and capture recovery met | run 8, signoff slack | open |
-| Macro-path setup slack | 0.4 ns | 31 of 201 pin groups under it, worst -0.479 ns (BIST, case 23); functional worst -0.038 ns; all reads meet it | run 8, make macro-slack | open |
-| Flat timing of both levels | no negative slack | func setup -0.479 ns, hold -0.311 ns; shift setup -0.134 ns, hold -0.311 ns | run 8, make flat-timing | open |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.057%, top 0.829% | run 8, signoff ir | met |
-| Supply pad currents | within the LEF's DC limits | 4 of 10 pads at most 3.9%; 6 north and south pads have no strap | run 8, make pad-currents | open |
-| DRC, LVS, antennas | clean | partition clean (run 8); top 283 DRC violations (Metal2 density and fill, fill at the seal ring's corners, Metal1 off grid), 1 LVS fault at the partition's edge, antennas clean (run 7) | signoff drc, lvs, antenna | open |
-| Square core at 53% | 53% | core 2,328.48 um (die 3,054.24 um), 53.5% placed, 55.3% routed | run 8, make check-floorplan, check-routed | met at placement |
-| North-east keep-out | no cells or signal wires | empty on the routed top | make check-routed | met |
+| arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 9 | met |
+| arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.227 ns setup (slow), +0.099 ns hold (fast), every mode | run 9, signoff slack | met |
+| arx_chip sign-off | SIGNOFF PASS | run 7: 18 checks pass, 13 fail; run 8 (part): 13 pass | runs 7 and 8 | open |
+| arx_chip setup and hold | WNS 0 at 115 MHz, 50 ps hold | run 8: func setup -0.896 ns (detector enable, case 25), hold -0.075 ns, ring_dout -0.372 ns in shift; run 9 at the tree: setup -0.748 ns, hold -0.081 ns before routing | runs 8 and 9 | open |
+| Macro-path setup slack | 0.4 ns | run 8: 31 of 201 pin groups under it, worst -0.479 ns (BIST enables, case 23, fixed in synthesis for run 9) | make macro-slack | open |
+| Flat timing of both levels | no negative slack | run 8: func setup -0.479 ns, hold -0.311 ns; shift setup -0.134 ns, hold -0.311 ns | make flat-timing | open |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 9), top 0.829% (run 8) | signoff ir | met |
+| Supply pad currents | within the LEF's DC limits | run 8: 6 north and south pads had no strap; run 9 straps all six (case 22), not yet measured | make pad-currents | open |
+| DRC, LVS, antennas | clean | partition clean (run 9); top 283 DRC violations and 1 LVS fault in run 7, whose causes run 9 fixes (runs/05-closure-run9.rst), not yet measured | signoff drc, lvs, antenna | open |
+| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.0% placed | run 9, make check-floorplan | met |
+| North-east keep-out | no cells or signal wires | empty on the routed top (run 8); edges now on the site and row grid | make check-routed | met |
 | 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified, doc/pad_list.csv | make check-routed, pad-list-check | met |
-| Scan | four chains, balanced within ten flops | 2,379/2,378/2,378/2,378 (partition 317/317/317/316), flushed in Icarus | make check-routed, scan-sim-chip | met |
-| Sizing | LANES 6 to 10 nearest 31,000 cells | LANES 6: 51,541 + 14,412 = 65,953 logic cells | synthesis | estimate exceeded, recorded in the plan |
-| Mutants | 85% of 30, 70% of 20 | arx_chip 29 of 30, 19 of 20; arx_xcorr 21 of 30 | signoff mutants | open at arx_xcorr |
-| Coverage | 90% lines and branches from RTL freeze | arx_chip 99.9% and 99.6%, arx_xcorr 100% | signoff coverage (in CI) | met |
+| Scan | four chains, balanced within ten flops | run 8: 2,379/2,378/2,378/2,378 (partition 317/317/317/316), flushed in Icarus | make check-routed, scan-sim-chip | met |
+| Sizing | LANES 6 to 10 nearest 31,000 cells | LANES 6: about 66,000 logic cells | synthesis | estimate exceeded, recorded in the plan |
+| Mutants | 85% of 30, 70% of 20 | arx_chip 29 of 30, 19 of 20; arx_xcorr 28 of 30, 20 of 20 | signoff mutants (in CI) | met |
+| Coverage | 90% lines and branches | arx_chip 99.9% and 99.6%, arx_xcorr 100% | signoff coverage (in CI) | met |
 | No control output unknown after reset | four-state simulation | 800 checks, 0 unknown | make reset-sim | met (RTL) |
-| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 55 checks pass | make board-sim | met (RTL) |
+| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL; the JTAG part passes on run 8's final netlist (56 checks, one chip) | make board-sim | met |
 
 ## Running it
 
@@ -104,23 +107,24 @@ bist-record` runs the memory BIST through the TAP on the final netlists
 
 Every miss stands with its figure in signoff/pending. In short:
 
-- arx_chip timing: detector paths in func setup, hold into the partition's inputs,
-  ring_dout in shift, and the BIST enables of the eight buffer macros, which come from
-  one register that synthesis merges (review case 23).
-- arx_chip sign-off: 7,638 crossings still to list, 1,013 registers that the rtl check
-  finds different from the RTL (review case 24), electrical limits at SRAM pins and the
-  tdo pad, clock slew on two pins, the pad nets on TopMetal2, Metal2 density and the pad
-  ring and off-grid markers of the DRC deck, and one LVS fault at the partition's edge.
-- arx_xcorr: 21 of 30 mutants caught, since the partition is tested only through the
-  top's bench.
-- The north and south supply pads have no strap to the core ring (review case 22).
-- Flat timing and the macro-path margin fail on run 8 (see the table).
+- arx_chip: run 9 has to be routed and signed off. Its fixes for run 8's misses (review
+  cases 22 to 27, runs/05-closure-run9.rst) are in the flow and RTL but not yet
+  measured at sign-off: setup at the detector and the BIST enables, the rtl and equiv
+  checks, crossings (entries for every interface; the ring readback now follows a
+  scheme), DRC (Metal2 density, fill at the seal ring's corners, off-grid keep-out),
+  LVS at the partition's edge, pad currents, clock slew and SRAM pin loads.
+- arx_chip, not yet addressed: ring_dout setup in shift (-0.372 ns in run 8), the tdo
+  pad's load (10 pF of board plus its bond pad, against the kit's tri-state pads'
+  10 pF tables), the 46 pad nets that the routing check counts on TopMetal2, and the
+  0.24 ns by which flat timing reads hold into the partition worse than the views do.
+- Review cases 14 to 19 and 28 (doc/design_review.rst): 16 and 19 need the customer;
+  17 (ring hold with board skew) and 18 and 28 (BIST done and restart) need their
+  constraint or RTL change and a test; 15 is specified but not tested.
 - Three branches of the RTL cannot be reached by any legal input: the SNR weight clamp
-  and negative margin (arx_snr.v, lines 159 and 160) and the sweep cycle counter's
-  saturation (arx_sweep.v, line 279).
-- Surviving mutants of arx_chip: the partition clock gate's test-enable pin (no port
-  shows it in functional mode) and the capture unit's clear branch (redundant under
-  every reachable state).
-- Findings 14 to 19 of the review table (doc/design_review.rst).
+  and negative margin (arx_snr.v) and the sweep cycle counter's saturation
+  (arx_sweep.v).
+- Surviving mutants: arx_chip's partition clock gate test-enable pin and the capture
+  unit's clear branch; arx_xcorr's lane 4 test-sample bit 15 during stalls and the
+  partition's operand_valid reset, which no port shows.
 - The design is about twice the planned cell count, mostly the detector's 48
   multipliers; the core grew to 2,328.48 um to keep 53%.
