@@ -107,7 +107,8 @@ def joining_straps(block, net_name, dbu, die):
                     continue
                 params = via.getViaParams()
                 cuts = params.getNumCutRows() * params.getNumCutCols()
-                vias.append((box, params.getCutLayer().getName(), params.getTopLayer().getName(), cuts))
+                vias.append((box, params.getCutLayer().getName(), params.getTopLayer().getName(),
+                             params.getBottomLayer().getName(), cuts))
             elif wire.getWireShapeType() == "RING":
                 rings.append((box, wire.getTechLayer().getName()))
             elif wire.getWireShapeType() == "STRIPE":
@@ -124,12 +125,15 @@ def joining_straps(block, net_name, dbu, die):
         width = box[3] - box[1] if side in ("west", "east") else box[2] - box[0]
         ring_end = []
         pad_end = []
-        for via_box, cut_layer, top_layer, cuts in vias:
-            if top_layer != layer or not overlaps(via_box, box):
+        for via_box, cut_layer, top_layer, bottom_layer, cuts in vias:
+            if layer not in (top_layer, bottom_layer) or not overlaps(via_box, box):
                 continue
             on_ring = any(overlaps(via_box, ring_box) for ring_box, _ in rings)
             (ring_end if on_ring else pad_end).append((cut_layer, cuts))
-        if not ring_end:
+        # A strap drawn on the ring's own layer joins it without a cut, and then only
+        # its metal limits it at that end.
+        joined_in_metal = any(ring_layer == layer and overlaps(ring_box, box) for ring_box, ring_layer in rings)
+        if not ring_end and not joined_in_metal:
             fail(f"{net_name} strap at {box} has no via onto the core ring")
         straps.append({"box": box, "layer": layer, "side": side, "width": width,
                        "ring_end": ring_end, "pad_end": pad_end})
