@@ -13,7 +13,7 @@ clock trees, routing and a filled GDS with its seal ring on both levels, and thr
 the sign-off command on each. The partition arx_xcorr is signed off; the top arx_chip
 is not.
 
-![Routed arx_chip, run 7](runs/arx_chip_final.png)
+![Routed arx_chip, run 9](runs/arx_chip_small.png)
 
 ## Targets and results
 
@@ -21,8 +21,12 @@ The RTL was frozen at commit `4b64a20` and changed since for review cases 25 to 
 (doc/design_review.rst, RTL freeze). Run 9 is the flow of commit `542bf37` with the
 partition's global-route target of commit `4927a06`
 ([runs/05-closure-run9.rst](runs/05-closure-run9.rst)). **arx_xcorr is signed off:
-SIGNOFF PASS in run 9.** arx_chip is not signed off: run 9 reached the clock tree and
-global route, and its figures below that name run 7 or 8 are older. Open items stand in
+SIGNOFF PASS in run 9.** arx_chip is not signed off: run 9 was routed (0 router markers, 0
+antenna nets, Metal2 density 39.4%) and its whole sign-off run was still in the kit's DRC
+deck when the session ended. Its finished checks: equiv, structure, antenna,
+placement, bench, gatesim, grid, sdc, macros, power, ir, mutants and coverage pass; the
+slack reports read func setup -1.980 ns, hold -0.256 ns. Figures below that name run 7 or
+8 are older. Open items stand in
 signoff/pending.
 
 | Target | Specification | Measured | Where | State |
