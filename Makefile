@@ -57,6 +57,8 @@ xcorr_FLOOR_INPUTS :=
 chip_FLOOR_INPUTS := $(XCORR_PLACE_VIEWS)
 xcorr_PLACE_INPUTS :=
 chip_PLACE_INPUTS := $(XCORR_DIR)/scan_chains.txt
+xcorr_CTS_INPUTS :=
+chip_CTS_INPUTS := $(XCORR_DIR)/arx_xcorr_slow.lib $(XCORR_DIR)/arx_xcorr_fast.lib
 
 .PHONY: synth-xcorr floorplan-xcorr pdn-xcorr place-xcorr views-xcorr cts-xcorr groute-xcorr
 .PHONY: synth-chip floorplan-chip pdn-chip place-chip place clean FORCE
@@ -112,8 +114,9 @@ $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	    -log $$($(1)_DIR)/logs/4_place.log flow/place.tcl
 
-$$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/4_place.odb flow/cts.tcl flow/repair.tcl $$($(1)_SDC) -- \
+$$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb $$($(1)_CTS_INPUTS) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/4_place.odb flow/cts.tcl flow/repair.tcl $$($(1)_SDC) \
+	    $$($(1)_CTS_INPUTS) -- \
 	    $$($(1)_CTS_CLUSTER_SIZE) $$($(1)_CTS_CLUSTER_DIAMETER) $$($(1)_CTS_BUF_DISTANCE) \
 	    $$($(1)_CTS_BUF_LIST) $$($(1)_CTS_ROOT_BUF) $$($(1)_CTS_SETUP_MARGIN) $$($(1)_CTS_HOLD_MARGIN)
 
@@ -125,8 +128,19 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	    -log $$($(1)_DIR)/logs/5_cts.log flow/cts.tcl
 
-$$($(1)_DIR)/6_groute.stamp: $$($(1)_DIR)/5_cts.odb FORCE
+$$($(1)_DIR)/6_1_repair.stamp: $$($(1)_DIR)/5_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/5_cts.odb flow/groute.tcl $$($(1)_SDC) -- \
+	    $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER) $$($(1)_GRT_ADJUSTMENTS) $$($(1)_GRT_SETUP_MARGIN) \
+	    $$($(1)_GRT_SETUP_PASSES) $$($(1)_GRT_HOLD_MARGIN)
+
+$$($(1)_DIR)/6_1_repair.odb: $$($(1)_DIR)/6_1_repair.stamp
+	$$($(1)_ENV) GRT_ADJUSTMENTS="$$($(1)_GRT_ADJUSTMENTS)" GRT_SETUP_MARGIN=$$($(1)_GRT_SETUP_MARGIN) \
+	    GRT_SETUP_PASSES=$$($(1)_GRT_SETUP_PASSES) GRT_HOLD_MARGIN=$$($(1)_GRT_HOLD_MARGIN) \
+	    GROUTE_PHASE=repair $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    -log $$($(1)_DIR)/logs/6_1_repair.log flow/groute.tcl
+
+$$($(1)_DIR)/6_groute.stamp: $$($(1)_DIR)/6_1_repair.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/6_1_repair.odb flow/groute.tcl $$($(1)_SDC) -- \
 	    $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER) $$($(1)_GRT_ADJUSTMENTS) $$($(1)_GRT_SETUP_MARGIN) \
 	    $$($(1)_GRT_SETUP_PASSES) $$($(1)_GRT_HOLD_MARGIN) $$($(1)_GRT_ANTENNA_ITERATIONS)
 
@@ -134,7 +148,7 @@ $$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/6_groute.stamp
 	$$($(1)_ENV) GRT_ADJUSTMENTS="$$($(1)_GRT_ADJUSTMENTS)" GRT_SETUP_MARGIN=$$($(1)_GRT_SETUP_MARGIN) \
 	    GRT_SETUP_PASSES=$$($(1)_GRT_SETUP_PASSES) GRT_HOLD_MARGIN=$$($(1)_GRT_HOLD_MARGIN) \
 	    GRT_ANTENNA_ITERATIONS=$$($(1)_GRT_ANTENNA_ITERATIONS) \
-	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    GROUTE_PHASE=final $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	    -log $$($(1)_DIR)/logs/6_groute.log flow/groute.tcl
 
 endef

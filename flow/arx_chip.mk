@@ -55,9 +55,11 @@ chip_UTILIZATION_TARGET := 53
 chip_UTILIZATION_TOLERANCE := 1
 
 # Clock tree
-# The clock tree and repair time the partition by the views of its routed database. The
-# placed views were written on an unbuffered clock net (12.97 ns of clock path at the slow
-# corner), which would pull the whole core_clk tree out of balance.
+# The clock tree and repair time the partition by the views of its final database, the
+# same that sign-off reads. The placed views were written on an unbuffered clock net
+# (12.97 ns of clock path at the slow corner), which would pull the whole core_clk tree
+# out of balance, and those of its global route differed from the final ones at the
+# boundary.
 chip_CTS_CLUSTER_SIZE := 8
 chip_CTS_CLUSTER_DIAMETER := 60
 chip_CTS_BUF_DISTANCE := 200
@@ -66,21 +68,12 @@ chip_CTS_ROOT_BUF := sg13g2_buf_16
 chip_CTS_SETUP_MARGIN := 0.3
 chip_CTS_HOLD_MARGIN := 0.05
 
-CHIP_ROUTED_VIEW_SLOW := $(BUILD)/arx_xcorr/arx_xcorr_groute_slow.lib
-CHIP_ROUTED_VIEW_FAST := $(BUILD)/arx_xcorr/arx_xcorr_groute_fast.lib
-CHIP_ROUTED_STAGES := $(BUILD)/arx_chip/5_cts.odb $(BUILD)/arx_chip/6_groute.odb
-
-# One OpenROAD session a corner, so that no corner's delays leak into another's view
-$(CHIP_ROUTED_VIEW_SLOW) $(CHIP_ROUTED_VIEW_FAST) &: $(BUILD)/arx_xcorr/6_groute.odb flow/views.tcl
-	for corner in slow fast; do \
-	    $(xcorr_ENV) CORNER=$$corner STAGE=6_groute VIEW_NAME=arx_xcorr_groute \
-	        $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
-	        -log $(BUILD)/arx_xcorr/logs/6_views_$$corner.log flow/views.tcl || exit 1; \
-	done
+CHIP_ROUTED_VIEW_SLOW := $(BUILD)/arx_xcorr/arx_xcorr_slow.lib
+CHIP_ROUTED_VIEW_FAST := $(BUILD)/arx_xcorr/arx_xcorr_fast.lib
+CHIP_ROUTED_STAGES := $(BUILD)/arx_chip/5_cts.odb $(BUILD)/arx_chip/6_1_repair.odb $(BUILD)/arx_chip/6_groute.odb
 
 $(CHIP_ROUTED_STAGES): private chip_LIBS_SLOW := $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW) $(CHIP_ROUTED_VIEW_SLOW)
 $(CHIP_ROUTED_STAGES): private chip_LIBS_FAST := $(STD_LIB_FAST) $(IO_LIB_FAST) $(SRAM_LIBS_FAST) $(CHIP_ROUTED_VIEW_FAST)
-$(BUILD)/arx_chip/5_cts.odb: $(CHIP_ROUTED_VIEW_SLOW) $(CHIP_ROUTED_VIEW_FAST)
 
 # Global route
 chip_GRT_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

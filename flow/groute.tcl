@@ -1,4 +1,9 @@
 # Global route, repair on routed parasitics and antenna repair
+# The stage runs as two sessions. A second full global_route in one session, after
+# detailed_placement had moved cells, left over 1,000 pins without a route (EST-0026 in
+# run 9), so the repairs read wrong parasitics. The repair session therefore reroutes
+# incrementally, and the final session routes the repaired design afresh, repairs what
+# that route changed, and repairs antennas.
 
 # Corners
 define_corners slow fast
@@ -12,7 +17,12 @@ set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 file mkdir $reports
 
-read_db $level_dir/5_cts.odb
+set phase $::env(GROUTE_PHASE)
+if {$phase eq "repair"} {
+    read_db $level_dir/5_cts.odb
+} else {
+    read_db $level_dir/6_1_repair.odb
+}
 set ::clock_tree_built 1
 set ::flow_mode_by_case 1
 read_sdc $::env(SDC_FILE)
@@ -39,21 +49,23 @@ foreach inst [$block getInsts] {
 # never counted against the gates behind it. Every input net gets a diode beside its pin,
 # which protects those gates whatever the top routes there. The top's own pins are pad
 # pins outside the core and get none.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-    if {$has_pads} break
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    set box [$bterm getBBox]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode getWidth])}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$diode getHeight])}]
-    set inst [odb::dbInst_create $block $diode pin_diode_[$bterm getName]]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [$bterm getNet]
+if {$phase eq "repair"} {
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        if {$has_pads} break
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set box [$bterm getBBox]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$diode getHeight])}]
+        set inst [odb::dbInst_create $block $diode pin_diode_[$bterm getName]]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect [$bterm getNet]
+    }
+    global_connect
+    detailed_placement
 }
-global_connect
-detailed_placement
 
 # Layers and capacity
 # Metal2 carries most pin access on this grid, so it keeps the largest reserve.
@@ -62,11 +74,12 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# First route
+# Full route
 global_route -verbose -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $reports/6_groute_congestion.rpt
+    -congestion_report_file $reports/6_groute_congestion_$phase.rpt
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/6_groute_setup_before_repair.rpt
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/6_groute_setup_before_$phase.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded > $reports/6_groute_hold_before_$phase.rpt
 set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
 set tns_before [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
 set hold_before [sta::worst_slack_scene [sta::find_scene fast] min]
@@ -79,12 +92,10 @@ unset_case_analysis $mode_pins
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $mode_pins
 
-# Reroute after the repair
-# The incremental route left congestion that the first route did not have, and then no
-# routes for the parasitics (run 9), so the design is routed again in full.
+# Reroute the moved nets
+global_route -start_incremental
 detailed_placement
-global_route -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $reports/6_groute_congestion_drv.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_groute_congestion_drv_$phase.rpt
 
 # Setup repair
 estimate_parasitics -global_routing
@@ -107,10 +118,23 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_passes 50
 set_case_analysis 0 $test_mode_port
 set_case_analysis 0 $scan_enable
 
-# Reroute after the repair
+# Reroute the moved nets
+global_route -start_incremental
 detailed_placement
-global_route -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $reports/6_groute_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_groute_congestion_timing_$phase.rpt
+
+if {$phase eq "repair"} {
+    estimate_parasitics -global_routing
+    set fh [open $reports/6_groute_summary_repair.txt w]
+    puts $fh [format "setup_wns_slow_before_repair_ns  %.3f" [expr {min(0.0, $setup_before) * 1e9}]]
+    puts $fh [format "setup_tns_slow_before_repair_ns  %.3f" [expr {$tns_before * 1e9}]]
+    puts $fh [format "hold_slack_fast_before_repair_ns  %.3f" [expr {$hold_before * 1e9}]]
+    puts $fh [format "setup_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]]
+    puts $fh [format "hold_slack_fast_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]
+    close $fh
+    write_db $level_dir/6_1_repair.odb
+    exit
+}
 
 # Antennas
 set antenna_before [check_antennas -report_file $reports/6_groute_antenna_before.rpt]
@@ -173,9 +197,9 @@ report_clock_latency -scenes slow > $reports/6_groute_latency.rpt
 report_clock_latency -scenes fast >> $reports/6_groute_latency.rpt
 
 set fh [open $reports/6_groute_summary.txt w]
-puts $fh [format "setup_wns_slow_before_repair_ns  %.3f" [expr {min(0.0, $setup_before) * 1e9}]]
-puts $fh [format "setup_tns_slow_before_repair_ns  %.3f" [expr {$tns_before * 1e9}]]
-puts $fh [format "hold_slack_fast_before_repair_ns  %.3f" [expr {$hold_before * 1e9}]]
+puts $fh [format "setup_wns_slow_after_reroute_ns  %.3f" [expr {min(0.0, $setup_before) * 1e9}]]
+puts $fh [format "setup_tns_slow_after_reroute_ns  %.3f" [expr {$tns_before * 1e9}]]
+puts $fh [format "hold_slack_fast_after_reroute_ns  %.3f" [expr {$hold_before * 1e9}]]
 puts $fh [format "setup_wns_slow_ns  %.3f" [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene slow] max]) * 1e9}]]
 puts $fh [format "setup_tns_slow_ns  %.3f" [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}]]
 puts $fh [format "setup_slack_slow_ns  %.3f" [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]]
