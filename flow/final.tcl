@@ -1,7 +1,7 @@
 # Final database, netlist, DEF and parasitics of a routed level
 source flow/setup.tcl
 set reports $level_dir/reports
-read_db $level_dir/7_route.odb
+read_db $level_dir/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

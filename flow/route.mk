@@ -25,7 +25,21 @@ chip_BLOCK_GDS := $(XCORR_DIR)/8_final.gds
 chip_SEAL_RING := 1
 chip_FILL := 1
 
-.PHONY: route-xcorr final-xcorr route-chip final-chip gds-bad
+# Timing ECO after routing
+# The ECO extracts with the kit's rules, as the flat timing check does, and repairs to
+# small margins over the routed slack.
+ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+xcorr_ECO_SETUP_MARGIN := 0.05
+xcorr_ECO_HOLD_MARGIN := 0.03
+chip_ECO_SETUP_MARGIN := 0.1
+chip_ECO_HOLD_MARGIN := 0.05
+
+# The partition meets both margins at route (run 10), so its final database comes from
+# the routed one and its ECO stage stays a target of its own.
+xcorr_FINAL_SOURCE := 7_route
+chip_FINAL_SOURCE := 7_eco
+
+.PHONY: route-xcorr eco-xcorr final-xcorr route-chip eco-chip final-chip gds-bad
 
 # Route and final stages of level $(1)
 define route_rules
@@ -38,12 +52,22 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/7_route.stamp
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	    -log $$($(1)_DIR)/logs/7_route.log flow/route.tcl
 
-$$($(1)_DIR)/8_final.stamp: $$($(1)_DIR)/7_route.odb $$($(1)_BLOCK_GDS) FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/7_route.odb flow/final.tcl flow/gds.py \
+$$($(1)_DIR)/7_eco.stamp: $$($(1)_DIR)/7_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/7_route.odb $$($(1)_DIR)/6_groute.guide flow/eco.tcl $$($(1)_SDC) -- \
+	    $$($(1)_ECO_SETUP_MARGIN) $$($(1)_ECO_HOLD_MARGIN) $$($(1)_GRT_ADJUSTMENTS) $(ECO_RCX_RULES)
+
+$$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
+	$$($(1)_ENV) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) \
+	    GRT_ADJUSTMENTS="$$($(1)_GRT_ADJUSTMENTS)" ECO_RCX_RULES=$(ECO_RCX_RULES) \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    -log $$($(1)_DIR)/logs/7_eco.log flow/eco.tcl
+
+$$($(1)_DIR)/8_final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_SOURCE).odb $$($(1)_BLOCK_GDS) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/gds.py \
 	    flow/setup.tcl $$($(1)_SDC) $$($(1)_BLOCK_GDS) -- $$($(1)_GDS) $$($(1)_SEAL_RING) $$($(1)_FILL)
 
 $$($(1)_DIR)/8_final.odb $$($(1)_DIR)/8_final.gds &: $$($(1)_DIR)/8_final.stamp
-	$$($(1)_ENV) RCX_RULES=$(RCX_RULES) KLAYOUT=$(KLAYOUT) LAYER_MAP=$(LAYER_MAP) \
+	$$($(1)_ENV) FINAL_SOURCE=$$($(1)_FINAL_SOURCE) RCX_RULES=$(RCX_RULES) KLAYOUT=$(KLAYOUT) LAYER_MAP=$(LAYER_MAP) \
 	    SEAL_SCRIPT=$(SEAL_SCRIPT) GDS_FILES="$$($(1)_GDS)" BLOCK_GDS_FILES="$$($(1)_BLOCK_GDS)" \
 	    SEAL_RING=$$($(1)_SEAL_RING) FILL=$$($(1)_FILL) \
 	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
@@ -55,8 +79,10 @@ $(eval $(call route_rules,xcorr))
 $(eval $(call route_rules,chip))
 
 route-xcorr: $(XCORR_DIR)/7_route.odb
+eco-xcorr: $(XCORR_DIR)/7_eco.odb
 final-xcorr: $(XCORR_DIR)/8_final.odb $(XCORR_VIEWS)
 route-chip: $(CHIP_DIR)/7_route.odb
+eco-chip: $(CHIP_DIR)/7_eco.odb
 final-chip: $(CHIP_DIR)/8_final.odb
 
 # Final views of the partition

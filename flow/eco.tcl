@@ -1,0 +1,254 @@
+# Timing ECO on the routed database
+# The setup and hold misses left after routing are repaired on the extracted wiring.
+# Only new and resized cells move. The nets whose pins changed or moved lose their
+# wires and the router fills them in again. A database that meets both margins passes
+# through unchanged.
+
+# Corners
+define_corners slow fast
+foreach lib $::env(LIBS_SLOW) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FAST) {
+    read_liberty -corner fast $lib
+}
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+file mkdir $reports
+
+read_db $level_dir/7_route.odb
+set ::clock_tree_built 1
+set ::flow_mode_by_case 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(RC_TCL)
+set_thread_count $::env(NUM_THREADS)
+set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
+set block [ord::get_db_block]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Extracted wiring
+# Sign-off times the slow corner with the capacitance of the kit's extraction rules
+# scaled by 1.12 and the fast one by 0.88 (the SPEF's C_UNIT), and at nominal
+# capacitance the ECO read 0.3 ns less setup miss than sign-off on the buffer bank's
+# data inputs (run 10). The one extraction is read at each corner with that scale.
+proc extract_wiring {name} {
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    set spef $::env(LEVEL_DIR)/$name.spef
+    write_spef $spef
+    set fh [open $spef]
+    set text [read $fh]
+    close $fh
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled $::env(LEVEL_DIR)/${name}_$corner.spef
+        set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]
+        if {$count != 1} {
+            error "eco: no C_UNIT line of 1 PF in $spef"
+        }
+        set fh [open $scaled w]
+        puts -nonewline $fh $corner_text
+        close $fh
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
+    file delete $spef
+}
+
+proc slack_figures {} {
+    return [list [sta::worst_slack_scene [sta::find_scene slow] max] \
+        [sta::worst_slack_scene [sta::find_scene fast] min] \
+        [sta::worst_slack_scene [sta::find_scene slow] min]]
+}
+
+extract_wiring 7_eco_before
+lassign [slack_figures] setup_before hold_before hold_slow_before
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/7_eco_setup_before.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded > $reports/7_eco_hold_before.rpt
+puts [format "eco: setup %.3f ns, hold %.3f ns fast, %.3f ns slow before" \
+    [expr {$setup_before * 1e9}] [expr {$hold_before * 1e9}] [expr {$hold_slow_before * 1e9}]]
+
+# Clock pins over the slew target
+# A register that the tree hangs on a branch net far from its driver can exceed the
+# 150 ps clock slew target at the typical corner (235 ps at u_ring.frame[253] in run 9,
+# where the branch runs round the partition). Slew at the slow corner is about 1.33
+# times the typical one there, so a register clock pin over 0.17 ns at the slow corner
+# gets a buffer of its own beside it.
+set slow_clock_pins {}
+foreach pin [get_pins -quiet */CLK] {
+    if {[get_property $pin slew_max] > 0.17} {
+        lappend slow_clock_pins [list $pin]
+    }
+}
+
+# A macro's clock pins, held to its own limit (0.595 ns at the slow corner), reached
+# 0.672 ns at buffer macro 1 (run 10). Those over 0.5 ns get a buffer beside the macro,
+# one for the pins of each net.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set groups [dict create]
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![string match *CLK $name] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet "[$inst getName]/$name"]
+        if {$pin eq "" || [get_property $pin slew_max] <= 0.5} continue
+        dict lappend groups [[$iterm getNet] getName] $pin
+    }
+    dict for {net pins} $groups {
+        lappend slow_clock_pins $pins
+    }
+}
+puts "eco: [llength $slow_clock_pins] clock pin groups over their slew thresholds at the slow corner"
+
+set changed_nets 0
+set needs_setup [expr {$setup_before < $setup_margin * 1e-9}]
+set needs_hold [expr {min($hold_before, $hold_slow_before) < $hold_margin * 1e-9}]
+if {$needs_setup || $needs_hold || [llength $slow_clock_pins] > 0} {
+    # Cells as routed
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    remove_fillers
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    # The global routes of the stage before stand in for the wiring while repair
+    # rebuilds a net, since it takes a buffered net's tree from them.
+    read_guides $level_dir/6_groute.guide
+    global_route -start_incremental
+
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach pins $slow_clock_pins {
+        set pin [lindex $pins 0]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        puts "eco: buffer for [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns"
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        if {[[$inst getMaster] isBlock]} {
+            # Beside the pin, outside the macro on the pin's edge
+            set pin_box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+            set x [$pin_box xMin]
+            if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+                set y [expr {[$box yMin] - 5 * $dbu}]
+            } else {
+                set y [expr {[$box yMax] + 2 * $dbu}]
+            }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+        incr index
+    }
+
+    # Setup
+    # No repair_design here. Its wire buffers on new nets are sized without parasitics
+    # (EST-0027), and one buf_1 on the BIST address broadcast then took 1.87 ns after
+    # routing (run 10, -3.6 ns at the SNR macro).
+    if {$needs_setup} {
+        repair_timing -setup -setup_margin $setup_margin -max_passes 50
+    }
+
+    # Hold with the shift paths, then in test mode as at global route
+    set scan_enable [get_ports scan_en]
+    set test_mode_port [get_ports test_mode]
+    unset_case_analysis $scan_enable
+    repair_timing -hold -hold_margin $hold_margin -max_passes 50
+    set_case_analysis 1 $test_mode_port
+    repair_timing -hold -hold_margin $hold_margin -max_passes 50
+    set_case_analysis 0 $test_mode_port
+    set_case_analysis 0 $scan_enable
+
+    # Only new and resized cells are legalized.
+    set fixed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets of every cell that is new, resized or moved
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set changed_nets [dict size $touched]
+    puts "eco: $changed_nets nets rerouted"
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+
+    # The incremental route leaves non-orthogonal wires that the detailed router refuses
+    # (DRT-1010 on nets that repair touched), so every signal wire goes and the router
+    # draws the design again from the guides.
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+    # Antennas on the rerouted nets
+    set rounds 0
+    while {[check_antennas] > 0 && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
+        detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        incr rounds
+    }
+
+    filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    extract_wiring 7_eco_after
+}
+
+lassign [slack_figures] setup_after hold_after hold_slow_after
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/7_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded > $reports/7_eco_hold.rpt
+set antenna_nets [check_antennas -report_file $reports/7_eco_antenna.rpt]
+set drc_count 0
+if {[file exists $reports/7_eco_drc.rpt]} {
+    set fh [open $reports/7_eco_drc.rpt]
+    foreach line [split [read $fh] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr drc_count
+        }
+    }
+    close $fh
+}
+
+set fh [open $reports/7_eco_summary.txt w]
+puts $fh [format "setup_slack_slow_before_ns  %.3f" [expr {$setup_before * 1e9}]]
+puts $fh [format "hold_slack_fast_before_ns  %.3f" [expr {$hold_before * 1e9}]]
+puts $fh [format "hold_slack_slow_before_ns  %.3f" [expr {$hold_slow_before * 1e9}]]
+puts $fh [format "setup_slack_slow_ns  %.3f" [expr {$setup_after * 1e9}]]
+puts $fh [format "hold_slack_fast_ns  %.3f" [expr {$hold_after * 1e9}]]
+puts $fh [format "hold_slack_slow_ns  %.3f" [expr {$hold_slow_after * 1e9}]]
+puts $fh "clock_pins_buffered  [llength $slow_clock_pins]"
+puts $fh "nets_rerouted  $changed_nets"
+puts $fh "router_markers  $drc_count"
+puts $fh "antenna_nets  $antenna_nets"
+close $fh
+write_db $level_dir/7_eco.odb
