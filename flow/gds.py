@@ -115,13 +115,31 @@ def flat_region(number, datatype, box):
 #   layer    squares: side and pitch (um)   space to the layer's own shapes (um)
 FILL_PATTERNS = {
     "Metal1": ((8, 22), [(3.0, 3.6), (1.0, 1.5)], 0.45),
-    "Metal2": ((10, 22), [(3.0, 3.6), (1.0, 1.5)], 0.45),
-    "Metal3": ((30, 22), [(2.5, 3.4), (1.0, 1.5)], 0.45),
+    "Metal2": ((10, 22), [(3.0, 3.6), (1.0, 1.5)], 0.42),
+    "Metal3": ((30, 22), [(2.5, 3.4), (1.0, 1.5)], 0.42),
     "Metal4": ((50, 22), [(2.5, 3.4), (1.0, 1.5)], 0.45),
     "Metal5": ((67, 22), [(2.5, 3.4), (1.0, 1.5)], 0.45),
     "TopMetal1": ((126, 22), [(6.0, 9.5)], 3.2),
     "TopMetal2": ((134, 22), [(6.0, 9.5)], 3.2),
 }
+# Between routed wires a little over two small squares apart, the die's grid often
+# misses the gap, and Metal2 and Metal3 stayed under 25% in 800 um windows round the
+# partition (run 9: 22.4%). The small square is tried again on grids shifted across the
+# routing direction, a micron inside each tile so that it keeps clear of the shapes of
+# the neighbouring tiles.
+OFFSET_PASSES = {
+    "Metal2": [(0.5, 0.0), (1.0, 0.0), (0.25, 0.75), (0.75, 0.75), (1.25, 0.75)],
+    "Metal3": [(0.0, 0.5), (0.0, 1.0), (0.75, 0.25), (0.75, 0.75), (0.75, 1.25)],
+}
+# Even then a sixth of such a region stayed free in gaps at least 1 um wide. The rest
+# of the free area is cut into strips along the routing direction, each kept 0.21 um
+# inside its cut and no longer than 4.5 um, so that strips keep the 0.42 um filler space
+# and the 5 um maximum width.
+STRIP_FILL = {"Metal2": pya.Polygon.TD_vtrapezoids, "Metal3": pya.Polygon.TD_htrapezoids}
+STRIP_MIN = 1.0
+STRIP_MAX = 4.5
+STRIP_SPACE = 0.42
+GRID = 0.005
 DRAWN = {"Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0),
          "Metal5": (67, 0), "TopMetal1": (126, 0), "TopMetal2": (134, 0),
          "Activ": (1, 0), "GatPoly": (5, 0)}
@@ -140,14 +158,58 @@ def fill_cell(name, number, datatype, width, height):
     return cell
 
 
-def fill_tile(target, region, cell, pitch_x, pitch_y, margin=0.0):
+def fill_tile(target, region, cell, pitch_x, pitch_y, margin=0.0, offset=(0.0, 0.0)):
     # A pattern goes wherever its whole footprint fits, on the die's grid. The part of
     # the region left free, less a margin round the placed shapes, is returned.
     remaining = pya.Region()
+    origin = die.p1 + pya.Vector(microns(offset[0]), microns(offset[1]))
     target.fill_region(region, cell.cell_index(), cell.bbox(), pya.Vector(microns(pitch_x), 0),
-                       pya.Vector(0, microns(pitch_y)), die.p1, remaining,
+                       pya.Vector(0, microns(pitch_y)), origin, remaining,
                        pya.Vector(microns(margin), microns(margin)), None, pya.Box())
     return remaining
+
+
+def chop(box, pieces):
+    # Pieces of at most STRIP_MAX a side, STRIP_SPACE apart
+    step = microns(STRIP_MAX + STRIP_SPACE)
+    x = box.left
+    while box.right - x >= microns(STRIP_MIN):
+        y = box.bottom
+        while box.top - y >= microns(STRIP_MIN):
+            pieces.insert(pya.Box(x, y, min(box.right, x + microns(STRIP_MAX)),
+                                  min(box.top, y + microns(STRIP_MAX))))
+            y += step
+        x += step
+
+
+def strips(region, mode, layer_index, target):
+    # A free rectangle is filled to its edges, which already keep the filler space from
+    # metal and from the squares. Any other free shape is cut into trapezoids along the
+    # routing direction, each kept STRIP_SPACE / 2 inside its cut, with its corners
+    # moved inward onto the manufacturing grid. The opening that removed the narrow
+    # parts can leave two pieces closer than the filler space where it cut a neck, and
+    # both such pieces are dropped. Returns the area placed.
+    grid = microns(GRID)
+    inset = microns(STRIP_SPACE / 2)
+    pieces = pya.Region()
+    for polygon in region.each():
+        if polygon.is_box():
+            chop(polygon.bbox(), pieces)
+            continue
+        for piece in pya.Region(polygon).decompose_trapezoids_to_region(mode).each():
+            if not piece.is_box():
+                continue
+            box = piece.bbox()
+            left = -((-(box.left + inset)) // grid) * grid
+            bottom = -((-(box.bottom + inset)) // grid) * grid
+            right = ((box.right - inset) // grid) * grid
+            top_edge = ((box.top - inset) // grid) * grid
+            if min(right - left, top_edge - bottom) >= microns(STRIP_MIN):
+                chop(pya.Box(left, bottom, right, top_edge), pieces)
+    close = pieces.space_check(microns(STRIP_SPACE)).polygons(1)
+    pieces -= pieces.interacting(close)
+    target.shapes(layer_index).insert(pieces)
+    return pieces.area()
 
 
 def placed_count(cell):
@@ -259,6 +321,19 @@ if with_fill:
                     free = fill_tile(tile_cell, free, cell, pitch, pitch, 0.5)
                     area[name] += placed_count(tile_cell) * microns(size) ** 2
                     fill_top.insert(pya.CellInstArray(tile_cell.cell_index(), pya.Trans()))
+
+                inner = free & pya.Region(window.enlarged(-microns(1.0), -microns(1.0)))
+                size, pitch = sizes[-1]
+                for offset in OFFSET_PASSES.get(name, []):
+                    if inner.is_empty():
+                        break
+                    tile_cell = fill_layout.create_cell("fill_tile")
+                    inner = fill_tile(tile_cell, inner, patterns[name][-1], pitch, pitch, 0.5, offset)
+                    area[name] += placed_count(tile_cell) * microns(size) ** 2
+                    fill_top.insert(pya.CellInstArray(tile_cell.cell_index(), pya.Trans()))
+                if name in STRIP_FILL and not inner.is_empty():
+                    inner = inner.sized(-microns(STRIP_MIN / 2)).sized(microns(STRIP_MIN / 2)) & inner
+                    area[name] += strips(inner, STRIP_FILL[name], fill_layout.layer(number, datatype), fill_top)
 
     # Fill as plain shapes in the top cell
     fill_top.flatten(True)
