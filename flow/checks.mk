@@ -29,12 +29,15 @@ CHIP_NETLIST_OUT := $(CHIP_CHECK_NETLIST)
 XCORR_NETLIST_OUT := $(XCORR_CHECK_NETLIST)
 endif
 
-# The kit's extraction rules, the same file at both corners as sign-off reads it
-# The maximum and minimum rules of the same folder gave three times the wire
-# capacitance of sign-off's extraction on the routed top.
+# The kit's extraction rules, the same file at both corners, with the capacitance
+# scaled for the corner as sign-off's SPEF states it (C_UNIT 1.12 at the slow corner and
+# 0.88 at the fast one). The maximum and minimum rules of the same folder gave three
+# times the wire capacitance of sign-off's extraction on the routed top.
 RCX_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 RCX_RULES_slow := $(RCX_DIR)/IHP_rcx_patterns.rules
 RCX_RULES_fast := $(RCX_DIR)/IHP_rcx_patterns.rules
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
 
 # Flat libraries: the partition is read as its netlist, so its own views stay out.
 FLAT_LIBS_slow := $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW)
@@ -54,7 +57,7 @@ CHECK_STA = $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 define level_parasitics
 	@echo "parasitics of arx_$(1) at the $(2) corner ($(CHECK_PARASITICS))"
 	@LIBS="$($(1)_LIBS_$(2))" ODB=$(3) NETLIST_OUT=$(4) CORNER=$(2) PARASITICS=$(CHECK_PARASITICS) \
-	    RCX_RULES=$(RCX_RULES_$(2)) RC_TCL=$(RC_TCL) SPEF_OUT=$(CHECK_DIR)/arx_$(1)_$(2).spef \
+	    RCX_RULES=$(RCX_RULES_$(2)) CAP_SCALE=$(CAP_SCALE_$(2)) RC_TCL=$(RC_TCL) SPEF_OUT=$(CHECK_DIR)/arx_$(1)_$(2).spef \
 	    $(CHECK_OPENROAD) -log $(CHECK_DIR)/logs/parasitics_$(1)_$(2).log flow/parasitics.tcl
 endef
 

@@ -29,6 +29,18 @@ switch $::env(PARASITICS) {
         define_process_corner -ext_model_index 0 $::env(CORNER)
         extract_parasitics -ext_model_file $::env(RCX_RULES)
         write_spef $::env(SPEF_OUT)
+
+        # Capacitance of the corner, in the SPEF's unit
+        set fh [open $::env(SPEF_OUT)]
+        set text [read $fh]
+        close $fh
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CAP_SCALE) PF" text] != 1} {
+            puts "Error: no C_UNIT line of 1 PF in $::env(SPEF_OUT)"
+            exit 1
+        }
+        set fh [open $::env(SPEF_OUT) w]
+        puts -nonewline $fh $text
+        close $fh
     }
     estimate {
         source $::env(RC_TCL)
