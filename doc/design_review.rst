@@ -261,14 +261,27 @@ Findings
        detector's nibble products among them), while the bench passes on the RTL and
        on both netlists from random starts.
      - serious until explained
-     - Diagnosed: a naming fault, not a functional one. Synthesis joined the write
-       ports of each 8-entry register array into two 52-bit words, so the flops named
-       nibble_re_low[1][0..51] held entries 4 to 7, and the check paired them with
-       RTL entry 1. Of the 78 registers that differ, 76 are such nibble products and
-       2 are arrays of the buffer bank. flow/synth.tcl now maps arrays to flops word by
-       word right after proc, so every flop carries its own entry's name.
-     - Sign-off rtl on arx_chip.
-     - Fixed in synthesis; to be measured on run 9.
+     - First cause, a naming fault: synthesis joined the write ports of each 8-entry
+       register array into two 52-bit words, so the flops named nibble_re_low[1][0..51]
+       held entries 4 to 7. flow/synth.tcl now maps arrays to flops word by word right
+       after proc. Run 9 still reads 1,020 of 9,684 registers, of which 3 differ
+       (u_bufbank.ref_macro_1, u_bufbank.test_macro_1, u_sweep.state) and 1,017 are
+       unmatched. Second cause: synthesis merges equal flops across modules. The buffer
+       bank's port_b_busy[m] has the same D, clock and reset as the detector's
+       request_en[m], and equal requests of macros 2k and 2k+1 merge too, so 16 flops
+       become 4 under a name that no RTL register has. The registers that read the pair
+       grant then have no partner. The eight macro wrappers' data and BIST registers
+       merge the same way (1,427 RTL registers in all). A co-simulation of the RTL
+       against the synthesized netlist in Verilator, comparing 8,115 named flops every
+       core cycle over every bench case and three random runs of 100,000 to 400,000
+       cycles, found no difference (a run outside the project's checks, not kept in the
+       repository). A difference shows only from a state that reset
+       never gives (port_b_busy apart from its twin). Listing the merged registers as
+       retimed left 829 registers open, so the check's settings are no answer. The
+       RTL change that removes the duplicate port_b_busy (port B's state is det_b_en
+       itself) is prepared and goes in with the next synthesis.
+     - Sign-off rtl on arx_chip; RTL against netlist co-simulation.
+     - Open: equal from reset in co-simulation, not proved by the check.
 
    * - 25
      - The detector's align enable drives about 520 flops (the held samples and the

@@ -218,6 +218,17 @@ scheme = "qualified"
 from = ["u_ring.shadow[*]_reg"]
 reason = "the shadow changes only at a frame end, and the core copies it on the synchronized toggle"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.toggle_seen_reg"]
+reason = "the core's acknowledge of a frame end, back into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_snapshot[*]_reg"]
+to = ["u_ring.frame[*]_reg"]
+reason = "the snapshot changes only with the core's acknowledge, and the ring loads it once the synchronized acknowledge equals its own frame toggle"
+
 # Memory BIST handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -271,10 +282,11 @@ from = ["host_clk_core_reg", "host_valid_core_reg", "host_sync_core_reg", "host_
 to = ["u_boundary.*"]
 reason = "boundary cells sample what the core drives onto the output pads, a snapshot taken by SAMPLE"
 
-# _88731_ is ir[1], which synthesis left unnamed.
+# _89129_ is ir[1]. It resets to one, so synthesis maps it to a reset flop between two
+# inverters and leaves it unnamed.
 [[crossing]]
 scheme = "other"
-from = ["u_tap.ir[*]_reg", "_88731_", "u_boundary.g_output[*].u_drive.g_output.hold_reg"]
+from = ["u_tap.ir[*]_reg", "_89129_", "u_boundary.g_output[*].u_drive.g_output.hold_reg"]
 to = ["host_valid", "host_sync", "host_data", "ring_dout"]
 reason = "EXTEST drives the output pads from the update stages, and the board samples them on tck"
 
@@ -290,7 +302,7 @@ reason = "ring enable, a board input timed 50 ns after the ring clock like ring_
 # with test_mode low.
 [[crossing]]
 scheme = "other"
-from = ["u_detector.align_mid[37]_reg", "u_sweep.xc_test[*]_reg", "u_timing.prop_term[12]_reg"]
+from = ["next_delays[60]_reg", "u_detector.group_err[26]_reg", "u_sweep.apply_point[15]_reg", "u_sweep.xc_test[*]_reg"]
 to = ["u_boundary.*"]
 modes = ["capture"]
 reason = "scan chain ends seen by the boundary cells, which are not used in test mode"
