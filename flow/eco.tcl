@@ -221,7 +221,16 @@ if {$needs_setup || $needs_hold || [llength $slow_clock_pins] > 0} {
     filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
     global_connect
+}
+
+# Extraction drops the router's patches (run 10: 17,175 Metal2 minimum-area markers at
+# sign-off from a database written after it). A repaired database is written ahead of
+# its second extraction, and an unchanged one is the routed database itself.
+if {$changed_nets > 0} {
+    write_db $level_dir/7_eco.odb
     extract_wiring 7_eco_after
+} else {
+    file copy -force $level_dir/7_route.odb $level_dir/7_eco.odb
 }
 
 lassign [slack_figures] setup_after hold_after hold_slow_after
@@ -251,4 +260,3 @@ puts $fh "nets_rerouted  $changed_nets"
 puts $fh "router_markers  $drc_count"
 puts $fh "antenna_nets  $antenna_nets"
 close $fh
-write_db $level_dir/7_eco.odb
