@@ -135,6 +135,7 @@ OFFSET_PASSES = {
 # of the free area is cut into strips along the routing direction, each kept 0.21 um
 # inside its cut and no longer than 4.5 um, so that strips keep the 0.42 um filler space
 # and the 5 um maximum width.
+FILL_EDGE_SPACE = 0.21
 STRIP_FILL = {"Metal2": pya.Polygon.TD_vtrapezoids, "Metal3": pya.Polygon.TD_htrapezoids}
 STRIP_MIN = 1.0
 STRIP_MAX = 4.5
@@ -159,14 +160,18 @@ def fill_cell(name, number, datatype, width, height):
 
 
 def fill_tile(target, region, cell, pitch_x, pitch_y, margin=0.0, offset=(0.0, 0.0)):
-    # A pattern goes wherever its whole footprint fits, on the die's grid. The part of
-    # the region left free, less a margin round the placed shapes, is returned.
-    remaining = pya.Region()
+    # A pattern goes wherever its whole footprint fits, on the die's grid. The region
+    # less the placed shapes and a margin round them is returned. KLayout's own
+    # remaining parts leave out the polygons that took no shape, and their neighbours'
+    # margins then do not reach them.
     origin = die.p1 + pya.Vector(microns(offset[0]), microns(offset[1]))
     target.fill_region(region, cell.cell_index(), cell.bbox(), pya.Vector(microns(pitch_x), 0),
-                       pya.Vector(0, microns(pitch_y)), origin, remaining,
-                       pya.Vector(microns(margin), microns(margin)), None, pya.Box())
-    return remaining
+                       pya.Vector(0, microns(pitch_y)), origin, None,
+                       pya.Vector(0, 0), None, pya.Box())
+    placed = pya.Region()
+    for index in fill_layout.layer_indexes():
+        placed += pya.Region(target.begin_shapes_rec(index))
+    return region - placed.sized(microns(margin))
 
 
 def chop(box, pieces):
@@ -313,7 +318,11 @@ if with_fill:
                     keepout = blocked_lower
                 else:
                     keepout = blocked
-                free = window_region - keepout - drawn.sized(microns(space))
+                # Half the filler space from the tile's edge, since the patterns of two
+                # tiles need not share a grid
+                edge_space = microns(FILL_EDGE_SPACE)
+                free = (window_region - keepout - drawn.sized(microns(space))) & \
+                    pya.Region(window.enlarged(-edge_space, -edge_space))
                 for cell, (size, pitch) in zip(patterns[name], sizes):
                     if free.is_empty():
                         break
