@@ -241,7 +241,8 @@ Findings
        pad after pdngen: VSS on TopMetal1 from the inner ring to the pads' VSS rail,
        VDD on TopMetal2 from the outer ring over it to the VDD rail behind.
      - make pad-currents on the routed top.
-     - Fixed in the flow; to be measured on run 9.
+     - Closed: every one of the 10 core supply pads passes, the worst strap at 7.5% of
+       its DC limit (run 10).
    * - 23
      - Synthesis merges the BIST enable registers of the eight buffer macros (for
        example bist_a_men_q) into one, which then drives the BIST pins of all eight
@@ -253,8 +254,10 @@ Findings
        every flop type, splits the wrappers' registers into bits and keeps each bit,
        since a keep on a wide cell is lost when later passes split it.
      - Sign-off slack, func, slow corner; make macro-slack.
-     - Fixed in synthesis: every wrapper keeps its own BIST registers in the netlist
-       of run 9.
+     - Enables fixed in synthesis: every wrapper keeps its own BIST enable registers
+       (run 10: no enable pin below 0 ns). The BIST address and data registers still
+       merge, and the broadcast address misses setup by 0.454 ns at buffer macro 0
+       (run 10); keeping them too is open.
    * - 24
      - The sign-off command's rtl check finds 1,013 of 9,610 registers of the top whose
        next state in the final netlist differs from the RTL over random cycles (the

@@ -85,17 +85,18 @@ south  1    1    1      1      vdd 54, vss 55, iovdd 56, iovss 57
 total  5    5    3      3
 ====== ==== ==== ====== ====== ==============================================
 
-The core draws 80.0 mW on the bench's workload (run 8, sign-off power check). The
+The core draws 89.9 mW on the bench's workload at the typical corner (run 10,
+sign-off power check). The
 static IR-drop limit of 3% per rail is shared out as 2.4% at the top and 0.6% in the
 partition, since their drops add.
 
 ================= ===== ================ ============ ===========================
 Level             Rail  Worst drop       Limit        Source
 ================= ===== ================ ============ ===========================
-arx_chip          VDD   9.95 mV, 0.83%   2.4%         run 8, signoff ir
-arx_chip          VSS   9.52 mV, 0.79%   2.4%         run 8, signoff ir
-arx_xcorr         VDD   0.68 mV, 0.06%   0.6%         run 8, signoff ir
-arx_xcorr         VSS   0.60 mV, 0.05%   0.6%         run 8, signoff ir
+arx_chip          VDD   10.2 mV, 0.85%   2.4%         run 10, signoff ir
+arx_chip          VSS   10.9 mV, 0.91%   2.4%         run 10, signoff ir
+arx_xcorr         VDD   1.08 mV, 0.09%   0.6%         run 10, signoff ir
+arx_xcorr         VSS   1.03 mV, 0.09%   0.6%         run 10, signoff ir
 ================= ===== ================ ============ ===========================
 
 Each core supply pad's current is held to the DC limit of the straps that join it to
@@ -104,24 +105,22 @@ the core ring (make pad-currents, from the currents of the sign-off IR run).
 ================== ====== ========== ============ ======== ===================== ========
 Pad                Rail   Current    Strap limit  Straps   Worst strap, of limit Result
 ================== ====== ========== ============ ======== ===================== ========
-u_pad_west_vdd_0   VDD    22.55 mA   2,640 mA     22       3.7%                  pass
-u_pad_east_vdd_0   VDD    20.25 mA   1,680 mA     14       3.9%                  pass
-u_pad_north_vdd_0  VDD    11.80 mA   none         0                              fail
-u_pad_north_vdd_1  VDD    3.35 mA    none         0                              fail
-u_pad_south_vdd_0  VDD    7.14 mA    none         0                              fail
-u_pad_west_vss_0   VSS    25.98 mA   2,960 mA     24       2.9%                  pass
-u_pad_east_vss_0   VSS    16.70 mA   3,380 mA     45       2.9%                  pass
-u_pad_north_vss_0  VSS    8.52 mA    none         0                              fail
-u_pad_north_vss_1  VSS    11.20 mA   none         0                              fail
-u_pad_south_vss_0  VSS    2.68 mA    none         0                              fail
+u_pad_west_vdd_0   VDD    17.49 mA   2,640 mA     22       2.0%                  pass
+u_pad_east_vdd_0   VDD    14.44 mA   1,680 mA     14       2.8%                  pass
+u_pad_north_vdd_0  VDD    17.25 mA   384 mA       2        3.3%                  pass
+u_pad_north_vdd_1  VDD    10.36 mA   384 mA       2        3.4%                  pass
+u_pad_south_vdd_0  VDD    13.81 mA   384 mA       2        3.3%                  pass
+u_pad_west_vss_0   VSS    22.98 mA   2,960 mA     24       2.6%                  pass
+u_pad_east_vss_0   VSS    13.33 mA   3,380 mA     45       1.8%                  pass
+u_pad_north_vss_0  VSS    14.40 mA   160 mA       2        7.5%                  pass
+u_pad_north_vss_1  VSS    14.25 mA   160 mA       2        4.9%                  pass
+u_pad_south_vss_0  VSS    8.39 mA    160 mA       2        4.7%                  pass
 ================== ====== ========== ============ ======== ===================== ========
 
-All figures are from run 8. In that run the core ring reaches the supply pads only on
-the west and east sides, and the six core supply pads of the north and south sides feed
-the core along the pad ring's own rails. The strap from those pads to the core ring is
-being added to the power grid (design review, case 22), and the figures above will be
-taken again on the next routed top. The figures rest on the kit's SRAM models, which are
-to be updated before tape-out, so they are estimates.
+All figures are from run 10. Every core supply pad now has its straps to the core ring
+(design review, case 22): the north and south pads join it by a pair of straps each.
+The figures rest on the kit's SRAM models, which are to be updated before tape-out, so
+they are estimates.
 
 Clocks
 ======
@@ -339,51 +338,30 @@ integrator are these.
    * - Ring hold between chips
      - no minimum delay or hold time yet
      - review case 17
-   * - North and south supply pads
-     - strap to the core ring being added
-     - review case 22, pad_currents
    * - BIST done before the memory clear ends
      - done rises about 520 core cycles before the datapath is back
      - review case 18
+   * - MBIST request kept through rst_n
+     - a release of rst_n after MBIST_RUN starts a new run; load another instruction first
+     - review case 28
    * - Word lost on a full capture FIFO
-     - lost and not counted; no bench case yet
+     - lost and not counted; no bench case in the repository yet
      - review case 15
-   * - Top-level timing
-     - func setup -0.896 ns (detector), hold -0.075 ns, ring_dout -0.372 ns in shift (run 8)
+   * - Top-level setup
+     - func -0.454 ns on 11 endpoints at the buffer macros' BIST address inputs (one merged register drives all eight macros); shift and capture output -0.321 ns at ring_dout and host_data[3] (run 10)
      - arx_chip:slack
    * - Macro paths and flat timing
-     - 31 of 201 macro pin groups under 0.4 ns; flat func setup -0.479 ns, hold -0.311 ns (run 8)
+     - 39 of 201 macro pin groups under 0.4 ns, worst -0.492 ns; flat setup func -0.492 ns, shift -0.360 ns, flat hold met (run 10)
      - macro_slack, flat_timing
-   * - Merged BIST enables of the buffer macros
-     - one register drives all eight macros
-     - review case 23
-   * - Registers differing from the RTL
-     - 1,013 of 9,610 in the rtl check (run 7)
+   * - Registers unpaired with the RTL
+     - 832 of 9,677 registers and 1,090 macro inputs in the rtl check, from synthesis merges across modules; equal from reset in co-simulation (run 10)
      - review case 24, arx_chip:rtl
-   * - Electrical limits and clock slew
-     - SRAM pins, the tdo pad at 10.25 pF, 463 ps clock slew on 6 pins (run 8)
-     - arx_chip:electrical, arx_chip:clocks
-   * - Clock-domain crossings
-     - 7,638 crossings without an entry (run 8)
-     - arx_chip:crossings
-   * - Equivalence
-     - the partition's scan inputs, rewired after synthesis (run 7)
-     - arx_chip:equiv
-   * - Pad nets on TopMetal2
-     - 46 nets between pad cells and bond pads (run 8)
+   * - Electrical limits
+     - the tdo pad at 10.25 pF against the tri-state pads' 10 pF tables; 9 slow-corner slew pins up to 2.622 ns; one read register at 400 fF (run 10)
+     - arx_chip:electrical
+   * - Pad ports on TopMetal2
+     - the routing check counts the 46 ports on their bond pads; no routed wire is above Metal5
      - arx_chip:routing
-   * - DRC and LVS of the top
-     - 283 DRC violations, one LVS fault at the partition's edge (run 7)
-     - arx_chip:drc, arx_chip:lvs
-   * - Routed utilization
-     - 55.3% against 53 +/- 1 (run 8)
-     - utilization
-   * - Partition mutants
-     - 21 of 30 caught (run 8)
-     - arx_xcorr:mutants
-   * - Sign-off record
-     - the partition has no whole passing run, and the top no recorded row
-     - arx_chip:levels, arx_chip:record
 
 Note that the cell count is about twice the planned one, mostly the detector's 48
 multipliers, which is why the core grew to 2,328.48 um to keep 53%. Three branches of

@@ -24,16 +24,15 @@ the kit's pad models. The SRAMs are the behavioural models of tb/models.
 Netlists
 ========
 
-The build folder was being rebuilt while these runs were made, so they used copies of
-run 8's netlists, named by BIST_CHIP_NETLIST and BIST_XCORR_NETLIST: the top's
-8_final.v and the partition netlist that sign-off wrote from run 8's final database. The testbench and models came from the tree at 476f923 with
-tb/bist.mk, tb/bist/ and the fault hook below added.
+The runs below were made on run 10's final netlists, from the tree at commit
+``f6c66e3``. The figures are the same as on run 8's netlists, which an earlier record
+of this file gave.
 
 ========= ================================ ================= ===================
 Level     Netlist                          sha256 (first 16) Written
 ========= ================================ ================= ===================
-arx_chip  run 8, arx_chip/8_final.v        ed53d09f3e67c324  2026-12-22 17:42
-arx_xcorr run 8, sign-off's final.v        99a4480f3a29758f  2026-12-22 16:45
+arx_chip  run 10, arx_chip/8_final.v       8ef58dd5968c4663  2026-12-23 06:53
+arx_xcorr run 10, arx_xcorr/8_final.v      167fc66c65d6379b  2026-12-23 06:06
 ========= ================================ ================= ===================
 
 Clean run
@@ -102,9 +101,10 @@ a time-out not counted. The final netlists gave:
 Run times
 =========
 
-On the final netlists one run takes 210 to 325 s of wall time for about 115 us of
-simulated time, the longer ones while place and route shared the machine. The six
-runs and the three that must fail took 21.4 minutes, two at a time. On the RTL a run
+On run 8's final netlists one run took 210 to 325 s of wall time for about 115 us of
+simulated time, and the six runs and the three that must fail took 21.4 minutes, two at
+a time. On run 10's a run took 228 to 261 s, three at a time, while sign-off shared the
+machine; the runs that must fail were not repeated on them. On the RTL a run
 takes 3 to 4 s.
 
 Timing
@@ -118,20 +118,20 @@ slack check and on ``make macro-slack``, which time the macro pins with the kit'
 Liberty views ``RM_IHPSG13_*_c2_bm_bist_slow_1p08V_125C`` for setup and
 ``_fast_1p32V_m55C`` for hold (revision 1.0.0).
 
-On run 8 these do not hold for BIST. The macro-slack check reports negative setup slack
-at the slow corner on the port A BIST enables of four buffer macros:
+On run 10 these do not hold for BIST either. The macro-slack check reports 39 of 201
+pin groups under the 0.4 ns margin at the slow corner, and negative setup slack on the
+BIST address inputs of the buffer macros, where synthesis merged the eight wrappers'
+address registers into one:
 
 .. code-block:: text
 
-   11 macros, 201 pin groups, 31 below 0.40 ns, worst -0.479 ns at u_bufbank.g_macro[0].u_ram.u_macro/A_BIST_WEN
-   u_bufbank.g_macro[0].u_ram.u_macro  A_BIST_WEN  -0.479    A_BIST_MEN  -0.329
-   u_bufbank.g_macro[1].u_ram.u_macro  A_BIST_WEN  -0.183    A_BIST_MEN  -0.063
-   u_bufbank.g_macro[4].u_ram.u_macro  A_BIST_WEN  -0.220    A_BIST_MEN  -0.209
-   u_bufbank.g_macro[5].u_ram.u_macro  A_BIST_WEN  -0.217    A_BIST_MEN  -0.206
+   11 macros, 201 pin groups, 39 below 0.40 ns, worst -0.492 ns at u_bufbank.g_macro[0].u_ram.u_macro/B_BIST_ADDR[6]
 
-So the 115 MHz BIST of buffer macros 0, 1, 4 and 5 is not shown at the slow corner on
-run 8. The A_BIST_EN and B_BIST_EN pins have no check in the kit's views and are
-reported untimed.
+So the 115 MHz BIST of the buffer macros is not shown at the slow corner on run 10.
+Run 8's negative slack at the port A BIST enables (-0.479 ns at A_BIST_WEN of buffer
+macro 0) is gone, since each macro now has its own enable registers, though some
+enable pins of buffer macros 0 and 1 stay under the margin (0.14 to 0.39 ns). The
+A_BIST_EN and B_BIST_EN pins have no check in the kit's views and are reported untimed.
 
 Not checked
 ===========

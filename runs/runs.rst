@@ -7,9 +7,9 @@ placement of arx_xcorr, its views, then the same for arx_chip) at the slow corne
 mode, with scan flops, 5% OCV derates, 0.25 ns setup uncertainty and ideal clocks. WNS
 and TNS are setup figures from the placement reports, hold is the worst hold slack on
 ideal clocks, overflow is the global-route estimate on the placed cells, and
-utilization is cells, macros and the partition over the core. Runs 7 to 9 went on to
+utilization is cells, macros and the partition over the core. Runs 7 to 10 went on to
 the final stage (``make final-chip``), and their figures are those of the sign-off
-command (run 9's top at the tree stage: the flow's own figures) (slack check, func mode, setup at the slow corner and hold at the fast one;
+command (slack check, func mode, setup at the slow corner and hold at the fast one;
 DRC is the kit's deck on the GDS). Records of the runs that decided something follow
 the table.
 
@@ -163,14 +163,36 @@ the table.
    * - 9
      - arx_chip
      - 6
-     - cts
-     - -0.748
-     - -5.59
-     - -0.081
-     - 
-     - 
+     - final
+     - -1.980
+     - -94.62
+     - -0.256
+     - 0
+     - 5
      - 2,328.48, 53.0% placed
      - `5 <05-closure-run9.rst>`_
+   * - 10
+     - arx_xcorr
+     - 6
+     - final
+     - +0.207
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 858 x 431, 65.6% routed
+     - `6 <06-closure-run10.rst>`_
+   * - 10
+     - arx_chip
+     - 6
+     - final
+     - -0.454
+     - -2.25
+     - +0.032
+     - 0
+     - 0
+     - 2,328.48, 53.0% placed
+     - `6 <06-closure-run10.rst>`_
 
 Cell counts at synthesis (logic cells, buffers and ties aside):
 

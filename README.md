@@ -13,38 +13,39 @@ clock trees, routing and a filled GDS with its seal ring on both levels, and thr
 the sign-off command on each. The partition arx_xcorr is signed off; the top arx_chip
 is not.
 
-![Routed arx_chip, run 9](runs/arx_chip_small.png)
+![Routed arx_chip, run 10](runs/arx_chip_small.png)
 
 ## Targets and results
 
 The RTL was frozen at commit `4b64a20` and changed since for review cases 25 to 27
-(doc/design_review.rst, RTL freeze). Run 9 is the flow of commit `542bf37` with the
-partition's global-route target of commit `4927a06`
-([runs/05-closure-run9.rst](runs/05-closure-run9.rst)). **arx_xcorr is signed off:
-SIGNOFF PASS in run 9.** arx_chip is not signed off: run 9 was routed (0 router markers, 0
-antenna nets, Metal2 density 39.4%) and its whole sign-off run was still in the kit's DRC
-deck when the session ended. Its finished checks: equiv, structure, antenna,
-placement, bench, gatesim, grid, sdc, macros, power, ir, mutants and coverage pass; the
-slack reports read func setup -1.980 ns, hold -0.256 ns. Figures below that name run 7 or
-8 are older. Open items stand in
-signoff/pending.
+(doc/design_review.rst, RTL freeze). Run 10 is the flow of commit `f6c66e3` on run 9's
+synthesis and placement ([runs/06-closure-run10.rst](runs/06-closure-run10.rst)).
+**arx_xcorr is signed off: SIGNOFF PASS in run 10**, 27 checks. arx_chip is not signed
+off: its whole sign-off run of run 10 ends SIGNOFF OPEN, with 26 checks passed (DRC and LVS
+clean, hold, clocks, crossings, equiv, levels among them) and four open on the pending
+list: setup (-0.454 ns), electrical, rtl and the routing check's pad ports. Every open
+item stands with its figure in signoff/pending. Figures below that name an earlier run were
+not measured again.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
 | Symbol rate | 62.5 ksymbols/s | 62.5 | bench run workload | met (RTL) |
-| Memory BIST | at most 12,000 core cycles | 10,271 (bench), 10,275 on run 8's final netlists, all 11 macros pass, 5 injected faults found at their addresses | bench run mbist, make bist-record | met (no delays) |
+| Memory BIST | at most 12,000 core cycles | 10,271 (bench), 10,275 on run 10's final netlists, all 11 macros pass, 5 injected faults found at their addresses | bench run mbist, make bist-record | met (no delays) |
 | Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
-| arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 9 | met |
-| arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.227 ns setup (slow), +0.099 ns hold (fast), every mode | run 9, signoff slack | met |
-| arx_chip sign-off | SIGNOFF PASS | run 7: 18 checks pass, 13 fail; run 8 (part): 13 pass | runs 7 and 8 | open |
-| arx_chip setup and hold | WNS 0 at 115 MHz, 50 ps hold | run 8: func setup -0.896 ns (detector enable, case 25), hold -0.075 ns, ring_dout -0.372 ns in shift; run 9 at the tree: setup -0.748 ns, hold -0.081 ns before routing | runs 8 and 9 | open |
-| Macro-path setup slack | 0.4 ns | run 8: 31 of 201 pin groups under it, worst -0.479 ns (BIST enables, case 23, fixed in synthesis for run 9) | make macro-slack | open |
-| Flat timing of both levels | no negative slack | run 8: func setup -0.479 ns, hold -0.311 ns; shift setup -0.134 ns, hold -0.311 ns | make flat-timing | open |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 9), top 0.829% (run 8) | signoff ir | met |
-| Supply pad currents | within the LEF's DC limits | run 8: 6 north and south pads had no strap; run 9 straps all six (case 22), not yet measured | make pad-currents | open |
-| DRC, LVS, antennas | clean | partition clean (run 9); top 283 DRC violations and 1 LVS fault in run 7, whose causes run 9 fixes (runs/05-closure-run9.rst), not yet measured | signoff drc, lvs, antenna | open |
-| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.0% placed | run 9, make check-floorplan | met |
-| North-east keep-out | no cells or signal wires | empty on the routed top (run 8); edges now on the site and row grid | make check-routed | met |
+| arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 10 | met |
+| arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.207 ns setup (slow), +0.099 ns hold (fast), every mode | run 10, signoff slack | met |
+| arx_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, 4 open (rtl, routing, slack, electrical) | run 10 | open |
+| arx_chip setup | WNS 0 at 115 MHz | func -0.454 ns on 11 endpoints (the merged BIST address broadcast into the buffer macros); shift and capture -0.321 ns at ring_dout and host_data[3] | run 10, signoff slack | open |
+| arx_chip hold | 50 ps | met at every corner and mode (worst +0.032 ns, fast corner) | run 10, signoff slack | met |
+| Clock tree | 150 ps clock slew at typical, port skew | met (run 9: 235 ps on 4 pins, 1.214 ns port skew in capture) | run 10, signoff clocks | met |
+| Crossings | every crossing listed by scheme | 22 of 22 items pass | run 10, signoff crossings | met |
+| Macro-path setup slack | 0.4 ns | 39 of 201 pin groups under it, worst -0.492 ns (B_BIST_ADDR of buffer macro 0) | run 10, make macro-slack | open |
+| Flat timing of both levels | no negative slack | hold passes in func and shift; setup func -0.492 ns, shift -0.360 ns | run 10, make flat-timing | open |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.090%, top 0.91% (VSS, 10.9 mV) | run 10, signoff ir | met |
+| Supply pad currents | within the LEF's DC limits | 10 pads, at most 7.5% of a strap's limit | run 10, make pad-currents | met |
+| DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | run 10, signoff drc, lvs, antenna | met |
+| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.0% placed, 55.0% routed | run 10, make check-floorplan | met |
+| North-east keep-out | no cells or signal wires | empty on the routed top | run 10, make check-routed | met |
 | 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified, doc/pad_list.csv | make check-routed, pad-list-check | met |
 | Scan | four chains, balanced within ten flops | run 8: 2,379/2,378/2,378/2,378 (partition 317/317/317/316), flushed in Icarus | make check-routed, scan-sim-chip | met |
 | Sizing | LANES 6 to 10 nearest 31,000 cells | LANES 6: about 66,000 logic cells | synthesis | estimate exceeded, recorded in the plan |
@@ -72,8 +73,9 @@ check on the placed levels with its run that must fail, `signoff run --early` on
 levels, the pad list check, and the RTL simulations: the four-state reset simulation,
 the strobe-to-update latency, the four-chip board and the scan flush of a small
 stitched netlist, each with its run that must fail. Its last line counts the steps that
-passed and failed. From a clean clone of commit `bb52c93` it printed `ci: 19 passed, 0
-failed` after 25 minutes on 4 threads, while a place-and-route run used 10 more.
+passed and failed. From a clean clone of commit `301edf3` it printed `ci: 19 passed, 0
+failed` after 21 minutes with an empty HOME, while place-and-route runs used 12 more
+threads.
 
     make signoff
 
@@ -81,10 +83,12 @@ builds both levels from a clean checkout to their GDS, runs `signoff run --recor
 arx_xcorr and then arx_chip, and then the project's own checks: the floorplan check on
 the placed levels and `make flat-timing macro-slack pad-currents check-routed
 pad-list-check scan-sim-xcorr scan-sim-chip latency board-sim reset-sim` on the final
-databases. A whole sign-off run took 6 minutes on arx_xcorr and 85 minutes on arx_chip
-(run 7), most of it the kit's DRC deck. Each own check has a `-bad` target that must
-fail. The stages are `synth-`, `floorplan-`, `pdn-`, `place-`, `cts-`, `groute-`,
-`route-` and `final-` followed by `xcorr` or `chip`; `make pictures` draws the routed
+databases. A whole sign-off run took 15 minutes on arx_xcorr on 2 threads and
+72 minutes on arx_chip on 12 (run 10), most of it the kit's DRC deck. Each own
+check has a `-bad` target that must fail. The stages are `synth-`, `floorplan-`,
+`pdn-`, `place-`, `cts-`, `groute-`, `route-`, `eco-` and `final-` followed by `xcorr`
+or `chip` (the partition's final stage reads its routed database, the top's its ECO
+database); `make pictures` draws the routed
 levels. `build/` may be a link to a folder outside the checkout; each stage reruns when
 the content of its inputs changes.
 
@@ -111,19 +115,32 @@ bist-record` runs the memory BIST through the TAP on the final netlists
 
 Every miss stands with its figure in signoff/pending. In short:
 
-- arx_chip: run 9 has to be routed and signed off. Its fixes for run 8's misses (review
-  cases 22 to 27, runs/05-closure-run9.rst) are in the flow and RTL but not yet
-  measured at sign-off: setup at the detector and the BIST enables, the rtl and equiv
-  checks, crossings (entries for every interface; the ring readback now follows a
-  scheme), DRC (Metal2 density, fill at the seal ring's corners, off-grid keep-out),
-  LVS at the partition's edge, pad currents, clock slew and SRAM pin loads.
-- arx_chip, not yet addressed: ring_dout setup in shift (-0.372 ns in run 8), the tdo
-  pad's load (10 pF of board plus its bond pad, against the kit's tri-state pads'
-  10 pF tables), the 46 pad nets that the routing check counts on TopMetal2, and the
-  0.24 ns by which flat timing reads hold into the partition worse than the views do.
-- Review cases 14 to 19 and 28 (doc/design_review.rst): 16 and 19 need the customer;
-  17 (ring hold with board skew) and 18 and 28 (BIST done and restart) need their
-  constraint or RTL change and a test; 15 is specified but not tested.
+- arx_chip setup (-0.454 ns) and the 0.4 ns macro margin (39 pin groups): synthesis
+  merges the eight buffer macros' wrapper registers for BIST address and data and the
+  port A write data (1,427 RTL registers in all), so one register drives all eight
+  macros across the die. Keeping one set per macro beside its pins, as the enables
+  already are, needs a new synthesis and about 1% more placed utilization.
+- Shift and capture output setup (-0.321 ns at ring_dout and host_data[3]): the
+  boundary and chain-end registers drive their pads from far away, within 10 ns of the
+  40 ns scan period. The stitch can end each chain on a register beside its pad.
+- rtl (review case 24): the same cross-module merges leave 832 registers and 1,090
+  macro inputs unpaired by the check (run 10); a co-simulation found the netlist equal
+  to the RTL from reset. The RTL change that removes the duplicate port_b_busy is
+  prepared for the next synthesis.
+- Electrical: the tdo pad's 10.25 pF against the kit's tri-state pads' 10 pF tables (a
+  limit of the kit's characterization), 9 slow-corner slew pins up to 2.622 ns against
+  2.507 ns, one read register at 400 fF, and the SNR macro's BIST address pin at the
+  typical corner (the merged broadcast again).
+- The routing check counts the 46 pad ports on their bond pads' TopMetal2; no routed
+  wire lies above Metal5.
+- Review cases 14 to 19 and 28 (doc/design_review.rst): 16 and 19 need the customer; 17
+  (ring hold with board skew) needs its constraints; RTL changes for 18 and 28 (BIST
+  done after the memory clear, MBIST request cancelled by rst_n) and bench cases for 15,
+  18 and 28 are drafted outside the repository and go in with the next synthesis, since
+  the two BIST cases fail on the present RTL.
+- The flow's clock tree and global-route stages estimate wires at nominal capacitance,
+  where sign-off scales it by 1.12 at the slow corner; only the ECO stage and the own
+  checks scale it so far. The partition's Liberty views are extracted at nominal too.
 - Three branches of the RTL cannot be reached by any legal input: the SNR weight clamp
   and negative margin (arx_snr.v) and the sweep cycle counter's saturation
   (arx_sweep.v).
