@@ -24,7 +24,8 @@ never seen. The stage now runs as two sessions (flow/groute.tcl). The first rout
 full, repairs slew and load, reroutes the moved nets incrementally, repairs setup and
 hold and reroutes again. The second reads that database, routes it afresh, repairs what
 the new route changed, and repairs antennas. A fresh session routing run 9's database
-read -0.266 ns of hold at the fast corner, within 10 ps of sign-off.
+with the partition's final views read -0.202 ns of hold at the fast corner, where the
+repair session had read +0.051 ns, and sign-off -0.256 ns.
 
 Partition views at the top. The top's tree and routes timed the partition by the
 views of its global route, and sign-off by those of its final database. They now use
@@ -48,7 +49,12 @@ parasitics, and one buf_1 on the BIST address broadcast took 1.87 ns after routi
 (-3.6 ns at the SNR macro). A first whole sign-off run of the ECO database found 17,175
 Metal2 minimum-area markers (and 1,421 on Metal3, 357 on Metal4, 8 spacing markers):
 the database had been written after the ECO's second extraction, which drops the
-router's patches. It is now written ahead of it, and that run was stopped.
+router's patches. It is now written ahead of it, and that run was stopped. On run 10's
+route the ECO read hold -0.026 ns before and +0.010 ns after at the fast corner on its
+own extraction, buffered 17 clock pin groups (u_ring.frame[253] at 0.302 ns, the B_CLK
+of buffer macro 3 at 1.153 ns among them), rerouted 354 nets and left 0 router markers
+and 0 antenna nets. Hold repair added 33 buffers. Setup repair only resized cells
+(132), since the rebuffering found no tree on the routed nets.
 
 Fill. Metal2 and Metal3 stayed under 25% in three 800 um windows round the partition
 (run 9: 22.4% at the worst, M2Fil.h and M3Fil.h). Two causes were found in flow/gds.py.
