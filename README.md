@@ -73,9 +73,8 @@ check on the placed levels with its run that must fail, `signoff run --early` on
 levels, the pad list check, and the RTL simulations: the four-state reset simulation,
 the strobe-to-update latency, the four-chip board and the scan flush of a small
 stitched netlist, each with its run that must fail. Its last line counts the steps that
-passed and failed. From a clean clone of commit `301edf3` it printed `ci: 19 passed, 0
-failed` after 21 minutes with an empty HOME, while place-and-route runs used 12 more
-threads.
+passed and failed. From a clean clone of commit `0ed4c20` it printed `ci: 19 passed, 0
+failed` after 18 minutes with an empty HOME, while other runs shared the machine.
 
     make signoff
 
