@@ -199,12 +199,12 @@ Findings
        longer. A tester that loads MBIST_RUN again as soon as it reads done starts a
        run inside the clear, which is undefined.
      - moderate
-     - Proposed: set done after the clear (about 10,760 cycles, inside 12,000) and
-       ignore MBIST_RUN until then. The RTL as it stands starts a run at once on an
-       MBIST_RUN during the clear and restarts the clear after it; done rises about
-       520 core cycles before the datapath is back (interface specification).
-     - Not built yet.
-     - Open: RTL change and its test to come.
+     - arx_mbist sets done at the end of the clear that follows a run (about 10,760
+       cycles, inside 12,000) and ignores a start from the run's first cycle until
+       then, so an MBIST_RUN loaded during the run or the clear is lost.
+     - Bench cases mbist, mbist_reload (MBIST_RUN loaded again on done, and once in
+       mid-run).
+     - RTL changed; bench result in the table of run 11.
    * - 19
      - A square 64-lead QFN has 16 leads a side numbered counter-clockwise seen from
        above; the pad ring has 24, 10, 15 and 13 pads a side numbered clockwise, so the
@@ -256,8 +256,11 @@ Findings
      - Sign-off slack, func, slow corner; make macro-slack.
      - Enables fixed in synthesis: every wrapper keeps its own BIST enable registers
        (run 10: no enable pin below 0 ns). The BIST address and data registers still
-       merge, and the broadcast address misses setup by 0.454 ns at buffer macro 0
-       (run 10); keeping them too is open.
+       merged, and the broadcast address missed setup by 0.454 ns at buffer macro 0
+       (run 10). Every wrapper now keeps its BIST address registers and one BIST data
+       register a port (marked keep in the RTL, the word spread from that bit at the
+       pins), and the buffer macros keep their write data registers apart, for 407
+       flops more (8,140 to 8,547 after synthesis). To be measured on run 11.
    * - 24
      - The sign-off command's rtl check finds 1,013 of 9,610 registers of the top whose
        next state in the final netlist differs from the RTL over random cycles (the
@@ -281,8 +284,8 @@ Findings
        repository). A difference shows only from a state that reset
        never gives (port_b_busy apart from its twin). Listing the merged registers as
        retimed left 829 registers open, so the check's settings are no answer. The
-       RTL change that removes the duplicate port_b_busy (port B's state is det_b_en
-       itself) is prepared and goes in with the next synthesis.
+       duplicate port_b_busy is removed (port B's state is det_b_en itself), and the
+       wrappers' BIST and write data registers are kept (case 23), for run 11.
      - Sign-off rtl on arx_chip; RTL against netlist co-simulation.
      - Open: equal from reset in co-simulation, not proved by the check.
 
@@ -322,11 +325,11 @@ Findings
        release of rst_n after an MBIST_RUN, with no Capture-IR or TAP reset since,
        starts a new BIST run and holds the datapath about 89 us longer.
      - moderate
-     - Documented in the interface specification and the integration notes, with the
-       board's workaround (a TAP reset or another instruction before rst_n rises).
-       An RTL fix belongs with case 18.
-     - Board bench (RTL).
-     - Open.
+     - The request synchronizer is no longer reset by rst_n, and the edge detector
+       after it leaves reset with the level marked as seen, so rst_n cancels a request
+       still held in the TAP and only a new Update-IR of MBIST_RUN starts a run.
+     - Bench case mbist_reload (its rst_n step), board bench (RTL).
+     - RTL changed; bench result in the table of run 11.
 
 RTL freeze
 ==========
@@ -338,7 +341,11 @@ constraints and case 23, and case 24 is not yet explained. Any later change to r
 needs a reason from a report, a review case or a failing test, and is recorded here.
 Three changes followed: the align enable's copies in arx_detector (case 25), the
 readback acknowledge in arx_ring (case 26) and the cancel of in-flight last pairs in
-arx_xcorr (case 27).
+arx_xcorr (case 27). Run 11 takes three more: done after the memory clear in arx_mbist
+(case 18), the MBIST request cancelled by rst_n in arx_chip (case 28), and, from run
+10's slack, macro-slack and rtl reports, the kept BIST address and data registers in
+the macro wrappers with port B's state taken from det_b_en in arx_bufbank (cases 23
+and 24).
 
 At 53% utilization the core is a square of 2,328.48 um and the die 3,054.24 um. The
 placed top measures 53.5% (run 8), within the one point that the floorplan check allows.

@@ -261,7 +261,8 @@ MBIST status register (bit 0 is shifted out first):
 ============== ==========================================================================
 Bits           Contents
 ============== ==========================================================================
-0              done: the last run has finished (0 before the first run and during a run)
+0              done: the last run and the memory clear after it have finished (0 before
+               the first run, and from the start of a run until its clear ends)
 1              fail: some macro failed in the last run
 2+11m          macro m failed
 3+11m          failing port of macro m (0 = A, 1 = B)
@@ -272,21 +273,22 @@ Macro numbers: 0 to 7 are the buffer macros (macro m holds channels 2m and 2m+1)
 matched filter history, 9 the decimator state and 10 the SNR state. The status is kept
 through a soft or BIST reset and cleared by rst_n. Bits 122:1 are valid only in a capture
 in which done reads 1, since they change during a run without a synchronizer. The TAP
-synchronizes done to tck, so done shows two tck edges after the run ends.
+synchronizes done to tck, so done shows two tck edges after the clear ends.
 
 Memory BIST
 -----------
 
 A run executes March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0) on port A
 of all 11 macros together over 512 addresses, then on port B of the nine two-port
-macros. A macro with fewer words skips the addresses it lacks. It takes 10,240 core
-cycles plus setup, and the status reads done no later than 10,400 core cycles after
-Update-IR.
+macros. A macro with fewer words skips the addresses it lacks. The March takes 10,240
+core cycles plus setup, and the memory clear after it another 512 plus the release of the
+datapath reset. done rises 10,763 core cycles after the run starts, and the status reads
+done no later than 10,900 core cycles after Update-IR.
 
 Update-IR of MBIST_RUN raises a request level, which falls at the next Capture-IR or
 TAP reset. The core synchronizes it and starts a run on its rising edge, two to three
-core cycles after Update-IR. From that cycle until done rises the run holds the datapath
-in reset, exactly as soft_reset does. Traffic is therefore cut as follows:
+core cycles after Update-IR. From that cycle until the March ends the run holds the
+datapath in reset, exactly as soft_reset does. Traffic is therefore cut as follows:
 
 * ADC words are ignored from the start, and the capture FIFO is emptied.
 * host_valid and host_sync fall at the next host_clk fall, cutting a record short, and
@@ -295,29 +297,42 @@ in reset, exactly as soft_reset does. Traffic is therefore cut as follows:
   and the status fields read zero after the run.
 * The ring and the TAP keep working, and the configuration is kept.
 
-When the run ends, done rises and the datapath is released two core_clk edges later (or
-when soft_reset is cleared, if it is set). The memory clear then writes all 11 macros
-(about 4.5 us), and capture starts again at the next tag 0.
+When the March ends, the datapath is released two core_clk edges later (or when
+soft_reset is cleared, if it is set). The memory clear then writes all 11 macros (about
+4.5 us), and done rises in the cycle in which the clear ends. If soft_reset is set at the
+end of the March or during the clear, done waits until it is cleared and a clear has run
+to its end.
+
+Capture takes words again from the cycle in which done rises, at the next tag 0, which is
+before the TAP can read done. A source that wants a known first instant after a run
+therefore sends no word from 10,700 core cycles after Update-IR until done reads 1.
+
+A run and the clear after it are one operation, and a request that arrives during either
+is ignored rather than queued. For example, a tester that loads MBIST_RUN again as
+soon as a capture reads done gets a complete new run, while one that loads it about
+10,500 core cycles after the first Update-IR, in the clear, gets no second run and reads
+done as usual.
 
 ============================================ ==================================================
 Request                                      Outcome
 ============================================ ==================================================
 MBIST_RUN during a run                       ignored; the run in progress goes on
-MBIST_RUN during the memory clear            the run starts at once; the clear starts again
+MBIST_RUN during the memory clear of a run   ignored; done rises when the clear ends
+MBIST_RUN after done has risen               a complete new run starts
+MBIST_RUN during any other memory clear      the run starts at once; the clear starts again
                                              after it
-MBIST_RUN while soft_reset is set            the run starts; the clear waits for soft_reset
-                                             to be cleared
+MBIST_RUN while soft_reset is set            the run starts; the clear, and done with it,
+                                             wait for soft_reset to be cleared
 TAP reset (trst_n or tms) during a run       the run goes on; its status is read later
 rst_n during a run                           the run stops, and the status is cleared
-rst_n while the TAP still holds MBIST_RUN    a new run starts two to three core cycles after
-                                             the synchronizers release (see below)
+rst_n while the TAP still holds MBIST_RUN    no run; the request is cancelled (see below)
 ============================================ ==================================================
 
-The request level is held in the TAP, which rst_n does not reset. If the last
-instruction loaded is MBIST_RUN and no Capture-IR or TAP reset has followed, every
-release of rst_n therefore starts a run, and the datapath is held about 89 us longer than
-after an ordinary reset. A board that pulses rst_n after a BIST should first load
-another instruction or reset the TAP.
+The request level is held in the TAP, which rst_n does not reset. rst_n cancels a pending
+request, because the core's edge detector leaves reset with the level marked as seen. A
+level that is still high when rst_n is released starts nothing, and a run needs a new
+Update-IR of MBIST_RUN after the release. Its Capture-IR lowers the level, and its
+Update-IR raises it again as a new request.
 
 Correlator partition
 ====================
@@ -421,11 +436,12 @@ rst_n       The TAP at any time, since rst_n does not reach it. A ring frame aft
             strobe.
 trst_n      The first tck rising edge: with tms low it leaves Test-Logic-Reset.
 soft_reset  The ring at every edge throughout. ADC words as after rst_n.
-BIST run    As after soft_reset; the status can be read from the capture that reads done.
+BIST run    As after soft_reset, with the limit on ADC words in section "Memory BIST". The
+            status can be read from the capture that reads done.
 =========== ===========================================================================
 
-An MBIST_RUN loaded while rst_n is low is held by the request level and starts a run
-as soon as the core's synchronizers release.
+An MBIST_RUN loaded while rst_n is low is cancelled like any other pending request, and
+the tester loads it again after rst_n rises.
 
 Shared resources
 ================

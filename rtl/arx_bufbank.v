@@ -2,8 +2,9 @@
 // arbitration. The writer pairs channels 2m and 2m+1 into one word of macro m at the
 // sample index modulo 512 and writes it through port A, holding it for a cycle or more
 // when the detector has that port. The correlator's reference and test reads are granted
-// together, in the request cycle, only when both ports are free, and the port state that
-// decides this is registered a cycle ahead from the detector's next requests.
+// together, in the request cycle, only when both ports are free. Port A's state is
+// registered a cycle ahead from the detector's next requests and the writer's next hold,
+// and port B's state is the detector's own request register.
 module arx_bufbank (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,7 +22,6 @@ module arx_bufbank (
     input  wire [7:0]   det_b_en,
     input  wire [71:0]  det_b_addr,
     input  wire [7:0]   det_a_en_next,
-    input  wire [7:0]   det_b_en_next,
     output wire [255:0] buf_a_dout,
     output wire [255:0] buf_b_dout,
 
@@ -104,28 +104,26 @@ module arx_bufbank (
     end
 
     // port state
-    // We register each port's use a cycle ahead, from the detector's next requests and
-    // the writer's next hold, so that the pair grant and the macro selects start from
-    // these flops. That logic has only half a period, up to the falling-edge macro
-    // input registers.
+    // We register port A's use a cycle ahead, from the detector's next requests and the
+    // writer's next hold, so that the pair grant and the macro selects start from flops.
+    // That logic has only half a period, up to the falling-edge macro input registers.
+    // Port B is used by the detector alone, so its state is det_b_en, which is already a
+    // register. A copy of it here would be merged with the detector's by synthesis.
     reg  [7:0]  port_a_busy;
-    reg  [7:0]  port_b_busy;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             port_a_busy <= 8'd0;
-            port_b_busy <= 8'd0;
             write_go <= 8'd0;
         end else begin
             port_a_busy <= det_a_en_next | hold_pending_next;
-            port_b_busy <= det_b_en_next;
             write_go <= hold_pending_next & ~det_a_en_next;
         end
     end
 
     // pair grant
     wire        ref_port_free = ~xr_ref_en | ~port_a_busy[xr_ref_macro];
-    wire        test_port_free = ~port_b_busy[xr_test_macro];
+    wire        test_port_free = ~det_b_en[xr_test_macro];
 
     assign xr_grant = xr_req & ref_port_free & test_port_free;
 
@@ -168,7 +166,7 @@ module arx_bufbank (
             wire        det_a = det_a_en[m];
             wire        det_b = det_b_en[m];
             wire        ref_a = xr_req & xr_ref_en & (xr_ref_macro == m) & ~port_a_busy[m] & test_port_free;
-            wire        test_b = xr_req & (xr_test_macro == m) & ~port_b_busy[m] & ref_port_free;
+            wire        test_b = xr_req & (xr_test_macro == m) & ~det_b & ref_port_free;
 
             assign hold_pending_next[m] = odd_arrives ? (wr_channel[3:1] == m) : (hold_pending[m] & ~write_go[m]);
 
@@ -176,7 +174,7 @@ module arx_bufbank (
             wire        a_ren = det_a | ref_a;
             // Exactly one of the three address selects is set in every cycle.
             wire [8:0]  a_addr = ({9{det_a}} & det_a_addr[9 * m +: 9]) | ({9{write_go[m]}} & wr_index[8:0]) | ({9{~port_a_busy[m]}} & xr_ref_addr);
-            wire        b_men = port_b_busy[m] | test_b;
+            wire        b_men = det_b | test_b;
             wire [8:0]  b_addr = det_b ? det_b_addr[9 * m +: 9] : xr_test_addr;
 
             wire        bist_en_a;
@@ -184,13 +182,13 @@ module arx_bufbank (
             wire        bist_a_wen;
             wire        bist_a_ren;
             wire [8:0]  bist_a_addr;
-            wire [31:0] bist_a_din;
+            wire        bist_a_data;
             wire        bist_en_b;
             wire        bist_b_men;
             wire        bist_b_wen;
             wire        bist_b_ren;
             wire [8:0]  bist_b_addr;
-            wire [31:0] bist_b_din;
+            wire        bist_b_data;
 
             arx_sram_tp512x32 u_ram (
                 .clk         (clk),
@@ -212,13 +210,13 @@ module arx_bufbank (
                 .bist_a_wen  (bist_a_wen),
                 .bist_a_ren  (bist_a_ren),
                 .bist_a_addr (bist_a_addr),
-                .bist_a_din  (bist_a_din),
+                .bist_a_data (bist_a_data),
                 .bist_en_b   (bist_en_b),
                 .bist_b_men  (bist_b_men),
                 .bist_b_wen  (bist_b_wen),
                 .bist_b_ren  (bist_b_ren),
                 .bist_b_addr (bist_b_addr),
-                .bist_b_din  (bist_b_din)
+                .bist_b_data (bist_b_data)
             );
 
             arx_mbist_collar #(
@@ -241,13 +239,13 @@ module arx_bufbank (
                 .bist_a_wen        (bist_a_wen),
                 .bist_a_ren        (bist_a_ren),
                 .bist_a_addr       (bist_a_addr),
-                .bist_a_din        (bist_a_din),
+                .bist_a_data       (bist_a_data),
                 .bist_en_b         (bist_en_b),
                 .bist_b_men        (bist_b_men),
                 .bist_b_wen        (bist_b_wen),
                 .bist_b_ren        (bist_b_ren),
                 .bist_b_addr       (bist_b_addr),
-                .bist_b_din        (bist_b_din),
+                .bist_b_data       (bist_b_data),
                 .a_dout            (buf_a_dout[32 * m +: 32]),
                 .b_dout            (buf_b_dout[32 * m +: 32]),
                 .fail              (bist_fail[m]),

@@ -502,16 +502,19 @@ module arx_chip (
     wire [8:0]   snr_fail_addr;
     wire         mbist_done;
 
+    // The request synchronizer has no reset, so that it follows the TAP's level through
+    // rst_n. The edge detector leaves rst_n with the level marked as seen, which cancels a
+    // request still held in the TAP, and only a new Update-IR of MBIST_RUN starts a run.
     arx_sync u_mbist_start_sync (
         .clk   (clk),
-        .rst_n (sys_rst_n),
+        .rst_n (1'b1),
         .d     (mbist_request),
         .q     (mbist_request_sync)
     );
 
     always @(posedge clk or negedge sys_rst_n) begin
         if (!sys_rst_n) begin
-            mbist_request_seen <= 1'b0;
+            mbist_request_seen <= 1'b1;
         end else begin
             mbist_request_seen <= mbist_request_sync;
         end
@@ -684,7 +687,6 @@ module arx_chip (
         .det_b_en          (det_b_en),
         .det_b_addr        (det_b_addr),
         .det_a_en_next     (det_a_en_next),
-        .det_b_en_next     (det_b_en_next),
         .buf_a_dout        (buf_a_dout),
         .buf_b_dout        (buf_b_dout),
         .xr_req            (xr_req),

@@ -249,13 +249,13 @@ module arx_decimator (
     wire        collar_a_wen;
     wire        collar_a_ren;
     wire [5:0]  collar_a_addr;
-    wire [63:0] collar_a_din;
+    wire        collar_a_data;
     wire        unused_collar_en_b;
     wire        unused_collar_b_men;
     wire        unused_collar_b_wen;
     wire        unused_collar_b_ren;
     wire [5:0]  unused_collar_b_addr;
-    wire [63:0] unused_collar_b_din;
+    wire        unused_collar_b_data;
 
     arx_sram_sp64x64 u_ram (
         .clk         (clk),
@@ -271,7 +271,7 @@ module arx_decimator (
         .bist_a_wen  (collar_a_wen),
         .bist_a_ren  (collar_a_ren),
         .bist_a_addr (collar_a_addr),
-        .bist_a_din  (collar_a_din)
+        .bist_a_data (collar_a_data)
     );
 
     arx_mbist_collar #(
@@ -294,13 +294,13 @@ module arx_decimator (
         .bist_a_wen        (collar_a_wen),
         .bist_a_ren        (collar_a_ren),
         .bist_a_addr       (collar_a_addr),
-        .bist_a_din        (collar_a_din),
+        .bist_a_data       (collar_a_data),
         .bist_en_b         (unused_collar_en_b),
         .bist_b_men        (unused_collar_b_men),
         .bist_b_wen        (unused_collar_b_wen),
         .bist_b_ren        (unused_collar_b_ren),
         .bist_b_addr       (unused_collar_b_addr),
-        .bist_b_din        (unused_collar_b_din),
+        .bist_b_data       (unused_collar_b_data),
         .a_dout            (ram_dout),
         .b_dout            (64'd0),
         .fail              (bist_fail[0]),

@@ -2,7 +2,9 @@
 // A run holds the datapath in reset and steps March C- over 512 addresses on port A of
 // every macro, then on port B, one operation per cycle on a broadcast bus that the
 // collars decode. Each release of the datapath reset starts a clear (w0 on port A over
-// 512 addresses) through the same bus, and mem_ready rises when it has finished.
+// 512 addresses) through the same bus, and mem_ready rises when it has finished. done
+// rises with mem_ready at the end of the clear that follows a run, and a start is ignored
+// from the run's first cycle until then.
 module arx_mbist (
     input  wire         clk,
     input  wire         sys_rst_n,
@@ -35,6 +37,7 @@ module arx_mbist (
     reg [8:0] count;
     reg       second;
     reg [1:0] drain;
+    reg       running;
 
     // March C- elements: 0 w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 r0
     wire paired = (element != 3'd0) && (element != 3'd5);
@@ -52,16 +55,18 @@ module arx_mbist (
             drain <= 2'd0;
             bist_busy <= 1'b0;
             done <= 1'b0;
+            running <= 1'b0;
             bist_clear_status <= 1'b0;
         end else begin
             bist_clear_status <= 1'b0;
-            if (start && !bist_busy) begin
+            if (start && !running) begin
                 mode <= MARCH;
                 port <= 1'b0;
                 element <= 3'd0;
                 count <= 9'd0;
                 second <= 1'b0;
                 bist_busy <= 1'b1;
+                running <= 1'b1;
                 done <= 1'b0;
                 bist_clear_status <= 1'b1;
             end else begin
@@ -104,8 +109,9 @@ module arx_mbist (
                         drain <= drain + 2'd1;
                         if (drain == 2'd3) begin
                             mode <= IDLE;
-                            if (bist_busy) begin
-                                bist_busy <= 1'b0;
+                            bist_busy <= 1'b0;
+                            if (running && !bist_busy && dp_rst_n) begin
+                                running <= 1'b0;
                                 done <= 1'b1;
                             end
                         end

@@ -19,13 +19,13 @@ module arx_mbist_collar #(
     output wire                 bist_a_wen,
     output wire                 bist_a_ren,
     output wire [ADDR_BITS-1:0] bist_a_addr,
-    output wire [WIDTH-1:0]     bist_a_din,
+    output wire                 bist_a_data,
     output wire                 bist_en_b,
     output wire                 bist_b_men,
     output wire                 bist_b_wen,
     output wire                 bist_b_ren,
     output wire [ADDR_BITS-1:0] bist_b_addr,
-    output wire [WIDTH-1:0]     bist_b_din,
+    output wire                 bist_b_data,
     input  wire [WIDTH-1:0]     a_dout,
     input  wire [WIDTH-1:0]     b_dout,
     output reg                  fail,
@@ -44,14 +44,14 @@ module arx_mbist_collar #(
     assign bist_a_wen = select_a && bist_write;
     assign bist_a_ren = select_a && bist_read;
     assign bist_a_addr = bist_addr[ADDR_BITS-1:0];
-    assign bist_a_din = {WIDTH{bist_data}};
+    assign bist_a_data = bist_data;
 
     assign bist_en_b = bist_active && (TWO_PORT != 0);
     assign bist_b_men = select_b && (bist_write || bist_read);
     assign bist_b_wen = select_b && bist_write;
     assign bist_b_ren = select_b && bist_read;
     assign bist_b_addr = bist_addr[ADDR_BITS-1:0];
-    assign bist_b_din = {WIDTH{bist_data}};
+    assign bist_b_data = bist_data;
 
     // read pipeline, two cycles to the read registers
     reg       check_1;

@@ -307,13 +307,13 @@ module arx_mfilter (
     wire        collar_a_wen;
     wire        collar_a_ren;
     wire [7:0]  collar_a_addr;
-    wire [31:0] collar_a_din;
+    wire        collar_a_data;
     wire        collar_en_b;
     wire        collar_b_men;
     wire        collar_b_wen;
     wire        collar_b_ren;
     wire [7:0]  collar_b_addr;
-    wire [31:0] collar_b_din;
+    wire        collar_b_data;
     wire [31:0] port_a_dout;
 
     arx_sram_tp256x32 u_ram (
@@ -336,13 +336,13 @@ module arx_mfilter (
         .bist_a_wen  (collar_a_wen),
         .bist_a_ren  (collar_a_ren),
         .bist_a_addr (collar_a_addr),
-        .bist_a_din  (collar_a_din),
+        .bist_a_data (collar_a_data),
         .bist_en_b   (collar_en_b),
         .bist_b_men  (collar_b_men),
         .bist_b_wen  (collar_b_wen),
         .bist_b_ren  (collar_b_ren),
         .bist_b_addr (collar_b_addr),
-        .bist_b_din  (collar_b_din)
+        .bist_b_data (collar_b_data)
     );
 
     arx_mbist_collar #(
@@ -365,13 +365,13 @@ module arx_mfilter (
         .bist_a_wen        (collar_a_wen),
         .bist_a_ren        (collar_a_ren),
         .bist_a_addr       (collar_a_addr),
-        .bist_a_din        (collar_a_din),
+        .bist_a_data       (collar_a_data),
         .bist_en_b         (collar_en_b),
         .bist_b_men        (collar_b_men),
         .bist_b_wen        (collar_b_wen),
         .bist_b_ren        (collar_b_ren),
         .bist_b_addr       (collar_b_addr),
-        .bist_b_din        (collar_b_din),
+        .bist_b_data       (collar_b_data),
         .a_dout            (port_a_dout),
         .b_dout            (history_word),
         .fail              (bist_fail[0]),

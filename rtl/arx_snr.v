@@ -188,7 +188,7 @@ module arx_snr (
     wire        bist_a_wen;
     wire        bist_a_ren;
     wire [5:0]  bist_a_addr;
-    wire [63:0] bist_a_din;
+    wire        bist_a_data;
 
     arx_sram_sp64x64 u_ram (
         .clk         (clk),
@@ -204,7 +204,7 @@ module arx_snr (
         .bist_a_wen  (bist_a_wen),
         .bist_a_ren  (bist_a_ren),
         .bist_a_addr (bist_a_addr),
-        .bist_a_din  (bist_a_din)
+        .bist_a_data (bist_a_data)
     );
 
     arx_mbist_collar #(
@@ -227,13 +227,13 @@ module arx_snr (
         .bist_a_wen        (bist_a_wen),
         .bist_a_ren        (bist_a_ren),
         .bist_a_addr       (bist_a_addr),
-        .bist_a_din        (bist_a_din),
+        .bist_a_data       (bist_a_data),
         .bist_en_b         (),
         .bist_b_men        (),
         .bist_b_wen        (),
         .bist_b_ren        (),
         .bist_b_addr       (),
-        .bist_b_din        (),
+        .bist_b_data       (),
         .a_dout            (ram_dout),
         .b_dout            (64'd0),
         .fail              (bist_fail[0]),

@@ -13,7 +13,7 @@ module arx_sram_sp64x64 (
     input  wire        bist_a_wen,
     input  wire        bist_a_ren,
     input  wire [5:0]  bist_a_addr,
-    input  wire [63:0] bist_a_din
+    input  wire        bist_a_data
 );
 
     // falling-edge control registers
@@ -46,16 +46,20 @@ module arx_sram_sp64x64 (
     end
 
     // falling-edge address and data registers
+    // The BIST address and data registers are kept (* keep *) in every wrapper: the
+    // broadcast from the controller is equal in all of them, and synthesis would
+    // otherwise merge them into one set that drives every macro across the die.
+    // The BIST data is one background bit a port, spread over the word here.
     reg [5:0]  a_addr_q;
     reg [63:0] a_din_q;
-    reg [5:0]  bist_a_addr_q;
-    reg [63:0] bist_a_din_q;
+    (* keep *) reg [5:0]  bist_a_addr_q;
+    (* keep *) reg        bist_a_data_q;
 
     always @(negedge clk) begin
         a_addr_q      <= a_addr;
         a_din_q       <= a_din;
         bist_a_addr_q <= bist_a_addr;
-        bist_a_din_q  <= bist_a_din;
+        bist_a_data_q <= bist_a_data;
     end
 
     // macro
@@ -77,7 +81,7 @@ module arx_sram_sp64x64 (
         .A_BIST_WEN  (bist_a_wen_q),
         .A_BIST_REN  (bist_a_ren_q),
         .A_BIST_ADDR (bist_a_addr_q),
-        .A_BIST_DIN  (bist_a_din_q),
+        .A_BIST_DIN  ({64{bist_a_data_q}}),
         .A_BIST_BM   ({64{1'b1}})
     );
 

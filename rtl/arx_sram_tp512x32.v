@@ -21,13 +21,13 @@ module arx_sram_tp512x32 (
     input  wire             bist_a_wen,
     input  wire             bist_a_ren,
     input  wire [8:0]      bist_a_addr,
-    input  wire [31:0]     bist_a_din,
+    input  wire            bist_a_data,
     input  wire             bist_en_b,
     input  wire             bist_b_men,
     input  wire             bist_b_wen,
     input  wire             bist_b_ren,
     input  wire [8:0]      bist_b_addr,
-    input  wire [31:0]     bist_b_din
+    input  wire            bist_b_data
 );
 
     // falling-edge control registers
@@ -81,14 +81,20 @@ module arx_sram_tp512x32 (
     end
 
     // falling-edge address and data registers
+    // The BIST address and data registers are kept (* keep *) in every wrapper: the
+    // broadcast from the controller is equal in all of them, and synthesis would
+    // otherwise merge them into one set that drives every macro across the die.
+    // The BIST data is one background bit a port, spread over the word here.
     reg [8:0]  a_addr_q;
-    reg [31:0] a_din_q;
+    // The eight buffer macros take one write word, so their data registers are kept
+    // apart for the same reason.
+    (* keep *) reg [31:0] a_din_q;
     reg [8:0]  b_addr_q;
     reg [31:0] b_din_q;
-    reg [8:0]  bist_a_addr_q;
-    reg [31:0] bist_a_din_q;
-    reg [8:0]  bist_b_addr_q;
-    reg [31:0] bist_b_din_q;
+    (* keep *) reg [8:0]  bist_a_addr_q;
+    (* keep *) reg        bist_a_data_q;
+    (* keep *) reg [8:0]  bist_b_addr_q;
+    (* keep *) reg        bist_b_data_q;
 
     always @(negedge clk) begin
         a_addr_q      <= a_addr;
@@ -96,9 +102,9 @@ module arx_sram_tp512x32 (
         b_addr_q      <= b_addr;
         b_din_q       <= b_din;
         bist_a_addr_q <= bist_a_addr;
-        bist_a_din_q  <= bist_a_din;
+        bist_a_data_q <= bist_a_data;
         bist_b_addr_q <= bist_b_addr;
-        bist_b_din_q  <= bist_b_din;
+        bist_b_data_q <= bist_b_data;
     end
 
     // macro
@@ -121,7 +127,7 @@ module arx_sram_tp512x32 (
         .A_BIST_WEN  (bist_a_wen_q),
         .A_BIST_REN  (bist_a_ren_q),
         .A_BIST_ADDR (bist_a_addr_q),
-        .A_BIST_DIN  (bist_a_din_q),
+        .A_BIST_DIN  ({32{bist_a_data_q}}),
         .A_BIST_BM   ({32{1'b1}}),
         .B_CLK       (clk),
         .B_MEN       (b_men_q),
@@ -138,7 +144,7 @@ module arx_sram_tp512x32 (
         .B_BIST_WEN  (bist_b_wen_q),
         .B_BIST_REN  (bist_b_ren_q),
         .B_BIST_ADDR (bist_b_addr_q),
-        .B_BIST_DIN  (bist_b_din_q),
+        .B_BIST_DIN  ({32{bist_b_data_q}}),
         .B_BIST_BM   ({32{1'b1}})
     );
 
