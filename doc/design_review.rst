@@ -190,10 +190,13 @@ Findings
        hold between two chips on the board, whose margin is then the difference of
        their clock insertion delays plus board skew.
      - moderate
-     - To be specified: a minimum ring_dout delay and a ring_din hold time with a
-       board-skew allowance.
-     - Not built yet.
-     - Open.
+     - Specified in the interface specification and the integration notes: ring_dout
+       changes no earlier than 2 ns after ring_clk rises at the pad, and ring_din and
+       ring_en may change from 1 ns after it, which leaves 1 ns for the board's
+       ring_clk skew between neighbours. flow/arx_chip.sdc holds both (output delay
+       -2.0 min, input delay 1.0 min).
+     - Sign-off hold at every corner, func mode.
+     - Constrained from run 11; result in the table of run 11.
    * - 18
      - Done is set when the March ends, and the memory clear runs about 500 cycles
        longer. A tester that loads MBIST_RUN again as soon as it reads done starts a

@@ -140,11 +140,14 @@ if {$test_mode} {
     set_output_delay {*}$outside -max 30.0 $ring_outputs
     set_output_delay {*}$outside -min 0.0 $ring_outputs
 } else {
+    # Between two chips on the ring, ring_dout changes no earlier than 2 ns after ring_clk
+    # at the driving chip's pad, and the next chip's ring_clk may arrive up to 1 ns later
+    # than the driver's, so ring_din and ring_en can change 1 ns after the edge.
     set outside [list -clock ring_clk]
     set_input_delay {*}$outside -max 50.0 $ring_inputs
-    set_input_delay {*}$outside -min 0.0 $ring_inputs
+    set_input_delay {*}$outside -min 1.0 $ring_inputs
     set_output_delay {*}$outside -max 40.0 $ring_outputs
-    set_output_delay {*}$outside -min 0.0 $ring_outputs
+    set_output_delay {*}$outside -min -2.0 $ring_outputs
 }
 
 # Test access port

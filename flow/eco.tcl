@@ -23,7 +23,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 set_thread_count $::env(NUM_THREADS)
-set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_dont_use [get_lib_cells -quiet $dont_use_cells]
 set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -61,12 +62,96 @@ proc slack_figures {} {
         [sta::worst_slack_scene [sta::find_scene slow] min]]
 }
 
+# Test-mode outputs
+# In shift and capture the chain ends and the ring's boundary cell reach host_data[3:0]
+# and ring_dout on core_clk at 40 ns, 30 ns of it outside the chip, and the functional
+# constraints never time these paths (run 10: -0.321 ns at ring_dout). For one round
+# test_mode is held high, so that the clock muxes pass core_clk as in test mode, each of
+# these outputs gets the 10 ns of its test budget at the core period (the host pins'
+# four-cycle multicycle applies to them too), and every other endpoint is cut, with the
+# functional budgets of these pins against ring_clk and host_clk.
+set test_outputs [get_ports -quiet {host_data[0] host_data[1] host_data[2] host_data[3] ring_dout}]
+set test_cut {}
+if {[llength $test_outputs] == 5} {
+    set test_cut [list [all_registers -data_pins]]
+    set test_names {}
+    foreach port $test_outputs {
+        lappend test_names [get_full_name $port]
+    }
+    set other_outputs {}
+    foreach port [all_outputs] {
+        if {[lsearch -exact $test_names [get_full_name $port]] < 0} {
+            lappend other_outputs $port
+        }
+    }
+    lappend test_cut $other_outputs
+    set block_inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend block_inputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    lappend test_cut $block_inputs
+}
+
+# Register reset pins and unclocked macro pins in these lists are no endpoints, and each
+# would be warned about in every round.
+suppress_message STA 1551
+
+proc test_output_budgets {on} {
+    global test_outputs test_cut
+    set period [get_property [get_clocks core_clk] period]
+    set host [get_ports {host_data[0] host_data[1] host_data[2] host_data[3]}]
+    set ring [get_ports ring_dout]
+    # OpenSTA reads the calling line back as a list for its warnings, which a braced
+    # argument before a bracket breaks.
+    set other_clocks [get_clocks {ring_clk host_clk}]
+    if {$on} {
+        set_case_analysis 1 [get_ports test_mode]
+        unset_case_analysis [get_ports scan_en]
+        set_output_delay -clock core_clk -max -add_delay [expr {4 * $period - 10.0}] $host
+        set_output_delay -clock core_clk -max -add_delay [expr {$period - 10.0}] $ring
+        foreach pins $test_cut {
+            set_false_path -setup -to $pins
+        }
+        set_false_path -setup -to $other_clocks
+    } else {
+        unset_path_exceptions -setup -to $other_clocks
+        foreach pins $test_cut {
+            unset_path_exceptions -setup -to $pins
+        }
+        unset_output_delay -clock core_clk -max $host
+        unset_output_delay -clock core_clk -max $ring
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+proc test_output_slack {} {
+    global test_outputs
+    if {[llength $test_outputs] != 5} {
+        return 1.0
+    }
+    test_output_budgets 1
+    set slack [sta::worst_slack_scene [sta::find_scene slow] max]
+    report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded \
+        >> $::reports/7_eco_test_outputs.rpt
+    test_output_budgets 0
+    return $slack
+}
+
 extract_wiring 7_eco_before
 lassign [slack_figures] setup_before hold_before hold_slow_before
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/7_eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded > $reports/7_eco_hold_before.rpt
-puts [format "eco: setup %.3f ns, hold %.3f ns fast, %.3f ns slow before" \
-    [expr {$setup_before * 1e9}] [expr {$hold_before * 1e9}] [expr {$hold_slow_before * 1e9}]]
+file delete -force $reports/7_eco_test_outputs.rpt
+set test_before [test_output_slack]
+puts [format "eco: setup %.3f ns, hold %.3f ns fast, %.3f ns slow, test outputs %.3f ns before" \
+    [expr {$setup_before * 1e9}] [expr {$hold_before * 1e9}] [expr {$hold_slow_before * 1e9}] \
+    [expr {$test_before * 1e9}]]
 
 # Clock pins over the slew target
 # A register that the tree hangs on a branch net far from its driver can exceed the
@@ -102,8 +187,9 @@ puts "eco: [llength $slow_clock_pins] clock pin groups over their slew threshold
 
 set changed_nets 0
 set needs_setup [expr {$setup_before < $setup_margin * 1e-9}]
+set needs_test [expr {$test_before < $setup_margin * 1e-9}]
 set needs_hold [expr {min($hold_before, $hold_slow_before) < $hold_margin * 1e-9}]
-if {$needs_setup || $needs_hold || [llength $slow_clock_pins] > 0} {
+if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0} {
     # Cells as routed
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -152,6 +238,59 @@ if {$needs_setup || $needs_hold || [llength $slow_clock_pins] > 0} {
     if {$needs_setup} {
         repair_timing -setup -setup_margin $setup_margin -max_passes 50
     }
+    if {$needs_test} {
+        test_output_budgets 1
+        repair_timing -setup -setup_margin $setup_margin -max_passes 50
+        test_output_budgets 0
+    }
+
+    # Slew and capacitance
+    # A standard cell that drives a net over its slew or capacitance limits is given the
+    # next drive strength of its kind, in place. These are single long nets across the die
+    # (run 10: buf_a_dout[216]_reg/Q at 400 fF against 300 fF, and 2.62 ns of slew at its
+    # loads against 2.507 ns), and a buffer from repair_design is kept out for the reason
+    # above. Pads and macros drive their own nets and are left alone.
+    set upsized 0
+    for {set round 0} {$round < 3} {incr round} {
+        set report_file $reports/7_eco_limits_$round.rpt
+        report_check_types -max_slew -max_capacitance -violators > $report_file
+        set fh [open $report_file]
+        set drivers [dict create]
+        foreach line [split [read $fh] "\n"] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} continue
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+            }
+        }
+        close $fh
+        set resized 0
+        dict for {name master} $drivers {
+            if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind strength]} continue
+            if {[string match sg13g2_IOPad* $master]} continue
+            foreach stronger {2 4 8 16} {
+                if {$stronger <= $strength} continue
+                set cell [get_lib_cells -quiet */${kind}_$stronger]
+                if {$cell eq ""} continue
+                set barred 0
+                foreach pattern $dont_use_cells {
+                    if {[string match $pattern ${kind}_$stronger]} {
+                        set barred 1
+                    }
+                }
+                if {$barred} continue
+                puts "eco: $name $master to ${kind}_$stronger"
+                replace_cell [get_cells $name] [lindex $cell 0]
+                incr resized
+                break
+            }
+        }
+        incr upsized $resized
+        if {$resized == 0} break
+    }
+    puts "eco: $upsized drivers upsized for slew and capacitance"
 
     # Hold with the shift paths, then in test mode as at global route
     set scan_enable [get_ports scan_en]
@@ -234,6 +373,7 @@ if {$changed_nets > 0} {
 }
 
 lassign [slack_figures] setup_after hold_after hold_slow_after
+set test_after [test_output_slack]
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/7_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded > $reports/7_eco_hold.rpt
 set antenna_nets [check_antennas -report_file $reports/7_eco_antenna.rpt]
@@ -255,6 +395,8 @@ puts $fh [format "hold_slack_slow_before_ns  %.3f" [expr {$hold_slow_before * 1e
 puts $fh [format "setup_slack_slow_ns  %.3f" [expr {$setup_after * 1e9}]]
 puts $fh [format "hold_slack_fast_ns  %.3f" [expr {$hold_after * 1e9}]]
 puts $fh [format "hold_slack_slow_ns  %.3f" [expr {$hold_slow_after * 1e9}]]
+puts $fh [format "test_output_slack_slow_before_ns  %.3f" [expr {$test_before * 1e9}]]
+puts $fh [format "test_output_slack_slow_ns  %.3f" [expr {$test_after * 1e9}]]
 puts $fh "clock_pins_buffered  [llength $slow_clock_pins]"
 puts $fh "nets_rerouted  $changed_nets"
 puts $fh "router_markers  $drc_count"

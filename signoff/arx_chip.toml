@@ -282,11 +282,11 @@ from = ["host_clk_core_reg", "host_valid_core_reg", "host_sync_core_reg", "host_
 to = ["u_boundary.*"]
 reason = "boundary cells sample what the core drives onto the output pads, a snapshot taken by SAMPLE"
 
-# _89129_ is ir[1]. It resets to one, so synthesis maps it to a reset flop between two
+# _88594_ is ir[1]. It resets to one, so synthesis maps it to a reset flop between two
 # inverters and leaves it unnamed.
 [[crossing]]
 scheme = "other"
-from = ["u_tap.ir[*]_reg", "_89129_", "u_boundary.g_output[*].u_drive.g_output.hold_reg"]
+from = ["u_tap.ir[*]_reg", "_88594_", "u_boundary.g_output[*].u_drive.g_output.hold_reg"]
 to = ["host_valid", "host_sync", "host_data", "ring_dout"]
 reason = "EXTEST drives the output pads from the update stages, and the board samples them on tck"
 
@@ -302,7 +302,7 @@ reason = "ring enable, a board input timed 50 ns after the ring clock like ring_
 # with test_mode low.
 [[crossing]]
 scheme = "other"
-from = ["next_delays[60]_reg", "u_detector.group_err[26]_reg", "u_sweep.apply_point[15]_reg", "u_sweep.xc_test[*]_reg"]
+from = ["u_host.entry[0][14]_reg", "host_data_core[1]_reg", "u_sweep.first_1_reg", "u_detector.product_iq[0][13]_reg"]
 to = ["u_boundary.*"]
 modes = ["capture"]
 reason = "scan chain ends seen by the boundary cells, which are not used in test mode"
