@@ -87,9 +87,9 @@
       "+test=reset_rst",
       "+test=reset_soft",
       "+test=reset_bist",
-      "+test=reset_trst",
       "+test=jtag",
       "+test=mbist",
+      "+test=mbist_reload",
       "+test=mbist_fault +sram_fault_tp256x32=77 +sram_fault_tp512x32=300 +sram_fault_last_tp512x32=301 +sram_fault_port_tp512x32=b"
     ]
   },

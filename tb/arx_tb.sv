@@ -18,6 +18,16 @@ module arx_tb;
     localparam int MACROS = 11;
     localparam int SCAN_MAX = 1024;
 
+    // BIST timing in core cycles: Update-IR to the start of a run, the March, the start to
+    // done, Update-IR to a capture that must read done, the requirement's limit, and
+    // Update-IR to the end of ADC words that keeps the first instant after a run known
+    localparam int BIST_START_CYCLES = 2;
+    localparam int BIST_MARCH_CYCLES = 10_240;
+    localparam int BIST_DONE_CYCLES = 10_763;
+    localparam int BIST_READ_CYCLES = 10_900;
+    localparam int BIST_LIMIT_CYCLES = 12_000;
+    localparam int BIST_QUIET_CYCLES = 10_700;
+
     localparam int ADC_IDLE = 0;
     localparam int ADC_SEGMENT = 1;
 
@@ -232,6 +242,8 @@ module arx_tb;
     int          adc_next = 0;
     int          adc_limit = 0;
     bit          adc_keep_running = 1'b0;
+    bit          adc_tag3_low = 1'b0;
+    int          adc_nonzero_tags = 0;
     logic [3:0]  adc_filler_tag = 4'd0;
     longint      adc_cycle = 0;
     event        adc_word_launched;
@@ -262,7 +274,11 @@ module arx_tb;
         end
         adc_valid = valid;
         adc_tag = word[19:16];
+        if (adc_tag3_low)
+            adc_tag[3] = 1'b0;
         adc_data = word[15:0];
+        if (valid && adc_tag != 4'd0)
+            adc_nonzero_tags++;
         if (valid)
             ->adc_word_launched;
     end
@@ -393,6 +409,81 @@ module arx_tb;
                        segment, host_index, symbol_records[segment], segment_delay_records[segment]));
     endtask
 
+    // Host stream with no expected bytes, checked for the form of its records only
+    bit          host_free = 1'b0;
+    logic [7:0]  free_record [0:16];
+    int          free_length = 0;
+    int          free_size = 0;
+    logic [6:0]  free_sequence = 7'd0;
+    bit          free_delay_due = 1'b0;
+    int          free_symbol_records = 0;
+    int          free_delay_records = 0;
+    real         free_last_start = -1.0;
+    real         free_longest_gap = 0.0;
+
+    // counts and gaps from now on, the record sequence going on
+    task automatic host_free_window();
+        free_symbol_records = 0;
+        free_delay_records = 0;
+        free_last_start = $realtime;
+        free_longest_gap = 0.0;
+    endtask
+
+    // a stream from a datapath reset on
+    task automatic host_free_begin();
+        host_free_window();
+        free_length = 0;
+        free_size = 0;
+        free_sequence = 7'd0;
+        free_delay_due = 1'b0;
+        free_last_start = -1.0;
+        host_free = 1'b1;
+    endtask
+
+    always @(posedge host_clk) begin
+        if (host_free && host_valid) begin
+            if (host_sync) begin
+                if (free_length != free_size)
+                    fail($sformatf("free host stream: record cut after %0d of %0d bytes", free_length,
+                                   free_size));
+                if (host_data == 8'h80) begin
+                    if (!free_delay_due)
+                        fail("free host stream: delay record after a record that applies no delays");
+                    free_size = 17;
+                end else begin
+                    if (free_delay_due)
+                        fail("free host stream: symbol record where a delay record was due");
+                    if (host_data[7] !== 1'b0 || host_data[6:0] !== free_sequence)
+                        fail($sformatf("free host stream: record starts with %02h, expected sequence %0d",
+                                       host_data, free_sequence));
+                    free_sequence = free_sequence + 7'd1;
+                    free_size = 4;
+                end
+                free_delay_due = 1'b0;
+                if (free_last_start >= 0.0 && $realtime - free_last_start > free_longest_gap)
+                    free_longest_gap = $realtime - free_last_start;
+                free_last_start = $realtime;
+                free_length = 0;
+            end else if (free_length == free_size) begin
+                fail($sformatf("free host stream: byte %02h outside a record", host_data));
+            end
+            free_record[free_length] = host_data;
+            free_length++;
+            if (free_length == free_size && free_size == 4) begin
+                if (free_record[3][7:3] !== 5'd0)
+                    fail($sformatf("free host stream: flags byte %02h", free_record[3]));
+                free_delay_due = free_record[3][0];
+                free_symbol_records++;
+            end else if (free_length == free_size) begin
+                for (int channel = 0; channel < 16; channel++)
+                    if (free_record[1 + channel][7:5] != 3'b000 && free_record[1 + channel][7:5] != 3'b111)
+                        fail($sformatf("free host stream: channel %0d delay byte %02h", channel,
+                                       free_record[1 + channel]));
+                free_delay_records++;
+            end
+        end
+    end
+
     // host port timing
     real host_fall_time = -1.0;
     real host_edge_time = -1.0;
@@ -426,11 +517,21 @@ module arx_tb;
             fail($sformatf("host outputs changed at %0.3f ns, not on a host_clk fall", changed));
     end
 
+    // Kept here, since a task's own variables are lost inside fork in Verilator's C++
+    longint adc_quiet_cycle = 0;
+    longint clear_frame_release_cycle = 0;
+    bit     configure_done = 1'b0;
+
     // pad reset
     real rst_fall_time = 0.0;
 
     always @(negedge rst_n)
         rst_fall_time = $realtime;
+
+    longint rst_rise_core_cycles = 0;
+
+    always @(posedge rst_n)
+        rst_rise_core_cycles = core_cycles;
 
     always @(posedge core_clk or posedge ring_clk) begin
         if (!rst_n && $realtime - rst_fall_time > 20.0 && host_timing_on) begin
@@ -445,6 +546,7 @@ module arx_tb;
 
     // register ring
     real ring_frame_end = 0.0;
+    longint ring_frame_end_cycles = 0;
 
     // Shifts one frame, starting 20 ns after a ring_clk edge that the caller has waited for.
     task automatic ring_shift(input logic [255:0] frame, output logic [255:0] readback);
@@ -460,6 +562,7 @@ module arx_tb;
         ring_din = 1'b0;
         @(posedge ring_clk);
         ring_frame_end = $realtime;
+        ring_frame_end_cycles = core_cycles;
         #20;
     endtask
 
@@ -637,6 +740,83 @@ module arx_tb;
                 fail($sformatf("MBIST not done after %0d core cycles", capture_core_cycles - started));
         end while (data_out[0] !== 1'b1);
         cycles = capture_core_cycles - started;
+    endtask
+
+    // the TAP takes done two tck edges after it rises
+    function automatic longint tck_sync_cycles();
+        return longint'($ceil(2.0 * tck_period / core_period));
+    endfunction
+
+    // A run starts at least two cycles after Update-IR and done rises 10,763 cycles later,
+    // so no capture reads it earlier. A capture 10,900 cycles after Update-IR must read it,
+    // and the polls find it within one more poll.
+    task automatic check_bist_cycles(input string label, input longint cycles);
+        longint least;
+        longint most;
+
+        least = BIST_START_CYCLES + BIST_DONE_CYCLES;
+        most = BIST_READ_CYCLES + poll_cycles();
+        note($sformatf("%s: done read %0d core cycles after Update-IR, bounds %0d to %0d", label,
+                       cycles, least, most));
+        if (cycles < least || cycles > most)
+            fail($sformatf("%s: done read %0d core cycles after Update-IR, outside %0d to %0d", label,
+                           cycles, least, most));
+    endtask
+
+    // polls done until the given core cycle, each poll expecting the same value
+    task automatic mbist_poll_steady(input logic expected, input longint last_cycle, input string label);
+        logic [SCAN_MAX-1:0] data_out;
+        int polls;
+
+        ir_load(OP_MBIST_STATUS);
+        polls = 0;
+        do begin
+            dr_scan(1, '0, data_out);
+            polls++;
+            if (data_out[0] !== expected)
+                fail($sformatf("%s: done reads %b at core cycle %0d, expected %b", label, data_out[0],
+                               capture_core_cycles, expected));
+        end while (capture_core_cycles < last_cycle);
+        note($sformatf("%s: done read %b in %0d polls", label, expected, polls));
+    endtask
+
+    // Polls done, and from the Update-DR of the poll that reads it goes straight into an
+    // IR scan of MBIST_RUN, the earliest Update-IR that the TAP allows after that capture.
+    task automatic mbist_wait_done_reload(input longint started, output longint cycles,
+                                          output longint reloaded);
+        logic ignored;
+        logic done_bit;
+        logic [3:0] captured;
+
+        ir_load(OP_MBIST_STATUS);
+        forever begin
+            tap_align();
+            tap_edge(1'b1, 1'b0, ignored);
+            tap_edge(1'b0, 1'b0, ignored);
+            tap_edge(1'b0, 1'b0, ignored);
+            capture_core_cycles = tck_rise_core_cycles;
+            tap_edge(1'b1, 1'b0, done_bit);
+            tap_edge(1'b1, 1'b0, ignored);
+            if (done_bit === 1'b1)
+                break;
+            tap_edge(1'b0, 1'b0, ignored);
+            if (capture_core_cycles - started > BIST_LIMIT_CYCLES)
+                fail($sformatf("MBIST not done after %0d core cycles", capture_core_cycles - started));
+        end
+        cycles = capture_core_cycles - started;
+
+        // Update-DR to Select-DR, Select-IR, Capture-IR and Shift-IR
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        for (int i = 0; i < IR_LENGTH; i++)
+            tap_edge(i == IR_LENGTH - 1, OP_MBIST_RUN[i], captured[i]);
+        tap_edge(1'b1, 1'b0, ignored);
+        tap_edge(1'b0, 1'b0, ignored);
+        reloaded = tck_fall_core_cycles;
+        if (captured !== IR_CAPTURE)
+            fail($sformatf("IR capture %b, expected %b", captured, IR_CAPTURE));
     endtask
 
     // Macros 0 to 7 are the 512x32 buffers and macro 8 the 256x32 filter history.
@@ -838,6 +1018,7 @@ module arx_tb;
         logic [31:0] pattern;
         longint cycles;
         longint started;
+        logic [31:0] ring_status;
         int trigger;
         int half_bytes;
         int seg0_bytes;
@@ -949,12 +1130,26 @@ module arx_tb;
                     host_quiet = 1'b1;
                 end
             join_none
-            mbist_wait_done(started, 12_000, cycles);
-            adc_stop();
+
+            // Capture takes words again when done rises, before the TAP can read it, so the
+            // last word reaches the pins two adc_clk periods before 10,700 cycles.
+            adc_quiet_cycle = started + BIST_QUIET_CYCLES - longint'($ceil(2.0 * adc_period / core_period));
+            fork
+                begin
+                    wait (core_cycles >= adc_quiet_cycle);
+                    adc_stop();
+                end
+            join_none
+            mbist_wait_done(started, BIST_LIMIT_CYCLES, cycles);
             reset_end = $realtime;
+            check_bist_cycles("run in traffic", cycles);
             mbist_read(status);
             check_mbist(status, '0, 0, 0, 1'b0, 1'b0);
-            note($sformatf("MBIST in traffic done after %0d core cycles", cycles));
+
+            // the run cleared the status, and words in its memory clear were not counted
+            read_status(ring_status);
+            if (ring_status !== '0)
+                fail($sformatf("status %h after a BIST run in traffic, expected zero", ring_status));
         end
 
         seg0_bytes = host_index;
@@ -1552,8 +1747,14 @@ module arx_tb;
 
     task automatic run_mbist(input bit with_fault);
         logic [STATUS_LENGTH-1:0] status;
+        logic [255:0] readback;
+        logic [255:0] frame;
         longint cycles;
         longint first_update;
+        longint released;
+        longint frame_offset;
+        longint least;
+        longint most;
         int fault_address;
         int buffer_fault_address;
         string port_name;
@@ -1568,11 +1769,10 @@ module arx_tb;
 
         if (!with_fault) begin
             mbist_start(first_update);
-            mbist_wait_done(first_update, 12_000, cycles);
+            mbist_wait_done(first_update, BIST_LIMIT_CYCLES, cycles);
             mbist_read(status);
             check_mbist(status, '0, 0, 0, 1'b0, 1'b0);
-            if (cycles > 10_400 + poll_cycles())
-                fail($sformatf("MBIST done after %0d core cycles, more than 10400 and one poll", cycles));
+            check_bist_cycles("single run", cycles);
             $display("FIGURE bist_cycles %0d", cycles);
         end else begin
             if (!$value$plusargs("sram_fault_tp256x32=%d", fault_address)
@@ -1585,22 +1785,42 @@ module arx_tb;
             if ($value$plusargs("sram_fault_port_tp256x32=%s", port_name))
                 filter_port = (port_name == "b");
 
-            // A TAP reset and a second MBIST_RUN during the run must not restart it. A ring
-            // frame that sets soft_reset is shifted meanwhile and ends in the memory clear
-            // after the run.
+            // A TAP reset and a second MBIST_RUN during the run must not stop or restart it.
+            // A ring frame that sets soft_reset is shifted meanwhile and ends in the memory
+            // clear after the March, so done must wait for soft_reset to be cleared.
             mbist_start(first_update);
-            clear_frame_hold = 1'b1;
+            clear_frame_release_cycle = first_update + 10_450;
             fork
                 soft_reset_in_clear();
             join_none
             #(3000.0 * core_period);
             tap_reset();
             ir_load(OP_MBIST_RUN);
-            mbist_wait_done(first_update, 12_000, cycles);
-            clear_frame_hold = 1'b0;
-            if (cycles > 10_400 + poll_cycles())
-                fail($sformatf("MBIST done after %0d core cycles, restarted by the second MBIST_RUN",
-                               cycles));
+            mbist_poll_steady(1'b0, first_update + BIST_LIMIT_CYCLES, "soft_reset set in the memory clear");
+
+            // The clear fills the 512 cycles before done, which rises at least 10,765 cycles
+            // after Update-IR, and the core copies a frame within 16 cycles of its end.
+            wait (clear_frame_end_cycles > 0);
+            frame_offset = clear_frame_end_cycles - first_update;
+            note($sformatf("soft_reset frame ended %0d core cycles after MBIST_RUN", frame_offset));
+            if (frame_offset < BIST_START_CYCLES + BIST_DONE_CYCLES - 512
+                || frame_offset + 16 >= BIST_START_CYCLES + BIST_DONE_CYCLES)
+                fail($sformatf("the soft_reset frame ended %0d core cycles after MBIST_RUN, outside the memory clear",
+                               frame_offset));
+
+            // clearing soft_reset lets a whole clear run, and done rises at its end
+            frame = config_frame;
+            frame[0] = 1'b1;
+            ring_frame(config_frame, readback);
+            check_config(readback, frame);
+            released = ring_frame_end_cycles;
+            mbist_wait_done(released, BIST_LIMIT_CYCLES, cycles);
+            least = 512;
+            most = 16 + (BIST_DONE_CYCLES - BIST_MARCH_CYCLES) + tck_sync_cycles() + poll_cycles();
+            note($sformatf("done read %0d core cycles after the frame that cleared soft_reset", cycles));
+            if (cycles < least || cycles > most)
+                fail($sformatf("done read %0d core cycles after soft_reset was cleared, outside %0d to %0d",
+                               cycles, least, most));
             mbist_read(status);
             check_mbist(status, 11'h1FF, buffer_fault_address, fault_address, buffer_port, filter_port);
             note($sformatf("macros 0 to 7 fail on port %s at address %0d, macro 8 on port %s at %0d",
@@ -1612,15 +1832,16 @@ module arx_tb;
             ir_load(OP_MBIST_STATUS);
             mbist_read(status);
             check_mbist(status, 11'h1FF, buffer_fault_address, fault_address, buffer_port, filter_port);
+
+            // rst_n in the middle of a run that has already found the filter fault
+            run_rst_mbist(5_000, 1'b1, 1'b1);
         end
     endtask
 
     // Soft reset during the memory clear. The frame stops ring_clk before its last edge
-    // until the run is seen done, which the interface allows, so that it ends about a
-    // microsecond into the 4.5 us clear.
-    bit  clear_frame_hold = 1'b0;
-    real clear_frame_end = 0.0;
-    real clear_done_time = 0.0;
+    // until clear_frame_release_cycle, which the interface allows, so that its end falls
+    // in the clear.
+    longint clear_frame_end_cycles = 0;
 
     task automatic soft_reset_in_clear();
         logic [255:0] frame;
@@ -1641,34 +1862,21 @@ module arx_tb;
         end
         ring_run = 1'b0;
         ring_din = frame[255];
-        wait (!clear_frame_hold);
-        clear_done_time = $realtime;
+        wait (core_cycles >= clear_frame_release_cycle);
         ring_run = 1'b1;
         @(posedge ring_clk);
         #20;
         ring_en = 1'b0;
         ring_din = 1'b0;
         @(posedge ring_clk);
-        clear_frame_end = $realtime;
+        clear_frame_end_cycles = core_cycles;
     endtask
 
-    // After the clear was cut short, the datapath must still come up once soft_reset is
-    // cleared: words with tag 5 outside an instant are then dropped and counted.
+    // Once soft_reset is cleared the datapath must come up: words with tag 5 outside an
+    // instant are then dropped and counted.
     task automatic check_restart_after_clear();
-        logic [255:0] readback;
-        logic [255:0] frame;
         logic [31:0] status;
         int words;
-
-        wait (clear_frame_end > 0.0);
-        note($sformatf("soft_reset frame ended %0.0f ns after the run was seen done",
-                       clear_frame_end - clear_done_time));
-        if (clear_frame_end - clear_done_time > 3000.0)
-            fail("the soft_reset frame ended after the memory clear");
-        frame = config_frame;
-        frame[0] = 1'b1;
-        ring_frame(config_frame, readback);
-        check_config(readback, frame);
 
         #8000;
         words = 21;
@@ -1684,6 +1892,280 @@ module arx_tb;
             fail($sformatf("drop_count %0d after a soft reset in the memory clear, expected %0d",
                            status[27:16], words));
         note($sformatf("datapath up after a soft reset in the memory clear, %0d words counted", words));
+    endtask
+
+    // A case that follows another in the same run starts with the host counts at zero
+    task automatic host_clear_counts();
+        host_monitor_on = 1'b0;
+        host_free = 1'b0;
+        host_quiet = 1'b0;
+        symbol_records = '{0, 0};
+        segment_delay_records = '{0, 0};
+        rate_records = 0;
+        delay_records = 0;
+        delay_changes = 0;
+        clamped_records = 0;
+        dropped_records = 0;
+    endtask
+
+    // Words with tag 5 arrive outside an instant, so capture drops and counts each one
+    // that it takes, and none while the datapath is held or in its memory clear.
+    task automatic send_counted_words(input int words);
+        adc_words[0].delete();
+        for (int i = 0; i < words; i++)
+            adc_words[0].push_back({4'd5, 16'($urandom())});
+        adc_send(0, words);
+    endtask
+
+    task automatic check_counted_words(input string label, input int words);
+        logic [31:0] status;
+
+        adc_wait_sent();
+        adc_stop();
+        #2000;
+        read_status(status);
+        if (status !== {4'd0, 12'(words), 16'd0})
+            fail($sformatf("%s: status %h, expected drop_count %0d and nothing else", label, status,
+                           words));
+        note($sformatf("%s: %0d words with tag 5 counted", label, words));
+    endtask
+
+    // MBIST_RUN in the clear after rst_n, again at once when done is read, then twice
+    // more, in the March and in the clear of that run
+    task automatic run_mbist_reload();
+        logic [STATUS_LENGTH-1:0] status;
+        logic [SCAN_MAX-1:0] data_out;
+        longint first_update;
+        longint second_update;
+        longint ignored_update;
+        longint cycles;
+        longint offset;
+        int words;
+
+        host_clear_counts();
+        read_case("reset");
+        power_up();
+
+        // the clear after rst_n takes 512 cycles, and a run loaded in it starts at once
+        mbist_start(first_update);
+        note($sformatf("MBIST_RUN %0d core cycles after rst_n rose", first_update - rst_rise_core_cycles));
+        if (first_update - rst_rise_core_cycles >= 512)
+            fail("MBIST_RUN came after the memory clear that follows rst_n");
+        configure_done = 1'b0;
+        fork
+            begin
+                configure();
+                configure_done = 1'b1;
+            end
+        join_none
+        mbist_wait_done_reload(first_update, cycles, second_update);
+        check_bist_cycles("run loaded in the clear after rst_n", cycles);
+        note($sformatf("MBIST_RUN again %0d core cycles after the capture that read done",
+                       second_update - first_update - cycles));
+
+        // done falls with the new run
+        ir_load(OP_MBIST_STATUS);
+        dr_scan(1, '0, data_out);
+        if (data_out[0] !== 1'b0)
+            fail($sformatf("done reads 1 %0d core cycles after the MBIST_RUN that followed done",
+                           capture_core_cycles - second_update));
+
+        // The clear of a run lies between about 10,253 and 10,765 cycles after Update-IR.
+        wait (core_cycles >= second_update + 3_000);
+        mbist_start(ignored_update);
+        note($sformatf("MBIST_RUN %0d core cycles into the run", ignored_update - second_update));
+        wait (core_cycles >= second_update + 10_500 - longint'($ceil(10.0 * tck_period / core_period)));
+        mbist_start(ignored_update);
+        offset = ignored_update - second_update;
+        note($sformatf("MBIST_RUN %0d core cycles into the run, in its memory clear", offset));
+        if (offset < 10_350 || offset > 10_650)
+            fail($sformatf("MBIST_RUN %0d core cycles into the run, not in its memory clear", offset));
+        mbist_wait_done(second_update, BIST_LIMIT_CYCLES, cycles);
+        check_bist_cycles("run loaded at once after done, with MBIST_RUN in its March and in its clear",
+                          cycles);
+
+        // capture is open once done reads 1, and neither ignored request starts a run later
+        words = 21;
+        send_counted_words(words);
+        mbist_poll_steady(1'b1, capture_core_cycles + 1_000, "after the run with two ignored MBIST_RUN");
+        mbist_read(status);
+        check_mbist(status, '0, 0, 0, 1'b0, 1'b0);
+        wait (configure_done);
+        check_counted_words("words sent once done was read", words);
+
+        host_begin_segment(1);
+        adc_send(1, case_value["words1"]);
+        adc_wait_sent();
+        adc_stop();
+        host_wait_segment(1);
+    endtask
+
+    // rst_n while MBIST_RUN is still the instruction, with no Capture-IR since. rst_n stops a
+    // run and clears the status, and neither the request that the TAP still holds nor one
+    // loaded while rst_n is low starts a run. A run needs a new MBIST_RUN after the release.
+    task automatic run_rst_mbist(input longint into_run, input bit load_in_reset, input bit faults);
+        logic [STATUS_LENGTH-1:0] status;
+        longint started;
+        longint released;
+        longint cycles;
+        longint reload;
+        int words;
+
+        host_clear_counts();
+        read_case("reset");
+        power_up();
+        configure();
+        mbist_start(started);
+        wait (core_cycles >= started + into_run);
+        rst_n = 1'b0;
+        #1000;
+        if (load_in_reset)
+            mbist_start(reload);
+        rst_n = 1'b1;
+        released = core_cycles;
+        if (load_in_reset)
+            note($sformatf("rst_n pulsed %0d core cycles into the run, MBIST_RUN loaded while it was low",
+                           released - started));
+        else
+            note($sformatf("rst_n pulsed %0d core cycles into the run", released - started));
+
+        // A run would hold the datapath for 10,763 cycles and ignore these words.
+        configure();
+        words = 21;
+        send_counted_words(words);
+        check_counted_words("words after rst_n", words);
+
+        // a run started by the request, or one not stopped by rst_n, would be done by now
+        wait (core_cycles >= released + BIST_READ_CYCLES);
+        ir_load(OP_MBIST_STATUS);
+        mbist_read(status);
+        if (status !== '0)
+            fail($sformatf("MBIST status %h %0d core cycles after rst_n rose, expected zero", status,
+                           capture_core_cycles - released));
+        note($sformatf("MBIST status zero %0d core cycles after rst_n rose", capture_core_cycles - released));
+
+        if (!faults) begin
+            host_begin_segment(1);
+            adc_send(1, case_value["words1"]);
+            adc_wait_sent();
+            adc_stop();
+            host_wait_segment(1);
+
+            mbist_start(started);
+            mbist_wait_done(started, BIST_LIMIT_CYCLES, cycles);
+            check_bist_cycles("run loaded after rst_n", cycles);
+            mbist_read(status);
+            check_mbist(status, '0, 0, 0, 1'b0, 1'b0);
+        end
+    endtask
+
+    // Records must keep coming while whole instants do. Strobes are at most 5.33 samples
+    // apart, 21 us at the nominal rate, so 64 us leaves three times that.
+    task automatic check_free_stream(input string label, input bit timed);
+        real stream_end;
+        real gap_limit;
+
+        stream_end = $realtime;
+        gap_limit = 64_000.0;
+        #40_000;
+        note($sformatf("%s: %0d symbol and %0d delay records, longest gap %0.1f us", label,
+                       free_symbol_records, free_delay_records, free_longest_gap / 1000.0));
+        if (free_symbol_records == 0)
+            fail($sformatf("%s: no host record", label));
+        if (timed && (free_longest_gap > gap_limit || stream_end - free_last_start > gap_limit))
+            fail($sformatf("%s: host records stalled, longest gap %0.1f us, last record %0.1f us before the words ended",
+                           label, free_longest_gap / 1000.0, (stream_end - free_last_start) / 1000.0));
+    endtask
+
+    // adc_tag[3] held low. Each instant then breaks into two of eight words, which the core
+    // cannot take at the full input rate, so words are lost at the capture FIFO and the host
+    // stream is not known. The record form, the counts, the ring and the TAP are checked,
+    // and then that whole instants are all taken again.
+    task automatic run_tag_stuck();
+        logic [255:0] readback;
+        logic [255:0] soft_frame;
+        logic [31:0] status;
+        logic [11:0] stuck_drops;
+        int words;
+        int nonzero_tags;
+        int least_words;
+        int most_words;
+
+        host_clear_counts();
+        adc_tag3_low = 1'b1;
+        read_case("workload");
+        words = 8 * 1024;
+        power_up();
+        configure();
+        watchdog = $realtime + 4_000_000.0;
+
+        host_free_begin();
+        adc_nonzero_tags = 0;
+        adc_send(0, words);
+        adc_wait_sent();
+        adc_stop();
+        nonzero_tags = adc_nonzero_tags;
+        check_free_stream($sformatf("%0d words with adc_tag[3] low", words), 1'b0);
+        read_status(status);
+        stuck_drops = status[27:16];
+        note($sformatf("drop_count %0d, %0d words sent with a tag other than 0", stuck_drops, nonzero_tags));
+        if (stuck_drops > nonzero_tags)
+            fail($sformatf("drop_count %0d, but only %0d words had a tag other than 0", stuck_drops,
+                           nonzero_tags));
+        if (stuck_drops == 12'hFFF)
+            fail("drop_count saturated with adc_tag[3] low, so the recovery cannot be seen");
+        ir_load(OP_IDCODE);
+        check_idcode_then("IDCODE with adc_tag[3] low");
+
+        // Whole instants from the next tag 0 on are all taken, so drop_count holds.
+        adc_tag3_low = 1'b0;
+        words = 4 * 1024;
+        host_free_window();
+        adc_send(0, words);
+        adc_wait_sent();
+        adc_stop();
+        check_free_stream($sformatf("%0d whole instants after adc_tag[3] low", words / 16), 1'b1);
+        read_status(status);
+        if (status[27:16] !== stuck_drops)
+            fail($sformatf("drop_count %0d after whole instants, %0d before them", status[27:16], stuck_drops));
+
+        // Tag 8 reads as tag 0, so every word that reaches the tag checker starts an instant
+        // and none is dropped. The FIFO overflows all the same, and drop_count must stay zero.
+        adc_tag3_low = 1'b1;
+        host_free = 1'b0;
+        soft_frame = config_frame;
+        soft_frame[0] = 1'b1;
+        ring_frame(soft_frame, readback);
+        check_config(readback, config_frame);
+        ring_frame(config_frame, readback);
+        check_config(readback, soft_frame);
+        #8000;
+        words = 12 * 1024;
+        adc_words[0].delete();
+        for (int i = 0; i < words; i++)
+            adc_words[0].push_back({4'd8, 16'($urandom())});
+        host_free_begin();
+        adc_send(0, words);
+        adc_wait_sent();
+        adc_stop();
+        check_free_stream($sformatf("%0d words with tag 8", words), 1'b0);
+        read_status(status);
+        if (status[27:16] !== 12'd0)
+            fail($sformatf("drop_count %0d after %0d words that all read as tag 0", status[27:16], words));
+
+        // Each word taken is one instant and four instants one sample. Processed strobes
+        // start at sample 74 and come 3.2 to 5.33 samples apart, which bounds the words
+        // taken, and fewer than were sent shows that the FIFO lost words.
+        least_words = 4 * (74 + int'($floor(3.2 * (free_symbol_records - 1))));
+        most_words = 4 * (80 + int'($ceil(5.34 * free_symbol_records)) + 1);
+        note($sformatf("%0d words read as tag 0: drop_count 0, %0d symbol records, so %0d to %0d words taken",
+                       words, free_symbol_records, least_words, most_words));
+        if (most_words >= words)
+            fail($sformatf("up to %0d of %0d words with tag 8 taken, so the capture FIFO may never have been full",
+                           most_words, words));
+        adc_tag3_low = 1'b0;
+        ir_load(OP_IDCODE);
+        check_idcode_then("IDCODE after words read as tag 0");
     endtask
 
     // watchdog
@@ -1751,14 +2233,28 @@ module arx_tb;
                     fail($sformatf("sweeps_dropped %0d, sweep_cycles %0d and drop_count %0d, expected %0d, 0 and %0d",
                                    status[31:28], status[15:0], status[27:16],
                                    case_value["sweeps_dropped0"], case_value["drop_count0"]));
+
+                // adc_tag[3] stuck low, from a new power-up
+                run_tag_stuck();
             end
             "reset_rst":   run_reset("rst");
             "reset_soft":  run_reset("soft");
             "reset_bist":  run_reset("bist");
             "reset_trst":  run_reset_trst();
-            "jtag":        run_jtag();
+            // The bench is held to twelve runs, so trst_n in traffic follows the TAP run,
+            // and rst_n after a run with MBIST_RUN held follows the reload case.
+            "jtag": begin
+                run_jtag();
+                run_reset_trst();
+            end
             "mbist":       run_mbist(1'b0);
             "mbist_fault": run_mbist(1'b1);
+            "mbist_reload": begin
+                run_mbist_reload();
+                run_rst_mbist(12_500, 1'b0, 1'b0);
+            end
+            "rst_mbist":   run_rst_mbist(12_500, 1'b0, 1'b0);
+            "tag_stuck":   run_tag_stuck();
             default:       fail({"unknown test ", test_name});
         endcase
 
