@@ -171,10 +171,12 @@ Findings
        the word that finds it full is not specified.
      - moderate
      - Specified in the interface specification: a word that finds the FIFO full is
-       lost and not counted, and the host stream then depends on arrival times. The
-       stuck-tag case for the bench is not written yet.
-     - Not built yet.
-     - Open: specified, not tested.
+       lost and not counted, and the host stream then depends on arrival times.
+     - Bench run tag_error, its tag_stuck part: adc_tag[3] held low over 8,192 words,
+       then tag 8 read as tag 0 over 12,288 words.
+     - Closed: the records keep their specified form, drop_count reads 1,595 of the
+       7,168 words with a non-zero tag, and the next whole instant is taken (bench on
+       the RTL of run 11).
    * - 16
      - tdo changes on the falling edge of tck, and a 50 ns output budget at 10 MHz
        leaves nothing before the next device's rising-edge sample, so two chips in one
@@ -205,9 +207,11 @@ Findings
      - arx_mbist sets done at the end of the clear that follows a run (about 10,760
        cycles, inside 12,000) and ignores a start from the run's first cycle until
        then, so an MBIST_RUN loaded during the run or the clear is lost.
-     - Bench cases mbist, mbist_reload (MBIST_RUN loaded again on done, and once in
-       mid-run).
-     - RTL changed; bench result in the table of run 11.
+     - Bench runs mbist, mbist_reload (MBIST_RUN loaded again on done, once in
+       mid-run and once in the clear), mbist_fault and reset_bist.
+     - Closed on the RTL: done reads 10,836 cycles after Update-IR in every run, a
+       load on done starts a second passing run, and loads during the run and the
+       clear are ignored. The same bench fails on the RTL of run 10.
    * - 19
      - A square 64-lead QFN has 16 leads a side numbered counter-clockwise seen from
        above; the pad ring has 24, 10, 15 and 13 pads a side numbered clockwise, so the
@@ -331,8 +335,10 @@ Findings
      - The request synchronizer is no longer reset by rst_n, and the edge detector
        after it leaves reset with the level marked as seen, so rst_n cancels a request
        still held in the TAP and only a new Update-IR of MBIST_RUN starts a run.
-     - Bench case mbist_reload (its rst_n step), board bench (RTL).
-     - RTL changed; bench result in the table of run 11.
+     - Bench runs mbist_reload (rst_n after a run with MBIST_RUN still held) and
+       mbist_fault (rst_n in mid-run, MBIST_RUN loaded while rst_n is low).
+     - Closed on the RTL: no run follows the release of rst_n, and the status reads
+       zero. The same bench fails on the RTL of run 10.
 
 RTL freeze
 ==========

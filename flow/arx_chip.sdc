@@ -140,12 +140,13 @@ if {$test_mode} {
     set_output_delay {*}$outside -max 30.0 $ring_outputs
     set_output_delay {*}$outside -min 0.0 $ring_outputs
 } else {
-    # Between two chips on the ring, ring_dout changes no earlier than 2 ns after ring_clk
-    # at the driving chip's pad, and the next chip's ring_clk may arrive up to 1 ns later
-    # than the driver's, so ring_din and ring_en can change 1 ns after the edge.
+    # ring_dout changes no earlier than 2 ns after ring_clk at the pad, while ring_din and
+    # ring_en are held with no hold time at the pad, so two chips on the ring have 2 ns
+    # for the skew of ring_clk between them. The specification's ring budget leaves the
+    # inputs' minimum at 0.
     set outside [list -clock ring_clk]
     set_input_delay {*}$outside -max 50.0 $ring_inputs
-    set_input_delay {*}$outside -min 1.0 $ring_inputs
+    set_input_delay {*}$outside -min 0.0 $ring_inputs
     set_output_delay {*}$outside -max 40.0 $ring_outputs
     set_output_delay {*}$outside -min -2.0 $ring_outputs
 }

@@ -125,8 +125,11 @@ proc test_output_budgets {on} {
         }
         unset_output_delay -clock core_clk -max $host
         unset_output_delay -clock core_clk -max $ring
-        set_case_analysis 0 [get_ports test_mode]
-        set_case_analysis 0 [get_ports scan_en]
+        # unset_path_exceptions also drops the constraints' own exceptions that end on
+        # these pins (run 11: the tck budgets to the host pads, the scan inputs' false
+        # paths), so the constraints are read again, with the mode held by case analysis.
+        read_sdc $::env(SDC_FILE)
+        set_propagated_clock [all_clocks]
     }
 }
 

@@ -24,14 +24,14 @@ the kit's pad models. The SRAMs are the behavioural models of tb/models.
 Netlists
 ========
 
-The runs below were made on run 10's final netlists, from the tree at commit
-``f6c66e3``. The figures are the same as on run 8's netlists, which an earlier record
-of this file gave.
+The runs below were made on run 11's final netlists, from the tree at commit
+``ff3df57``. Run 11's RTL sets done only after the memory clear that follows a run
+(review case 18), so done comes about 520 cycles later than on run 10's netlists.
 
 ========= ================================ ================= ===================
 Level     Netlist                          sha256 (first 16) Written
 ========= ================================ ================= ===================
-arx_chip  run 10, arx_chip/8_final.v       8ef58dd5968c4663  2026-12-23 06:53
+arx_chip  run 11, arx_chip/8_final.v       fd5d664f91dcf478  2026-12-23 12:02
 arx_xcorr run 10, arx_xcorr/8_final.v      167fc66c65d6379b  2026-12-23 06:06
 ========= ================================ ================= ===================
 
@@ -41,13 +41,13 @@ Clean run
 =========================================================== ===========
 Measure                                                     Core cycles
 =========================================================== ===========
-Update-IR of MBIST_RUN to the first capture that reads done 10,275
-Update-IR to the last capture that read not done            10,218
-Done at the latest, by the interface specification          10,400
+Update-IR of MBIST_RUN to the first capture that reads done 10,793
+Update-IR to the last capture that read not done            10,735
+Done at the latest, by the interface specification          10,900
 Limit                                                       12,000
 =========================================================== ===========
 
-The 10,275 cycles include the two-flop synchronizer that brings done to tck and up to
+The 10,793 cycles include the two-flop synchronizer that brings done to tck and up to
 one poll interval. Every macro passed, with port and address fields at zero, and the
 fail bit low:
 
@@ -82,14 +82,16 @@ filter_b 8     RM_IHPSG13_2P_256x32   77        B       fail, B, 77     pass
 snr      10    RM_IHPSG13_1P_64x64    45        A       fail, A, 45     pass
 ======== ===== ====================== ========= ======= =============== =================
 
-Every fault run also read done after 10,275 cycles with the fail bit high. The RTL gives
-the same figures in all six runs.
+Every fault run also read done after 10,793 cycles with the fail bit high. On run 10's
+netlists, before the change of case 18, all six runs read done after 10,275 cycles with
+the same pass and fail fields.
 
 Runs that must fail
 ===================
 
 ``make bist-record-bad`` runs three cases that must each fail on their own check, with
-a time-out not counted. The final netlists gave:
+a time-out not counted. Run 8's final netlists gave the lines below. They were not
+repeated on run 10's or run 11's.
 
 .. code-block:: text
 
@@ -104,8 +106,8 @@ Run times
 On run 8's final netlists one run took 210 to 325 s of wall time for about 115 us of
 simulated time, and the six runs and the three that must fail took 21.4 minutes, two at
 a time. On run 10's a run took 228 to 261 s, three at a time, while sign-off shared the
-machine; the runs that must fail were not repeated on them. On the RTL a run
-takes 3 to 4 s.
+machine; the runs that must fail were not repeated on them. On run 11's a run took 183
+to 223 s, two at a time, beside sign-off. On the RTL a run takes 3 to 4 s.
 
 Timing
 ======
@@ -118,19 +120,16 @@ slack check and on ``make macro-slack``, which time the macro pins with the kit'
 Liberty views ``RM_IHPSG13_*_c2_bm_bist_slow_1p08V_125C`` for setup and
 ``_fast_1p32V_m55C`` for hold (revision 1.0.0).
 
-On run 10 these do not hold for BIST either. The macro-slack check reports 39 of 201
-pin groups under the 0.4 ns margin at the slow corner, and negative setup slack on the
-BIST address inputs of the buffer macros, where synthesis merged the eight wrappers'
-address registers into one:
+On run 11 every BIST pin group of all 11 macros holds the 0.4 ns margin at the slow
+corner, since each wrapper now keeps its own BIST address and data registers beside its
+pins. Two functional groups stay under it:
 
 .. code-block:: text
 
-   11 macros, 201 pin groups, 39 below 0.40 ns, worst -0.492 ns at u_bufbank.g_macro[0].u_ram.u_macro/B_BIST_ADDR[6]
+   11 macros, 201 pin groups, 2 below 0.40 ns, worst 0.297 ns at u_bufbank.g_macro[4].u_ram.u_macro/A_WEN
 
-So the 115 MHz BIST of the buffer macros is not shown at the slow corner on run 10.
-Run 8's negative slack at the port A BIST enables (-0.479 ns at A_BIST_WEN of buffer
-macro 0) is gone, since each macro now has its own enable registers, though some
-enable pins of buffer macros 0 and 1 stay under the margin (0.14 to 0.39 ns). The
+Run 10 had 39 groups under the margin, the worst -0.492 ns at B_BIST_ADDR[6] of buffer
+macro 0, where synthesis had merged the eight wrappers' address registers into one. The
 A_BIST_EN and B_BIST_EN pins have no check in the kit's views and are reported untimed.
 
 Not checked

@@ -7,7 +7,7 @@ placement of arx_xcorr, its views, then the same for arx_chip) at the slow corne
 mode, with scan flops, 5% OCV derates, 0.25 ns setup uncertainty and ideal clocks. WNS
 and TNS are setup figures from the placement reports, hold is the worst hold slack on
 ideal clocks, overflow is the global-route estimate on the placed cells, and
-utilization is cells, macros and the partition over the core. Runs 7 to 10 went on to
+utilization is cells, macros and the partition over the core. Runs 7 to 11 went on to
 the final stage (``make final-chip``), and their figures are those of the sign-off
 command (slack check, func mode, setup at the slow corner and hold at the fast one;
 DRC is the kit's deck on the GDS). Records of the runs that decided something follow
@@ -193,6 +193,17 @@ the table.
      - 0
      - 2,328.48, 53.0% placed
      - `6 <06-closure-run10.rst>`_
+   * - 11
+     - arx_chip
+     - 6
+     - final
+     - -0.352
+     - -1.16
+     - +0.064
+     - 0
+     - 0
+     - 2,328.48, 53.5% placed
+     - `7 <07-closure-run11.rst>`_
 
 Cell counts at synthesis (logic cells, buffers and ties aside):
 
