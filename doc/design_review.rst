@@ -194,11 +194,12 @@ Findings
      - moderate
      - Specified in the interface specification and the integration notes: ring_dout
        changes no earlier than 2 ns after ring_clk rises at the pad, and ring_din and
-       ring_en may change from 1 ns after it, which leaves 1 ns for the board's
-       ring_clk skew between neighbours. flow/arx_chip.sdc holds both (output delay
-       -2.0 min, input delay 1.0 min).
+       ring_en need no hold time, which leaves 2 ns for the board's ring_clk skew
+       between neighbours. flow/arx_chip.sdc holds both (output delay -2.0 min, input
+       delay 0 min, the least that the specification's ring budget allows).
      - Sign-off hold at every corner, func mode.
-     - Constrained from run 11; result in the table of run 11.
+     - Open: run 11 was built with a 1 ns input minimum, which sign-off's sdc check
+       rejects; the 0 ns constraints pass --early and are not yet in a layout.
    * - 18
      - Done is set when the March ends, and the memory clear runs about 500 cycles
        longer. A tester that loads MBIST_RUN again as soon as it reads done starts a

@@ -262,10 +262,10 @@ the status that the core took at this frame's end.
 ring_en and ring_din are held to 50 ns after the rising edge of ring_clk, and ring_dout
 changes no later than 40 ns after it, so a chip-to-chip link has 60 ns at 10 MHz for the
 trace and the next chip's setup. For hold, ring_dout changes no earlier than 2 ns after
-the rising edge at the chip's ring_clk pad, and ring_din and ring_en may change from 1 ns
-after it. The difference is the board's allowance for ring_clk skew: the next chip's
-ring_clk may arrive up to 1 ns later than its neighbour's. Both figures are timed at
-every corner.
+the rising edge at the chip's ring_clk pad, and ring_din and ring_en need no hold time
+after it. The 2 ns are the board's allowance for ring_clk skew: the next chip's ring_clk
+may arrive up to 2 ns later than its neighbour's. Both figures are in the constraints;
+run 11's layout was built with a 1 ns input minimum, and the 0 ns was not timed on it.
 
 Port budgets
 ============
@@ -282,7 +282,7 @@ adc_valid, adc_tag[3:0], adc_data[15:0]     func      adc_clk rise input 4 min, 
                                                                    max
 host_valid, host_sync, host_data[7:0]       func      host_clk     output 0 min, 30  change on the core edge
                                                       rise         max               where host_clk falls
-ring_en, ring_din                           func      ring_clk     input 1 min, 50
+ring_en, ring_din                           func      ring_clk     input 0 min, 50
                                                       rise         max
 ring_dout                                   func      ring_clk     output 2 min, 40
                                                       rise         max

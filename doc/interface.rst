@@ -21,7 +21,7 @@ Host       host_clk                     out   east    core_clk / 8, forwarded
 Host       host_valid, host_sync,       out   east    30 ns max after host_clk, changes on its
            host_data[7:0]                             falling edge
 Ring       ring_clk                     in    south   up to 10 MHz, asynchronous
-Ring       ring_en, ring_din            in    south   1 ns min, 50 ns max after ring_clk rises
+Ring       ring_en, ring_din            in    south   0 ns min, 50 ns max after ring_clk rises
 Ring       ring_dout                    out   south   2 ns min, 40 ns max after ring_clk rises
 TAP        tck                          in    south   up to 10 MHz, asynchronous
 TAP        tms, tdi                     in    south   50 ns max after tck rises
