@@ -133,4 +133,6 @@ tree now reaches the ring's boundary cell and the chain ends later (3.7 ns of in
 through the ring clock mux), and the ECO's round could only resize. Ending each chain on
 a register beside its output pad, and a shorter path from the core_clk tree to the ring
 clock mux, are the causes to work on. make bist-record on run 11's netlists:
-`bist-record <bist-record.rst>`_. Not run on run 11: make handoff.
+`bist-record <bist-record.rst>`_. The routed top is drawn in arx_chip_final.png
+(``make pictures``). Not run on run 11: make handoff, and the board bench on the final
+netlist.

@@ -13,7 +13,7 @@ clock trees, routing and a filled GDS with its seal ring on both levels, and thr
 the sign-off command on each. The partition arx_xcorr is signed off; the top arx_chip
 is not.
 
-![Routed arx_chip, run 10](runs/arx_chip_small.png)
+![Routed arx_chip, run 11](runs/arx_chip_small.png)
 
 ## Targets and results
 
