@@ -81,7 +81,9 @@ stitched netlist, each with its run that must fail. Its last line counts the ste
 passed and failed. From a clean clone of commit `0ed4c20` it printed `ci: 19 passed, 0
 failed` after 18 minutes with an empty HOME, while other runs shared the machine. A
 clean clone of `ff3df57` failed two steps (early-chip on the ring inputs' minimum delay,
-check-routed on the chain tracer), both fixed in the following commit.
+check-routed on the chain tracer), both fixed in the following commit, and a clean clone
+of `0f7129a` (later commits change only documents and pictures) printed `ci: 19 passed,
+0 failed` after 35 minutes with an empty HOME.
 
     make signoff
 
