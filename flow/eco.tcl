@@ -22,6 +22,7 @@ set ::flow_mode_by_case 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
+source flow/repair.tcl
 set_thread_count $::env(NUM_THREADS)
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
@@ -146,6 +147,146 @@ proc test_output_slack {} {
     return $slack
 }
 
+# Test-mode output paths
+# The worst path to each test output that misses its budget is cleared of the loads
+# beside it and of long unbuffered wires. Run 11 left -0.605 ns at host_data[3]: its
+# chain end drove three functional loads and the test multiplexer, 188 fF in all
+# (0.78 ns clock to output), and the ring's boundary multiplexer drove 1,100 um of wire
+# to ring_dout at 0.8 ns of slew; repair_timing only resized on these paths. On each
+# driver of such a path, other than a pad or a macro, the loads off the path move behind
+# a buf_2 beside the driver, and a load on the path more than 200 um away gets a buf_16
+# beside the driver unless that is a buf_8 or buf_16 already. The buffers are held
+# against removal while repair runs in each mode.
+set test_buffers {}
+proc isolate_test_paths {} {
+    global test_outputs test_buffers setup_margin
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set inserted 0
+    test_output_budgets 1
+    set work {}
+    set seen [dict create]
+    foreach port $test_outputs {
+        foreach path_end [find_timing_paths -to $port -path_delay max -scenes slow -group_path_count 1] {
+            if {[$path_end slack] >= $setup_margin * 1e-9} continue
+            # The path's pins run from the endpoint back to the clock source. Its data
+            # part starts after the launching register's clock pin.
+            set pins [lreverse [[$path_end path] pins]]
+            set first 0
+            for {set index 0} {$index < [llength $pins]} {incr index} {
+                set pin [lindex $pins $index]
+                if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "CLK"} {
+                    set first [expr {$index + 1}]
+                }
+            }
+            for {set index $first} {$index + 1 < [llength $pins]} {incr index} {
+                set pin [lindex $pins $index]
+                set next [lindex $pins [expr {$index + 1}]]
+                if {[$pin is_top_level_port] || [$next is_top_level_port] || ![$pin is_driver]} continue
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                set next_inst [sta::sta_to_db_inst [get_cells -of_objects $next]]
+                if {[[$inst getMaster] isBlock] || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+                if {[string match sg13g2_IOPad* [[$next_inst getMaster] getName]]} continue
+                if {[dict exists $seen [get_full_name $pin]]} continue
+                dict set seen [get_full_name $pin] 1
+                lappend work [list [get_full_name $pin] [get_full_name $next] $inst $next_inst]
+            }
+        }
+    }
+    test_output_budgets 0
+    foreach item $work {
+        lassign $item driver_name next_name inst next_inst
+        set driver [get_pins $driver_name]
+        set location [$inst getLocation]
+        set x [expr {double([lindex $location 0]) / $dbu}]
+        set y [expr {double([lindex $location 1]) / $dbu}]
+        set off {}
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+            if {[get_full_name $load] ne $next_name} {
+                lappend off $load
+            }
+        }
+        if {[llength $off] > 0} {
+            set name eco_test_split_$inserted
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $off -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net
+            lappend test_buffers $name
+            puts "eco: [llength $off] loads off the test path moved behind $name at $driver_name"
+            incr inserted
+        }
+        set there [$next_inst getLocation]
+        set distance [expr {double(abs([lindex $location 0] - [lindex $there 0]) + abs([lindex $location 1] - [lindex $there 1])) / $dbu}]
+        if {$distance > 200.0 && [[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
+            set name eco_test_drive_$inserted
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $next_name] -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net
+            lappend test_buffers $name
+            puts "eco: [format %.0f $distance] um from $driver_name to $next_name driven by $name"
+            incr inserted
+        }
+    }
+    return $inserted
+}
+
+proc hold_test_buffers {on} {
+    global test_buffers
+    foreach name $test_buffers {
+        set cell [get_cells -quiet $name]
+        if {$cell eq ""} continue
+        if {$on} {
+            set_dont_touch $cell
+        } else {
+            unset_dont_touch $cell
+        }
+    }
+}
+
+# Delay chains
+# Setup repair at the tree and at global route leaves single-load buffers in series
+# (flow/repair.tcl): 258 in run 11's routed top, 45 of them on the detector's error sum,
+# which missed by -0.352 ns with 4.4 ns of them in its path. They are removed before the
+# repair rounds. Removing a buffer joins two routed nets, which the incremental global
+# router cannot take (GRT-0703), so the design is routed again globally and in detail
+# without them, and the rounds below start from that routing.
+set chains_removed 0
+set guide_file $level_dir/6_groute.guide
+set changed_nets 0
+set drc_report ""
+proc set_routing_rules {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+proc route_in_detail {name} {
+    global reports
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $reports/$name.rpt -droute_end_iter 64 -verbose 1
+    set rounds 0
+    while {[check_antennas] > 0 && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
+        detailed_route -output_drc $reports/$name.rpt -droute_end_iter 64 -verbose 1
+        incr rounds
+    }
+}
+if {[llength [delay_chain_buffers]] > 0} {
+    remove_fillers
+    set_routing_rules
+    set chains_removed [remove_delay_chains]
+    global_route -allow_congestion -congestion_report_file $reports/7_eco_chains_congestion.rpt
+    set guide_file $level_dir/7_eco_chains.guide
+    write_guides $guide_file
+    route_in_detail 7_eco_chains_drc
+    set drc_report $reports/7_eco_chains_drc.rpt
+    filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    set changed_nets [llength [[ord::get_db_block] getNets]]
+}
+
 extract_wiring 7_eco_before
 lassign [slack_figures] setup_before hold_before hold_slow_before
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded > $reports/7_eco_setup_before.rpt
@@ -188,10 +329,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $slow_clock_pins] clock pin groups over their slew thresholds at the slow corner"
 
-set changed_nets 0
 set needs_setup [expr {$setup_before < $setup_margin * 1e-9}]
 set needs_test [expr {$test_before < $setup_margin * 1e-9}]
 set needs_hold [expr {min($hold_before, $hold_slow_before) < $hold_margin * 1e-9}]
+set test_inserted 0
 if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0} {
     # Cells as routed
     set before [dict create]
@@ -200,13 +341,10 @@ if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0
     }
 
     remove_fillers
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
+    set_routing_rules
     # The global routes of the stage before stand in for the wiring while repair
     # rebuilds a net, since it takes a buffered net's tree from them.
-    read_guides $level_dir/6_groute.guide
+    read_guides $guide_file
     global_route -start_incremental
 
     set dbu [$block getDbUnitsPerMicron]
@@ -233,6 +371,13 @@ if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0
             -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
         incr index
     }
+
+    # Test-mode output paths first, so that repair in each mode sees their buffers
+    set test_inserted 0
+    if {$needs_test} {
+        set test_inserted [isolate_test_paths]
+    }
+    hold_test_buffers 1
 
     # Setup
     # No repair_design here. Its wire buffers on new nets are sized without parasitics
@@ -294,6 +439,7 @@ if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0
         if {$resized == 0} break
     }
     puts "eco: $upsized drivers upsized for slew and capacitance"
+    hold_test_buffers 0
 
     # Hold with the shift paths, then in test mode as at global route
     set scan_enable [get_ports scan_en]
@@ -333,7 +479,7 @@ if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0
             }
         }
     }
-    set changed_nets [dict size $touched]
+    set changed_nets [expr {$changed_nets + [dict size $touched]}]
     puts "eco: $changed_nets nets rerouted"
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
@@ -345,20 +491,8 @@ if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0
     # The incremental route leaves non-orthogonal wires that the detailed router refuses
     # (DRT-1010 on nets that repair touched), so every signal wire goes and the router
     # draws the design again from the guides.
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-    # Antennas on the rerouted nets
-    set rounds 0
-    while {[check_antennas] > 0 && $rounds < 3} {
-        repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
-        detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-        incr rounds
-    }
+    route_in_detail 7_eco_drc
+    set drc_report $reports/7_eco_drc.rpt
 
     filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
@@ -381,8 +515,8 @@ report_checks -path_delay max -group_path_count 5 -scenes slow -format full_cloc
 report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded > $reports/7_eco_hold.rpt
 set antenna_nets [check_antennas -report_file $reports/7_eco_antenna.rpt]
 set drc_count 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-    set fh [open $reports/7_eco_drc.rpt]
+if {$drc_report ne "" && [file exists $drc_report]} {
+    set fh [open $drc_report]
     foreach line [split [read $fh] "\n"] {
         if {[string match "violation type:*" [string trim $line]]} {
             incr drc_count
@@ -401,6 +535,8 @@ puts $fh [format "hold_slack_slow_ns  %.3f" [expr {$hold_slow_after * 1e9}]]
 puts $fh [format "test_output_slack_slow_before_ns  %.3f" [expr {$test_before * 1e9}]]
 puts $fh [format "test_output_slack_slow_ns  %.3f" [expr {$test_after * 1e9}]]
 puts $fh "clock_pins_buffered  [llength $slow_clock_pins]"
+puts $fh "delay_chain_buffers_removed  $chains_removed"
+puts $fh "test_path_buffers  $test_inserted"
 puts $fh "nets_rerouted  $changed_nets"
 puts $fh "router_markers  $drc_count"
 puts $fh "antenna_nets  $antenna_nets"

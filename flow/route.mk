@@ -53,7 +53,7 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/7_route.stamp
 	    -log $$($(1)_DIR)/logs/7_route.log flow/route.tcl
 
 $$($(1)_DIR)/7_eco.stamp: $$($(1)_DIR)/7_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/7_route.odb $$($(1)_DIR)/6_groute.guide flow/eco.tcl $$($(1)_SDC) -- \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/7_route.odb $$($(1)_DIR)/6_groute.guide flow/eco.tcl flow/repair.tcl $$($(1)_SDC) -- \
 	    $$($(1)_ECO_SETUP_MARGIN) $$($(1)_ECO_HOLD_MARGIN) $$($(1)_GRT_ADJUSTMENTS) $(ECO_RCX_RULES)
 
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp

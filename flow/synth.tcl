@@ -30,18 +30,24 @@ opt_clean
 # Macro enable registers
 # Every macro wrapper launches its enables from registers of its own beside the pin
 # edge. Identical ones (the BIST enables of the eight buffer macros) would otherwise be
-# merged into one register that drives every macro across the die. The broadcast BIST
-# address and data may merge, since their paths have the margin. Registers marked keep
-# in the RTL are replicas of one enable, each beside its own loads. These are split into
-# bits here, because a keep on a wide register does not reach the bit cells that later
-# passes merge.
+# merged into one register that drives every macro across the die. The wrappers' BIST
+# address and data registers and the write data of the two-port wrappers are marked
+# keep in the RTL for the same reason, as are replicas of one enable, each beside its
+# own loads. These are split into bits here, because a keep on a wide register does not
+# reach the bit cells that later passes merge.
 select -set kept_wires w:*.u_ram.*men_q w:*.u_ram.*wen_q w:*.u_ram.*ren_q w:*.u_ram.bist_en_*_q %u %u %u w:* a:keep %i %u
 select -set kept_flops @kept_wires {%ci1:+[Q]} {t:$aldff} {t:$adff} {t:$dff} %u %u %i
 techmap @kept_flops
 setattr -set keep 1 @kept_wires %ci1 {t:$_*DFF*} %i
 
 # Generic synthesis
-synth -top $top -flatten
+# No state machine is recoded. Recoding took the BIST controller's 2-bit mode and the
+# TAP's 4-bit state to one-hot registers (run 11), whose unused codes the RTL does not
+# have: the rtl check's random runs, which start from random register states, then
+# found 822 of 9,025 registers that differ or have no partner, most of them in the
+# BIST datapath that the mode controls (review case 24). The netlist keeps the RTL's
+# state encoding and register names.
+synth -top $top -flatten -nofsm
 opt_clean -purge
 
 # Flops

@@ -282,11 +282,11 @@ from = ["host_clk_core_reg", "host_valid_core_reg", "host_sync_core_reg", "host_
 to = ["u_boundary.*"]
 reason = "boundary cells sample what the core drives onto the output pads, a snapshot taken by SAMPLE"
 
-# _88594_ is ir[1]. It resets to one, so synthesis maps it to a reset flop between two
+# _88884_ is ir[1]. It resets to one, so synthesis maps it to a reset flop between two
 # inverters and leaves it unnamed.
 [[crossing]]
 scheme = "other"
-from = ["u_tap.ir[*]_reg", "_88594_", "u_boundary.g_output[*].u_drive.g_output.hold_reg"]
+from = ["u_tap.ir[*]_reg", "_88884_", "u_boundary.g_output[*].u_drive.g_output.hold_reg"]
 to = ["host_valid", "host_sync", "host_data", "ring_dout"]
 reason = "EXTEST drives the output pads from the update stages, and the board samples them on tck"
 
@@ -302,7 +302,7 @@ reason = "ring enable, a board input timed 50 ns after the ring clock like ring_
 # with test_mode low.
 [[crossing]]
 scheme = "other"
-from = ["u_host.entry[0][14]_reg", "host_data_core[1]_reg", "u_sweep.first_1_reg", "u_detector.product_iq[0][13]_reg"]
+from = ["mf_valid_reg", "host_data_core[1]_reg", "u_bufbank.xr_ref_addr[8]_reg", "u_bufbank.g_macro[0].det_a_reg"]
 to = ["u_boundary.*"]
 modes = ["capture"]
 reason = "scan chain ends seen by the boundary cells, which are not used in test mode"
