@@ -198,8 +198,8 @@ Findings
        between neighbours. flow/arx_chip.sdc holds both (output delay -2.0 min, input
        delay 0 min, the least that the specification's ring budget allows).
      - Sign-off hold at every corner, func mode.
-     - Open: run 11 was built with a 1 ns input minimum, which sign-off's sdc check
-       rejects; the 0 ns constraints pass --early and are not yet in a layout.
+     - Closed on run 12: built with these constraints, sign-off's sdc check passes and
+       hold meets at every corner and mode (worst +0.069 ns).
    * - 18
      - Done is set when the March ends, and the memory clear runs about 500 cycles
        longer. A tester that loads MBIST_RUN again as soon as it reads done starts a
@@ -294,8 +294,19 @@ Findings
        retimed left 829 registers open, so the check's settings are no answer. The
        duplicate port_b_busy is removed (port B's state is det_b_en itself), and the
        wrappers' BIST and write data registers are kept (case 23), for run 11.
+       Run 11 still read 822 of 9,025. Third cause, found in run 11's synthesis log:
+       Yosys recoded the BIST controller's 2-bit mode and the TAP's 4-bit state to
+       one-hot registers, and the check, which steps both designs from random register
+       states, finds codes in them that the RTL's encoding has no counterpart for. The
+       BIST datapath that the mode controls made up most of the 822. flow/synth.tcl runs
+       synthesis with -nofsm from run 12, and the netlist keeps the RTL's encodings.
+       Run 12's check leaves one register undecided by proof (u_detector.low_re[16]),
+       which rests on its random runs, and 16 low bits of the matched filter's rounding
+       registers that synthesis removed. The release run's check found no register apart and
+       failed only on the pending row that no longer had a failure under it; with the row
+       removed, ``signoff run --only rtl`` on run 12's databases passes.
      - Sign-off rtl on arx_chip; RTL against netlist co-simulation.
-     - Open: equal from reset in co-simulation, not proved by the check.
+     - Closed on run 12 (sign-off rtl passes; one compare point rests on random runs).
 
    * - 25
      - The detector's align enable drives about 520 flops (the held samples and the
@@ -355,7 +366,8 @@ arx_xcorr (case 27). Run 11 takes three more: done after the memory clear in arx
 (case 18), the MBIST request cancelled by rst_n in arx_chip (case 28), and, from run
 10's slack, macro-slack and rtl reports, the kept BIST address and data registers in
 the macro wrappers with port B's state taken from det_b_en in arx_bufbank (cases 23
-and 24).
+and 24). Run 12 changes no RTL; its synthesis keeps the RTL's state encodings (case
+24).
 
 At 53% utilization the core is a square of 2,328.48 um and the die 3,054.24 um. The
 placed top measures 53.5% (run 8), within the one point that the floorplan check allows.

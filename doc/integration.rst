@@ -264,8 +264,8 @@ changes no later than 40 ns after it, so a chip-to-chip link has 60 ns at 10 MHz
 trace and the next chip's setup. For hold, ring_dout changes no earlier than 2 ns after
 the rising edge at the chip's ring_clk pad, and ring_din and ring_en need no hold time
 after it. The 2 ns are the board's allowance for ring_clk skew: the next chip's ring_clk
-may arrive up to 2 ns later than its neighbour's. Both figures are in the constraints;
-run 11's layout was built with a 1 ns input minimum, and the 0 ns was not timed on it.
+may arrive up to 2 ns later than its neighbour's. Both figures are in the constraints,
+and run 12's layout meets hold with them at every corner and mode.
 
 Port budgets
 ============
@@ -337,28 +337,28 @@ integrator are these.
      - edge and maximum tck-to-tdo to be agreed
      - review case 16
    * - Ring hold between chips
-     - no minimum delay or hold time yet
-     - review case 17
-   * - BIST done before the memory clear ends
-     - done rises about 520 core cycles before the datapath is back
-     - review case 18
-   * - MBIST request kept through rst_n
-     - a release of rst_n after MBIST_RUN starts a new run; load another instruction first
-     - review case 28
+     - ring_dout changes no earlier than 2 ns after ring_clk; ring_din and ring_en need no hold time; 2 ns left for ring_clk skew between neighbours (timed in run 12)
+     - review case 17 (closed)
+   * - BIST done and the memory clear
+     - done is set after the clear that follows a run; MBIST_RUN is ignored until then
+     - review case 18 (closed on the RTL bench)
+   * - MBIST request and rst_n
+     - rst_n cancels a request still held in the TAP; only a new Update-IR of MBIST_RUN starts a run
+     - review case 28 (closed on the RTL bench)
    * - Word lost on a full capture FIFO
-     - lost and not counted; no bench case in the repository yet
+     - lost and not counted; bench case tag_error (stuck tag bit) passes on the RTL
      - review case 15
    * - Top-level setup
-     - func -0.454 ns on 11 endpoints at the buffer macros' BIST address inputs (one merged register drives all eight macros); shift and capture output -0.321 ns at ring_dout and host_data[3] (run 10)
+     - func met (+0.060 ns); shift and capture output -0.203 ns at host_data[3], 1 of 12 test-mode outputs (run 12)
      - arx_chip:slack
    * - Macro paths and flat timing
-     - 39 of 201 macro pin groups under 0.4 ns, worst -0.492 ns; flat setup func -0.492 ns, shift -0.360 ns, flat hold met (run 10)
+     - 34 of 201 macro pin groups under 0.4 ns, all positive, worst +0.031 ns; flat setup func -0.050 ns, shift -0.252 ns, flat hold met (run 12)
      - macro_slack, flat_timing
-   * - Registers unpaired with the RTL
-     - 832 of 9,677 registers and 1,090 macro inputs in the rtl check, from synthesis merges across modules; equal from reset in co-simulation (run 10)
-     - review case 24, arx_chip:rtl
+   * - Netlist against the RTL
+     - the rtl check passes on run 12 (with the state encodings kept in synthesis); one compare point rests on random runs
+     - review case 24 (closed)
    * - Electrical limits
-     - the tdo pad at 10.25 pF against the tri-state pads' 10 pF tables; 9 slow-corner slew pins up to 2.622 ns; one read register at 400 fF (run 10)
+     - the tdo pad at 10.25 pF against the tri-state pads' 10 pF tables, no other pin (run 12)
      - arx_chip:electrical
    * - Pad ports on TopMetal2
      - the routing check counts the 46 ports on their bond pads; no routed wire is above Metal5

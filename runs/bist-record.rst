@@ -24,14 +24,16 @@ the kit's pad models. The SRAMs are the behavioural models of tb/models.
 Netlists
 ========
 
-The runs below were made on run 11's final netlists, from the tree at commit
-``ff3df57``. Run 11's RTL sets done only after the memory clear that follows a run
-(review case 18), so done comes about 520 cycles later than on run 10's netlists.
+The runs below were made on run 12's final netlists, from the tree at commit
+``b7b2a1a``. Run 12 is a new synthesis of the top in which no state machine is
+recoded, so the BIST controller's mode and the TAP's state keep their RTL encodings.
+The RTL is that of run 11, which sets done only after the memory clear that follows a
+run (review case 18), so done comes about 520 cycles later than on run 10's netlists.
 
 ========= ================================ ================= ===================
 Level     Netlist                          sha256 (first 16) Written
 ========= ================================ ================= ===================
-arx_chip  run 11, arx_chip/8_final.v       fd5d664f91dcf478  2026-12-23 12:02
+arx_chip  run 12, arx_chip/8_final.v       fc5fee8c090da6c6  2026-12-23 19:51
 arx_xcorr run 10, arx_xcorr/8_final.v      167fc66c65d6379b  2026-12-23 06:06
 ========= ================================ ================= ===================
 
@@ -65,7 +67,7 @@ Injected faults
 
 The models stick bit 5 of one word at 1, set by plusargs per macro kind. A plusarg of
 that kind reaches every macro of it (all eight buffers, or both single-port macros), so
-we added a hook to tb/models/arx_sram_model_core.v. With ARX_SRAM_FAULT_SELECT defined,
+tb/models/arx_sram_model_core.v has a hook for this bench. With ARX_SRAM_FAULT_SELECT defined,
 ``+sram_fault_instance=TEXT`` keeps the fault only in the macros whose instance path
 contains TEXT. Only tb/bist.mk sets the define. Without it the models compile exactly
 as before. A fault seen on both ports is found on port A, which is tested first, and the
@@ -82,7 +84,8 @@ filter_b 8     RM_IHPSG13_2P_256x32   77        B       fail, B, 77     pass
 snr      10    RM_IHPSG13_1P_64x64    45        A       fail, A, 45     pass
 ======== ===== ====================== ========= ======= =============== =================
 
-Every fault run also read done after 10,793 cycles with the fail bit high. On run 10's
+Every fault run also read done after 10,793 cycles with the fail bit high, on run 12's
+netlists as on run 11's. On run 10's
 netlists, before the change of case 18, all six runs read done after 10,275 cycles with
 the same pass and fail fields.
 
@@ -90,8 +93,8 @@ Runs that must fail
 ===================
 
 ``make bist-record-bad`` runs three cases that must each fail on their own check, with
-a time-out not counted. Run 8's final netlists gave the lines below. They were not
-repeated on run 10's or run 11's.
+a time-out not counted. Run 12's final netlists gave the lines below, as run 8's had.
+They were not repeated on run 10's or run 11's.
 
 .. code-block:: text
 
@@ -107,7 +110,8 @@ On run 8's final netlists one run took 210 to 325 s of wall time for about 115 u
 simulated time, and the six runs and the three that must fail took 21.4 minutes, two at
 a time. On run 10's a run took 228 to 261 s, three at a time, while sign-off shared the
 machine; the runs that must fail were not repeated on them. On run 11's a run took 183
-to 223 s, two at a time, beside sign-off. On the RTL a run takes 3 to 4 s.
+to 223 s, two at a time, beside sign-off, and on run 12's 236 to 250 s, one at a time
+beside sign-off. On the RTL a run takes 3 to 4 s.
 
 Timing
 ======
@@ -115,18 +119,24 @@ Timing
 The simulation has no delays, so it shows the BIST's function on the routed netlists,
 not its operation at speed. The SRAM models have no timing at all, and Icarus does not
 evaluate timing checks, so a back-annotated run would still not check setup or hold at
-any macro pin. We did not write or run SDF. At speed, the figures rest on sign-off's
+any macro pin. No SDF was written or run. At speed, the figures rest on sign-off's
 slack check and on ``make macro-slack``, which time the macro pins with the kit's SRAM
 Liberty views ``RM_IHPSG13_*_c2_bm_bist_slow_1p08V_125C`` for setup and
 ``_fast_1p32V_m55C`` for hold (revision 1.0.0).
 
-On run 11 every BIST pin group of all 11 macros holds the 0.4 ns margin at the slow
-corner, since each wrapper now keeps its own BIST address and data registers beside its
-pins. Two functional groups stay under it:
+On run 12, 34 pin groups of the buffer macros and the matched filter's macro fall under
+the 0.4 ns margin at the slow corner, all with positive slack, BIST groups among them
+(A_BIST_MEN, A_BIST_WEN, B_BIST_WEN and BIST_DIN of several buffer macros):
 
 .. code-block:: text
 
-   11 macros, 201 pin groups, 2 below 0.40 ns, worst 0.297 ns at u_bufbank.g_macro[4].u_ram.u_macro/A_WEN
+   11 macros, 201 pin groups, 34 below 0.40 ns, worst 0.031 ns at u_bufbank.g_macro[0].u_ram.u_macro/A_WEN
+
+On run 11 every BIST pin group held the margin and two functional groups were under it
+(worst 0.297 ns at A_WEN of buffer macro 4). Run 12's ECO routed the whole design again
+after removing the delay chains and repairs to 0.1 ns, not to the macro margin; the
+paths of these groups were not read. The BIST at speed therefore rests on positive
+slack at every BIST pin but not on the full 0.4 ns margin.
 
 Run 10 had 39 groups under the margin, the worst -0.492 ns at B_BIST_ADDR[6] of buffer
 macro 0, where synthesis had merged the eight wrappers' address registers into one. The
