@@ -19,7 +19,7 @@ Outline
 The die is 3,054.24 um square, and the core 2,328.48 um square, from (362.88, 362.88) to
 (2,691.36, 2,691.36) um in die coordinates. The core side gives 53% utilization by cells,
 macros and the partition (design plan, section "Floorplan"). From the die edge inwards
-we have 70 um for the seal ring, the 70 x 70 um bond pads, the 80 x 180 um pad cells
+there are 70 um for the seal ring, the 70 x 70 um bond pads, the 80 x 180 um pad cells
 from 140 to 320 um, the 19 um core ring and room for the pad pins. The core corner sits
 on a multiple of 30.24 um, which is a whole number of sites and rows.
 
@@ -174,7 +174,7 @@ TAP            trst_n, or five tck edges   at once              the first tck ed
                with tms high
 ============== =========================== ==================== ==========================================
 
-At power-up we expect the board to hold rst_n and trst_n low until the supplies and
+At power-up the board is to hold rst_n and trst_n low until the supplies and
 core_clk are stable, then to release trst_n with tms high, so that the controller stays
 in Test-Logic-Reset whichever tck edge sees the release. After rst_n rises the sequence
 on the chip is:

@@ -1,6 +1,6 @@
-====================================================================
+=====================================================================
 Run 12: state encodings kept, delay chains removed, test-output paths
-====================================================================
+=====================================================================
 
 Run 12 is a new synthesis of the top, taken through the whole flow to its GDS with the
 partition of run 10. The RTL is that of run 11. Flow, constraints and sign-off
