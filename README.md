@@ -85,8 +85,10 @@ passed and failed. From a clean clone of commit `0ed4c20` it printed `ci: 19 pas
 failed` after 18 minutes with an empty HOME, while other runs shared the machine. A
 clean clone of `ff3df57` failed two steps (early-chip on the ring inputs' minimum delay,
 check-routed on the chain tracer), both fixed in the following commit, and a clean clone
-of `0f7129a` (later commits change only documents and pictures) printed `ci: 19 passed,
-0 failed` after 35 minutes with an empty HOME.
+of `0f7129a` printed `ci: 19 passed, 0 failed` after 35 minutes with an empty HOME. A
+clean clone of `b7b2a1a` (later commits change only documents, pictures and the pending
+rows) printed `ci: 19 passed, 0 failed` after 41 minutes with an empty HOME, beside
+other runs on the machine; the top's mutants took 25 of them.
 
     make signoff
 
