@@ -26,10 +26,12 @@ $(BOARD_DIR)/kit_cells.v $(LATENCY_DIR)/kit_cells.v: %/kit_cells.v: $(SIMS_KIT_V
 # board
 # BOARD_NETLIST=final runs the bench on the routed netlists of both levels, with the cell
 # models that the scan flush builds from the kit's Liberty (tb/scan.mk). A netlist chip
-# is slow in Icarus, so that run can be cut to fewer chips (BOARD_CHIPS) and to the JTAG
-# part alone (BOARD_ARGS=+jtag_only).
+# is slow in Icarus, so that run can be cut to fewer chips (BOARD_CHIPS), or split into
+# the JTAG part (BOARD_ARGS=+jtag_only) and the ring part (BOARD_ARGS=+ring_only), run
+# side by side, each with a log of its own (BOARD_LOG).
 BOARD_CHIPS ?= 4
 BOARD_ARGS ?=
+BOARD_LOG ?= $(BOARD_DIR)/board.log
 
 ifeq ($(filter rtl final,$(BOARD_NETLIST)),)
 $(error BOARD_NETLIST must be rtl or final, not '$(BOARD_NETLIST)')
@@ -61,9 +63,9 @@ $(BOARD_DIR)/sim: $(BOARD_SOURCES) $(BOARD_DIR)/bsdl.vh $(BOARD_DIR)/bsdl_pins.v
 	    $(BOARD_SOURCES) tb/board/arx_board_tb.sv
 
 board-sim: $(BOARD_DIR)/sim
-	timeout $(BOARD_TIMEOUT) vvp -n $(BOARD_DIR)/sim $(BOARD_ARGS) > $(BOARD_DIR)/board.log 2>&1; \
-	    status=$$?; cat $(BOARD_DIR)/board.log; \
-	    test $$status -eq 0 && grep -q '^BOARD PASS' $(BOARD_DIR)/board.log
+	timeout $(BOARD_TIMEOUT) vvp -n $(BOARD_DIR)/sim $(BOARD_ARGS) > $(BOARD_LOG) 2>&1; \
+	    status=$$?; cat $(BOARD_LOG); \
+	    test $$status -eq 0 && grep -q '^BOARD PASS' $(BOARD_LOG)
 
 # An open TAP link, one IDCODE bit inverted in the expectation, two boundary cells of the
 # BSDL exchanged, an open ring link and one ring bit inverted on its way between two

@@ -3,6 +3,8 @@
 `include "bsdl.vh"
 
 // The gate-level run may build fewer devices, since each netlist is slow in Icarus.
+// It may also be split into two runs side by side: +jtag_only leaves out the ring check,
+// and +ring_only the JTAG checks.
 `ifndef BOARD_CHIPS
 `define BOARD_CHIPS 4
 `endif
@@ -703,13 +705,17 @@ module arx_board_tb;
         rst_n = 1'b1;
         #1000;
 
-        run_jtag();
-        $display("[%0.3f us] JTAG chain integrity passed", $realtime / 1000.0);
-        run_boundary();
-        run_bypass_codes();
-        run_status_length();
-        $display("[%0.3f us] boundary cells, bypass codes and status length match the BSDL",
-                 $realtime / 1000.0);
+        if ($test$plusargs("ring_only")) begin
+            $display("JTAG checks left out (+ring_only)");
+        end else begin
+            run_jtag();
+            $display("[%0.3f us] JTAG chain integrity passed", $realtime / 1000.0);
+            run_boundary();
+            run_bypass_codes();
+            run_status_length();
+            $display("[%0.3f us] boundary cells, bypass codes and status length match the BSDL",
+                     $realtime / 1000.0);
+        end
         if ($test$plusargs("jtag_only")) begin
             $display("ring check left out (+jtag_only)");
         end else begin
