@@ -486,7 +486,7 @@ if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_eco_congestion.rpt
 
     # The incremental route leaves non-orthogonal wires that the detailed router refuses
     # (DRT-1010 on nets that repair touched), so every signal wire goes and the router
