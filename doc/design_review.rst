@@ -159,11 +159,17 @@ Findings
        columns (fixed macro stacks) end at y 1,274 while the partition starts at y
        1,380, so the spine's top no longer meets the partition's pins.
      - moderate
-     - Core sized from the synthesized design for 53%. The band between the spine and
-       the partition is to be closed when the partition's pins and the top's pin
-       channels are placed.
-     - Run 4 placement, check-floorplan.
-     - Placed at 53.1% with no overflow; the 105 um band is still open.
+     - Core sized from the synthesized design for 53%. The band is left open: the
+       partition's 84 signal pins all stand on its south edge, and the placer fills the
+       band with the logic that they meet.
+     - Run 4 placement, check-floorplan; scripts/partition_pins.tcl on the final top
+       with sign-off's slow SPEF, and the global route's congestion report.
+     - Closed on run 13a, as costing nothing: the band runs from the top of the west
+       buffer column (y 1,637.3 um) to the partition (y 1,742.6 um); every net at a
+       partition pin reaches its farthest pin within 92 um, and the least setup slack
+       through any of them is +2.509 ns (rst_n; the functional outputs +6.122 ns or
+       more). The global route has one overflow (one track), at (1,433, 1,332) um
+       between buffer macros 2 and 3, outside the band.
    * - 15
      - A stuck ADC tag bit (adc_tag[3] low) breaks every second instant, so each 8
        words make one instant of 16 samples. The decimator then needs 160 cycles per

@@ -246,7 +246,10 @@ BSDL's length. The ring check writes four words, finds a signature 1,024 bits in
 of three frames and reads every word back. Since the simulation has no pad or board
 delays beyond the traces, it does not test the half-period problem above.
 ``make board-sim BOARD_NETLIST=final`` runs the same bench on the routed netlists of
-both levels.
+both levels, with the cells' Liberty functions and no delays. On run 13a's netlists
+(the layout of run 12) its JTAG part (``BOARD_ARGS=+jtag_only``) passed 128 checks and
+its ring part (``BOARD_ARGS=+ring_only``) 23, the 151 checks of the RTL bench, in 70
+and 96 minutes side by side.
 
 Register ring on the board
 ==========================
@@ -349,16 +352,16 @@ integrator are these.
      - lost and not counted; bench case tag_error (stuck tag bit) passes on the RTL
      - review case 15
    * - Top-level setup
-     - func met (+0.060 ns); shift and capture output -0.203 ns at host_data[3], 1 of 12 test-mode outputs (run 12)
+     - func met (+0.060 ns); shift and capture output -0.203 ns at host_data[3], 1 of 12 test-mode outputs (runs 12 and 13a)
      - arx_chip:slack
    * - Macro paths and flat timing
-     - 34 of 201 macro pin groups under 0.4 ns, all positive, worst +0.031 ns; flat setup func -0.050 ns, shift -0.252 ns, flat hold met (run 12)
+     - 34 of 201 macro pin groups under 0.4 ns, all positive, worst +0.031 ns; flat setup func -0.050 ns, shift -0.252 ns, flat hold met (runs 12 and 13a)
      - macro_slack, flat_timing
    * - Netlist against the RTL
-     - the rtl check passes on run 12 (with the state encodings kept in synthesis); one compare point rests on random runs
+     - the rtl check passes on runs 12 and 13a (with the state encodings kept in synthesis); one compare point rests on random runs
      - review case 24 (closed)
    * - Electrical limits
-     - the tdo pad at 10.25 pF against the tri-state pads' 10 pF tables, no other pin (run 12)
+     - the tdo pad at 10.25 pF against the tri-state pads' 10 pF tables, no other pin (runs 12 and 13a)
      - arx_chip:electrical
    * - Pad ports on TopMetal2
      - the routing check counts the 46 ports on their bond pads; no routed wire is above Metal5

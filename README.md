@@ -20,47 +20,51 @@ is not.
 The RTL was frozen at commit `4b64a20` and changed since for review cases 18 and 23 to
 28 (doc/design_review.rst, RTL freeze). Run 12 is a new synthesis and layout of the top,
 with the RTL of run 11 and the partition of run 10
-([runs/08-closure-run12.rst](runs/08-closure-run12.rst)). Its figures come from one
-`make signoff` on a clean checkout of commit `b7b2a1a`, 100 minutes on 10 threads with
-the layout already built. **arx_xcorr is signed off: SIGNOFF PASS**, 27 checks.
-arx_chip is not signed off: the release run ends **SIGNOFF FAIL** with 26 checks passed
-(DRC and LVS clean, hold, functional setup, clocks, crossings, equiv, sdc among them),
-rtl failed and three open on the pending list: slack (the test-mode output host_data[3]
-at -0.203 ns), electrical (the tdo pad's 10.25 pF) and the routing check's pad ports.
-rtl failed only on its own pending row: the check found no register apart (1 of 30,119
-compare points rests on random cycles, u_detector.low_re[16]) and asked for the row to
-go. The row is removed in the next commit, and `signoff run --only rtl` on that commit
-passes; the whole run was not repeated on it. Every open item stands with its figure
-in signoff/pending. Figures below that name an earlier run were not measured again.
+([runs/08-closure-run12.rst](runs/08-closure-run12.rst)). Run 13 rebuilt both levels
+from an empty build folder with the flow of commit `84a3420` (that of `b7b2a1a`, on
+which release 1.0 was measured, with one report file named) and repeated runs 10 and
+12 in every figure that was read again
+([runs/09-closure-run13.rst](runs/09-closure-run13.rst)); the figures below name
+run 12 or run 13a, which are the same layout. **arx_xcorr is signed off: SIGNOFF
+PASS**, 27 checks. arx_chip is not signed off. Run 13a's sign-off of the top passed 25
+checks, rtl among them (no register apart; 1 of 30,119 compare points rests on random
+cycles, u_detector.low_re[16]), and left three open on the pending list: slack (the
+test-mode output host_data[3] at -0.203 ns), electrical (the tdo pad's 10.25 pF) and the
+routing check's pad ports. Its drc and lvs did not run, because the run was started
+before the final stage had written the GDS; run on their own on the same databases, lvs
+passed 28 of 28 items and the kit's DRC deck 3 of 3 items. The verdict that the checks give together is
+therefore OPEN (27 pass, 3 open); no single run of all checks gave it. Every open item stands
+with its figure in signoff/pending. Figures below that name an earlier run were not
+measured again.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
 | Symbol rate | 62.5 ksymbols/s | 62.5 | bench run workload | met (RTL) |
 | Memory BIST | at most 12,000 core cycles | 10,836 (bench), 10,793 on run 12's final netlists, all 11 macros pass, 5 injected faults found at their addresses | bench run mbist, make bist-record | met (no delays) |
 | Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
-| arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 12 release run (run 10's layout) | met |
-| arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.207 ns setup (slow), +0.099 ns hold (fast), every mode | run 10, signoff slack | met |
-| arx_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, rtl fails on its stale pending row, 3 open (slack, electrical, routing) | run 12 | open |
-| arx_chip setup | WNS 0 at 115 MHz | func +0.060 ns (slow); shift and capture -0.203 ns at host_data[3], 1 of 12 test-mode outputs | run 12, signoff slack | open |
-| arx_chip hold | 50 ps | met at every corner and mode (worst +0.069 ns, fast corner) | run 12, signoff slack | met |
-| Clock tree | 150 ps clock slew at typical, port skew | met (136 ps) | run 12, signoff clocks | met |
-| Crossings | every crossing listed by scheme | 22 of 22 items pass | run 12, signoff crossings | met |
-| RTL against netlist | every register equal | no register apart; 1 of 30,119 points on random cycles | run 12, signoff rtl | met (see above) |
-| Macro-path setup slack | 0.4 ns | 34 of 201 pin groups under it, worst +0.031 ns (A_WEN of buffer macro 0) | run 12, make macro-slack | open |
-| Flat timing of both levels | no negative slack | hold passes in func and shift; setup func -0.050 ns (9 endpoints), shift -0.252 ns (2) | run 12, make flat-timing | open |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV) | run 12, signoff ir | met |
-| Supply pad currents | within the LEF's DC limits | 10 pads pass | run 12, make pad-currents | met |
-| DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | run 12, signoff drc, lvs, antenna | met |
-| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.5% placed, 56.0% routed | run 12, make check-floorplan | met |
-| North-east keep-out | no cells or signal wires | empty on the routed top | run 12, make check-routed | met |
+| arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 13a (run 10's layout, rebuilt) | met |
+| arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.207 ns setup (slow), +0.099 ns hold (fast), every mode | runs 10 and 13a, signoff slack | met |
+| arx_chip sign-off | SIGNOFF PASS | OPEN: 25 checks pass in one run and drc and lvs in a second; 3 open (slack, electrical, routing) | run 13a | open |
+| arx_chip setup | WNS 0 at 115 MHz | func +0.060 ns (slow); shift and capture -0.203 ns at host_data[3], 1 of 12 test-mode outputs | runs 12 and 13a, signoff slack | open |
+| arx_chip hold | 50 ps | met at every corner and mode (worst +0.069 ns, fast corner) | runs 12 and 13a, signoff slack | met |
+| Clock tree | 150 ps clock slew at typical, port skew | met (136 ps in run 12) | runs 12 and 13a, signoff clocks (30 of 30 items) | met |
+| Crossings | every crossing listed by scheme | 22 of 22 items pass | runs 12 and 13a, signoff crossings | met |
+| RTL against netlist | every register equal | no register apart; 1 of 30,119 points on random cycles | run 13a, signoff rtl (7 of 7 items) | met |
+| Macro-path setup slack | 0.4 ns | 34 of 201 pin groups under it, worst +0.031 ns (A_WEN of buffer macro 0) | runs 12 and 13a, make macro-slack | open |
+| Flat timing of both levels | no negative slack | hold passes in func and shift; setup func -0.050 ns (9 endpoints), shift -0.252 ns (2) | runs 12 and 13a, make flat-timing | open |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV, run 12) | runs 12 and 13a, signoff ir | met |
+| Supply pad currents | within the LEF's DC limits | 10 pads pass | runs 12 and 13a, make pad-currents | met |
+| DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | runs 12 and 13a, signoff drc, lvs, antenna | met |
+| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.5% placed, 56.0% routed | runs 12 and 13a, make check-floorplan | met |
+| North-east keep-out | no cells or signal wires | empty on the routed top | runs 12 and 13a, make check-routed | met |
 | 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified, doc/pad_list.csv | make check-routed, pad-list-check | met |
-| Scan | four chains, balanced within ten flops | 2,399/2,399/2,399/2,398 (partition 317/317/317/316), flushed in Icarus on run 12's final netlists | make check-routed, scan-sim-chip | met |
+| Scan | four chains, balanced within ten flops | 2,399/2,399/2,399/2,398 (partition 317/317/317/316), flushed in Icarus on the final netlists of runs 12 and 13a | make check-routed, scan-sim-chip | met |
 | Sizing | LANES 6 to 10 nearest 31,000 cells | LANES 6: about 66,000 logic cells | synthesis | estimate exceeded, recorded in the plan |
 | Mutants | 85% of 30, 70% of 20 | arx_chip 29 of 30, 19 of 20 (run 12); arx_xcorr 28 of 30, 20 of 20 | signoff mutants (in CI) | met |
 | Coverage | 90% lines and branches | arx_chip 99.9% and 99.6%, arx_xcorr 100% | signoff coverage (in CI) | met |
 | No control output unknown after reset | four-state simulation | 800 checks, 0 unknown | make reset-sim | met (RTL) |
-| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL; the JTAG part passes on run 8's final netlist (56 checks, one chip); the four-chip bench on run 12's final netlists did not finish within the session | make board-sim | met (RTL) |
-| Power | (reported) | 102.4 mW over the workload at the typical corner | run 12, signoff power | reported |
+| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 13a's final netlists (JTAG part 128 checks in 70 minutes, ring part 23 checks in 96 minutes) | make board-sim, BOARD_NETLIST=final | met (no delays) |
+| Power | (reported) | 102.4 mW over the workload at the typical corner | runs 12 and 13a, signoff power | reported |
 
 ## Running it
 
@@ -88,7 +92,9 @@ check-routed on the chain tracer), both fixed in the following commit, and a cle
 of `0f7129a` printed `ci: 19 passed, 0 failed` after 35 minutes with an empty HOME. A
 clean clone of `b7b2a1a` (later commits change only documents, pictures and the pending
 rows) printed `ci: 19 passed, 0 failed` after 41 minutes with an empty HOME, beside
-other runs on the machine; the top's mutants took 25 of them.
+other runs on the machine; the top's mutants took 25 of them. A clean clone of
+`84a3420` on a new machine printed `ci: 19 passed, 0 failed` after 46 minutes with an
+empty HOME, while both levels were being built beside it.
 
     make signoff
 
@@ -99,7 +105,12 @@ pad-list-check scan-sim-xcorr scan-sim-chip latency board-sim reset-sim` on the 
 databases. The release run of run 12 took 108 minutes on 10 threads for both levels'
 sign-off and the own checks with the layouts already built, most of it the kit's DRC
 deck on arx_chip; building the top from synthesis to its GDS took another 123 minutes on
-8 threads. Each own
+8 threads. In run 13, from an empty build folder on 8 threads, the partition took 7
+minutes from synthesis to its views and the top 2 hours 19 minutes from the tree to its
+GDS, while other builds shared the machine. The four-chip board bench on the final
+netlists (`make board-sim BOARD_NETLIST=final`) takes hours in Icarus; its two parts,
+`BOARD_ARGS=+jtag_only` and `BOARD_ARGS=+ring_only`, each with its own `BOARD_LOG`, run
+side by side in 70 and 96 minutes. Each own
 check has a `-bad` target that must fail. The stages are `synth-`, `floorplan-`,
 `pdn-`, `place-`, `cts-`, `groute-`, `route-`, `eco-` and `final-` followed by `xcorr`
 or `chip` (the partition's final stage reads its routed database, the top's its ECO
@@ -130,30 +141,37 @@ bist-record` runs the memory BIST through the TAP on the final netlists
 
 Every miss stands with its figure in signoff/pending. In short:
 
-- Test-mode outputs in shift and capture: -0.203 ns at host_data[3] (run 12; run 11
-  -0.605 ns, run 10 -0.321 ns). Of the 10 ns that the 40 ns scan period leaves inside
+- Test-mode outputs in shift and capture: -0.203 ns at host_data[3] (runs 12 and 13a;
+  run 11 -0.605 ns, run 10 -0.321 ns). Of the 10 ns that the 40 ns scan period leaves inside
   the chip, the core_clk tree takes 3.9 ns to the chain end and the pad 4.5 ns into
   10 pF. The ECO now clears the side loads and long wires of these paths; what remains
   is the chain end's distance from its pad. Functional setup meets (+0.060 ns).
 - Macro-path margin: 34 of 201 pin groups under 0.4 ns, all positive (worst +0.031 ns at
-  A_WEN of buffer macro 0), against 2 in run 11. Run 12's ECO routed the whole design
-  again after removing the delay chains and repairs to its own 0.1 ns margin, not to the
-  macro margin; the paths of these groups were not read in this run.
+  A_WEN of buffer macro 0; runs 12 and 13a). Cause found in run 13: the tree builder
+  balances the SRAMs with the partition on one macro tree, so they take their clock
+  about 1 ns ahead of their falling-edge input registers, which the half-cycle input
+  paths lose. Run 13's variant c hangs the SRAM clock pins on the register tree
+  (runs/13c-flow.patch); it was judged at global route only.
 - Flat timing: setup func -0.050 ns (9 endpoints) and shift -0.252 ns (2), where
-  sign-off, which times the partition by its views, reads +0.060 ns in func.
-- rtl: the release run failed it on its stale pending row only; see above.
+  sign-off, which times the partition by its views, reads +0.060 ns in func. A path
+  inside the partition reads -0.050 ns in sta from sign-off's own SPEF and +0.207 ns in
+  sign-off of arx_xcorr; the cause of that difference was not found (run 13).
 - Electrical: the tdo pad's 10.25 pF against the kit's tri-state pads' 10 pF tables, a
   limit of the kit's characterization.
 - The routing check counts the 46 pad ports on their bond pads' TopMetal2; no routed
   wire lies above Metal5.
-- The four-chip board bench on run 12's final netlists was started (make board-sim
-  BOARD_NETLIST=final) and had not finished after 100 minutes when the session ended.
-- The ECO's incremental global route without a congestion report file wrote its report
-  into the working folder under a name of one control character (seen after run 12).
-- Review cases 16 and 19 need the customer. Case 14 is unchanged.
+- The ECO's incremental global route writes a congestion report into the working folder
+  under a name of one control character. Naming the file of the -end_incremental call
+  (commit 84a3420) did not stop it: run 13a's ECO wrote it again during its repair.
+  Variant c names a file for the -start_incremental call too; not yet seen to work.
+- Review cases 16 and 19 need the customer. Case 14 is closed on run 13a: the band
+  between the buffer columns and the partition costs nothing.
 - The flow's clock tree and global-route stages estimate wires at nominal capacitance,
-  where sign-off scales it by 1.12 at the slow corner; the partition's Liberty views
-  are extracted at nominal too.
+  where sign-off scales it by 1.12 at the slow corner. The partition's Liberty views are
+  timed in the session that extracts them, which gave a slow clock insertion of 1.27 ns
+  where the same extraction read back from its SPEF gives 1.40 ns (1.42 ns scaled), and
+  detailed routing, the ECO and the final stage of the top time the partition by its
+  placed views (run 13). Variants b and c correct both; they are not in the landed flow.
 - Three branches of the RTL cannot be reached by any legal input: the SNR weight clamp
   and negative margin (arx_snr.v) and the sweep cycle counter's saturation
   (arx_sweep.v).
@@ -176,3 +194,11 @@ from run 12's final databases. Open at release: the test-mode output host_data[3
 (-0.203 ns), the tdo pad's 10.25 pF, the 46 pad ports on TopMetal2, 34 macro pin groups
 under the 0.4 ns margin, flat setup (-0.050 ns func, -0.252 ns shift), the four-chip
 board bench on the final netlists, and review cases 14, 16 and 19.
+
+After the release, run 13a rebuilt the tagged flow's layout from an empty build folder
+and repeated it in every figure that was read again. Its sign-off of the top, without
+the rtl row, passed rtl and 24 other checks; with drc and lvs run apart (see Targets and
+results), the tagged state's verdict is OPEN (27 checks pass; slack,
+electrical and routing open). The four-chip board bench then
+passed on run 13a's final netlists (151 checks, no delays), which closes the last item of
+the release that was open on the final netlists.
