@@ -14,23 +14,23 @@ Rebuild (run 13a)
 
 The rebuild repeats runs 10 and 12 in every figure that was read again:
 
-================================== ===================== ==========================
-Figure                             runs 10 and 12        run 13a
-================================== ===================== ==========================
-arx_xcorr sign-off                 PASS, 27 checks       PASS, 27 checks
-arx_xcorr setup, hold              +0.207, +0.099 ns     +0.207, +0.099 ns
-arx_chip setup WNS after placement -0.173 ns             -0.173 ns
-ECO: delay-chain buffers removed   316                   316
-ECO: test-path buffers             17                    17
-ECO: test outputs before, after    -0.368, -0.252 ns     -0.368, -0.252 ns
-Functional setup at sign-off, slow +0.060 ns             +0.060 ns
-Test-mode output at sign-off       -0.203 ns             -0.203 ns (host_data[3])
-Hold at sign-off, fast             +0.069 ns             +0.069 ns
-Power, workload, typical           102.4 mW              102.41 mW
-flat-timing, setup func and shift  -0.050 (9), -0.252 (2) -0.050 (9), -0.252 (2)
-macro-slack                        34 groups, +0.031 ns  34 groups, +0.031 ns
-check-floorplan                    53.5% placed          53.5% placed, 56.0% routed
-================================== ===================== ==========================
+================================== ======================== ============================
+Figure                             runs 10 and 12           run 13a
+================================== ======================== ============================
+arx_xcorr sign-off                 PASS, 27 checks          PASS, 27 checks
+arx_xcorr setup, hold              +0.207, +0.099 ns        +0.207, +0.099 ns
+arx_chip setup WNS after placement -0.173 ns                -0.173 ns
+ECO: delay-chain buffers removed   316                      316
+ECO: test-path buffers             17                       17
+ECO: test outputs before, after    -0.368, -0.252 ns        -0.368, -0.252 ns
+Functional setup at sign-off, slow +0.060 ns                +0.060 ns
+Test-mode output at sign-off       -0.203 ns                -0.203 ns (host_data[3])
+Hold at sign-off, fast             +0.069 ns                +0.069 ns
+Power, workload, typical           102.4 mW                 102.41 mW
+flat-timing, setup func and shift  -0.050 (9), -0.252 (2)   -0.050 (9), -0.252 (2)
+macro-slack                        34 groups, +0.031 ns     34 groups, +0.031 ns
+check-floorplan                    53.5% placed             53.5% placed, 56.0% routed
+================================== ======================== ============================
 
 The partition's sign-off wrote the same figures to runs/signoff.csv, which therefore
 did not change. The partition took 7 minutes from synthesis to its final views, and
@@ -131,24 +131,22 @@ Variant c added to these the SRAM clock pins taken off the clock net for the tre
 builder and joined to the nearest register leaf of their clock with a load to spare
 (flow/cts.tcl), and a congestion report file for the ECO's incremental route.
 
-================================== ========== ================= ==================
-Figure                             run 13a    variant b         variant c
-================================== ========== ================= ==================
-Macro clock lead, after the tree   1.00 ns    0.98 ns           -0.19 ns
-Macro clock lead, global route     1.25 ns    1.24 ns           -0.65 ns
-Setup TNS at global route (flow)   -16.90 ns  -10.69 ns         -10.45 ns
-core_clk worst at global route     -0.68 ns   -0.38 ns          -0.60 ns
-Macro paths in core_clk's worst 5  none       2 (-0.31 ns)      none
-Test outputs after ECO (ECO view)  -0.252 ns  -0.338 ns         see below
-Sign-off, test-mode outputs        -0.203 ns  -0.290 ns (3 ep.) not run
-Sign-off, functional setup         met        met               not run
-Sign-off, electrical               tdo        tdo, and SNR      not run
-                                              A_BIST_DIN[8] slew
-                                              0.663 ns
-macro-slack                        34, +0.031 16, -0.016 ns     see below
-flat-timing func, shift            -0.050,    -0.050 (2),       see below
-                                   -0.252     -0.338 (3)
-================================== ========== ================= ==================
+================================== =============== ======================= ============
+Figure                             run 13a         variant b               variant c
+================================== =============== ======================= ============
+Macro clock lead, after the tree   1.00 ns         0.98 ns                 -0.19 ns
+Macro clock lead, global route     1.25 ns         1.24 ns                 -0.65 ns
+Setup TNS at global route (flow)   -16.90 ns       -10.69 ns               -10.45 ns
+core_clk worst at global route     -0.68 ns        -0.38 ns                -0.60 ns
+Macro paths in core_clk's worst 5  none            2 (-0.31 ns)            none
+Test outputs after ECO (ECO view)  -0.252 ns       -0.338 ns               see below
+Sign-off, test-mode outputs        -0.203 ns       -0.290 ns (3 ep.)       not run
+Sign-off, functional setup         +0.060 ns       +0.012 ns                     not run
+Sign-off, electrical               tdo             tdo; SNR A_BIST_DIN[8]  not run
+                                                   slew 0.663 ns
+macro-slack                        34, +0.031 ns   16, -0.016 ns           see below
+flat-timing func, shift            -0.050, -0.252  -0.050 (2), -0.338 (3)  see below
+================================== =============== ======================= ============
 
 The core_clk rows of the global route are the flow's own view, in which variants b and
 c carry the macro margin. Variant b alone made the macro paths worse: with the truer
