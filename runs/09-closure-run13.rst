@@ -131,40 +131,56 @@ Variant c added to these the SRAM clock pins taken off the clock net for the tre
 builder and joined to the nearest register leaf of their clock with a load to spare
 (flow/cts.tcl), and a congestion report file for the ECO's incremental route.
 
-================================== =============== ======================= ============
+================================== =============== ======================= =======================
 Figure                             run 13a         variant b               variant c
-================================== =============== ======================= ============
+================================== =============== ======================= =======================
 Macro clock lead, after the tree   1.00 ns         0.98 ns                 -0.19 ns
 Macro clock lead, global route     1.25 ns         1.24 ns                 -0.65 ns
 Setup TNS at global route (flow)   -16.90 ns       -10.69 ns               -10.45 ns
 core_clk worst at global route     -0.68 ns        -0.38 ns                -0.60 ns
 Macro paths in core_clk's worst 5  none            2 (-0.31 ns)            none
-Test outputs after ECO (ECO view)  -0.252 ns       -0.338 ns               see below
-Sign-off, test-mode outputs        -0.203 ns       -0.290 ns (3 ep.)       not run
-Sign-off, functional setup         +0.060 ns       +0.012 ns                     not run
-Sign-off, electrical               tdo             tdo; SNR A_BIST_DIN[8]  not run
+Test outputs after ECO (ECO view)  -0.252 ns       -0.338 ns               -0.372 ns
+Sign-off, test-mode outputs        -0.203 ns       -0.290 ns (3 ep.)       -0.323 ns (2 ep.)
+Sign-off, functional setup         +0.060 ns       +0.012 ns               +0.176 ns
+Sign-off, clocks                   pass            pass                    port skew 1.252 ns
+Sign-off, electrical               tdo             tdo; SNR A_BIST_DIN[8]  tdo
                                                    slew 0.663 ns
-macro-slack                        34, +0.031 ns   16, -0.016 ns           see below
-flat-timing func, shift            -0.050, -0.252  -0.050 (2), -0.338 (3)  see below
-================================== =============== ======================= ============
+macro-slack                        34, +0.031 ns   16, -0.016 ns           0, +0.555 ns
+flat-timing func, shift            -0.050, -0.252  -0.050 (2), -0.338 (3)  -0.050 (1), -0.372 (3)
+================================== =============== ======================= =======================
 
 The core_clk rows of the global route are the flow's own view, in which variants b and
 c carry the macro margin. Variant b alone made the macro paths worse: with the truer
 views the partition's insertion rose, and the SRAMs on its tree led their registers by
 as much. Variant c takes the SRAMs off that tree; after its global route no macro path
 is among the five worst of core_clk, and the worst macro clock lags its read
-registers by 0.65 ns (buffer macro 7, port B), which the read paths give up.
+registers by 0.65 ns (buffer macro 7, port B), which the read paths give up; after its
+ECO no macro path is among the five worst of core_clk either.
 
 Variant b's sign-off run (7 threads) also failed lvs ("nothing shows that this macro
 is clean") and levels ("no run of its own has judged this GDS"), because its build
 folder held no sign-off of the partition; that is a matter of the variant's folder,
 not of its layout. Its drc passed.
 
+Variant c went on through routing, the ECO (335 chain buffers removed, 14 test-path
+buffers) and the final stage (8 threads from detailed routing on), and its sign-off run
+(10 threads, no --record) had reported the following when this record was written: 19
+checks passed, among them lvs, rtl, equiv, crossings, sdc and power; slack open at the
+test-mode outputs (-0.323 ns, 2 of 12 endpoints), with functional setup +0.176 ns and
+hold +0.063 ns at the fast corner; electrical open on tdo alone; and clocks failed on
+port skew in capture mode, 1.252 ns against 1.2 ns (12 of 2,558 port registers, the
+worst u_bufbank.g_macro[0].u_ram.bist_en_a_q_reg at 4.668 ns against a mean of
+3.416 ns). drc and the remaining checks had not reported. macro-slack passes on it: no
+group under 0.4 ns, worst +0.555 ns (B_DOUT[31] of buffer macro 7).
+
 What is next
 ============
 
-Variant c is the candidate for the next layout of the top: it is to be taken through
-the ECO, the final stage and sign-off, and then the test-mode outputs and the read paths
-of the lagging macros read again. Its changes are kept in
+Variant c closes the macro margin and gains functional setup, but its SRAM clock pins
+share leaves with registers (up to four pins and 280 um of wire on one leaf), which is
+the likely cause of the late registers that break the port skew limit in capture mode,
+and its test-mode outputs are worse. The next attempt gives the SRAM clock pins leaf
+buffers of their own at the register leaves' level, and reads the test-mode outputs
+again on it. Its changes are kept in
 `13c-flow.patch <13c-flow.patch>`_ (written by git diff against ``84a3420``), since the
 landed flow stays the one that made the landed layout.

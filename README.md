@@ -94,7 +94,8 @@ clean clone of `b7b2a1a` (later commits change only documents, pictures and the 
 rows) printed `ci: 19 passed, 0 failed` after 41 minutes with an empty HOME, beside
 other runs on the machine; the top's mutants took 25 of them. A clean clone of
 `84a3420` on a new machine printed `ci: 19 passed, 0 failed` after 46 minutes with an
-empty HOME, while both levels were being built beside it.
+empty HOME, while both levels were being built beside it, and one of `1e836b8` (the
+run 13 record) the same after 40 minutes beside another build and its sign-off.
 
     make signoff
 
@@ -151,7 +152,10 @@ Every miss stands with its figure in signoff/pending. In short:
   balances the SRAMs with the partition on one macro tree, so they take their clock
   about 1 ns ahead of their falling-edge input registers, which the half-cycle input
   paths lose. Run 13's variant c hangs the SRAM clock pins on the register tree
-  (runs/13c-flow.patch); it was judged at global route only.
+  (runs/13c-flow.patch): taken to its final stage, its macro-slack passes (worst
+  +0.555 ns) and functional setup reads +0.176 ns, but its sign-off fails clocks on port
+  skew in capture mode (1.252 ns against 1.2 ns) and its test-mode outputs read
+  -0.323 ns, so it did not land (runs/09-closure-run13.rst).
 - Flat timing: setup func -0.050 ns (9 endpoints) and shift -0.252 ns (2), where
   sign-off, which times the partition by its views, reads +0.060 ns in func. A path
   inside the partition reads -0.050 ns in sta from sign-off's own SPEF and +0.207 ns in
