@@ -50,8 +50,8 @@ measured again.
 | Clock tree | 150 ps clock slew at typical, port skew | met (136 ps in run 12) | runs 12 and 13a, signoff clocks (30 of 30 items) | met |
 | Crossings | every crossing listed by scheme | 22 of 22 items pass | runs 12 and 13a, signoff crossings | met |
 | RTL against netlist | every register equal | no register apart; 1 of 30,119 points on random cycles | run 13a, signoff rtl (7 of 7 items) | met |
-| Macro-path setup slack | 0.4 ns | 34 of 201 pin groups under it, worst +0.031 ns (A_WEN of buffer macro 0) | runs 12 and 13a, make macro-slack | open |
-| Flat timing of both levels | no negative slack | hold passes in func and shift; setup func -0.050 ns (9 endpoints), shift -0.252 ns (2) | runs 12 and 13a, make flat-timing | open |
+| Macro-path setup slack | 0.4 ns | 33 of 201 pin groups under it, worst +0.060 ns (A_WEN of buffer macro 0), with sign-off's standard-cell Liberty (34, +0.031 ns with the kit's) | run 13a, make macro-slack | open |
+| Flat timing of both levels | no negative slack | with sign-off's standard-cell Liberty: func setup and hold and shift hold pass; shift setup -0.203 ns (1 endpoint, host_data[3]), sign-off's figure (with the kit's Liberty: func -0.050 ns, shift -0.252 ns) | run 13a, make flat-timing | open |
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV, run 12) | runs 12 and 13a, signoff ir | met |
 | Supply pad currents | within the LEF's DC limits | 10 pads pass | runs 12 and 13a, make pad-currents | met |
 | DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | runs 12 and 13a, signoff drc, lvs, antenna | met |
