@@ -307,6 +307,8 @@ pictures: $(XCORR_DIR)/8_final.odb $(CHIP_DIR)/8_final.odb
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 	ODB=$(XCORR_DIR)/8_final.odb PNG=runs/arx_xcorr_final.png RESOLUTION=1.5 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+	ODB=$(CHIP_DIR)/8_final.odb PNG=runs/arx_chip_small.png RESOLUTION=10.0 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 	ODB=$(CHIP_DIR)/5_cts.odb PNG=runs/arx_chip_congestion.png RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
 	    CONGESTION=1 MIN_ROUTING_LAYER=$(chip_MIN_LAYER) MAX_ROUTING_LAYER=$(chip_MAX_LAYER) \
 	    GRT_ADJUSTMENTS="$(chip_GRT_ADJUSTMENTS)" $(OPENROAD) -no_init -no_splash -gui -threads 2 flow/picture.tcl

@@ -351,17 +351,17 @@ integrator are these.
    * - Word lost on a full capture FIFO
      - lost and not counted; bench case tag_error (stuck tag bit) passes on the RTL
      - review case 15
-   * - Top-level setup
-     - func met (+0.060 ns); shift and capture output -0.203 ns at host_data[3], 1 of 12 test-mode outputs (runs 12 and 13a)
-     - arx_chip:slack
+   * - Top-level setup and port skew
+     - setup and hold met in every mode and corner (func +0.112 ns, test-mode outputs +0.669 ns, hold +0.052 ns); port skew in func 0.5015 ns against 0.5 ns at one boundary cell register (run 14)
+     - arx_chip:clocks
    * - Macro paths and flat timing
-     - 34 of 201 macro pin groups under 0.4 ns, all positive, worst +0.031 ns; flat setup func -0.050 ns, shift -0.252 ns, flat hold met (runs 12 and 13a)
-     - macro_slack, flat_timing
+     - 3 of 201 macro pin groups under 0.4 ns, all positive, worst +0.112 ns; flat timing met in func and shift (run 14)
+     - macro_slack
    * - Netlist against the RTL
-     - the rtl check passes on runs 12 and 13a (with the state encodings kept in synthesis); one compare point rests on random runs
+     - the rtl check passes on runs 12, 13a and 14 (with the state encodings kept in synthesis); one compare point rests on random runs
      - review case 24 (closed)
    * - Electrical limits
-     - the tdo pad at 10.25 pF against the tri-state pads' 10 pF tables, no other pin (runs 12 and 13a)
+     - the tdo pad at 10.25 pF against the tri-state pads' 10 pF tables, and buf_a_dout[214]_reg/Q at 319.4 fF against 300 fF at the slow corner (run 14)
      - arx_chip:electrical
    * - Pad ports on TopMetal2
      - the routing check counts the 46 ports on their bond pads; no routed wire is above Metal5

@@ -590,7 +590,9 @@ Test
 Four scan chains run through both levels, balanced within ten flops. The partition
 carries four segments of its own, which are stitched into the top's chains. In shift the
 chains enter on adc_data[3:0] and leave on host_data[3:0] at 25 MHz. The scan-out paths
-have about 10 ns at that rate, so each chain ends on a flop beside the east pads. In
+have about 10 ns at that rate, so each chain ends on a flop beside the east pads, and the
+last gates ahead of each output pad (the test multiplexer, the boundary cell's output
+stage and the host data register) stand at the core's edge beside their pad. In
 test_mode the ADC and ring domains take core_clk, and the TAP is not scanned.
 Falling-edge flops stand at the head of each chain, lockup latches join branches of
 different clock trees, and no chain ends on the first stage of a synchronizer.

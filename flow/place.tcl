@@ -46,6 +46,126 @@ foreach macro [$block getInsts] {
 }
 puts "read registers moved to their macro pins: $read_registers"
 
+# Output cones beside their pads
+# Global placement drew the boundary cells and the last gates ahead of the output pads
+# to the core's centre among the boundary register (run 13a: host_data[3]'s output gate
+# at (1454, 1654) um, 1,370 um from its pad at (2824, 1365) um), so that a test-mode
+# output spent 1.5 ns between its chain end and its pad. Each output pad's fan-in cone,
+# the gates up to the first registers and those registers, goes to the core's edge
+# beside its pad, where boundary cells usually sit. A gate or register whose output has
+# more than four loads (a mode or reset net) stays where it is; the forwarded clock's
+# pad keeps its cone, which the clock constraints name. The scan chains, stitched next,
+# end on the core flop nearest each moved test multiplexer.
+set cone_depth 6
+set cone_loads 4
+set cone_step [expr {round(6.0 * $dbu)}]
+set cone_rows 4
+set cone_inset [expr {round(12.0 * $dbu)}]
+set core_box [$block getCoreArea]
+set cone_cells 0
+set cone_pads 0
+set cone_splits 0
+proc cone_load_count {net} {
+    set count 0
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+foreach pad [$block getInsts] {
+    if {![[$pad getMaster] isPad]} continue
+    if {[$pad getName] eq "u_pad_host_clk"} continue
+    set roots {}
+    foreach pin {c2p c2p_en} {
+        set iterm [$pad findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend roots [$iterm getNet]
+        }
+    }
+    if {[llength $roots] == 0} continue
+    set cone {}
+    set seen [dict create]
+    set frontier $roots
+    for {set depth 0} {$depth < $cone_depth && [llength $frontier] > 0} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {[$net getSigType] ne "SIGNAL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set inst [$driver getInst]
+                set master [$inst getMaster]
+                if {[dict exists $seen [$inst getName]] || [$inst isFixed] || [$master isBlock] || [$master isPad]} continue
+                dict set seen [$inst getName] 1
+                if {[string match sg13g2_tie* [$master getName]]} continue
+                if {[cone_load_count $net] > $cone_loads} continue
+                lappend cone $inst
+                if {[string match sg13g2_*df* [$master getName]] || [string match sg13g2_dl* [$master getName]]} continue
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {[llength $cone] == 0} continue
+    # The nearest core edge to the pad, and the point on it opposite the pad
+    set pad_box [$pad getBBox]
+    set px [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+    set py [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    set to_edge [list \
+        [list west [expr {abs($px - [$core_box xMin])}]] [list east [expr {abs($px - [$core_box xMax])}]] \
+        [list south [expr {abs($py - [$core_box yMin])}]] [list north [expr {abs($py - [$core_box yMax])}]]]
+    set side [lindex [lsort -integer -index 1 $to_edge] 0 0]
+    set index 0
+    foreach inst $cone {
+        set along [expr {($index / $cone_rows - 1) * $cone_step}]
+        set across [expr {$cone_inset + ($index % $cone_rows) * $cone_step}]
+        switch $side {
+            west  { set x [expr {[$core_box xMin] + $across}]; set y [expr {$py + $along}] }
+            east  { set x [expr {[$core_box xMax] - $across}]; set y [expr {$py + $along}] }
+            south { set x [expr {$px + $along}]; set y [expr {[$core_box yMin] + $across}] }
+            north { set x [expr {$px + $along}]; set y [expr {[$core_box yMax] - $across}] }
+        }
+        $inst setLocation $x $y
+        incr index
+    }
+    # Loads outside the cone, such as the boundary cells' capture stages, which observe
+    # the host data registers and the pad drivers, go behind a buffer beside their
+    # driver, so that the wire back to them stays off the path to the pad (in a first
+    # try the host data registers drove 240 fF there).
+    set members [dict create]
+    foreach inst $cone {
+        dict set members [$inst getName] 1
+    }
+    foreach inst $cone {
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set net [$output getNet]
+            set outside {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $pad
+                    && ![dict exists $members [[$load getInst] getName]]} {
+                    lappend outside [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                }
+            }
+            if {[llength $outside] == 0} continue
+            set location [$inst getLocation]
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -load_pins $outside \
+                -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+                -buffer_name cone_split_$cone_splits -net_name cone_split_net_$cone_splits
+            incr cone_splits
+        }
+    }
+    incr cone_cells [llength $cone]
+    incr cone_pads
+    puts "output cone of [$pad getName]: [llength $cone] cells to the $side edge"
+}
+puts "output cones moved beside their pads: $cone_cells cells for $cone_pads pads, $cone_splits buffers to loads outside them"
+
 # Scan chains
 source flow/scan_stitch.tcl
 estimate_parasitics -placement

@@ -331,11 +331,62 @@ if {$scan_partition eq "NULL"} {
     foreach length $segment_lengths {
         incr total $length
     }
+    # Chain ends
+    # Each chain ends on the core flop nearest its scan output multiplexer, chosen from
+    # the whole core tree before the bands are drawn, on a flop that is no synchronizer's
+    # first stage. (Chosen within its band, chain 3's end lay 440 um from its multiplexer
+    # in run 13a.) The multiplexer stands beside its pad once the output cones are moved.
+    set mux_pins {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set output_net [lindex $output_nets $chain]
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            scan_fail "scan output net [$output_net getName] has [llength $loads] loads"
+        }
+        lappend mux_pins [lindex $loads 0]
+    }
+    set end_flops {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set candidates {}
+        foreach flop $core {
+            if {![string match *stage1* [$flop getName]] && [lsearch -exact $end_flops $flop] < 0} {
+                lappend candidates $flop
+            }
+        }
+        if {[llength $candidates] == 0} {
+            scan_fail "no core flop to end chain $chain"
+        }
+        set here [scan_center [[lindex $mux_pins $chain] getInst]]
+        set end_flop ""
+        set best_distance -1
+        foreach flop $candidates {
+            set distance [scan_distance $here [scan_center $flop]]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set end_flop $flop
+                set best_distance $distance
+            }
+        }
+        lappend end_flops $end_flop
+        puts "scan_stitch: chain $chain ends on [$end_flop getName] at [scan_center $end_flop]"
+    }
+    set rest {}
+    foreach flop $core {
+        if {[lsearch -exact $end_flops $flop] < 0} {
+            lappend rest $flop
+        }
+    }
+    set core $rest
+
     set core_sizes {}
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set target [expr {$total / $scan_chain_count + ($chain < $total % $scan_chain_count ? 1 : 0)}]
         lappend core_sizes [expr {$target - [lindex $falling_sizes $chain] - [lindex $adc_sizes $chain]
-            - [lindex $ring_sizes $chain] - [lindex $segment_lengths $chain]}]
+            - [lindex $ring_sizes $chain] - [lindex $segment_lengths $chain] - 1}]
     }
 
     # Bands
@@ -368,31 +419,10 @@ if {$scan_partition eq "NULL"} {
         set head [concat $head [scan_order [lindex $adc_bands $chain] [scan_center [lindex $head end]]]]
         set head [concat $head [scan_order [lindex $ring_bands $chain] [scan_center [lindex $head end]]]]
 
-        # The core part ends beside the scan output multiplexer, on a flop that is no
-        # synchronizer's first stage.
-        set mux_pins {}
-        foreach iterm [$output_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend mux_pins $iterm
-            }
-        }
-        if {[llength $mux_pins] != 1} {
-            scan_fail "scan output net [$output_net getName] has [llength $mux_pins] loads"
-        }
-        set mux_pin [lindex $mux_pins 0]
-        set candidates {}
-        foreach flop [lindex $core_bands $chain] {
-            if {![string match *stage1* [$flop getName]]} {
-                lappend candidates $flop
-            }
-        }
-        set end_flop [lindex [scan_order $candidates [scan_center [$mux_pin getInst]]] 0]
-        set rest {}
-        foreach flop [lindex $core_bands $chain] {
-            if {$flop ne $end_flop} {
-                lappend rest $flop
-            }
-        }
+        # The core part ends on the chain's end flop, beside the scan output multiplexer.
+        set mux_pin [lindex $mux_pins $chain]
+        set end_flop [lindex $end_flops $chain]
+        set rest [lindex $core_bands $chain]
         set tail [lreverse [scan_order $rest [scan_center $end_flop]]]
         lappend tail $end_flop
 

@@ -7,7 +7,7 @@ placement of arx_xcorr, its views, then the same for arx_chip) at the slow corne
 mode, with scan flops, 5% OCV derates, 0.25 ns setup uncertainty and ideal clocks. WNS
 and TNS are setup figures from the placement reports, hold is the worst hold slack on
 ideal clocks, overflow is the global-route estimate on the placed cells, and
-utilization is cells, macros and the partition over the core. Runs 7 to 13 went on to
+utilization is cells, macros and the partition over the core. Runs 7 to 14 went on to
 the final stage (``make final-chip``), and their figures are those of the sign-off
 command (slack check, func mode, setup at the slow corner and hold at the fast one;
 DRC is the kit's deck on the GDS). Records of the runs that decided something follow
@@ -226,6 +226,17 @@ the table.
      - 
      - 2,328.48, 53.5% placed
      - `9 <09-closure-run13.rst>`_
+   * - 14
+     - arx_chip
+     - 6
+     - final
+     - +0.112
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 2,328.48, 53.5% placed
+     - `10 <10-closure-run14.rst>`_
 
 Cell counts at synthesis (logic cells, buffers and ties aside):
 

@@ -299,10 +299,11 @@ to = ["u_ring.*"]
 reason = "ring enable, a board input timed 50 ns after the ring clock like ring_din"
 
 # In scan capture the host_data[3:0] pads carry chain ends, and boundary scan holds only
-# with test_mode low.
+# with test_mode low. The chain ends are the core flops nearest the test multiplexers
+# beside the east pads (flow/scan_stitch.tcl, as laid out from run 14 on).
 [[crossing]]
 scheme = "other"
-from = ["mf_valid_reg", "host_data_core[1]_reg", "u_bufbank.xr_ref_addr[8]_reg", "u_bufbank.g_macro[0].det_a_reg"]
+from = ["host_data_core[0]_reg", "host_data_core[1]_reg", "u_detector.product_store[125]_reg", "u_detector.nibble_im_low[7][5]_reg"]
 to = ["u_boundary.*"]
 modes = ["capture"]
 reason = "scan chain ends seen by the boundary cells, which are not used in test mode"

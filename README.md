@@ -13,29 +13,30 @@ clock trees, routing and a filled GDS with its seal ring on both levels, and thr
 the sign-off command on each. The partition arx_xcorr is signed off; the top arx_chip
 is not.
 
-![Routed arx_chip, run 12](runs/arx_chip_small.png)
+![Routed arx_chip, run 14](runs/arx_chip_small.png)
 
 ## Targets and results
 
 The RTL was frozen at commit `4b64a20` and changed since for review cases 18 and 23 to
-28 (doc/design_review.rst, RTL freeze). Run 12 is a new synthesis and layout of the top,
-with the RTL of run 11 and the partition of run 10
-([runs/08-closure-run12.rst](runs/08-closure-run12.rst)). Run 13 rebuilt both levels
-from an empty build folder with the flow of commit `84a3420` (that of `b7b2a1a`, on
-which release 1.0 was measured, with one report file named) and repeated runs 10 and
-12 in every figure that was read again
-([runs/09-closure-run13.rst](runs/09-closure-run13.rst)); the figures below name
-run 12 or run 13a, which are the same layout. **arx_xcorr is signed off: SIGNOFF
-PASS**, 27 checks. arx_chip is not signed off. Run 13a's sign-off of the top passed 25
-checks, rtl among them (no register apart; 1 of 30,119 compare points rests on random
-cycles, u_detector.low_re[16]), and left three open on the pending list: slack (the
-test-mode output host_data[3] at -0.203 ns), electrical (the tdo pad's 10.25 pF) and the
-routing check's pad ports. Its drc and lvs did not run, because the run was started
-before the final stage had written the GDS; run on their own on the same databases, lvs
-passed 28 of 28 items and the kit's DRC deck 3 of 3 items. The verdict that the checks give together is
-therefore OPEN (27 pass, 3 open); no single run of all checks gave it. Every open item stands
-with its figure in signoff/pending. Figures below that name an earlier run were not
-measured again.
+28 (doc/design_review.rst, RTL freeze). Run 14 is the landed layout of the top: run
+13a's synthesis, floorplan and partition (the partition is that of run 10), laid out
+again from placement with the output pads' last gates beside their pads and each scan
+chain ending beside its output pad ([runs/10-closure-run14.rst](runs/10-closure-run14.rst)).
+The figures below come from run 14, built with the flow of the commit that adds its record, unless they
+name another run. **arx_xcorr is signed off: SIGNOFF PASS**, 27 checks (runs 10 and
+13a, the same layout). arx_chip is not signed off. Run 14's `signoff run --record` on
+the top passed 25 checks, drc (3 of 3), lvs (28 of 28) and rtl (7 of 7) among them, and
+failed crossings, slack and clocks: crossings for want of an entry for the new chain
+ends, slack only because its pending row had nothing left under it (all 60 timing items
+pass), and clocks on one register's port skew. With the crossing entry mended and the
+slack row removed, `signoff run --only crossings,slack,clocks,electrical` on the same
+databases passed crossings (22 of 22) and slack (60 of 60) and left clocks and electrical
+open on their pending rows. Over the two runs the top stands at 27 checks passed and
+three open, OPEN: clocks (port skew 0.5015 ns against 0.5 ns at one register in func),
+electrical (the tdo pad's 10.25 pF, and one read register's output at 319.4 fF against
+300 fF) and routing (the pad ports on TopMetal2). No single run of all checks gave that
+verdict. Every open item stands with its figure in signoff/pending. Figures below that
+name an earlier run were not measured again.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
@@ -44,27 +45,27 @@ measured again.
 | Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
 | arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 13a (run 10's layout, rebuilt) | met |
 | arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.207 ns setup (slow), +0.099 ns hold (fast), every mode | runs 10 and 13a, signoff slack | met |
-| arx_chip sign-off | SIGNOFF PASS | OPEN: 25 checks pass in one run and drc and lvs in a second; 3 open (slack, electrical, routing) | run 13a | open |
-| arx_chip setup | WNS 0 at 115 MHz | func +0.060 ns (slow); shift and capture -0.203 ns at host_data[3], 1 of 12 test-mode outputs | runs 12 and 13a, signoff slack | open |
-| arx_chip hold | 50 ps | met at every corner and mode (worst +0.069 ns, fast corner) | runs 12 and 13a, signoff slack | met |
-| Clock tree | 150 ps clock slew at typical, port skew | met (136 ps in run 12) | runs 12 and 13a, signoff clocks (30 of 30 items) | met |
-| Crossings | every crossing listed by scheme | 22 of 22 items pass | runs 12 and 13a, signoff crossings | met |
-| RTL against netlist | every register equal | no register apart; 1 of 30,119 points on random cycles | run 13a, signoff rtl (7 of 7 items) | met |
-| Macro-path setup slack | 0.4 ns | 33 of 201 pin groups under it, worst +0.060 ns (A_WEN of buffer macro 0), with sign-off's standard-cell Liberty (34, +0.031 ns with the kit's) | run 13a, make macro-slack | open |
-| Flat timing of both levels | no negative slack | with sign-off's standard-cell Liberty: func setup and hold and shift hold pass; shift setup -0.203 ns (1 endpoint, host_data[3]), sign-off's figure (with the kit's Liberty: func -0.050 ns, shift -0.252 ns) | run 13a, make flat-timing | open |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV, run 12) | runs 12 and 13a, signoff ir | met |
-| Supply pad currents | within the LEF's DC limits | 10 pads pass | runs 12 and 13a, make pad-currents | met |
-| DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | runs 12 and 13a, signoff drc, lvs, antenna | met |
-| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.5% placed, 56.0% routed | runs 12 and 13a, make check-floorplan | met |
-| North-east keep-out | no cells or signal wires | empty on the routed top | runs 12 and 13a, make check-routed | met |
+| arx_chip sign-off | SIGNOFF PASS | OPEN: 25 checks pass in the --record run, crossings and slack in a second run; 3 open (clocks, electrical, routing) | run 14 | open |
+| arx_chip setup | WNS 0 at 115 MHz | func +0.112 ns (slow, A_WEN of buffer macro 0); test-mode outputs +0.669 ns in shift and capture (runs 12 and 13a: -0.203 ns) | run 14, signoff slack (60 of 60 items) | met |
+| arx_chip hold | 50 ps | met at every corner and mode (worst +0.052 ns, fast corner) | run 14, signoff slack | met |
+| Clock tree | 150 ps clock slew at typical, port skew | slew 119 ps; port skew in func 0.5015 ns against 0.5 ns at one of 10 port registers (u_boundary.g_output[9].u_drive.data_in_reg), the rest met | run 14, signoff clocks (29 of 30 items) | open |
+| Crossings | every crossing listed by scheme | 22 of 22 items pass, with the capture-mode entry naming run 14's chain ends | run 14, signoff --only crossings | met |
+| RTL against netlist | every register equal | no register apart; 1 of 30,119 points on random cycles | run 14, signoff rtl (7 of 7 items) | met |
+| Macro-path setup slack | 0.4 ns | 3 of 201 pin groups under it, all positive, worst +0.112 ns (A_WEN of buffer macro 0); run 13a: 33, worst +0.060 ns | run 14, make macro-slack | open |
+| Flat timing of both levels | no negative slack | met in func and shift, setup at the slow corner and hold at the fast one, with sign-off's standard-cell Liberty (run 13a: shift -0.203 ns) | run 14, make flat-timing | met |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV) | run 14, signoff ir | met |
+| Supply pad currents | within the LEF's DC limits | 10 pads pass | run 14, make pad-currents | met |
+| DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | run 14 (partition: run 13a), signoff drc, lvs, antenna | met |
+| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.5% placed, 55.9% routed | run 14, make check-floorplan | met |
+| North-east keep-out | no cells or signal wires | empty on the routed top | run 14, make check-routed | met |
 | 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified, doc/pad_list.csv | make check-routed, pad-list-check | met |
-| Scan | four chains, balanced within ten flops | 2,399/2,399/2,399/2,398 (partition 317/317/317/316), flushed in Icarus on the final netlists of runs 12 and 13a | make check-routed, scan-sim-chip | met |
+| Scan | four chains, balanced within ten flops | 2,399/2,399/2,399/2,398 (partition 317/317/317/316), flushed in Icarus on the final netlists of run 14 | make check-routed, scan-sim-chip | met |
 | Sizing | LANES 6 to 10 nearest 31,000 cells | LANES 6: about 66,000 logic cells | synthesis | estimate exceeded, recorded in the plan |
 | Mutants | 85% of 30, 70% of 20 | arx_chip 29 of 30, 19 of 20 (run 12); arx_xcorr 28 of 30, 20 of 20 | signoff mutants (in CI) | met |
 | Coverage | 90% lines and branches | arx_chip 99.9% and 99.6%, arx_xcorr 100% | signoff coverage (in CI) | met |
 | No control output unknown after reset | four-state simulation | 800 checks, 0 unknown | make reset-sim | met (RTL) |
-| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 13a's final netlists (JTAG part 128 checks in 70 minutes, ring part 23 checks in 96 minutes) | make board-sim, BOARD_NETLIST=final | met (no delays) |
-| Power | (reported) | 102.4 mW over the workload at the typical corner | runs 12 and 13a, signoff power | reported |
+| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 13a's final netlists (JTAG part 128 checks in 70 minutes, ring part 23 checks in 96 minutes); not run on run 14's | make board-sim, BOARD_NETLIST=final | met (no delays, run 13a) |
+| Power | (reported) | 102.9 mW over the workload at the typical corner | run 14, signoff power | reported |
 
 ## Running it
 
@@ -142,32 +143,34 @@ bist-record` runs the memory BIST through the TAP on the final netlists
 
 Every miss stands with its figure in signoff/pending. In short:
 
-- Test-mode outputs in shift and capture: -0.203 ns at host_data[3] (runs 12 and 13a;
-  run 11 -0.605 ns, run 10 -0.321 ns). Of the 10 ns that the 40 ns scan period leaves inside
-  the chip, the core_clk tree takes 3.9 ns to the chain end and the pad 4.5 ns into
-  10 pF. The ECO now clears the side loads and long wires of these paths; what remains
-  is the chain end's distance from its pad. Functional setup meets (+0.060 ns).
-- Macro-path margin: 34 of 201 pin groups under 0.4 ns, all positive (worst +0.031 ns at
-  A_WEN of buffer macro 0; runs 12 and 13a). Cause found in run 13: the tree builder
-  balances the SRAMs with the partition on one macro tree, so they take their clock
-  about 1 ns ahead of their falling-edge input registers, which the half-cycle input
-  paths lose. Run 13's variant c hangs the SRAM clock pins on the register tree
-  (runs/13c-flow.patch): taken to its final stage, its macro-slack passes (worst
-  +0.555 ns) and functional setup reads +0.176 ns, but its sign-off fails clocks on port
-  skew in capture mode (1.252 ns against 1.2 ns) and its test-mode outputs read
-  -0.323 ns, so it did not land (runs/09-closure-run13.rst).
-- Flat timing: setup func -0.050 ns (9 endpoints) and shift -0.252 ns (2), where
-  sign-off, which times the partition by its views, reads +0.060 ns in func. A path
-  inside the partition reads -0.050 ns in sta from sign-off's own SPEF and +0.207 ns in
-  sign-off of arx_xcorr; the cause of that difference was not found (run 13).
+- Port skew in func at the slow corner: 0.5015 ns against 0.5 ns at one of the 10 port
+  registers, u_boundary.g_output[9].u_drive.data_in_reg (host_data[6]'s boundary cell,
+  now beside its pad), clocked 0.502 ns ahead of the mean (run 14). A clock-pin buffer
+  by ECO is the next step; not run.
 - Electrical: the tdo pad's 10.25 pF against the kit's tri-state pads' 10 pF tables, a
-  limit of the kit's characterization.
+  limit of the kit's characterization; and at the slow corner buf_a_dout[214]_reg/Q at
+  319.4 fF against 300 fF, which the ECO's limit round did not list (run 14; cause not
+  read).
+- Macro-path margin: 3 of 201 pin groups under 0.4 ns, all positive: A_WEN of buffer
+  macro 0 at +0.112 ns, A_BIST_DIN of buffer macros 2 and 3 at +0.390 and +0.395 ns
+  (run 14; run 13a: 33 groups). The tree builder balances the SRAMs with the partition
+  on one macro tree, so they take their clock ahead of their falling-edge input
+  registers (1.09 ns at global route in run 14). Hanging the SRAM clock pins on the
+  register tree, on shared leaves (run 13's variant c, runs/13c-flow.patch) or on leaf
+  buffers of their own (run 14's variant d, runs/14d-cts.patch), balanced the macros but
+  broke the port skew limit in shift and capture (variant d: 1.587 ns against 1.2 ns in
+  capture), so neither landed.
 - The routing check counts the 46 pad ports on their bond pads' TopMetal2; no routed
   wire lies above Metal5.
 - The ECO's incremental global route writes a congestion report into the working folder
-  under a name of one control character. Naming the file of the -end_incremental call
-  (commit 84a3420) did not stop it: run 13a's ECO wrote it again during its repair.
-  Variant c names a file for the -start_incremental call too; not yet seen to work.
+  under a name of one control character: naming the -end_incremental call's file
+  (commit 84a3420) did not stop it (runs 13a and 14). Variant c's and d's ECO, which
+  also names the -start_incremental call's file (runs/13c-flow.patch), left no such
+  file in runs 13 and 14; that change is not in the landed flow.
+- The flow reads the kit's standard-cell Liberty (release 0.1.4), sign-off the copy in
+  the kit's OpenROAD platform (release 0.1.3); 0.1.4's pin capacitance ranges read late
+  paths about 3% slower. The flat checks read sign-off's, so that they compare with it;
+  the partition's timing views are still written with the flow's.
 - Review cases 16 and 19 need the customer. Case 14 is closed on run 13a: the band
   between the buffer columns and the partition costs nothing.
 - The flow's clock tree and global-route stages estimate wires at nominal capacitance,
@@ -175,7 +178,8 @@ Every miss stands with its figure in signoff/pending. In short:
   timed in the session that extracts them, which gave a slow clock insertion of 1.27 ns
   where the same extraction read back from its SPEF gives 1.40 ns (1.42 ns scaled), and
   detailed routing, the ECO and the final stage of the top time the partition by its
-  placed views (run 13). Variants b and c correct both; they are not in the landed flow.
+  placed views (run 13). Variants b, c and d correct both; they are not in the landed
+  flow.
 - Three branches of the RTL cannot be reached by any legal input: the SNR weight clamp
   and negative margin (arx_snr.v) and the sweep cycle counter's saturation
   (arx_sweep.v).
