@@ -96,7 +96,9 @@ rows) printed `ci: 19 passed, 0 failed` after 41 minutes with an empty HOME, bes
 other runs on the machine; the top's mutants took 25 of them. A clean clone of
 `84a3420` on a new machine printed `ci: 19 passed, 0 failed` after 46 minutes with an
 empty HOME, while both levels were being built beside it, and one of `1e836b8` (the
-run 13 record) the same after 40 minutes beside another build and its sign-off.
+run 13 record) the same after 40 minutes beside another build and its sign-off. A clean
+clone of `4ac46f2` (the run 14 record, whose placement changes CI runs) printed `ci: 19
+passed, 0 failed` after 45 minutes with an empty HOME, beside an ECO run of the top.
 
     make signoff
 
