@@ -147,76 +147,92 @@ proc test_output_slack {} {
     return $slack
 }
 
-# Test-mode output paths
-# The worst path to each test output that misses its budget is cleared of the loads
-# beside it and of long unbuffered wires. Run 11 left -0.605 ns at host_data[3]: its
-# chain end drove three functional loads and the test multiplexer, 188 fF in all
-# (0.78 ns clock to output), and the ring's boundary multiplexer drove 1,100 um of wire
-# to ring_dout at 0.8 ns of slew; repair_timing only resized on these paths. On each
-# driver of such a path, other than a pad or a macro, the loads off the path move behind
-# a buf_2 beside the driver, and a load on the path more than 200 um away gets a buf_16
-# beside the driver unless that is a buf_8 or buf_16 already. The buffers are held
-# against removal while repair runs in each mode.
+# Paths cleared of side loads
+# The worst path to each test output that misses its budget, and each functional path
+# into an SRAM input under the 0.4 ns macro margin, is cleared of the loads beside it
+# and of long unbuffered wires. Run 11 left -0.605 ns at host_data[3]: its chain end
+# drove three functional loads and the test multiplexer, 188 fF in all (0.78 ns clock to
+# output), and the ring's boundary multiplexer drove 1,100 um of wire to ring_dout at
+# 0.8 ns of slew; repair_timing only resized on these paths. In run 14 the A_WEN
+# register of buffer macro 0 (+0.112 ns, a half-cycle path from the falling edge) drove
+# its wire buffer and the next macro's A_WEN register on the scan chain, 104 fF in all.
+# On each driver of such a path, other than a pad or a macro, the loads off the path
+# whose own setup slack exceeds 1 ns move behind a buf_2 beside the driver; a load with
+# less is left in place, since such a driver often feeds several macros' pins alike. A
+# load on the path more than 200 um away gets a buf_16 beside the driver unless that is
+# a buf_8 or buf_16 already. The buffers are held against removal while repair runs in
+# each mode.
 set test_buffers {}
-proc isolate_test_paths {} {
-    global test_outputs test_buffers setup_margin
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set inserted 0
-    test_output_budgets 1
-    set work {}
-    set seen [dict create]
-    foreach port $test_outputs {
-        foreach path_end [find_timing_paths -to $port -path_delay max -scenes slow -group_path_count 1] {
-            if {[$path_end slack] >= $setup_margin * 1e-9} continue
-            # The path's pins run from the endpoint back to the clock source. Its data
-            # part starts after the launching register's clock pin.
-            set pins [lreverse [[$path_end path] pins]]
-            set first 0
-            for {set index 0} {$index < [llength $pins]} {incr index} {
-                set pin [lindex $pins $index]
-                if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "CLK"} {
-                    set first [expr {$index + 1}]
-                }
-            }
-            for {set index $first} {$index + 1 < [llength $pins]} {incr index} {
-                set pin [lindex $pins $index]
-                set next [lindex $pins [expr {$index + 1}]]
-                if {[$pin is_top_level_port] || [$next is_top_level_port] || ![$pin is_driver]} continue
-                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-                set next_inst [sta::sta_to_db_inst [get_cells -of_objects $next]]
-                if {[[$inst getMaster] isBlock] || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
-                if {[string match sg13g2_IOPad* [[$next_inst getMaster] getName]]} continue
-                if {[dict exists $seen [get_full_name $pin]]} continue
-                dict set seen [get_full_name $pin] 1
-                lappend work [list [get_full_name $pin] [get_full_name $next] $inst $next_inst]
+proc path_drivers {path_ends limit work_name seen_name} {
+    upvar $work_name work
+    upvar $seen_name seen
+    foreach path_end $path_ends {
+        if {[$path_end slack] >= $limit} continue
+        # The path's pins run from the endpoint back to the clock source. Its data
+        # part starts after the launching register's clock pin.
+        set pins [lreverse [[$path_end path] pins]]
+        set first 0
+        for {set index 0} {$index < [llength $pins]} {incr index} {
+            set pin [lindex $pins $index]
+            if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "CLK"} {
+                set first [expr {$index + 1}]
             }
         }
+        for {set index $first} {$index + 1 < [llength $pins]} {incr index} {
+            set pin [lindex $pins $index]
+            set next [lindex $pins [expr {$index + 1}]]
+            if {[$pin is_top_level_port] || [$next is_top_level_port] || ![$pin is_driver]} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set next_inst [sta::sta_to_db_inst [get_cells -of_objects $next]]
+            if {[[$inst getMaster] isBlock] || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+            if {[string match sg13g2_IOPad* [[$next_inst getMaster] getName]]} continue
+            if {[dict exists $seen [get_full_name $pin]]} continue
+            dict set seen [get_full_name $pin] 1
+            lappend work [list [get_full_name $pin] [get_full_name $next] $inst $next_inst]
+        }
     }
-    test_output_budgets 0
+}
+
+proc isolate_drivers {work prefix} {
+    global test_buffers
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    # Slack of each side load before any buffer goes in
+    set side [dict create]
     foreach item $work {
         lassign $item driver_name next_name inst next_inst
-        set driver [get_pins $driver_name]
+        set off {}
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $driver_name]] -filter "direction == input"] {
+            if {[get_full_name $load] eq $next_name} continue
+            set slack [get_property $load slack_max]
+            if {$slack eq "INF" || $slack > 1.0} {
+                lappend off [get_full_name $load]
+            }
+        }
+        dict set side $driver_name $off
+    }
+    set inserted 0
+    foreach item $work {
+        lassign $item driver_name next_name inst next_inst
         set location [$inst getLocation]
         set x [expr {double([lindex $location 0]) / $dbu}]
         set y [expr {double([lindex $location 1]) / $dbu}]
-        set off {}
-        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-            if {[get_full_name $load] ne $next_name} {
-                lappend off $load
-            }
-        }
+        set off [dict get $side $driver_name]
         if {[llength $off] > 0} {
-            set name eco_test_split_$inserted
-            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $off -location [list $x $y] \
+            set name ${prefix}_split_$inserted
+            set pins {}
+            foreach load $off {
+                lappend pins [get_pins $load]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list $x $y] \
                 -buffer_name $name -net_name ${name}_net
             lappend test_buffers $name
-            puts "eco: [llength $off] loads off the test path moved behind $name at $driver_name"
+            puts "eco: [llength $off] loads off the path moved behind $name at $driver_name"
             incr inserted
         }
         set there [$next_inst getLocation]
         set distance [expr {double(abs([lindex $location 0] - [lindex $there 0]) + abs([lindex $location 1] - [lindex $there 1])) / $dbu}]
         if {$distance > 200.0 && [[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
-            set name eco_test_drive_$inserted
+            set name ${prefix}_drive_$inserted
             insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $next_name] -location [list $x $y] \
                 -buffer_name $name -net_name ${name}_net
             lappend test_buffers $name
@@ -225,6 +241,40 @@ proc isolate_test_paths {} {
         }
     }
     return $inserted
+}
+
+proc isolate_test_paths {} {
+    global test_outputs setup_margin
+    test_output_budgets 1
+    set work {}
+    set seen [dict create]
+    foreach port $test_outputs {
+        path_drivers [find_timing_paths -to $port -path_delay max -scenes slow -group_path_count 1] \
+            [expr {$setup_margin * 1e-9}] work seen
+    }
+    test_output_budgets 0
+    return [isolate_drivers $work eco_test]
+}
+
+# Functional paths into SRAM inputs under the macro margin, in func mode at the slow corner
+set macro_margin $::env(ECO_MACRO_MARGIN)
+proc macro_input_paths {} {
+    global macro_margin
+    set work {}
+    set seen [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || [get_property $pin is_clock]} continue
+            set slack [get_property $pin slack_max]
+            if {$slack eq "INF" || $slack >= $macro_margin} continue
+            path_drivers [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1] \
+                [expr {$macro_margin * 1e-9}] work seen
+        }
+    }
+    return $work
 }
 
 proc hold_test_buffers {on} {
@@ -327,13 +377,69 @@ foreach inst [$block getInsts] {
         lappend slow_clock_pins $pins
     }
 }
+
+# Early port registers
+# Sign-off holds the clock latency of each register on a port path within 0.5 ns of the
+# mean latency of all the clock's registers, each latency midway between the early and
+# the late one (core_clk in func; the other clocks and modes allow 1.2 ns or more). In
+# run 14 the host_data[6] boundary register, placed beside its pad, was 0.5015 ns ahead
+# of the mean at the slow corner, and host_data[7]'s 0.438 ns. The latencies here are
+# those of the helper that the constraints source for their port budgets
+# (/opt/signoff/sdc.tcl), at the slow corner. A core_clk port register more than
+# ECO_EARLY_PORT_NS ahead gets buffers on its clock pin beside it, one buf_4 (about
+# 0.1 ns) for each 0.1 ns that it is more than 0.25 ns ahead.
+set port_clock_pins [dict create]
+foreach port [all_outputs] {
+    foreach path [find_timing_paths -to $port -path_delay max -scenes slow -group_path_count 100 \
+        -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        set start [get_property $path startpoint]
+        set clock [get_property $path startpoint_clock]
+        if {$clock eq "" || [get_property $start is_port]} continue
+        if {[get_full_name $clock] ne "core_clk"} continue
+        set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $start]]/CLK"]
+        if {$clock_pin eq ""} continue
+        dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+}
+source /opt/signoff/sdc.tcl
+lassign [::clock_arrival::measure core_clk] clock_name clock_latencies clock_means
+if {![dict exists $clock_means slow]} {
+    error "eco: no mean core_clk latency at the slow corner"
+}
+set mean [dict get $clock_means slow]
+set early_clock_pins {}
+puts [format "eco: core_clk: %d registers, mean latency %.3f ns; %d port registers" \
+    [dict size $clock_latencies] [expr {$mean * 1e9}] [dict size $port_clock_pins]]
+dict for {name pin} $port_clock_pins {
+    set latency ""
+    dict for {clock_pin corners} $clock_latencies {
+        if {[get_full_name $clock_pin] eq $name && [dict exists $corners slow]} {
+            set latency [dict get $corners slow]
+        }
+    }
+    if {$latency eq ""} {
+        error "eco: no core_clk latency at port register $name"
+    }
+    set early [expr {$mean - $latency}]
+    puts [format "eco: port register %s at %.3f ns, %.3f ns ahead" $name [expr {$latency * 1e9}] [expr {$early * 1e9}]]
+    if {$early > $::env(ECO_EARLY_PORT_NS) * 1e-9} {
+        set count [expr {int(ceil(($early - 0.25e-9) / 0.1e-9))}]
+        lappend early_clock_pins [list $pin $count]
+    }
+}
+set early_pins [llength $early_clock_pins]
+puts "eco: $early_pins port registers more than $::env(ECO_EARLY_PORT_NS) ns ahead of the mean"
 puts "eco: [llength $slow_clock_pins] clock pin groups over their slew thresholds at the slow corner"
 
 set needs_setup [expr {$setup_before < $setup_margin * 1e-9}]
 set needs_test [expr {$test_before < $setup_margin * 1e-9}]
 set needs_hold [expr {min($hold_before, $hold_slow_before) < $hold_margin * 1e-9}]
+set macro_work [macro_input_paths]
+puts "eco: [llength $macro_work] drivers on paths into SRAM inputs under the $macro_margin ns macro margin"
+set needs_macro [expr {[llength $macro_work] > 0}]
 set test_inserted 0
-if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0} {
+set macro_inserted 0
+if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 0 || [llength $slow_clock_pins] > 0} {
     # Cells as routed
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -345,7 +451,7 @@ if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0
     # The global routes of the stage before stand in for the wiring while repair
     # rebuilds a net, since it takes a buffered net's tree from them.
     read_guides $guide_file
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file $reports/7_eco_incremental_congestion.rpt
 
     set dbu [$block getDbUnitsPerMicron]
     set index 0
@@ -371,11 +477,29 @@ if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0
             -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
         incr index
     }
+    foreach item $early_clock_pins {
+        lassign $item pin count
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set location [$inst getLocation]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            # Each buffer goes between the pin and the one before it.
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+                -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+                -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+            incr index
+        }
+        puts "eco: $count buffers on the clock of port register [get_full_name $pin]"
+    }
 
     # Test-mode output paths first, so that repair in each mode sees their buffers
     set test_inserted 0
     if {$needs_test} {
         set test_inserted [isolate_test_paths]
+    }
+    set macro_inserted 0
+    if {$needs_macro} {
+        # The paths are found again on the timing with the clock buffers in.
+        set macro_inserted [isolate_drivers [macro_input_paths] eco_macro]
     }
     hold_test_buffers 1
 
@@ -398,19 +522,36 @@ if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0
     # (run 10: buf_a_dout[216]_reg/Q at 400 fF against 300 fF, and 2.62 ns of slew at its
     # loads against 2.507 ns), and a buffer from repair_design is kept out for the reason
     # above. Pads and macros drive their own nets and are left alone.
+    # The final route redraws every net from the guides, and run 14's sign-off read
+    # buf_a_dout[214]_reg/Q at 319.4 fF against 300 fF where this round, on the wiring
+    # before it, had listed nothing. The kit's cells allow 300 fF per unit of drive
+    # (sdfrbpq_1 0.3 pF, sdfrbpq_2 0.6 pF, buf_4 1.2 pF), so a design limit of
+    # ECO_CAP_FRACTION of 300 fF lists every net near its limit, and a driver of drive N
+    # is upsized once its load exceeds that fraction of N times 300 fF. Clock tree
+    # buffers are left to the tree.
+    set cap_fraction $::env(ECO_CAP_FRACTION)
+    set_max_capacitance [expr {$cap_fraction * 0.3}] [current_design]
     set upsized 0
     for {set round 0} {$round < 3} {incr round} {
         set report_file $reports/7_eco_limits_$round.rpt
         report_check_types -max_slew -max_capacitance -violators > $report_file
         set fh [open $report_file]
         set drivers [dict create]
+        set section ""
         foreach line [split [read $fh] "\n"] {
-            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+            if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+            if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin_name value]} continue
+            if {$section eq ""} {
+                error "eco: violator line before any section in $report_file: $line"
+            }
             set pin [get_pins -quiet $pin_name]
             if {$pin eq ""} continue
             foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
                 set cell [get_cells -of_objects $driver]
-                dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+                set master [get_property $cell ref_name]
+                if {$section eq "capacitance" && [regexp {_([0-9]+)$} $master -> strength]
+                    && $value <= $cap_fraction * 0.3 * $strength} continue
+                dict set drivers [get_full_name $cell] $master
             }
         }
         close $fh
@@ -418,6 +559,7 @@ if {$needs_setup || $needs_test || $needs_hold || [llength $slow_clock_pins] > 0
         dict for {name master} $drivers {
             if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind strength]} continue
             if {[string match sg13g2_IOPad* $master]} continue
+            if {[string match clkbuf_* $name] || [string match clkload* $name] || [string match eco_clock_buffer_* $name]} continue
             foreach stronger {2 4 8 16} {
                 if {$stronger <= $strength} continue
                 set cell [get_lib_cells -quiet */${kind}_$stronger]
@@ -537,6 +679,8 @@ puts $fh [format "test_output_slack_slow_ns  %.3f" [expr {$test_after * 1e9}]]
 puts $fh "clock_pins_buffered  [llength $slow_clock_pins]"
 puts $fh "delay_chain_buffers_removed  $chains_removed"
 puts $fh "test_path_buffers  $test_inserted"
+puts $fh "macro_path_buffers  $macro_inserted"
+puts $fh "early_port_registers_buffered  $early_pins"
 puts $fh "nets_rerouted  $changed_nets"
 puts $fh "router_markers  $drc_count"
 puts $fh "antenna_nets  $antenna_nets"

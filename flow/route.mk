@@ -33,6 +33,13 @@ xcorr_ECO_SETUP_MARGIN := 0.05
 xcorr_ECO_HOLD_MARGIN := 0.03
 chip_ECO_SETUP_MARGIN := 0.1
 chip_ECO_HOLD_MARGIN := 0.05
+# Paths into SRAM inputs are cleared of side loads under the 0.4 ns macro margin; a
+# core_clk port register more than 0.35 ns ahead of the clock's mean latency (0.5 ns
+# allowed) gets clock-pin buffers; drivers are upsized from 90% of their capacitance
+# limit, since the final route redraws every net.
+ECO_MACRO_MARGIN := 0.4
+ECO_EARLY_PORT_NS := 0.35
+ECO_CAP_FRACTION := 0.9
 
 # The partition meets both margins at route (run 10), so its final database comes from
 # the routed one and its ECO stage stays a target of its own.
@@ -54,11 +61,13 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/7_route.stamp
 
 $$($(1)_DIR)/7_eco.stamp: $$($(1)_DIR)/7_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/7_route.odb $$($(1)_DIR)/6_groute.guide flow/eco.tcl flow/repair.tcl $$($(1)_SDC) -- \
-	    $$($(1)_ECO_SETUP_MARGIN) $$($(1)_ECO_HOLD_MARGIN) $$($(1)_GRT_ADJUSTMENTS) $(ECO_RCX_RULES)
+	    $$($(1)_ECO_SETUP_MARGIN) $$($(1)_ECO_HOLD_MARGIN) $$($(1)_GRT_ADJUSTMENTS) $(ECO_RCX_RULES) \
+	    $(ECO_MACRO_MARGIN) $(ECO_EARLY_PORT_NS) $(ECO_CAP_FRACTION)
 
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
 	$$($(1)_ENV) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) \
 	    GRT_ADJUSTMENTS="$$($(1)_GRT_ADJUSTMENTS)" ECO_RCX_RULES=$(ECO_RCX_RULES) \
+	    ECO_MACRO_MARGIN=$(ECO_MACRO_MARGIN) ECO_EARLY_PORT_NS=$(ECO_EARLY_PORT_NS) ECO_CAP_FRACTION=$(ECO_CAP_FRACTION) \
 	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	    -log $$($(1)_DIR)/logs/7_eco.log flow/eco.tcl
 
