@@ -158,10 +158,13 @@ proc test_output_slack {} {
 # its wire buffer and the next macro's A_WEN register on the scan chain, 104 fF in all.
 # On each driver of such a path, other than a pad or a macro, the loads off the path
 # whose own setup slack exceeds 1 ns move behind a buf_2 beside the driver; a load with
-# less is left in place, since such a driver often feeds several macros' pins alike. A
-# load on the path more than 200 um away gets a buf_16 beside the driver unless that is
-# a buf_8 or buf_16 already. The buffers are held against removal while repair runs in
-# each mode.
+# less is left in place, since such a driver often feeds several macros' pins alike. On
+# a test-output path, a load on the path more than 200 um away also gets a buf_16
+# beside the driver unless that is a buf_8 or buf_16 already. Macro paths get no such
+# buffer: in run 15 they added a stage to paths already buffered along their wire
+# (A_WEN of buffer macro 0 +0.112 to +0.101 ns, B_BIST_DIN of buffer macro 2 from over
+# 0.4 to +0.201 ns, six buf_16 on the BIST data trees). The buffers are held against
+# removal while repair runs in each mode.
 set test_buffers {}
 proc path_drivers {path_ends limit work_name seen_name} {
     upvar $work_name work
@@ -193,7 +196,7 @@ proc path_drivers {path_ends limit work_name seen_name} {
     }
 }
 
-proc isolate_drivers {work prefix} {
+proc isolate_drivers {work prefix drive} {
     global test_buffers
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     # Slack of each side load before any buffer goes in
@@ -231,7 +234,7 @@ proc isolate_drivers {work prefix} {
         }
         set there [$next_inst getLocation]
         set distance [expr {double(abs([lindex $location 0] - [lindex $there 0]) + abs([lindex $location 1] - [lindex $there 1])) / $dbu}]
-        if {$distance > 200.0 && [[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
+        if {$drive && $distance > 200.0 && [[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
             set name ${prefix}_drive_$inserted
             insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $next_name] -location [list $x $y] \
                 -buffer_name $name -net_name ${name}_net
@@ -253,7 +256,7 @@ proc isolate_test_paths {} {
             [expr {$setup_margin * 1e-9}] work seen
     }
     test_output_budgets 0
-    return [isolate_drivers $work eco_test]
+    return [isolate_drivers $work eco_test 1]
 }
 
 # Functional paths into SRAM inputs under the macro margin, in func mode at the slow corner
@@ -499,7 +502,7 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
     set macro_inserted 0
     if {$needs_macro} {
         # The paths are found again on the timing with the clock buffers in.
-        set macro_inserted [isolate_drivers [macro_input_paths] eco_macro]
+        set macro_inserted [isolate_drivers [macro_input_paths] eco_macro 0]
     }
     hold_test_buffers 1
 
@@ -507,8 +510,20 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
     # No repair_design here. Its wire buffers on new nets are sized without parasitics
     # (EST-0027), and one buf_1 on the BIST address broadcast then took 1.87 ns after
     # routing (run 10, -3.6 ns at the SNR macro).
+    # With the slow and fast corners in one session, host_clk, generated on the host_clk
+    # output from core_clk, takes its latency from the fast corner at the slow one too
+    # (run 15: host_data[2] read -0.84 ns here, its capture clock through the core_clk
+    # pad in 0.08 ns, where sign-off, one corner at a time, passes every host output).
+    # Repair spent its passes on these paths and left det_b_addr[17] at -0.15 ns here
+    # (+0.024 ns at sign-off), so the setup round leaves host_clk out, and the
+    # constraints are read again after it, as after the test-mode round.
     if {$needs_setup} {
+        set host_clock [get_clocks host_clk]
+        set_false_path -setup -to $host_clock
         repair_timing -setup -setup_margin $setup_margin -max_passes 50
+        unset_path_exceptions -setup -to $host_clock
+        read_sdc $::env(SDC_FILE)
+        set_propagated_clock [all_clocks]
     }
     if {$needs_test} {
         test_output_budgets 1
