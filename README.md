@@ -13,30 +13,20 @@ clock trees, routing and a filled GDS with its seal ring on both levels, and thr
 the sign-off command on each. The partition arx_xcorr is signed off; the top arx_chip
 is not.
 
-![Routed arx_chip, run 14](runs/arx_chip_small.png)
+![Routed arx_chip, run 17](runs/arx_chip_small.png)
 
 ## Targets and results
 
 The RTL was frozen at commit `4b64a20` and changed since for review cases 18 and 23 to
-28 (doc/design_review.rst, RTL freeze). Run 14 is the landed layout of the top: run
-13a's synthesis, floorplan and partition (the partition is that of run 10), laid out
-again from placement with the output pads' last gates beside their pads and each scan
-chain ending beside its output pad ([runs/10-closure-run14.rst](runs/10-closure-run14.rst)).
-The figures below come from run 14, built with the flow of the commit that adds its record, unless they
-name another run. **arx_xcorr is signed off: SIGNOFF PASS**, 27 checks (runs 10 and
-13a, the same layout). arx_chip is not signed off. Run 14's `signoff run --record` on
-the top passed 25 checks, drc (3 of 3), lvs (28 of 28) and rtl (7 of 7) among them, and
-failed crossings, slack and clocks: crossings for want of an entry for the new chain
-ends, slack only because its pending row had nothing left under it (all 60 timing items
-pass), and clocks on one register's port skew. With the crossing entry mended and the
-slack row removed, `signoff run --only crossings,slack,clocks,electrical` on the same
-databases passed crossings (22 of 22) and slack (60 of 60) and left clocks and electrical
-open on their pending rows. Over the two runs the top stands at 27 checks passed and
-three open, OPEN: clocks (port skew 0.5015 ns against 0.5 ns at one register in func),
-electrical (the tdo pad's 10.25 pF, and one read register's output at 319.4 fF against
-300 fF) and routing (the pad ports on TopMetal2). No single run of all checks gave that
-verdict. Every open item stands with its figure in signoff/pending. Figures below that
-name an earlier run were not measured again.
+28 (doc/design_review.rst, RTL freeze). Run 17 is the landed layout of the top: run
+14's placement, clock tree and routing (run 13a's synthesis, floorplan and partition;
+the partition is that of run 10), taken through the ECO and final stages again by the
+flow of commit `544431e` ([runs/11-closure-run15.rst](runs/11-closure-run15.rst); run
+14: [runs/10-closure-run14.rst](runs/10-closure-run14.rst)). The figures below come
+from run 17 unless they name another run. **arx_xcorr is signed off: SIGNOFF PASS**, 27
+checks (runs 10 and 13a, the same layout). arx_chip is not signed off. Run 17's `signoff run --record` on the top (12 threads, 98 minutes, drc the last) gave **SIGNOFF OPEN**: 28 checks passed, none failed, and routing and electrical stand open on their pending rows: electrical on the tdo pad's 10.25 pF (a limit of the kit's tri-state pad tables) and routing on the 46 pad ports on TopMetal2. Every timing item passes (func setup +0.149 ns, hold +0.028 ns), the port skew and the read register's load of run 14 are closed, and drc (3 of 3) and lvs (28 of 28) pass in the same run.
+Every open item stands with its figure in signoff/pending. Figures below that name an
+earlier run were not measured again.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
@@ -45,27 +35,27 @@ name an earlier run were not measured again.
 | Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
 | arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 13a (run 10's layout, rebuilt) | met |
 | arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.207 ns setup (slow), +0.099 ns hold (fast), every mode | runs 10 and 13a, signoff slack | met |
-| arx_chip sign-off | SIGNOFF PASS | OPEN: 25 checks pass in the --record run, crossings and slack in a second run; 3 open (clocks, electrical, routing) | run 14 | open |
-| arx_chip setup | WNS 0 at 115 MHz | func +0.112 ns (slow, A_WEN of buffer macro 0); test-mode outputs +0.669 ns in shift and capture (runs 12 and 13a: -0.203 ns) | run 14, signoff slack (60 of 60 items) | met |
-| arx_chip hold | 50 ps | met at every corner and mode (worst +0.052 ns, fast corner) | run 14, signoff slack | met |
-| Clock tree | 150 ps clock slew at typical, port skew | slew 119 ps; port skew in func 0.5015 ns against 0.5 ns at one of 10 port registers (u_boundary.g_output[9].u_drive.data_in_reg), the rest met | run 14, signoff clocks (29 of 30 items) | open |
-| Crossings | every crossing listed by scheme | 22 of 22 items pass, with the capture-mode entry naming run 14's chain ends | run 14, signoff --only crossings | met |
-| RTL against netlist | every register equal | no register apart; 1 of 30,119 points on random cycles | run 14, signoff rtl (7 of 7 items) | met |
-| Macro-path setup slack | 0.4 ns | 3 of 201 pin groups under it, all positive, worst +0.112 ns (A_WEN of buffer macro 0); run 13a: 33, worst +0.060 ns | run 14, make macro-slack | open |
-| Flat timing of both levels | no negative slack | met in func and shift, setup at the slow corner and hold at the fast one, with sign-off's standard-cell Liberty (run 13a: shift -0.203 ns) | run 14, make flat-timing | met |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV) | run 14, signoff ir | met |
-| Supply pad currents | within the LEF's DC limits | 10 pads pass | run 14, make pad-currents | met |
-| DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | run 14 (partition: run 13a), signoff drc, lvs, antenna | met |
-| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.5% placed, 55.9% routed | run 14, make check-floorplan | met |
-| North-east keep-out | no cells or signal wires | empty on the routed top | run 14, make check-routed | met |
+| arx_chip sign-off | SIGNOFF PASS | OPEN: 28 checks pass, 0 fail, 2 open (routing, electrical) in one run | run 17, signoff run --record | open |
+| arx_chip setup | WNS 0 at 115 MHz | func +0.149 ns (slow, A_WEN of buffer macro 0; run 14 +0.112 ns); test-mode outputs +0.706 ns in shift and capture (host_data[1]) | run 17, signoff slack (60 of 60 items) | met |
+| arx_chip hold | 50 ps | met at every corner and mode (worst +0.028 ns, fast corner, u_xcorr/scan_out[1] to scan_lockup_5) | run 17, signoff slack | met |
+| Clock tree | 150 ps clock slew at typical, port skew | slew 119 ps; port skew in func 0.335 ns against 0.5 ns (run 14: 0.5015 ns), shift 0.863 ns and capture 1.097 ns against 1.2 ns | run 17, signoff clocks (30 of 30 items) | met |
+| Crossings | every crossing listed by scheme | 22 of 22 items pass | run 17, signoff crossings | met |
+| RTL against netlist | every register equal | 9116 of 9117 registers' next states proved equal to the RTL; 7 of 7 items pass | run 17, signoff rtl | met |
+| Macro-path setup slack | 0.4 ns | 1 of 201 pin groups under it: A_WEN of buffer macro 0 at +0.149 ns (run 14: 3 groups, worst +0.112 ns; run 13a: 33) | run 17, make macro-slack | open |
+| Flat timing of both levels | no negative slack | met in func and shift, setup at the slow corner and hold at the fast one, with sign-off's standard-cell Liberty | run 17, make flat-timing | met |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV) | 0.96% (11.5 mV)WHERE | met |
+| Supply pad currents | within the LEF's DC limits | 10 pads pass, the worst strap at 8.3% of its limit | run 17, make pad-currents | met |
+| DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | run 17 (partition: run 13a), signoff drc, lvs, antenna | met |
+| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.5% placed (run 14's placement), 55.9% routed | run 17, make check-floorplan, check-routed | met |
+| North-east keep-out | no cells or signal wires | empty on the routed top | run 17, make check-routed | met |
 | 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified, doc/pad_list.csv | make check-routed, pad-list-check | met |
-| Scan | four chains, balanced within ten flops | 2,399/2,399/2,399/2,398 (partition 317/317/317/316), flushed in Icarus on the final netlists of run 14 | make check-routed, scan-sim-chip | met |
+| Scan | four chains, balanced within ten flops | 2,399/2,399/2,399/2,398 (partition 317/317/317/316), flushed in Icarus on the final netlists of run 17 | make check-routed, scan-sim-chip | met |
 | Sizing | LANES 6 to 10 nearest 31,000 cells | LANES 6: about 66,000 logic cells | synthesis | estimate exceeded, recorded in the plan |
 | Mutants | 85% of 30, 70% of 20 | arx_chip 29 of 30, 19 of 20 (run 12); arx_xcorr 28 of 30, 20 of 20 | signoff mutants (in CI) | met |
 | Coverage | 90% lines and branches | arx_chip 99.9% and 99.6%, arx_xcorr 100% | signoff coverage (in CI) | met |
 | No control output unknown after reset | four-state simulation | 800 checks, 0 unknown | make reset-sim | met (RTL) |
-| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 13a's final netlists (JTAG part 128 checks in 70 minutes, ring part 23 checks in 96 minutes); not run on run 14's | make board-sim, BOARD_NETLIST=final | met (no delays, run 13a) |
-| Power | (reported) | 102.9 mW over the workload at the typical corner | run 14, signoff power | reported |
+| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 13a's final netlists (JTAG part 128 checks in 70 minutes, ring part 23 checks in 96 minutes); not run on runs 14 to 17 | make board-sim, BOARD_NETLIST=final | met (no delays, run 13a) |
+| Power | (reported) | 102.9 mW over the workload at the typical corner | run 17, signoff power | reported |
 
 ## Running it
 
@@ -98,7 +88,10 @@ other runs on the machine; the top's mutants took 25 of them. A clean clone of
 empty HOME, while both levels were being built beside it, and one of `1e836b8` (the
 run 13 record) the same after 40 minutes beside another build and its sign-off. A clean
 clone of `4ac46f2` (the run 14 record, whose placement changes CI runs) printed `ci: 19
-passed, 0 failed` after 45 minutes with an empty HOME, beside an ECO run of the top.
+passed, 0 failed` after 45 minutes with an empty HOME, beside an ECO run of the top. A
+clean clone of `544431e` (the ECO flow of run 17; later commits change only documents,
+pending rows, pictures and the sign-off record) printed `ci: 19 passed, 0 failed` after
+44 minutes with an empty HOME, beside an ECO run and a sign-off run of the top.
 
     make signoff
 
@@ -145,34 +138,34 @@ bist-record` runs the memory BIST through the TAP on the final netlists
 
 Every miss stands with its figure in signoff/pending. In short:
 
-- Port skew in func at the slow corner: 0.5015 ns against 0.5 ns at one of the 10 port
-  registers, u_boundary.g_output[9].u_drive.data_in_reg (host_data[6]'s boundary cell,
-  now beside its pad), clocked 0.502 ns ahead of the mean (run 14). A clock-pin buffer
-  by ECO is the next step; not run.
 - Electrical: the tdo pad's 10.25 pF against the kit's tri-state pads' 10 pF tables, a
-  limit of the kit's characterization; and at the slow corner buf_a_dout[214]_reg/Q at
-  319.4 fF against 300 fF, which the ECO's limit round did not list (run 14; cause not
-  read).
-- Macro-path margin: 3 of 201 pin groups under 0.4 ns, all positive: A_WEN of buffer
-  macro 0 at +0.112 ns, A_BIST_DIN of buffer macros 2 and 3 at +0.390 and +0.395 ns
-  (run 14; run 13a: 33 groups). The tree builder balances the SRAMs with the partition
-  on one macro tree, so they take their clock ahead of their falling-edge input
-  registers (1.09 ns at global route in run 14). Hanging the SRAM clock pins on the
-  register tree, on shared leaves (run 13's variant c, runs/13c-flow.patch) or on leaf
-  buffers of their own (run 14's variant d, runs/14d-cts.patch), balanced the macros but
-  broke the port skew limit in shift and capture (variant d: 1.587 ns against 1.2 ns in
-  capture), so neither landed.
+  limit of the kit's characterization (every tri-state and bidirectional pad of the kit
+  stops its tables at 10 pF, and tdo drives the board only while the TAP shifts, so it
+  takes a tri-state pad). Run 17's ECO upsized the read registers near their limits,
+  and no other pin is over its limit.
+- Macro-path margin: 1 of 201 pin groups under 0.4 ns, A_WEN of buffer macro 0 at
+  +0.149 ns (run 17; run 14: 3 groups). It is a half-cycle path from a register on the
+  falling edge, whose clock comes 0.74 ns later than a rising edge through the core_clk
+  pad's slow falling transition, to a macro whose clock pin sits on the macro tree
+  ahead of the registers. Three attempts have missed it: the SRAM clock pins on the
+  register tree on shared leaves (run 13's variant c, runs/13c-flow.patch) or on leaf
+  buffers of their own (run 14's variant d, runs/14d-cts.patch), which broke the port
+  skew limit in shift and capture, and the ECO's macro-path round (runs 15 to 17), which
+  took the scan load off the register (0.58 to 0.40 ns clock to output) but left the
+  about 1,040 um of wire to the macro.
 - The routing check counts the 46 pad ports on their bond pads' TopMetal2; no routed
   wire lies above Metal5.
-- The ECO's incremental global route writes a congestion report into the working folder
-  under a name of one control character: naming the -end_incremental call's file
-  (commit 84a3420) did not stop it (runs 13a and 14). Variant c's and d's ECO, which
-  also names the -start_incremental call's file (runs/13c-flow.patch), left no such
-  file in runs 13 and 14; that change is not in the landed flow.
 - The flow reads the kit's standard-cell Liberty (release 0.1.4), sign-off the copy in
   the kit's OpenROAD platform (release 0.1.3); 0.1.4's pin capacitance ranges read late
   paths about 3% slower. The flat checks read sign-off's, so that they compare with it;
-  the partition's timing views are still written with the flow's.
+  the partition's timing views and the ECO still use the flow's (run 16: the ECO read
+  -0.19 ns on a path that sign-off read at -0.047 ns).
+- The ECO draws every signal wire of the top again after its repair, which moves
+  slack: its worst repaired path in run 16 went from +0.062 ns to -0.19 ns in its own
+  figures. The top's ECO repairs to 0.3 ns for that (run 17); the redraw itself stays.
+- With both corners in one session the ECO reads host_clk's latency from the fast
+  corner (-0.84 ns on the host outputs, which sign-off passes); its setup round leaves
+  host_clk out, and its summary's setup figure still carries that reading.
 - Review cases 16 and 19 need the customer. Case 14 is closed on run 13a: the band
   between the buffer columns and the partition costs nothing.
 - The flow's clock tree and global-route stages estimate wires at nominal capacitance,
