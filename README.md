@@ -91,7 +91,9 @@ clone of `4ac46f2` (the run 14 record, whose placement changes CI runs) printed 
 passed, 0 failed` after 45 minutes with an empty HOME, beside an ECO run of the top. A
 clean clone of `544431e` (the ECO flow of run 17; later commits change only documents,
 pending rows, pictures and the sign-off record) printed `ci: 19 passed, 0 failed` after
-44 minutes with an empty HOME, beside an ECO run and a sign-off run of the top.
+44 minutes with an empty HOME, beside an ECO run and a sign-off run of the top. A
+clean clone of `c2823e5` (the run 17 record) printed `ci: 19 passed, 0 failed` after 40
+minutes with an empty HOME.
 
     make signoff
 
