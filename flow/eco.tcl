@@ -434,6 +434,127 @@ set early_pins [llength $early_clock_pins]
 puts "eco: $early_pins port registers more than $::env(ECO_EARLY_PORT_NS) ns ahead of the mean"
 puts "eco: [llength $slow_clock_pins] clock pin groups over their slew thresholds at the slow corner"
 
+# Early macro input registers
+# In run 17 the A_WEN register of buffer macro 0 (a falling-edge register on the
+# register tree, clocked 4.75 ns after the core_clk edge at the slow corner, through the
+# pad's slow falling transition) launched into its macro, clocked 2.06 ns after the edge
+# on the macro tree, at +0.149 ns against the 0.4 ns macro margin, while its own input
+# had 2.80 ns to spare. A register that launches the worst path into an SRAM input under
+# ECO_SKEW_TARGET ns takes its clock from a tree buffer further up its branch, placed
+# within ECO_SKEW_REACH_UM of it, early enough to bring that path to the target and no
+# earlier than leaves ECO_SKEW_RESERVE ns on every other input of the register (data,
+# scan and reset). The pin moved is the register's clock pin, or the input of the
+# inverter or buffer that clocks that register alone. The tree buffers above a leaf
+# stand close together (run 17: three levels up, 0.49 ns earlier, 61 um from that register).
+# Shift-mode hold to the next flop of the chain is repaired with the rest below.
+set skew_target $::env(ECO_SKEW_TARGET)
+set skew_reserve $::env(ECO_SKEW_RESERVE)
+set skew_reach $::env(ECO_SKEW_REACH_UM)
+proc pin_arrival {pin} {
+    # Both transitions, in ns, at the slow corner; the tree's buffers keep the polarity, and the
+    # gain taken is the smaller of the two.
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    return [list $rise $fall]
+}
+proc early_register_moves {} {
+    global skew_target skew_reserve skew_reach block
+    set dbu [$block getDbUnitsPerMicron]
+    set moves {}
+    set seen [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || [get_property $pin is_clock]} continue
+            set slack [get_property $pin slack_max]
+            if {$slack eq "INF" || $slack >= $skew_target} continue
+            foreach path_end [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1] {
+                set start [get_property $path_end startpoint]
+                if {[get_property $start is_port]} continue
+                set register [get_cells -of_objects $start]
+                set name [get_full_name $register]
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                set clock_pin [get_pins -quiet $name/CLK]
+                if {$clock_pin eq ""} continue
+                # Slack on the register's output and on its other inputs
+                set out_slack 1e9
+                set in_slack 1e9
+                foreach register_pin [get_pins -of_objects $register] {
+                    if {[get_full_name $register_pin] eq [get_full_name $clock_pin]} continue
+                    set value [get_property $register_pin slack_max]
+                    if {$value eq "INF"} continue
+                    if {[get_property $register_pin direction] eq "output"} {
+                        set out_slack [expr {min($out_slack, $value)}]
+                    } else {
+                        set in_slack [expr {min($in_slack, $value)}]
+                    }
+                }
+                set need [expr {$skew_target - $out_slack}]
+                set allow [expr {$in_slack - $skew_reserve}]
+                if {$need <= 0 || $allow <= 0.05} {
+                    puts [format "eco: early register %s left: output %.3f ns, inputs %.3f ns" $name $out_slack $in_slack]
+                    continue
+                }
+                # The pin to move: the clock pin, or the input of a cell that clocks this
+                # register alone
+                set hook $clock_pin
+                set hook_net [get_nets -of_objects $hook]
+                set driver [get_pins -of_objects $hook_net -filter "direction == output"]
+                if {[llength $driver] == 1 && ![get_property $driver is_port]
+                    && [llength [get_pins -of_objects $hook_net -filter "direction == input"]] == 1} {
+                    set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+                    if {[llength $inputs] == 1} {
+                        set hook $inputs
+                        set hook_net [get_nets -of_objects $hook]
+                    }
+                }
+                set hook_inst [sta::sta_to_db_inst [get_cells -of_objects $hook]]
+                set hook_location [$hook_inst getLocation]
+                lassign [pin_arrival $hook] hook_rise hook_fall
+                # Tree buffers up the branch, from the leaf's input net
+                set leaf [get_pins -of_objects $hook_net -filter "direction == output"]
+                if {[llength $leaf] != 1 || [get_property $leaf is_port]} continue
+                set choice ""
+                set pin_now [get_pins -of_objects [get_cells -of_objects $leaf] -filter "direction == input"]
+                while {[llength $pin_now] == 1} {
+                    set net [get_nets -of_objects $pin_now]
+                    set up [get_pins -of_objects $net -filter "direction == output"]
+                    if {[llength $up] != 1 || [get_property $up is_port]} break
+                    set up_cell [get_cells -of_objects $up]
+                    if {![string match sg13g2_buf_* [get_property $up_cell ref_name]]} break
+                    set up_inst [sta::sta_to_db_inst $up_cell]
+                    set up_location [$up_inst getLocation]
+                    set distance [expr {(abs([lindex $up_location 0] - [lindex $hook_location 0]) \
+                        + abs([lindex $up_location 1] - [lindex $hook_location 1])) / double($dbu)}]
+                    lassign [pin_arrival $up] up_rise up_fall
+                    set gain [expr {min($hook_rise - $up_rise, $hook_fall - $up_fall)}]
+                    if {$gain > $allow} break
+                    if {$distance <= $skew_reach} {
+                        set choice [list $net $gain $distance [get_full_name $up_cell]]
+                        if {$gain >= $need} break
+                    }
+                    set pin_now [get_pins -of_objects $up_cell -filter "direction == input"]
+                }
+                if {$choice eq ""} {
+                    puts [format "eco: early register %s left: no tree buffer within reach" $name]
+                    continue
+                }
+                lassign $choice net gain distance up_name
+                puts [format "eco: early register %s: output %.3f ns, inputs %.3f ns; %s to the net of %s, %.0f um away, %.3f ns earlier" \
+                    $name $out_slack $in_slack [get_full_name $hook] $up_name $distance $gain]
+                lappend moves [list [get_full_name $hook] [get_full_name $net]]
+            }
+        }
+    }
+    return $moves
+}
+set skew_moves [early_register_moves]
+set early_registers [llength $skew_moves]
+puts "eco: $early_registers macro input registers clocked earlier"
+
 set needs_setup [expr {$setup_before < $setup_margin * 1e-9}]
 set needs_test [expr {$test_before < $setup_margin * 1e-9}]
 set needs_hold [expr {min($hold_before, $hold_slow_before) < $hold_margin * 1e-9}]
@@ -442,7 +563,8 @@ puts "eco: [llength $macro_work] drivers on paths into SRAM inputs under the $ma
 set needs_macro [expr {[llength $macro_work] > 0}]
 set test_inserted 0
 set macro_inserted 0
-if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 0 || [llength $slow_clock_pins] > 0} {
+if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 0 || $early_registers > 0
+    || [llength $slow_clock_pins] > 0} {
     # Cells as routed
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -492,6 +614,22 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
             incr index
         }
         puts "eco: $count buffers on the clock of port register [get_full_name $pin]"
+    }
+
+    set skew_nets {}
+    foreach move $skew_moves {
+        lassign $move hook_name net_name
+        set pin [get_pins $hook_name]
+        set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set iterm [$db_inst findITerm [get_property $pin lib_pin_name]]
+        set old_net [$iterm getNet]
+        set new_net [$block findNet $net_name]
+        if {$old_net eq "NULL" || $new_net eq "NULL"} {
+            error "eco: no net to move $hook_name from or to"
+        }
+        lappend skew_nets $old_net $new_net
+        $iterm disconnect
+        $iterm connect $new_net
     }
 
     # Test-mode output paths first, so that repair in each mode sees their buffers
@@ -636,6 +774,9 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
             }
         }
     }
+    foreach net $skew_nets {
+        dict set touched [$net getName] $net
+    }
     set changed_nets [expr {$changed_nets + [dict size $touched]}]
     puts "eco: $changed_nets nets rerouted"
     dict for {name net} $touched {
@@ -696,6 +837,7 @@ puts $fh "delay_chain_buffers_removed  $chains_removed"
 puts $fh "test_path_buffers  $test_inserted"
 puts $fh "macro_path_buffers  $macro_inserted"
 puts $fh "early_port_registers_buffered  $early_pins"
+puts $fh "early_macro_input_registers  $early_registers"
 puts $fh "nets_rerouted  $changed_nets"
 puts $fh "router_markers  $drc_count"
 puts $fh "antenna_nets  $antenna_nets"

@@ -45,6 +45,12 @@ chip_ECO_HOLD_MARGIN := 0.05
 ECO_MACRO_MARGIN := 0.4
 ECO_EARLY_PORT_NS := 0.35
 ECO_CAP_FRACTION := 0.8
+# A register that launches into an SRAM input under 0.7 ns takes its clock from further
+# up its tree branch, within 150 um, keeping 0.6 ns on its other inputs (the setup
+# margin and the 0.25 ns swing of the final redraw).
+ECO_SKEW_TARGET := 0.7
+ECO_SKEW_RESERVE := 0.6
+ECO_SKEW_REACH_UM := 150
 
 # The partition meets both margins at route (run 10), so its final database comes from
 # the routed one and its ECO stage stays a target of its own.
@@ -67,12 +73,14 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/7_route.stamp
 $$($(1)_DIR)/7_eco.stamp: $$($(1)_DIR)/7_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/7_route.odb $$($(1)_DIR)/6_groute.guide flow/eco.tcl flow/repair.tcl $$($(1)_SDC) -- \
 	    $$($(1)_ECO_SETUP_MARGIN) $$($(1)_ECO_HOLD_MARGIN) $$($(1)_GRT_ADJUSTMENTS) $(ECO_RCX_RULES) \
-	    $(ECO_MACRO_MARGIN) $(ECO_EARLY_PORT_NS) $(ECO_CAP_FRACTION)
+	    $(ECO_MACRO_MARGIN) $(ECO_EARLY_PORT_NS) $(ECO_CAP_FRACTION) $(ECO_SKEW_TARGET) $(ECO_SKEW_RESERVE) \
+	    $(ECO_SKEW_REACH_UM)
 
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
 	$$($(1)_ENV) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) \
 	    GRT_ADJUSTMENTS="$$($(1)_GRT_ADJUSTMENTS)" ECO_RCX_RULES=$(ECO_RCX_RULES) \
 	    ECO_MACRO_MARGIN=$(ECO_MACRO_MARGIN) ECO_EARLY_PORT_NS=$(ECO_EARLY_PORT_NS) ECO_CAP_FRACTION=$(ECO_CAP_FRACTION) \
+	    ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) ECO_SKEW_RESERVE=$(ECO_SKEW_RESERVE) ECO_SKEW_REACH_UM=$(ECO_SKEW_REACH_UM) \
 	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	    -log $$($(1)_DIR)/logs/7_eco.log flow/eco.tcl
 
