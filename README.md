@@ -43,7 +43,7 @@ earlier run were not measured again.
 | RTL against netlist | every register equal | 9116 of 9117 registers' next states proved equal to the RTL; 7 of 7 items pass | run 17, signoff rtl | met |
 | Macro-path setup slack | 0.4 ns | 1 of 201 pin groups under it: A_WEN of buffer macro 0 at +0.149 ns (run 14: 3 groups, worst +0.112 ns; run 13a: 33) | run 17, make macro-slack | open |
 | Flat timing of both levels | no negative slack | met in func and shift, setup at the slow corner and hold at the fast one, with sign-off's standard-cell Liberty | run 17, make flat-timing | met |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV) | 0.96% (11.5 mV)WHERE | met |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV) | run 17 (partition: run 10), signoff ir | met |
 | Supply pad currents | within the LEF's DC limits | 10 pads pass, the worst strap at 8.3% of its limit | run 17, make pad-currents | met |
 | DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | run 17 (partition: run 13a), signoff drc, lvs, antenna | met |
 | Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.5% placed (run 14's placement), 55.9% routed | run 17, make check-floorplan, check-routed | met |
