@@ -352,16 +352,16 @@ integrator are these.
      - lost and not counted; bench case tag_error (stuck tag bit) passes on the RTL
      - review case 15
    * - Top-level setup and port skew
-     - setup and hold met in every mode and corner (func +0.112 ns, test-mode outputs +0.669 ns, hold +0.052 ns); port skew in func 0.5015 ns against 0.5 ns at one boundary cell register (run 14)
-     - arx_chip:clocks
+     - setup and hold met in every mode and corner (func +0.179 ns, test-mode outputs +0.708 ns, hold +0.063 ns); port skew in func 0.332 ns against 0.5 ns (run 18)
+     - closed (run 17)
    * - Macro paths and flat timing
-     - 3 of 201 macro pin groups under 0.4 ns, all positive, worst +0.112 ns; flat timing met in func and shift (run 14)
-     - macro_slack
+     - every macro pin group at 0.4 ns or more, worst +0.447 ns; flat timing met in func and shift (run 18)
+     - closed (run 18)
    * - Netlist against the RTL
-     - the rtl check passes on runs 12, 13a and 14 (with the state encodings kept in synthesis); one compare point rests on random runs
+     - the rtl check passes on runs 12, 13a, 14, 17 and 18 (with the state encodings kept in synthesis); one compare point rests on random runs
      - review case 24 (closed)
    * - Electrical limits
-     - the tdo pad at 10.25 pF against the tri-state pads' 10 pF tables, and buf_a_dout[214]_reg/Q at 319.4 fF against 300 fF at the slow corner (run 14)
+     - the tdo pad at 10.25 pF against the tri-state pads' 10 pF tables; no other pin over its limit (run 18)
      - arx_chip:electrical
    * - Pad ports on TopMetal2
      - the routing check counts the 46 ports on their bond pads; no routed wire is above Metal5

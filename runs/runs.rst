@@ -8,7 +8,7 @@ mode, with scan flops, 5% OCV derates, 0.25 ns setup uncertainty and ideal clock
 and TNS are setup figures from the placement reports, hold is the worst hold slack on
 ideal clocks, overflow is the global-route estimate on the placed cells, and
 utilization is cells, macros and the partition over the core. Runs 7 to 14 went on to
-the final stage (``make final-chip``); runs 15 to 17 took run 14's routed top through the
+the final stage (``make final-chip``); runs 15 to 18 took run 14's routed top through the
 ECO and final stages again; their figures are those of the sign-off
 command (slack check, func mode, setup at the slow corner and hold at the fast one;
 DRC is the kit's deck on the GDS). Records of the runs that decided something follow
@@ -268,9 +268,20 @@ the table.
      - 0
      - +0.028
      - 0
-     - clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | run 17 (partition: run 13a), signoff drc, lvs, antennaCOUNT
+     - 0
      - 2,328.48, 53.5% placed
      - `11 <11-closure-run15.rst>`_
+   * - 18
+     - arx_chip
+     - 6
+     - final
+     - +0.179
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 2,328.48, 53.5% placed
+     - `12 <12-closure-run18.rst>`_
 
 Cell counts at synthesis (logic cells, buffers and ties aside):
 

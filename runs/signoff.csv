@@ -2,20 +2,20 @@ name,figure,value
 arx_chip,bench_bist_cycles,10836
 arx_chip,bench_sweep_cycles,46365
 arx_chip,bench_symbol_rate_ksps,62.5
-arx_chip,cell_area_um2,1.25015e+06
+arx_chip,cell_area_um2,1.25003e+06
 arx_chip,core_area_um2,5.42182e+06
 arx_chip,die_area_um2,9.32838e+06
 arx_chip,excepted_endpoints,3224
 arx_chip,exceptions,26
-arx_chip,hold_slack_ns,0.027613
+arx_chip,hold_slack_ns,0.063099
 arx_chip,max_delays_ns,266.695
 arx_chip,multicycles,11
 arx_chip,period_ns,8.695
-arx_chip,power_mw,102.936
-arx_chip,setup_slack_ns,0.14894
+arx_chip,power_mw,102.938
+arx_chip,setup_slack_ns,0.178715
 arx_chip,synth_cells,53934
 arx_chip,timed_endpoints,61184
-arx_chip,wire_length_um,5.09658e+06
+arx_chip,wire_length_um,5.09557e+06
 arx_xcorr,cell_area_um2,242749
 arx_xcorr,core_area_um2,369833
 arx_xcorr,die_area_um2,379689

@@ -13,18 +13,30 @@ clock trees, routing and a filled GDS with its seal ring on both levels, and thr
 the sign-off command on each. The partition arx_xcorr is signed off; the top arx_chip
 is not.
 
-![Routed arx_chip, run 17](runs/arx_chip_small.png)
+![Routed arx_chip, run 18](runs/arx_chip_small.png)
 
 ## Targets and results
 
 The RTL was frozen at commit `4b64a20` and changed since for review cases 18 and 23 to
-28 (doc/design_review.rst, RTL freeze). Run 17 is the landed layout of the top: run
+28 (doc/design_review.rst, RTL freeze). Run 18 is the landed layout of the top: run
 14's placement, clock tree and routing (run 13a's synthesis, floorplan and partition;
-the partition is that of run 10), taken through the ECO and final stages again by the
-flow of commit `544431e` ([runs/11-closure-run15.rst](runs/11-closure-run15.rst); run
-14: [runs/10-closure-run14.rst](runs/10-closure-run14.rst)). The figures below come
-from run 17 unless they name another run. **arx_xcorr is signed off: SIGNOFF PASS**, 27
-checks (runs 10 and 13a, the same layout). arx_chip is not signed off. Run 17's `signoff run --record` on the top (12 threads, 98 minutes, drc the last) gave **SIGNOFF OPEN**: 28 checks passed, none failed, and routing and electrical stand open on their pending rows: electrical on the tdo pad's 10.25 pF (a limit of the kit's tri-state pad tables) and routing on the 46 pad ports on TopMetal2. Every timing item passes (func setup +0.149 ns, hold +0.028 ns), the port skew and the read register's load of run 14 are closed, and drc (3 of 3) and lvs (28 of 28) pass in the same run.
+the partition is that of run 10), taken through the ECO and final stages by the flow
+of commit `47202a9` ([runs/12-closure-run18.rst](runs/12-closure-run18.rst); runs 15 to
+17: [runs/11-closure-run15.rst](runs/11-closure-run15.rst)). A clean clone of
+`47202a9`, built from an empty build folder, gave the same databases byte for byte (the
+GDS files apart from their date records). The figures below come from run 18 unless
+they name another run. **arx_xcorr is signed off: SIGNOFF PASS**, 27 checks (runs 10 and
+13a, the same layout). arx_chip is not signed off. Run 18's `signoff run --record` on
+the top (7 threads, 111 minutes) passed 26 checks and failed lvs and levels, since its
+build folder did not hold the partition's own sign-off run, from which both checks
+(and the partition's share of power) are read; with that run of record put back (the
+same GDS and database), `signoff run --only lvs,levels` passed both (lvs 28 of 28) and
+`--only power,ir --record` gave 102.9 mW and 0.96% IR drop. Routing and electrical stand
+open on their pending rows: electrical on the tdo pad's 10.25 pF (a limit of the kit's
+tri-state pad tables) and routing on the 46 pad ports on TopMetal2. Every timing item
+passes (func setup +0.179 ns, hold +0.063 ns), and make macro-slack passes for the
+first time (every SRAM pin group at 0.4 ns or more). Run 17's single whole run gave
+SIGNOFF OPEN with 28 checks passed and none failed.
 Every open item stands with its figure in signoff/pending. Figures below that name an
 earlier run were not measured again.
 
@@ -35,27 +47,27 @@ earlier run were not measured again.
 | Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
 | arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 13a (run 10's layout, rebuilt) | met |
 | arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.207 ns setup (slow), +0.099 ns hold (fast), every mode | runs 10 and 13a, signoff slack | met |
-| arx_chip sign-off | SIGNOFF PASS | OPEN: 28 checks pass, 0 fail, 2 open (routing, electrical) in one run | run 17, signoff run --record | open |
-| arx_chip setup | WNS 0 at 115 MHz | func +0.149 ns (slow, A_WEN of buffer macro 0; run 14 +0.112 ns); test-mode outputs +0.706 ns in shift and capture (host_data[1]) | run 17, signoff slack (60 of 60 items) | met |
-| arx_chip hold | 50 ps | met at every corner and mode (worst +0.028 ns, fast corner, u_xcorr/scan_out[1] to scan_lockup_5) | run 17, signoff slack | met |
-| Clock tree | 150 ps clock slew at typical, port skew | slew 119 ps; port skew in func 0.335 ns against 0.5 ns (run 14: 0.5015 ns), shift 0.863 ns and capture 1.097 ns against 1.2 ns | run 17, signoff clocks (30 of 30 items) | met |
-| Crossings | every crossing listed by scheme | 22 of 22 items pass | run 17, signoff crossings | met |
-| RTL against netlist | every register equal | 9116 of 9117 registers' next states proved equal to the RTL; 7 of 7 items pass | run 17, signoff rtl | met |
-| Macro-path setup slack | 0.4 ns | 1 of 201 pin groups under it: A_WEN of buffer macro 0 at +0.149 ns (run 14: 3 groups, worst +0.112 ns; run 13a: 33) | run 17, make macro-slack | open |
-| Flat timing of both levels | no negative slack | met in func and shift, setup at the slow corner and hold at the fast one, with sign-off's standard-cell Liberty | run 17, make flat-timing | met |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV) | run 17 (partition: run 10), signoff ir | met |
-| Supply pad currents | within the LEF's DC limits | 10 pads pass, the worst strap at 8.3% of its limit | run 17, make pad-currents | met |
-| DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | run 17 (partition: run 13a), signoff drc, lvs, antenna | met |
-| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.5% placed (run 14's placement), 55.9% routed | run 17, make check-floorplan, check-routed | met |
-| North-east keep-out | no cells or signal wires | empty on the routed top | run 17, make check-routed | met |
+| arx_chip sign-off | SIGNOFF PASS | whole run: 26 pass, 2 open (routing, electrical), lvs and levels failed on the partition's run of record missing from the build folder, both passing with it; run 17's whole run OPEN, 28 pass, 0 fail | run 18, signoff run --record, --only lvs,levels | open |
+| arx_chip setup | WNS 0 at 115 MHz | func +0.179 ns (slow, u_host.byte_index[0] to host_data[6]'s boundary register; run 17 +0.149 ns at A_WEN of buffer macro 0); test-mode outputs +0.708 ns in shift and capture (host_data[1]) | run 18, signoff slack (60 of 60 items) | met |
+| arx_chip hold | 50 ps | met at every corner and mode (worst +0.063 ns, fast corner, u_xcorr/scan_out[1] to scan_lockup_5; run 17 +0.028 ns) | run 18, signoff slack | met |
+| Clock tree | 150 ps clock slew at typical, port skew | slew 119 ps; port skew in func 0.332 ns against 0.5 ns (run 14: 0.5015 ns), shift 0.864 ns and capture 1.139 ns against 1.2 ns | run 18, signoff clocks (30 of 30 items) | met |
+| Crossings | every crossing listed by scheme | 22 of 22 items pass | run 18, signoff crossings | met |
+| RTL against netlist | every register equal | 9116 of 9117 registers' next states proved equal to the RTL (the last, u_detector.low_re[16], equal over 64 random runs of 20,000 cycles); 7 of 7 items pass | run 18, signoff rtl | met |
+| Macro-path setup slack | 0.4 ns | 0 of 201 pin groups under it, worst +0.447 ns (B_MEN of buffer macro 1); A_WEN of buffer macro 0 +0.559 ns (run 17: 1 group, +0.149 ns; run 14: 3; run 13a: 33) | run 18, make macro-slack | met |
+| Flat timing of both levels | no negative slack | met in func and shift, setup at the slow corner and hold at the fast one, with sign-off's standard-cell Liberty | run 18, make flat-timing | met |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV) | run 18 (partition: run 10), signoff --only power,ir | met |
+| Supply pad currents | within the LEF's DC limits | 10 pads pass, the worst strap at 8.4% of its limit | run 18, make pad-currents on the --only power,ir run | met |
+| DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | run 18 (partition: run 13a), signoff drc, antenna, --only lvs | met |
+| Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.5% placed (run 14's placement), 55.9% routed | run 18, make check-floorplan (run 17), check-routed | met |
+| North-east keep-out | no cells or signal wires | empty on the routed top | run 18, make check-routed | met |
 | 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified, doc/pad_list.csv | make check-routed, pad-list-check | met |
-| Scan | four chains, balanced within ten flops | 2,399/2,399/2,399/2,398 (partition 317/317/317/316), flushed in Icarus on the final netlists of run 17 | make check-routed, scan-sim-chip | met |
+| Scan | four chains, balanced within ten flops | 2,399/2,399/2,399/2,398 (partition 317/317/317/316), flushed in Icarus on the final netlists of run 18 | make check-routed, scan-sim-chip | met |
 | Sizing | LANES 6 to 10 nearest 31,000 cells | LANES 6: about 66,000 logic cells | synthesis | estimate exceeded, recorded in the plan |
 | Mutants | 85% of 30, 70% of 20 | arx_chip 29 of 30, 19 of 20 (run 12); arx_xcorr 28 of 30, 20 of 20 | signoff mutants (in CI) | met |
 | Coverage | 90% lines and branches | arx_chip 99.9% and 99.6%, arx_xcorr 100% | signoff coverage (in CI) | met |
 | No control output unknown after reset | four-state simulation | 800 checks, 0 unknown | make reset-sim | met (RTL) |
-| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 13a's final netlists (JTAG part 128 checks in 70 minutes, ring part 23 checks in 96 minutes); not run on runs 14 to 17 | make board-sim, BOARD_NETLIST=final | met (no delays, run 13a) |
-| Power | (reported) | 102.9 mW over the workload at the typical corner | run 17, signoff power | reported |
+| Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 18's final netlists (JTAG part 128 checks in 80 minutes, ring part 23 checks in 100 minutes, side by side; run 13a's passed the same) | make board-sim, BOARD_NETLIST=final | met (no delays, run 18) |
+| Power | (reported) | 102.9 mW over the workload at the typical corner | run 18, signoff --only power,ir | reported |
 
 ## Running it
 
@@ -143,20 +155,17 @@ Every miss stands with its figure in signoff/pending. In short:
 - Electrical: the tdo pad's 10.25 pF against the kit's tri-state pads' 10 pF tables, a
   limit of the kit's characterization (every tri-state and bidirectional pad of the kit
   stops its tables at 10 pF, and tdo drives the board only while the TAP shifts, so it
-  takes a tri-state pad). Run 17's ECO upsized the read registers near their limits,
-  and no other pin is over its limit.
-- Macro-path margin: 1 of 201 pin groups under 0.4 ns, A_WEN of buffer macro 0 at
-  +0.149 ns (run 17; run 14: 3 groups). It is a half-cycle path from a register on the
-  falling edge, whose clock comes 0.74 ns later than a rising edge through the core_clk
-  pad's slow falling transition, to a macro whose clock pin sits on the macro tree
-  ahead of the registers. Three attempts have missed it: the SRAM clock pins on the
-  register tree on shared leaves (run 13's variant c, runs/13c-flow.patch) or on leaf
-  buffers of their own (run 14's variant d, runs/14d-cts.patch), which broke the port
-  skew limit in shift and capture, and the ECO's macro-path round (runs 15 to 17), which
-  took the scan load off the register (0.58 to 0.40 ns clock to output) but left the
-  about 1,040 um of wire to the macro.
+  takes a tri-state pad). The ECO upsizes the read registers near their limits, and
+  no other pin is over its limit (run 18).
 - The routing check counts the 46 pad ports on their bond pads' TopMetal2; no routed
   wire lies above Metal5.
+- Macro-path margin, closed in run 18: the ECO clocks a register that launches into an
+  SRAM input under 0.7 ns from a tree buffer further up its branch
+  ([runs/12-closure-run18.rst](runs/12-closure-run18.rst)). The registers left are
+  those whose reset recovery or data input has under 0.6 ns; the worst group is B_MEN
+  of buffer macro 1 at +0.447 ns. The three attempts before it (run 13's variant c,
+  runs/13c-flow.patch; run 14's variant d, runs/14d-cts.patch; the ECO's macro-path
+  round of runs 15 to 17) are recorded in runs/.
 - The flow reads the kit's standard-cell Liberty (release 0.1.4), sign-off the copy in
   the kit's OpenROAD platform (release 0.1.3); 0.1.4's pin capacitance ranges read late
   paths about 3% slower. The flat checks read sign-off's, so that they compare with it;
