@@ -105,7 +105,10 @@ clean clone of `544431e` (the ECO flow of run 17; later commits change only docu
 pending rows, pictures and the sign-off record) printed `ci: 19 passed, 0 failed` after
 44 minutes with an empty HOME, beside an ECO run and a sign-off run of the top. A
 clean clone of `c2823e5` (the run 17 record) printed `ci: 19 passed, 0 failed` after 40
-minutes with an empty HOME.
+minutes with an empty HOME. A clean clone of `761e2c5` (the ECO flow of run 18 and its
+pending rows; the later commits change only documents, pictures and the sign-off record)
+printed `ci: 19 passed, 0 failed` after 38 minutes with an empty HOME, beside sign-off
+runs of the top.
 
     make signoff
 
