@@ -36,7 +36,10 @@ open on their pending rows: electrical on the tdo pad's 10.25 pF (a limit of the
 tri-state pad tables) and routing on the 46 pad ports on TopMetal2. Every timing item
 passes (func setup +0.179 ns, hold +0.063 ns), and make macro-slack passes for the
 first time (every SRAM pin group at 0.4 ns or more). Run 17's single whole run gave
-SIGNOFF OPEN with 28 checks passed and none failed.
+SIGNOFF OPEN with 28 checks passed and none failed. A second whole `signoff run
+--record` on run 18 with the partition's run in place (10 threads, 96 minutes) gave
+**SIGNOFF OPEN**: 28 checks passed, none failed, routing and electrical open on their
+pending rows.
 Every open item stands with its figure in signoff/pending. Figures below that name an
 earlier run were not measured again.
 
@@ -47,7 +50,7 @@ earlier run were not measured again.
 | Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
 | arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 13a (run 10's layout, rebuilt) | met |
 | arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.207 ns setup (slow), +0.099 ns hold (fast), every mode | runs 10 and 13a, signoff slack | met |
-| arx_chip sign-off | SIGNOFF PASS | whole run: 26 pass, 2 open (routing, electrical), lvs and levels failed on the partition's run of record missing from the build folder, both passing with it; run 17's whole run OPEN, 28 pass, 0 fail | run 18, signoff run --record, --only lvs,levels | open |
+| arx_chip sign-off | SIGNOFF PASS | OPEN: 28 checks pass, 0 fail, 2 open (routing, electrical) in one run (the first whole run of run 18 failed lvs and levels without the partition's run in its build folder) | run 18, signoff run --record | open |
 | arx_chip setup | WNS 0 at 115 MHz | func +0.179 ns (slow, u_host.byte_index[0] to host_data[6]'s boundary register; run 17 +0.149 ns at A_WEN of buffer macro 0); test-mode outputs +0.708 ns in shift and capture (host_data[1]) | run 18, signoff slack (60 of 60 items) | met |
 | arx_chip hold | 50 ps | met at every corner and mode (worst +0.063 ns, fast corner, u_xcorr/scan_out[1] to scan_lockup_5; run 17 +0.028 ns) | run 18, signoff slack | met |
 | Clock tree | 150 ps clock slew at typical, port skew | slew 119 ps; port skew in func 0.332 ns against 0.5 ns (run 14: 0.5015 ns), shift 0.864 ns and capture 1.139 ns against 1.2 ns | run 18, signoff clocks (30 of 30 items) | met |
