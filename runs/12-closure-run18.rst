@@ -140,6 +140,10 @@ databases of run 17's. make pad-currents on the drop analysis of the power run p
 drc (3 of 3), rtl, equiv, crossings, antenna, grid, gatesim, mutants, coverage, bench,
 structure, placement, macros, parasitics, corners, constrained, sdc, exceptions, goals.
 
+A second whole run (``signoff run --record``, 10 threads, 96 minutes), with the
+partition's run in place: **SIGNOFF OPEN**, 28 checks passed, none failed, routing and
+electrical open on their pending rows.
+
 Own checks on run 18's final databases: macro-slack passes (0 of 201 groups under
 0.4 ns), flat-timing passes (func and shift, setup at the slow corner and hold at the
 fast one), check-routed (55.9% routed, keep-out empty, chains), pad-list-check and
