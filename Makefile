@@ -14,13 +14,9 @@ STD_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
-# Sign-off times the standard cells with the Liberty of the kit's OpenROAD platform
-# (release 0.1.3), where the flow reads the kit's own (release 0.1.4), whose pin
-# capacitance ranges make late paths about 3% slower (run 13a's worst path inside the
-# partition, from sign-off's SPEF: -0.050 ns with the kit's, +0.207 ns with the
-# platform's, which is sign-off's figure).
-# The flat checks read sign-off's, so that their figures compare with sign-off's per
-# level; the flow keeps the kit's, the slower of the two.
+# The flat checks read the Liberty of the kit's OpenROAD platform (release 0.1.3), as
+# sign-off does, so that their figures compare with sign-off's. The flow keeps the kit's
+# own (release 0.1.4), whose pin capacitance ranges make late paths about 3% slower.
 SIGNOFF_STD_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SIGNOFF_STD_LIB_FAST := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 

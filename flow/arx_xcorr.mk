@@ -44,9 +44,8 @@ xcorr_CTS_SETUP_MARGIN := 0.3
 xcorr_CTS_HOLD_MARGIN := 0.05
 
 # Global route
-# Setup is repaired towards 0.4 ns of slack. Sign-off's extraction reads the lane
-# multipliers' paths about 0.34 ns slower than the global-route estimate, and a 0.15 ns
-# target left them at -0.189 ns in run 9.
+# Setup is repaired towards 0.4 ns of slack, because sign-off's extraction reads the lane
+# multipliers' paths about 0.34 ns slower than the global-route estimate.
 xcorr_GRT_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 xcorr_GRT_SETUP_MARGIN := 0.4
 xcorr_GRT_SETUP_PASSES := 50

@@ -238,7 +238,7 @@ proc chain_step {net} {
                     }
                 } elseif {[regexp {^sg13g2_(inv|nand2|nor2|and2|or2|o21ai|a21oi|a21o|o21a)_} $master]} {
                     # Synthesis can build the test-mode output multiplexer from NAND and
-                    # OAI gates (run 11: nand2 and o21ai ahead of host_data[0]).
+                    # OAI gates.
                     set out [output_net $inst {X Y}]
                     if {$out ne ""} {
                         lappend next $out

@@ -31,10 +31,8 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Extracted wiring
-# Sign-off times the slow corner with the capacitance of the kit's extraction rules
-# scaled by 1.12 and the fast one by 0.88 (the SPEF's C_UNIT), and at nominal
-# capacitance the ECO read 0.3 ns less setup miss than sign-off on the buffer bank's
-# data inputs (run 10). The one extraction is read at each corner with that scale.
+# The one extraction is read at each corner with sign-off's capacitance scale (the
+# SPEF's C_UNIT, 1.12 slow and 0.88 fast), so that the ECO's slacks match sign-off's.
 proc extract_wiring {name} {
     extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
     set spef $::env(LEVEL_DIR)/$name.spef
@@ -64,13 +62,9 @@ proc slack_figures {} {
 }
 
 # Test-mode outputs
-# In shift and capture the chain ends and the ring's boundary cell reach host_data[3:0]
-# and ring_dout on core_clk at 40 ns, 30 ns of it outside the chip, and the functional
-# constraints never time these paths (run 10: -0.321 ns at ring_dout). For one round
-# test_mode is held high, so that the clock muxes pass core_clk as in test mode, each of
-# these outputs gets the 10 ns of its test budget at the core period (the host pins'
-# four-cycle multicycle applies to them too), and every other endpoint is cut, with the
-# functional budgets of these pins against ring_clk and host_clk.
+# One round holds test_mode high and times host_data[3:0] and ring_dout alone against
+# their 10 ns test budget at the core period, because the functional constraints never
+# time the chain ends and the ring's boundary cell to these pads.
 set test_outputs [get_ports -quiet {host_data[0] host_data[1] host_data[2] host_data[3] ring_dout}]
 set test_cut {}
 if {[llength $test_outputs] == 5} {
@@ -126,9 +120,8 @@ proc test_output_budgets {on} {
         }
         unset_output_delay -clock core_clk -max $host
         unset_output_delay -clock core_clk -max $ring
-        # unset_path_exceptions also drops the constraints' own exceptions that end on
-        # these pins (run 11: the tck budgets to the host pads, the scan inputs' false
-        # paths), so the constraints are read again, with the mode held by case analysis.
+        # unset_path_exceptions also drops the constraints' own exceptions on these pins,
+        # so the constraints are read again, with the mode held by case analysis.
         read_sdc $::env(SDC_FILE)
         set_propagated_clock [all_clocks]
     }
@@ -148,23 +141,9 @@ proc test_output_slack {} {
 }
 
 # Paths cleared of side loads
-# The worst path to each test output that misses its budget, and each functional path
-# into an SRAM input under the 0.4 ns macro margin, is cleared of the loads beside it
-# and of long unbuffered wires. Run 11 left -0.605 ns at host_data[3]: its chain end
-# drove three functional loads and the test multiplexer, 188 fF in all (0.78 ns clock to
-# output), and the ring's boundary multiplexer drove 1,100 um of wire to ring_dout at
-# 0.8 ns of slew; repair_timing only resized on these paths. In run 14 the A_WEN
-# register of buffer macro 0 (+0.112 ns, a half-cycle path from the falling edge) drove
-# its wire buffer and the next macro's A_WEN register on the scan chain, 104 fF in all.
-# On each driver of such a path, other than a pad or a macro, the loads off the path
-# whose own setup slack exceeds 1 ns move behind a buf_2 beside the driver; a load with
-# less is left in place, since such a driver often feeds several macros' pins alike. On
-# a test-output path, a load on the path more than 200 um away also gets a buf_16
-# beside the driver unless that is a buf_8 or buf_16 already. Macro paths get no such
-# buffer: in run 15 they added a stage to paths already buffered along their wire
-# (A_WEN of buffer macro 0 +0.112 to +0.101 ns, B_BIST_DIN of buffer macro 2 from over
-# 0.4 to +0.201 ns, six buf_16 on the BIST data trees). The buffers are held against
-# removal while repair runs in each mode.
+# Loads off a failing test-output or macro path move behind a buf_2 beside the driver,
+# because repair_timing cannot rebuffer these routed nets (see the run 12 record). A load
+# with 1 ns of slack or less stays, since such a driver often feeds several macros' pins.
 set test_buffers {}
 proc path_drivers {path_ends limit work_name seen_name} {
     upvar $work_name work
@@ -294,12 +273,9 @@ proc hold_test_buffers {on} {
 }
 
 # Delay chains
-# Setup repair at the tree and at global route leaves single-load buffers in series
-# (flow/repair.tcl): 258 in run 11's routed top, 45 of them on the detector's error sum,
-# which missed by -0.352 ns with 4.4 ns of them in its path. They are removed before the
-# repair rounds. Removing a buffer joins two routed nets, which the incremental global
-# router cannot take (GRT-0703), so the design is routed again globally and in detail
-# without them, and the rounds below start from that routing.
+# The chains of single-load buffers that earlier setup repair left are removed, and the
+# design is routed again without them, because the incremental global router cannot
+# join the two nets of a removed buffer (GRT-0703).
 set chains_removed 0
 set guide_file $level_dir/6_groute.guide
 set changed_nets 0
@@ -351,11 +327,8 @@ puts [format "eco: setup %.3f ns, hold %.3f ns fast, %.3f ns slow, test outputs 
     [expr {$test_before * 1e9}]]
 
 # Clock pins over the slew target
-# A register that the tree hangs on a branch net far from its driver can exceed the
-# 150 ps clock slew target at the typical corner (235 ps at u_ring.frame[253] in run 9,
-# where the branch runs round the partition). Slew at the slow corner is about 1.33
-# times the typical one there, so a register clock pin over 0.17 ns at the slow corner
-# gets a buffer of its own beside it.
+# A register clock pin over 0.17 ns at the slow corner gets a buffer of its own beside
+# it. Slow-corner slew is about 1.33 times the typical, so this holds the 150 ps target.
 set slow_clock_pins {}
 foreach pin [get_pins -quiet */CLK] {
     if {[get_property $pin slew_max] > 0.17} {
@@ -363,9 +336,8 @@ foreach pin [get_pins -quiet */CLK] {
     }
 }
 
-# A macro's clock pins, held to its own limit (0.595 ns at the slow corner), reached
-# 0.672 ns at buffer macro 1 (run 10). Those over 0.5 ns get a buffer beside the macro,
-# one for the pins of each net.
+# Macro clock pins over 0.5 ns get a buffer beside the macro, one per net, to stay
+# inside the macro's own limit of 0.595 ns at the slow corner.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set groups [dict create]
@@ -382,15 +354,9 @@ foreach inst [$block getInsts] {
 }
 
 # Early port registers
-# Sign-off holds the clock latency of each register on a port path within 0.5 ns of the
-# mean latency of all the clock's registers, each latency midway between the early and
-# the late one (core_clk in func; the other clocks and modes allow 1.2 ns or more). In
-# run 14 the host_data[6] boundary register, placed beside its pad, was 0.5015 ns ahead
-# of the mean at the slow corner, and host_data[7]'s 0.438 ns. The latencies here are
-# those of the helper that the constraints source for their port budgets
-# (/opt/signoff/sdc.tcl), at the slow corner. A core_clk port register more than
-# ECO_EARLY_PORT_NS ahead gets buffers on its clock pin beside it, one buf_4 (about
-# 0.1 ns) for each 0.1 ns that it is more than 0.25 ns ahead.
+# A core_clk port register more than ECO_EARLY_PORT_NS ahead of the mean latency gets one
+# buf_4 (about 0.1 ns) on its clock pin per 0.1 ns beyond 0.25 ns, because sign-off holds
+# it within 0.5 ns.
 set port_clock_pins [dict create]
 foreach port [all_outputs] {
     foreach path [find_timing_paths -to $port -path_delay max -scenes slow -group_path_count 100 \
@@ -435,18 +401,10 @@ puts "eco: $early_pins port registers more than $::env(ECO_EARLY_PORT_NS) ns ahe
 puts "eco: [llength $slow_clock_pins] clock pin groups over their slew thresholds at the slow corner"
 
 # Early macro input registers
-# In run 17 the A_WEN register of buffer macro 0 (a falling-edge register on the
-# register tree, clocked 4.75 ns after the core_clk edge at the slow corner, through the
-# pad's slow falling transition) launched into its macro, clocked 2.06 ns after the edge
-# on the macro tree, at +0.149 ns against the 0.4 ns macro margin, while its own input
-# had 2.80 ns to spare. A register that launches the worst path into an SRAM input under
-# ECO_SKEW_TARGET ns takes its clock from a tree buffer further up its branch, placed
-# within ECO_SKEW_REACH_UM of it, early enough to bring that path to the target and no
-# earlier than leaves ECO_SKEW_RESERVE ns on every other input of the register (data,
-# scan and reset). The pin moved is the register's clock pin, or the input of the
-# inverter or buffer that clocks that register alone. The tree buffers above a leaf
-# stand close together (run 17: three levels up, 0.49 ns earlier, 61 um from that register).
-# Shift-mode hold to the next flop of the chain is repaired with the rest below.
+# A register that launches the worst path into an SRAM input under ECO_SKEW_TARGET takes
+# its clock from a tree buffer further up its branch, keeping ECO_SKEW_RESERVE on its
+# other inputs. Its half cycle from the falling edge is lost between the register and
+# macro trees, not in the wire (see the run 18 record).
 set skew_target $::env(ECO_SKEW_TARGET)
 set skew_reserve $::env(ECO_SKEW_RESERVE)
 set skew_reach $::env(ECO_SKEW_REACH_UM)
@@ -645,16 +603,9 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
     hold_test_buffers 1
 
     # Setup
-    # No repair_design here. Its wire buffers on new nets are sized without parasitics
-    # (EST-0027), and one buf_1 on the BIST address broadcast then took 1.87 ns after
-    # routing (run 10, -3.6 ns at the SNR macro).
-    # With the slow and fast corners in one session, host_clk, generated on the host_clk
-    # output from core_clk, takes its latency from the fast corner at the slow one too
-    # (run 15: host_data[2] read -0.84 ns here, its capture clock through the core_clk
-    # pad in 0.08 ns, where sign-off, one corner at a time, passes every host output).
-    # Repair spent its passes on these paths and left det_b_addr[17] at -0.15 ns here
-    # (+0.024 ns at sign-off), so the setup round leaves host_clk out, and the
-    # constraints are read again after it, as after the test-mode round.
+    # repair_design is left out, because its wire buffers on new nets are sized without
+    # parasitics (EST-0027). host_clk is cut from the setup round, because with both
+    # corners in one session it takes the fast corner's latency at the slow one too.
     if {$needs_setup} {
         set host_clock [get_clocks host_clk]
         set_false_path -setup -to $host_clock
@@ -670,18 +621,9 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
     }
 
     # Slew and capacitance
-    # A standard cell that drives a net over its slew or capacitance limits is given the
-    # next drive strength of its kind, in place. These are single long nets across the die
-    # (run 10: buf_a_dout[216]_reg/Q at 400 fF against 300 fF, and 2.62 ns of slew at its
-    # loads against 2.507 ns), and a buffer from repair_design is kept out for the reason
-    # above. Pads and macros drive their own nets and are left alone.
-    # The final route redraws every net from the guides, and run 14's sign-off read
-    # buf_a_dout[214]_reg/Q at 319.4 fF against 300 fF where this round, on the wiring
-    # before it, had listed nothing. The kit's cells allow 300 fF per unit of drive
-    # (sdfrbpq_1 0.3 pF, sdfrbpq_2 0.6 pF, buf_4 1.2 pF), so a design limit of
-    # ECO_CAP_FRACTION of 300 fF lists every net near its limit, and a driver of drive N
-    # is upsized once its load exceeds that fraction of N times 300 fF. Clock tree
-    # buffers are left to the tree.
+    # A cell over its slew or capacitance limit gets the next drive strength in place,
+    # counting drive N as over once its load passes ECO_CAP_FRACTION of N times 300 fF.
+    # The fraction leaves room for the final route, which redraws every net afterwards.
     set cap_fraction $::env(ECO_CAP_FRACTION)
     set_max_capacitance [expr {$cap_fraction * 0.3}] [current_design]
     set upsized 0
@@ -797,9 +739,8 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
     global_connect
 }
 
-# Extraction drops the router's patches (run 10: 17,175 Metal2 minimum-area markers at
-# sign-off from a database written after it). A repaired database is written ahead of
-# its second extraction, and an unchanged one is the routed database itself.
+# A repaired database is written ahead of its second extraction, because extraction
+# drops the router's patches.
 if {$changed_nets > 0} {
     write_db $level_dir/7_eco.odb
     extract_wiring 7_eco_after

@@ -122,11 +122,9 @@ FILL_PATTERNS = {
     "TopMetal1": ((126, 22), [(6.0, 9.5)], 3.2),
     "TopMetal2": ((134, 22), [(6.0, 9.5)], 3.2),
 }
-# Between routed wires a little over two small squares apart, the die's grid often
-# misses the gap, and Metal2 and Metal3 stayed under 25% in 800 um windows round the
-# partition (run 9: 22.4%). The small square is tried again on grids shifted across the
-# routing direction, a micron inside each tile so that it keeps clear of the shapes of
-# the neighbouring tiles.
+# The small square is tried again on grids shifted across the routing direction,
+# because the die's grid often misses a gap a little over two squares wide between
+# routed wires. The shifted grids stay a micron inside each tile, clear of its neighbours.
 OFFSET_PASSES = {
     "Metal2": [(0.5, 0.0), (1.0, 0.0), (0.25, 0.75), (0.75, 0.75), (1.25, 0.75)],
     "Metal3": [(0.0, 0.5), (0.0, 1.0), (0.75, 0.25), (0.75, 0.75), (0.75, 1.25)],

@@ -1,9 +1,7 @@
 # Global route, repair on routed parasitics and antenna repair
-# The stage runs as two sessions. A second full global_route in one session, after
-# detailed_placement had moved cells, left over 1,000 pins without a route (EST-0026 in
-# run 9), so the repairs read wrong parasitics. The repair session therefore reroutes
-# incrementally, and the final session routes the repaired design afresh, repairs what
-# that route changed, and repairs antennas.
+# The repair session reroutes incrementally and a second session routes the result
+# afresh, because a second full global_route in one session leaves pins unrouted
+# (EST-0026, see the run 10 record).
 
 # Corners
 define_corners slow fast

@@ -47,15 +47,9 @@ foreach macro [$block getInsts] {
 puts "read registers moved to their macro pins: $read_registers"
 
 # Output cones beside their pads
-# Global placement drew the boundary cells and the last gates ahead of the output pads
-# to the core's centre among the boundary register (run 13a: host_data[3]'s output gate
-# at (1454, 1654) um, 1,370 um from its pad at (2824, 1365) um), so that a test-mode
-# output spent 1.5 ns between its chain end and its pad. Each output pad's fan-in cone,
-# the gates up to the first registers and those registers, goes to the core's edge
-# beside its pad, where boundary cells usually sit. A gate or register whose output has
-# more than four loads (a mode or reset net) stays where it is; the forwarded clock's
-# pad keeps its cone, which the clock constraints name. The scan chains, stitched next,
-# end on the core flop nearest each moved test multiplexer.
+# The gates and first registers ahead of each output pad go to the core edge beside it,
+# because global placement draws them to the core's centre (see the run 14 record).
+# Cells with more than four loads and the forwarded clock's cone stay where they are.
 set cone_depth 6
 set cone_loads 4
 set cone_step [expr {round(6.0 * $dbu)}]
@@ -133,10 +127,8 @@ foreach pad [$block getInsts] {
         $inst setLocation $x $y
         incr index
     }
-    # Loads outside the cone, such as the boundary cells' capture stages, which observe
-    # the host data registers and the pad drivers, go behind a buffer beside their
-    # driver, so that the wire back to them stays off the path to the pad (in a first
-    # try the host data registers drove 240 fF there).
+    # Loads outside the cone, such as the boundary cells' capture stages, go behind a
+    # buffer beside their driver, so that the wire back to them stays off the pad path.
     set members [dict create]
     foreach inst $cone {
         dict set members [$inst getName] 1

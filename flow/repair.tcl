@@ -1,8 +1,6 @@
 # Delay chains left by repair_timing
-# Setup repair can leave dozens of single-load buffers in series on a path (45 on the
-# detector's error sum at the tree in run 9, 5 ns of delay), after which it fails on
-# that path. Every rebuffer cell that drives exactly one load and stands within 20 um
-# of another such cell is removed, and repair runs again from the plain path.
+# Every rebuffer cell that drives one load within 20 um of another such cell is removed,
+# because setup repair can leave dozens in series on a path and then fail on it.
 # Repeaters on a long wire stand further apart and stay.
 proc single_load_rebuffer {inst} {
     if {![string match rebuffer* [$inst getName]]} {

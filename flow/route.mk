@@ -31,17 +31,13 @@ chip_FILL := 1
 ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 xcorr_ECO_SETUP_MARGIN := 0.05
 xcorr_ECO_HOLD_MARGIN := 0.03
-# The ECO draws every signal wire again after its repair, and in run 16 the worst
-# repaired path went from +0.062 ns at the end of repair (new nets estimated) to -0.19 ns
-# on the extracted final wiring (u_detector.sum_weights[1] to nibble_re_low[0][12];
-# sign-off -0.047 ns). The top's setup margin covers that swing.
+# The top's setup margin covers the swing from the end of repair to the extracted final
+# wiring, because the ECO draws every signal wire again after its repair.
 chip_ECO_SETUP_MARGIN := 0.3
 chip_ECO_HOLD_MARGIN := 0.05
-# Paths into SRAM inputs are cleared of side loads under the 0.4 ns macro margin; a
-# core_clk port register more than 0.35 ns ahead of the clock's mean latency (0.5 ns
-# allowed) gets clock-pin buffers; drivers are upsized from 80% of their capacitance
-# limit, since the final route redraws every net (run 15: buf_a_dout[214]_reg/Q read
-# under 90% of 300 fF in the ECO, 321.3 fF on the final wiring with the same rules).
+# Drivers are upsized from 80% of their capacitance limit, because the final route
+# redraws every net. A port register more than 0.35 ns ahead of the clock's mean latency
+# gets clock-pin buffers, inside the 0.5 ns that sign-off allows.
 ECO_MACRO_MARGIN := 0.4
 ECO_EARLY_PORT_NS := 0.35
 ECO_CAP_FRACTION := 0.8
@@ -52,8 +48,8 @@ ECO_SKEW_TARGET := 0.7
 ECO_SKEW_RESERVE := 0.6
 ECO_SKEW_REACH_UM := 150
 
-# The partition meets both margins at route (run 10), so its final database comes from
-# the routed one and its ECO stage stays a target of its own.
+# The partition meets both margins at route, so its final database comes from the
+# routed one and its ECO stage stays a target of its own.
 xcorr_FINAL_SOURCE := 7_route
 chip_FINAL_SOURCE := 7_eco
 

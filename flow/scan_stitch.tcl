@@ -333,9 +333,8 @@ if {$scan_partition eq "NULL"} {
     }
     # Chain ends
     # Each chain ends on the core flop nearest its scan output multiplexer, chosen from
-    # the whole core tree before the bands are drawn, on a flop that is no synchronizer's
-    # first stage. (Chosen within its band, chain 3's end lay 440 um from its multiplexer
-    # in run 13a.) The multiplexer stands beside its pad once the output cones are moved.
+    # the whole core tree before the bands are drawn, because a flop of its own band can
+    # lie far from the multiplexer. A synchronizer's first stage is never chosen.
     set mux_pins {}
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set output_net [lindex $output_nets $chain]

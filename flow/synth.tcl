@@ -41,12 +41,8 @@ techmap @kept_flops
 setattr -set keep 1 @kept_wires %ci1 {t:$_*DFF*} %i
 
 # Generic synthesis
-# No state machine is recoded. Recoding took the BIST controller's 2-bit mode and the
-# TAP's 4-bit state to one-hot registers (run 11), whose unused codes the RTL does not
-# have: the rtl check's random runs, which start from random register states, then
-# found 822 of 9,025 registers that differ or have no partner, most of them in the
-# BIST datapath that the mode controls (review case 24). The netlist keeps the RTL's
-# state encoding and register names.
+# No state machine is recoded, so that the netlist keeps the RTL's state encodings and
+# register names for the rtl check (see the run 12 record).
 synth -top $top -flatten -nofsm
 opt_clean -purge
 

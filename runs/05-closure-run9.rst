@@ -116,3 +116,13 @@ arx_chip
 The top was placed, its tree built and its global route repaired with the partition's
 views from the 0.15 ns build, and is signed off against the final views of the 0.4 ns
 build. The partition's pins and abstract are the same in both.
+
+Flow notes
+==========
+
+The 45 buf_1 that setup repair left in series on the detector's error sum at the tree
+added 5 ns of delay to that path. The worst clock slew at the typical corner was 235 ps
+at u_ring.frame[253], against the 150 ps target, where the tree's branch net runs round
+the partition. Slew at the slow corner is about 1.33 times the typical one there, which
+is why the ECO of run 10 buffers every register clock pin over 0.17 ns at the slow
+corner.

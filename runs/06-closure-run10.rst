@@ -131,3 +131,14 @@ make bist-record ran on run 10's final netlists with the same figures as on run 
 (`bist-record <bist-record.rst>`_). Not run on run 10's databases: the board bench on
 the final netlist (started, not finished when this record was written) and make
 handoff.
+
+Flow notes
+==========
+
+The shift and capture output miss of -0.321 ns was at ring_dout, on a path that the
+functional constraints never time. The clock pins of buffer macro 1 reached 0.672 ns of
+slew against the macro's own limit of 0.595 ns at the slow corner. The warning behind
+repair_design's wire buffers is EST-0027, since it sizes them on new nets without
+parasitics. The nets over their slew or capacitance limits were single long nets across
+the die, such as buf_a_dout[216]_reg/Q at 400 fF against 300 fF, with 2.62 ns of slew at
+its loads against 2.507 ns.

@@ -139,3 +139,9 @@ The top's remaining items: the port skew register (a clock-pin buffer by ECO), t
 read register's 319 fF output (a buffer or the next drive by ECO, with the ECO's limit
 round read against sign-off's figure), the tdo pad's 10.25 pF and the pad ports on
 TopMetal2 (both as before), and three macro pin groups under the 0.4 ns margin.
+
+Flow notes
+==========
+
+Beside host_data[6]'s boundary register at 0.5015 ns, the register of host_data[7] was
+0.438 ns ahead of the mean core_clk latency at the slow corner.

@@ -138,3 +138,15 @@ the 0.4 ns macro margin. For the last, moving each macro's input registers besid
 pins by placement, so that the half-cycle from the falling edge covers no wire, is an
 attempt not yet made. The ECO's redraw of every wire and its slower Liberty are the
 reasons its own figures differ from sign-off's.
+
+Flow notes
+==========
+
+In run 15 the buf_16 placed beside the macro-path drivers added a stage to paths that
+were already buffered along their wire. Six of them went on the BIST data trees, and
+they took A_WEN of buffer macro 0 from +0.112 to +0.101 ns and B_BIST_DIN of buffer
+macro 2 from over 0.4 ns to +0.201 ns. In the same run the ECO read -0.84 ns at
+host_data[2] with its capture clock through the core_clk pad in 0.08 ns, and
+buf_a_dout[214]_reg/Q read under 90% of 300 fF in the ECO and 321.3 fF on the final
+wiring with the same rules. In run 16 the ECO's +0.062 ns at the end of repair was read
+with the new nets estimated, ahead of the final redraw.
