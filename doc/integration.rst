@@ -361,11 +361,11 @@ integrator are these.
      - the rtl check passes on runs 12, 13a, 14, 17 and 18 (with the state encodings kept in synthesis); one compare point rests on random runs
      - review case 24 (closed)
    * - Electrical limits
-     - the tdo pad at 10.25 pF against the tri-state pads' 10 pF tables; no other pin over its limit (run 18)
-     - arx_chip:electrical
+     - the tdo pad at 10.25 pF (slow) and 10.24 pF (typical, fast), the board's 10 pF plus the tri-state pad's own pad pin, against the 10 pF to which the kit characterizes every tri-state and bidirectional pad; no other pin over its limit (run 18)
+     - arx_chip:electrical:capacitance/*
    * - Pad ports on TopMetal2
-     - the routing check counts the 46 ports on their bond pads; no routed wire is above Metal5
-     - arx_chip:routing
+     - the routing check counts the 46 ports on their bond pads' TopMetal2 toward its top layer; no routed wire is above Metal5, which make check-routed checks in its place
+     - arx_chip:routing:top_layer (a tool row)
 
 Note that the cell count is about twice the planned one, mostly the detector's 48
 multipliers, which is why the core grew to 2,328.48 um to keep 53%. Three branches of
