@@ -24,18 +24,22 @@ the kit's pad models. The SRAMs are the behavioural models of tb/models.
 Netlists
 ========
 
-The runs below were made on run 12's final netlists, from the tree at commit
-``b7b2a1a``. Run 12 is a new synthesis of the top in which no state machine is
-recoded, so the BIST controller's mode and the TAP's state keep their RTL encodings.
-The RTL is that of run 11, which sets done only after the memory clear that follows a
-run (review case 18), so done comes about 520 cycles later than on run 10's netlists.
+The runs below were made on run 18's final netlists, from the tree at commit
+``9776702`` (the RTL of run 11, the flow of run 18 with its comments rewritten). Run 18
+is run 14's routed top taken through the ECO and final stages of commit ``47202a9``, on
+run 13a's synthesis, in which no state machine is recoded. The partition is that of
+run 10. The bench and the models are those of the run 12 record. The stamp of the run
+(``build/bist/final/bist_record.txt``) gives the hashes below.
 
 ========= ================================ ================= ===================
 Level     Netlist                          sha256 (first 16) Written
 ========= ================================ ================= ===================
-arx_chip  run 12, arx_chip/8_final.v       fc5fee8c090da6c6  2026-12-23 19:51
-arx_xcorr run 10, arx_xcorr/8_final.v      167fc66c65d6379b  2026-12-23 06:06
+arx_chip  run 18, arx_chip/8_final.v       84656406ad8f9302  2026-12-24 23:06
+arx_xcorr run 10, arx_xcorr/8_final.v      167fc66c65d6379b  2026-12-23 23:24
 ========= ================================ ================= ===================
+
+The earlier record on run 12's netlists (arx_chip ``fc5fee8c090da6c6``, from commit
+``b7b2a1a``) read the same cycle counts and the same fields in every run.
 
 Clean run
 =========
@@ -84,8 +88,8 @@ filter_b 8     RM_IHPSG13_2P_256x32   77        B       fail, B, 77     pass
 snr      10    RM_IHPSG13_1P_64x64    45        A       fail, A, 45     pass
 ======== ===== ====================== ========= ======= =============== =================
 
-Every fault run also read done after 10,793 cycles with the fail bit high, on run 12's
-netlists as on run 11's. On run 10's
+Every fault run also read done after 10,793 cycles with the fail bit high, on run 18's
+netlists as on runs 11 and 12's. On run 10's
 netlists, before the change of case 18, all six runs read done after 10,275 cycles with
 the same pass and fail fields.
 
@@ -93,8 +97,8 @@ Runs that must fail
 ===================
 
 ``make bist-record-bad`` runs three cases that must each fail on their own check, with
-a time-out not counted. Run 12's final netlists gave the lines below, as run 8's had.
-They were not repeated on run 10's or run 11's.
+a time-out not counted. Run 18's final netlists gave the lines below, as run 8's and run
+12's had. They were not repeated on run 10's or run 11's.
 
 .. code-block:: text
 
@@ -111,7 +115,9 @@ simulated time, and the six runs and the three that must fail took 21.4 minutes,
 a time. On run 10's a run took 228 to 261 s, three at a time, while sign-off shared the
 machine; the runs that must fail were not repeated on them. On run 11's a run took 183
 to 223 s, two at a time, beside sign-off, and on run 12's 236 to 250 s, one at a time
-beside sign-off. On the RTL a run takes 3 to 4 s.
+beside sign-off. On run 18's a run took 255 to 269 s, two at a time beside a layout
+build, and the six runs took 13 minutes. On the RTL a run
+takes 3 to 4 s.
 
 Timing
 ======
@@ -124,19 +130,17 @@ slack check and on ``make macro-slack``, which time the macro pins with the kit'
 Liberty views ``RM_IHPSG13_*_c2_bm_bist_slow_1p08V_125C`` for setup and
 ``_fast_1p32V_m55C`` for hold (revision 1.0.0).
 
-On run 12, 34 pin groups of the buffer macros and the matched filter's macro fall under
-the 0.4 ns margin at the slow corner, all with positive slack, BIST groups among them
-(A_BIST_MEN, A_BIST_WEN, B_BIST_WEN and BIST_DIN of several buffer macros):
+On run 18 every pin group holds the 0.4 ns margin at the slow corner, BIST groups among
+them. The worst BIST group is B_BIST_MEN of buffer macro 0 at +0.459 ns:
 
 .. code-block:: text
 
-   11 macros, 201 pin groups, 34 below 0.40 ns, worst 0.031 ns at u_bufbank.g_macro[0].u_ram.u_macro/A_WEN
+   11 macros, 201 pin groups, 0 below 0.40 ns, worst 0.447 ns at u_bufbank.g_macro[1].u_ram.u_macro/B_MEN
 
-On run 11 every BIST pin group held the margin and two functional groups were under it
-(worst 0.297 ns at A_WEN of buffer macro 4). Run 12's ECO routed the whole design again
-after removing the delay chains and repairs to 0.1 ns, not to the macro margin; the
-paths of these groups were not read. The BIST at speed therefore rests on positive
-slack at every BIST pin but not on the full 0.4 ns margin.
+On run 12, 34 pin groups of the buffer macros and the matched filter's macro fell under
+the margin, all with positive slack, BIST groups among them (worst +0.031 ns at A_WEN of
+buffer macro 0). On run 11 every BIST pin group held the margin and two functional
+groups were under it (worst 0.297 ns at A_WEN of buffer macro 4).
 
 Run 10 had 39 groups under the margin, the worst -0.492 ns at B_BIST_ADDR[6] of buffer
 macro 0, where synthesis had merged the eight wrappers' address registers into one. The
