@@ -86,3 +86,20 @@ The partition's port delays refer to the clock arrival at one of its registers
 Both netlists leave out the filler cells (sg13g2_fill_1 to sg13g2_fill_8), which carry
 no logic. The partition's GDS has no seal ring and no fill of its own, because the
 chip's fill covers it where it stands.
+
+Views of release 1.1
+====================
+
+The views of release 1.1 were written by ``make handoff`` (4 threads) from run 18's
+final databases, in about two minutes.
+
+========= ============================== =================
+Level     Database                       sha256 (first 16)
+========= ============================== =================
+arx_chip  8_final.odb                    4ea032b9e5be7d96
+arx_chip  8_final.gds, arx_chip.gds      fe76fc02cf9d59fc
+arx_chip  arx_chip.v                     84656406ad8f9302
+arx_xcorr 8_final.odb                    8b4a7b4478e713dc
+arx_xcorr 8_final.gds, arx_xcorr.gds     fc47058b13105f49
+arx_xcorr arx_xcorr.v                    167fc66c65d6379b
+========= ============================== =================
