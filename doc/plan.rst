@@ -604,6 +604,98 @@ the read data and keeps the first failing address. The same bus writes the zeros
 memory clear. Instructions, registers and the status layout are in the Interface
 specification, section "Test access port".
 
+Mutants without an observable effect
+------------------------------------
+
+The sign-off mutant check leaves four mutants that its proof does not settle. None of
+them can change a port or a readable register of its level in a functional mode, for the
+reasons below, and they are answered here rather than by a test. The last column names the
+bench run in which the mutated condition occurs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 52 28
+
+   * - Level
+     - Mutant
+     - Change
+     - Run
+   * - arx_chip
+     - 24
+     - scan_en inverted at the SCE pin of the partition's lane clock gate, so the lane
+       clock runs whenever scan_en is low
+     - test=workload
+   * - arx_chip
+     - 94
+     - accept held at 1 in the clear of expected_tag in arx_capture
+     - test=reset_soft, test=reset_bist
+   * - arx_xcorr
+     - 7
+     - bit 15 of the test_sample of lane 4 inverted when it holds, on a lane clock edge
+       with pair_valid low
+     - test=sweep
+   * - arx_xcorr
+     - 15
+     - operand_valid without its reset
+     - test=reset
+
+In the partition a pair that is in the pair registers in cycle t is loaded into
+test_sample and ref_sample by the lane clock edge at the end of t. The next edge forms its
+products, the one after that its addend, and the edge at the end of t + 3 adds the addend
+to the sums if addend_valid is high. addend_valid is pair_valid delayed by three
+registers on the ungated clock. The lane clock is on from the edge that loads the first
+pair of a pass until the edge that adds its last pair, and the first pair's addend, which
+carries addend_first, replaces the sums. Every sum that a search reads is therefore made
+of addends that went through four consecutive lane clock edges from a loaded pair.
+
+Under the test_sample mutant the held value differs only after a lane clock edge with
+pair_valid low. The products of the next cycle then belong to a cycle with operand_valid
+low, and their addend meets addend_valid low and is not added. A product that is added
+comes from a test_sample that a pair loaded on the edge before, through the multiplexer
+input that the mutant leaves intact. This also holds when scan_en forces the lane clock
+on, since the edges are then consecutive throughout. After a reset the lane clock stays
+off until the next first pair, and a search started by a last pair without a new first
+pair reads sums that were frozen by the reset. The test=sweep runs stall the pair stream
+at random while the lane clock runs.
+
+Without its reset operand_valid still takes pair_valid, which is reset, on every clk
+edge. It therefore falls on the first edge inside a reset, while product_valid is still
+held, and differs only after a reset pulse that spans no clk edge while operand_valid is
+high. If such a pulse ends in cycle r, product_valid rises on the edge at the end of r and
+addend_valid is wrongly high in cycle r + 2. The reset has cleared lanes_on, so the lanes
+get an edge at the end of r + 2 only when a first pair was taken on the edge at the end of
+r. That pass's first addend then replaces the sums on the edge at the end of r + 5. No
+search can read them before, because the first pair cleared the search token and
+addend_last is reset, and no other logic reads operand_valid. With scan_en high the lanes
+run through the reset, and the extra addend can reach a pass that goes on after the reset
+without a new first pair. That is the shift mode, in which the netlist's flops form the
+scan chains and the partition's functional runs hold scan_en low. The test=reset run
+asserts rst_n with operand_valid high, mid-stream and as pulses between two edges, and
+in the pulse cases the next pass's first pair is taken on the first edge after the
+release.
+
+Under the lane clock mutant the lanes are clocked on every edge, also while lanes_on is
+low. test_sample and ref_sample still load only with pair_valid and the sums only with
+addend_valid, and the products and addends formed meanwhile are replaced before they are
+added, as above. A lane can only differ if pair_valid or addend_valid is high while
+lanes_on is low, which needs a pair outside a pass. At the top the partition's only
+source is arx_sweep. It requests buffer pairs only while it streams a pass, drops the
+request with the grant of the last pair and masks the pairs still in the buffer pipeline
+at an abort. No pair therefore reaches
+the partition between the last pair of one pass and the first pair of the next. With
+scan_en high the comparison is reversed and the argument is the same. The boundary cell
+of scan_en is not mutated, and the TAP reads the same value. The test=workload run streams
+whole sweeps, with the lane clock stopped between passes.
+
+accept is mem_ready of the BIST sequencer. It falls only on a clk edge at which dp_rst_n is low,
+or with rst_n, which pulls dp_rst_n low as well. dp_rst_n resets the capture unit
+asynchronously, so expected_tag is 0 at the start of every interval with accept low.
+During the interval the clear still holds in_instant and filling at 0, which keeps
+fill_zero low, and take_word needs head_present, which includes accept. emit stays low, and
+expected_tag keeps its value 0 without the clear. The test=reset_soft and test=reset_bist
+runs send ADC words into the memory clear, where the capture FIFO is emptied with accept
+low.
+
 Sizing parameter
 ================
 
