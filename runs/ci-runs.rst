@@ -1,0 +1,46 @@
+=======
+CI runs
+=======
+
+Each line is a clean clone of the named commit, run through ``.ci/run`` (``make ci``)
+with an empty HOME on the project's machine. Every one printed ``ci: 19 passed, 0
+failed`` except the clone of ``ff3df57``. The time is the wall time of the whole run,
+and other runs often shared the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 58
+
+   * - Commit
+     - Minutes
+     - Notes
+   * - ``0ed4c20``
+     - 18
+     - other runs on the machine
+   * - ``ff3df57``
+     - (failed)
+     - failed early-chip on the ring inputs' minimum delay and check-routed on the chain tracer, both fixed in the next commit
+   * - ``0f7129a``
+     - 35
+     -
+   * - ``b7b2a1a``
+     - 41
+     - the flow of release 1.0; the top's mutants took 25 minutes
+   * - ``84a3420``
+     - 46
+     - a new machine, with both levels being built beside it
+   * - ``1e836b8``
+     - 40
+     - the run 13 record, beside another build and its sign-off
+   * - ``4ac46f2``
+     - 45
+     - the run 14 record, whose placement changes CI runs, beside an ECO run of the top
+   * - ``544431e``
+     - 44
+     - the ECO flow of run 17, beside an ECO run and a sign-off run of the top
+   * - ``c2823e5``
+     - 40
+     - the run 17 record
+   * - ``761e2c5``
+     - 38
+     - the ECO flow of run 18 and its pending rows, beside sign-off runs of the top
