@@ -44,3 +44,6 @@ and other runs often shared the machine.
    * - ``761e2c5``
      - 38
      - the ECO flow of run 18 and its pending rows, beside sign-off runs of the top
+   * - ``e6af239``
+     - 39
+     - the commit of release 1.1's run, beside that run and a rebuild of the top

@@ -74,8 +74,8 @@ check on the placed levels with its run that must fail, `signoff run --early` on
 levels, the pad list check, and the RTL simulations: the four-state reset simulation,
 the strobe-to-update latency, the four-chip board and the scan flush of a small
 stitched netlist, each with its run that must fail. Its last line counts the steps that
-passed and failed. A clean clone of `761e2c5` printed `ci: 19 passed, 0 failed` after 38 minutes with an
-empty HOME. The earlier clean clones are listed in
+passed and failed. A clean clone of `e6af239` (release 1.1's commit) printed `ci: 19 passed, 0 failed`
+after 39 minutes with an empty HOME, beside other runs. The earlier clean clones are listed in
 [runs/ci-runs.rst](runs/ci-runs.rst).
 
     make signoff
