@@ -9,7 +9,8 @@ and TNS are setup figures from the placement reports, hold is the worst hold sla
 ideal clocks, overflow is the global-route estimate on the placed cells, and
 utilization is cells, macros and the partition over the core. Runs 7 to 14 went on to
 the final stage (``make final-chip``); runs 15 to 18 took run 14's routed top through the
-ECO and final stages again; their figures are those of the sign-off
+ECO and final stages again, and release 1.1's run rebuilt run 18 byte for byte from a
+clean clone (`13 <13-release-1.1.rst>`_); their figures are those of the sign-off
 command (slack check, func mode, setup at the slow corner and hold at the fast one;
 DRC is the kit's deck on the GDS). Records of the runs that decided something follow
 the table.

@@ -17,22 +17,23 @@ sign-off configuration of each level.
 ## Targets and results
 
 The partition arx_xcorr is signed off (SIGNOFF PASS). The top arx_chip is not: its
-sign-off is SIGNOFF OPEN, with every check passed but two on their pending rows (the tdo
-pad's load and the routing check's reading of the pad ports). Run 18 is the landed
-layout. Its top is run 14's placement, clock tree and routing, taken through the ECO and
-final stages by the flow of commit `47202a9`
-([runs/12-closure-run18.rst](runs/12-closure-run18.rst)), and its partition is that of
-run 10. The figures below come from run 18 (the release run of 1.1, see Releases)
-unless they name another run, and every open item stands with its figure in
-signoff/pending.
+sign-off is SIGNOFF OPEN, with 28 checks passed, none failed, and two open on their
+pending rows (the tdo pad's load, a listed miss, and the routing check's reading of the
+pad ports, a tool row). Run 18 is the landed layout. Its top is run 14's placement,
+clock tree and routing, taken through the ECO and final stages by the flow of commit
+`47202a9` ([runs/12-closure-run18.rst](runs/12-closure-run18.rst)), and its partition is
+that of run 10. The release run of 1.1 rebuilt it byte for byte from a clean clone of
+`e6af239` ([runs/13-release-1.1.rst](runs/13-release-1.1.rst)) and gave the same
+figures, which are those below unless they name another run. Every open item stands
+with its figure in signoff/pending.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
 | Symbol rate | 62.5 ksymbols/s | 62.5 | bench run workload | met (RTL) |
 | Memory BIST | at most 12,000 core cycles | 10,836 (bench), 10,793 on run 18's final netlists, all 11 macros pass, 5 injected faults found at their addresses | bench run mbist, make bist-record | met (no delays) |
 | Strobe to timing-error update | at most 20 core cycles | 18 for all 147 strobes | make latency | met (RTL) |
-| arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 13a (run 10's layout, rebuilt) | met |
-| arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.207 ns setup (slow), +0.099 ns hold (fast), every mode | runs 10 and 13a, signoff slack | met |
+| arx_xcorr sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release run of 1.1 (run 10's layout, rebuilt; runs 10 and 13a gave the same) | met |
+| arx_xcorr setup and hold | WNS 0 at 115 MHz, 50 ps hold | +0.207 ns setup (slow), +0.099 ns hold (fast), every mode | release run of 1.1, runs 10 and 13a, signoff slack | met |
 | arx_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, none fail, electrical and routing (a tool row) open | run 18, signoff run --record | open |
 | arx_chip setup | WNS 0 at 115 MHz | func +0.179 ns (slow, u_host.byte_index[0] to host_data[6]'s boundary register; run 17 +0.149 ns at A_WEN of buffer macro 0); test-mode outputs +0.708 ns in shift and capture (host_data[1]) | run 18, signoff slack (60 of 60 items) | met |
 | arx_chip hold | 50 ps | met at every corner and mode (worst +0.063 ns, fast corner, u_xcorr/scan_out[1] to scan_lockup_5; run 17 +0.028 ns) | run 18, signoff slack | met |
@@ -84,8 +85,9 @@ builds both levels from a clean checkout to their GDS, runs `signoff run --recor
 arx_xcorr and then arx_chip, and then the project's own checks: the floorplan check on
 the placed levels and `make flat-timing macro-slack pad-currents check-routed
 pad-list-check scan-sim-xcorr scan-sim-chip latency board-sim reset-sim` on the final
-databases. Release 1.0's run took 108 minutes on 10 threads with the layouts already
-built. Each own check has a `-bad` target that must fail. The
+databases. Release 1.1's run, from a clean clone with an empty build folder at the
+default 6 threads, took 245 minutes beside other runs (the top's build about 125 and its
+sign-off 86). Each own check has a `-bad` target that must fail. The
 stages are `synth-`, `floorplan-`, `pdn-`, `place-`, `cts-`, `groute-`, `route-`,
 `eco-` and `final-` followed by `xcorr` or `chip` (the partition's final stage reads its
 routed database, the top's its ECO database), and `make pictures` draws the routed
@@ -170,11 +172,16 @@ made, from a clean clone with an empty build folder unless the row says otherwis
 
 | Version | Commit | Layout | arx_xcorr | arx_chip | Open at release |
 |---|---|---|---|---|---|
-| 1.0 | `b7b2a1a` (record in `bba61b2`) | run 12 | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 checks passed, rtl failed on its stale pending row | slack (test-mode output host_data[3], -0.203 ns), electrical (tdo), routing (pad ports), 34 macro pin groups under 0.4 ns, flat setup, review cases 14, 16 and 19 |
-| 1.1 | the commit that adds this row | run 18 | release run being made | release run being made | electrical (tdo), routing (tool row) expected |
+| 1.0 | `b7b2a1a` (layouts already built; record in `bba61b2`) | run 12 | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 checks passed, rtl failed on its stale pending row | slack (test-mode output host_data[3], -0.203 ns), electrical (tdo), routing (pad ports), 34 macro pin groups under 0.4 ns, flat setup, review cases 14, 16 and 19 |
+| 1.1 | `e6af239` | run 18 | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 28 checks passed, none failed | electrical (tdo, a listed miss), routing top_layer (a tool row) |
 
 Release 1.0's run was made with the layouts already built (108 minutes on 10 threads
 for both levels' sign-off and the own checks). Its hand-off views were written from run
 12's final databases. Run 13a later rebuilt its layout from an empty build folder and
 repeated it in every figure read again, and the four-chip board bench then passed on
-run 13a's final netlists.
+run 13a's final netlists. Release 1.1's run was made on `e6af239` from a clean clone
+with an empty build folder (6 threads, 245 minutes) and rebuilt run 18 byte for byte,
+the GDS date records apart. Its hand-off views were written from run 18's final
+databases, and the BIST record is on run 18's final netlists
+([runs/13-release-1.1.rst](runs/13-release-1.1.rst)). The commits after `e6af239`
+change only documents.
