@@ -1,8 +1,9 @@
-// ADC capture. We register the ADC pins on adc_clk and pass each word through a
-// 32-entry asynchronous FIFO with Gray-coded pointers into the core clock. On the core
-// side a tag checker rebuilds whole sampling instants, completing a broken instant with
-// zero samples and dropping and counting stray words. Until accept is asserted after
-// the memory clear, words are discarded without being counted.
+// ADC capture. Each word is written into a 32-entry asynchronous FIFO at the adc_clk edge
+// that takes it from the pins, and its Gray-coded write pointer moves at that same edge,
+// so the last word before adc_clk stops needs no further edge. On the core side a tag
+// checker rebuilds whole sampling instants, completing a broken instant with zero samples
+// and dropping and counting stray words. Until accept is asserted after the memory clear,
+// words are discarded without being counted.
 module arx_capture (
     input  wire        adc_clk,
     input  wire        adc_rst_n,
@@ -18,24 +19,6 @@ module arx_capture (
     output reg  [15:0] out_sample,
     output reg  [11:0] drop_count
 );
-
-    // ADC pin registers
-    reg        pin_valid;
-    reg [3:0]  pin_tag;
-    reg [15:0] pin_data;
-
-    always @(posedge adc_clk or negedge adc_rst_n) begin
-        if (!adc_rst_n) begin
-            pin_valid <= 1'b0;
-        end else begin
-            pin_valid <= adc_valid;
-        end
-    end
-
-    always @(posedge adc_clk) begin
-        pin_tag  <= adc_tag;
-        pin_data <= adc_data;
-    end
 
     // pointer crossings
     reg  [5:0] write_binary;
@@ -66,7 +49,7 @@ module arx_capture (
 
     // write side
     wire       fifo_full = (write_gray == {~read_gray_adc[5:4], read_gray_adc[3:0]});
-    wire       fifo_write = pin_valid && !fifo_full;
+    wire       fifo_write = adc_valid && !fifo_full;
     wire [5:0] write_binary_next = write_binary + 6'd1;
 
     always @(posedge adc_clk or negedge adc_rst_n) begin
@@ -80,13 +63,14 @@ module arx_capture (
     end
 
     // FIFO storage
-    // The core reads an entry straight out of these adc_clk registers. That is safe
-    // because the entry was written two adc_clk edges before its pointer can arrive.
+    // The entries are the pin registers. The core reads an entry straight out of them,
+    // which is safe because the entry and its write pointer change at the same adc_clk
+    // edge and the pointer reaches the core only through a two-flop synchronizer.
     reg [19:0] fifo_word [0:31];
 
     always @(posedge adc_clk) begin
         if (fifo_write) begin
-            fifo_word[write_binary[4:0]] <= {pin_tag, pin_data};
+            fifo_word[write_binary[4:0]] <= {adc_tag, adc_data};
         end
     end
 

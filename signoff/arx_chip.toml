@@ -204,7 +204,7 @@ reason = "the core reads an entry only while the synchronized write pointer show
 [[crossing]]
 scheme = "other"
 from = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]"]
-to = ["u_capture.pin_data[*]_reg"]
+to = ["u_capture.fifo_word[*][*]_reg"]
 reason = "ADC data pins, held to 4 to 18 ns against the clock of the capture flops like the other twelve bits"
 
 # Register ring

@@ -2168,6 +2168,64 @@ module arx_tb;
         check_idcode_then("IDCODE after words read as tag 0");
     endtask
 
+    // The workload burst ends with buffer sample 107, whose strobe gives the ninth symbol
+    // record. adc_clk then stops low after the edge that takes the burst's last word, and
+    // the record must still come out within the chip's latency.
+    localparam int STOP_SAMPLE = 107;
+    localparam int STOP_RECORDS = 9;
+    localparam int STOP_LATENCY_CYCLES = 3_000;
+    localparam real STOP_HOLD_NS = 40_000.0;
+
+    task automatic run_adc_clock_stop();
+        int words;
+        int stop_bytes;
+        longint last_word_cycle;
+        longint record_cycles;
+        real stop_time;
+
+        host_clear_counts();
+        adc_period = 40.0;
+        adc_frame_cycles = 25;
+        read_case("workload");
+        power_up();
+        configure();
+
+        words = 64 * (STOP_SAMPLE + 1);
+        stop_bytes = 4 * STOP_RECORDS;
+        host_begin_segment(0);
+        adc_send(0, words);
+        wait (adc_next >= words);
+        @(posedge adc_clk);
+        last_word_cycle = core_cycles;
+        if (adc_valid !== 1'b1 || adc_tag !== 4'd15)
+            fail($sformatf("last burst edge takes valid %b tag %0d, expected tag 15", adc_valid, adc_tag));
+        @(negedge adc_clk);
+        adc_run = 1'b0;
+        adc_stop();
+        note($sformatf("adc_clk stopped after %0d words, %0d bytes on the host port", words, host_index));
+
+        stop_time = $realtime;
+        while (host_index < stop_bytes && $realtime < stop_time + STOP_HOLD_NS)
+            @(posedge host_clk);
+        record_cycles = core_cycles - last_word_cycle;
+        if (host_index < stop_bytes)
+            fail($sformatf("%0d of %0d host bytes after %0d core cycles with adc_clk stopped", host_index,
+                           stop_bytes, record_cycles));
+        if (record_cycles > STOP_LATENCY_CYCLES)
+            fail($sformatf("record of sample %0d complete %0d core cycles after its last word, limit %0d",
+                           STOP_SAMPLE, record_cycles, STOP_LATENCY_CYCLES));
+        note($sformatf("record of sample %0d complete %0d core cycles after its last word", STOP_SAMPLE,
+                       record_cycles));
+
+        // nothing more while the clock stays stopped
+        #(stop_time + STOP_HOLD_NS - $realtime);
+        if (host_index != stop_bytes || symbol_records[0] != STOP_RECORDS)
+            fail($sformatf("%0d host bytes and %0d symbol records with adc_clk stopped, expected %0d and %0d",
+                           host_index, symbol_records[0], stop_bytes, STOP_RECORDS));
+        adc_run = 1'b1;
+        note($sformatf("adc_clk restarted after %0.1f us", STOP_HOLD_NS / 1000.0));
+    endtask
+
     // watchdog
     // Polled, because a run that follows one case with another moves the limit.
     initial begin
@@ -2191,7 +2249,12 @@ module arx_tb;
 
         case (test_name)
             "workload":    run_stream("workload", 1'b1);
-            "adc_slow":    run_stream("workload", 1'b0);
+            // The bench is held to twelve runs, so the stopped adc_clk at 25 MHz follows the
+            // slow one.
+            "adc_slow": begin
+                run_stream("workload", 1'b0);
+                run_adc_clock_stop();
+            end
             "drift": begin
                 run_stream("drift", 1'b0);
                 if (delay_changes == 0)
@@ -2255,6 +2318,7 @@ module arx_tb;
             end
             "rst_mbist":   run_rst_mbist(12_500, 1'b0, 1'b0);
             "tag_stuck":   run_tag_stuck();
+            "adc_stop":    run_adc_clock_stop();
             default:       fail({"unknown test ", test_name});
         endcase
 
