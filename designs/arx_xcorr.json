@@ -32,7 +32,9 @@
       "+test=search",
       "+test=reset",
       "+test=cancel",
-      "+test=adjacent"
+      "+test=adjacent",
+      "+test=cancel_edges",
+      "+test=fresh_start"
     ]
   },
   "spec": "doc/plan.rst",

@@ -70,14 +70,12 @@ module arx_xcorr #(
     // pass parameters
     reg [5:0] pass_lag_base;
     reg [3:0] pass_channel;
-    reg       pass_restart;
     reg       pass_final;
 
     always @(posedge clk) begin
         if (pass_start) begin
             pass_lag_base <= in_lag_base;
             pass_channel <= in_channel;
-            pass_restart <= in_lag_base == RESTART_BASE;
             pass_final <= in_lag_base == FINAL_BASE;
         end
     end
@@ -245,7 +243,6 @@ module arx_xcorr #(
     end
 
     reg        candidate_valid;
-    reg        candidate_fresh;
     reg        candidate_last;
     reg [5:0]  candidate_lag;
     reg [24:0] candidate_re;
@@ -254,15 +251,12 @@ module arx_xcorr #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             candidate_valid <= 1'b0;
-            candidate_fresh <= 1'b0;
             candidate_last <= 1'b0;
         end else if (pass_start) begin
             candidate_valid <= 1'b0;
-            candidate_fresh <= 1'b0;
             candidate_last <= 1'b0;
         end else begin
             candidate_valid <= |search_token;
-            candidate_fresh <= search_token[0] & pass_restart;
             candidate_last <= search_token[LANES-1];
         end
     end
@@ -284,7 +278,6 @@ module arx_xcorr #(
     wire [24:0] next_metric = re_flipped + im_flipped + re_negative + im_negative;
 
     reg        metric_valid;
-    reg        metric_fresh;
     reg        metric_last;
     reg [5:0]  metric_lag;
     reg [24:0] metric;
@@ -292,15 +285,12 @@ module arx_xcorr #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             metric_valid <= 1'b0;
-            metric_fresh <= 1'b0;
             metric_last <= 1'b0;
         end else if (pass_start) begin
             metric_valid <= 1'b0;
-            metric_fresh <= 1'b0;
             metric_last <= 1'b0;
         end else begin
             metric_valid <= candidate_valid;
-            metric_fresh <= candidate_fresh;
             metric_last <= candidate_last;
         end
     end
@@ -311,13 +301,27 @@ module arx_xcorr #(
     end
 
     // channel best
-    // Only a strictly greater metric replaces the best, so a tie keeps the lower lag.
+    // The first pair of a pass with lag base -32 starts the best afresh: the next metric
+    // compared replaces it whatever its value, even if that pass's search is cancelled
+    // before it compares a lag. A reset does the same. Otherwise only a strictly greater
+    // metric replaces the best, so a tie keeps the lower lag.
+    reg        best_fresh;
     reg [24:0] best_metric;
     reg [5:0]  best_lag;
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best_fresh <= 1'b1;
+        end else if (pass_start && in_lag_base == RESTART_BASE) begin
+            best_fresh <= 1'b1;
+        end else if (metric_valid) begin
+            best_fresh <= 1'b0;
+        end
+    end
+
     always @(posedge clk) begin
         if (metric_valid) begin
-            if (metric_fresh || metric > best_metric) begin
+            if (best_fresh || metric > best_metric) begin
                 best_metric <= metric;
                 best_lag <= metric_lag;
             end
@@ -337,6 +341,10 @@ module arx_xcorr #(
     end
 
     // result and busy
+    // A first pair taken at any edge before the one at which the result would rise cancels
+    // it, the last of those edges included; one taken at that edge leaves the result.
+    wire result_due = search_done & pass_final & ~pass_start;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             xc_delay_valid <= 1'b0;
@@ -344,8 +352,8 @@ module arx_xcorr #(
             xc_delay_lag <= 6'd0;
             xc_delay_peak <= 16'd0;
         end else begin
-            xc_delay_valid <= search_done & pass_final;
-            if (search_done & pass_final) begin
+            xc_delay_valid <= result_due;
+            if (result_due) begin
                 xc_delay_channel <= pass_channel;
                 xc_delay_lag <= best_lag;
                 xc_delay_peak <= best_metric[24:9];

@@ -3,7 +3,7 @@
 
 module arx_xcorr_tb;
 
-    localparam int LANES = 6;
+    parameter int LANES = 6;
     localparam int PASSES = (64 + LANES - 1) / LANES;
     localparam int LAST_PAIR = 254 + LANES;
     localparam int FIRST_BASE = -32;
@@ -11,13 +11,13 @@ module arx_xcorr_tb;
     localparam int WINDOW = 256;
     localparam int SPAN = WINDOW + 63;
     localparam int ANY_LAG = 999;
+    localparam int ANY_PEAK = -1;
 
     // The partition's latencies, counted in clk edges: xc_busy rises on the edge after
     // the first pair is taken, and a channel's result and the fall of xc_busy come on the
-    // 14th edge after its last pair. A first pair taken on edges 1 to 12 after a last pair
-    // cancels that pass's search, while one taken on edge 13 meets the result.
-    localparam int RESULT_EDGE = 14;
-    localparam int CANCEL_EDGES = 12;
+    // 8 + LANES edge after its last pair. A first pair taken on an earlier edge cancels
+    // that pass's search, while one taken on that edge meets the result.
+    localparam int RESULT_EDGE = 8 + LANES;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -100,8 +100,11 @@ module arx_xcorr_tb;
 
     // Reference model
     // Lane j of a pass sees at pair k the reference of pair k - j and the test sample of
-    // pair k. The best metric of a channel starts again with its lag -32 pass and is
-    // reported after its lag 32 - LANES pass.
+    // pair k. The best metric of a channel starts again with the first pair of its lag -32
+    // pass and is reported after its lag 32 - LANES pass. A pass's search compares its
+    // lanes into the best. A search cancelled by a first pair may have compared any first
+    // few of them, so the model keeps the best without them (track 0) and with them all
+    // (track 1), and leaves open whatever the two tracks disagree on.
     logic [15:0] pass_refs [0:511];
     longint      lane_re [LANES];
     longint      lane_im [LANES];
@@ -110,73 +113,96 @@ module arx_xcorr_tb;
     int          pass_base;
     int          pass_channel;
     int          search_count;
-    longint      best_metric;
-    int          best_lag;
-    bit          best_fresh;
-    int          result_channel;
-    int          result_lag;
-    longint      result_metric;
+    longint      search_metric [LANES];
+    int          search_base;
+    int          search_channel;
+    longint      best_metric [2];
+    int          best_lag [2];
+    bit          best_fresh [2];
 
     logic        expect_valid;
     logic [3:0]  expect_channel;
     logic [5:0]  expect_lag;
     logic [15:0] expect_peak;
     logic        expect_busy;
+    bit          result_lag_known;
+    logic [15:0] result_peak_high;
 
-    // lags the stimulus meant each result to carry
+    // results the stimulus meant to make
     int intended_channel [$];
     int intended_lag [$];
+    int intended_peak [$];
+
+    task automatic intend(input int channel, input int lag, input int peak = ANY_PEAK);
+        intended_channel.push_back(channel);
+        intended_lag.push_back(lag);
+        intended_peak.push_back(peak);
+    endtask
+
+    task automatic withdraw();
+        void'(intended_channel.pop_back());
+        void'(intended_lag.pop_back());
+        void'(intended_peak.pop_back());
+    endtask
 
     task automatic model_reset();
         pass_open = 1'b0;
         pair_count = 0;
         search_count = 0;
-        best_fresh = 1'b1;
-        best_metric = 0;
-        best_lag = 0;
-        result_channel = -1;
+        best_fresh = '{1'b1, 1'b1};
+        best_metric = '{0, 0};
+        best_lag = '{0, 0};
         expect_valid = 1'b0;
         expect_channel = 4'd0;
         expect_lag = 6'd0;
         expect_peak = 16'd0;
         expect_busy = 1'b0;
+        result_lag_known = 1'b1;
+        result_peak_high = 16'd0;
     endtask
 
     task automatic model_pass_end();
-        longint metric;
-        for (int j = 0; j < LANES; j++) begin
-            metric = (lane_re[j] < 0 ? -lane_re[j] : lane_re[j]) + (lane_im[j] < 0 ? -lane_im[j] : lane_im[j]);
-            if (best_fresh || metric > best_metric) begin
-                best_metric = metric;
-                best_lag = pass_base + j;
-            end
-            best_fresh = 1'b0;
-        end
+        for (int j = 0; j < LANES; j++)
+            search_metric[j] = (lane_re[j] < 0 ? -lane_re[j] : lane_re[j]) + (lane_im[j] < 0 ? -lane_im[j] : lane_im[j]);
+        search_base = pass_base;
+        search_channel = pass_channel;
         search_count = RESULT_EDGE;
-        result_channel = (pass_base == FINAL_BASE) ? pass_channel : -1;
-        result_lag = best_lag;
-        result_metric = best_metric;
     endtask
 
+    task automatic compare_lanes(input int track);
+        for (int j = 0; j < LANES; j++) begin
+            if (best_fresh[track] || search_metric[j] > best_metric[track]) begin
+                best_metric[track] = search_metric[j];
+                best_lag[track] = search_base + j;
+            end
+            best_fresh[track] = 1'b0;
+        end
+    endtask
+
+    function automatic logic [15:0] peak_of(input longint metric);
+        return (metric >>> 9) > 65535 ? 16'hFFFF : 16'(metric >>> 9);
+    endfunction
+
     task automatic model_result();
-        longint peak;
-        peak = result_metric >>> 9;
-        if (peak > 65535)
-            peak = 65535;
         expect_valid = 1'b1;
-        expect_channel = result_channel[3:0];
-        expect_lag = result_lag[5:0];
-        expect_peak = peak[15:0];
+        expect_channel = search_channel[3:0];
+        expect_lag = best_lag[0][5:0];
+        expect_peak = peak_of(best_metric[0]);
+        result_lag_known = best_lag[0] == best_lag[1];
+        result_peak_high = peak_of(best_metric[1]);
         results++;
         if (intended_channel.size() == 0) begin
-            fail($sformatf("stimulus expected no result, model gives channel %0d lag %0d", result_channel, result_lag));
+            fail($sformatf("stimulus expected no result, model gives channel %0d lag %0d", search_channel, best_lag[0]));
         end else begin
-            if (intended_channel[0] != result_channel)
-                fail($sformatf("model result for channel %0d, stimulus expected channel %0d", result_channel, intended_channel[0]));
-            if (intended_lag[0] != ANY_LAG && intended_lag[0] != result_lag)
-                fail($sformatf("channel %0d: model lag %0d, stimulus built lag %0d", result_channel, result_lag, intended_lag[0]));
+            if (intended_channel[0] != search_channel)
+                fail($sformatf("model result for channel %0d, stimulus expected channel %0d", search_channel, intended_channel[0]));
+            if (intended_lag[0] != ANY_LAG && (!result_lag_known || intended_lag[0] != best_lag[0]))
+                fail($sformatf("channel %0d: model lag %0d or %0d, stimulus built lag %0d", search_channel, best_lag[0], best_lag[1], intended_lag[0]));
+            if (intended_peak[0] != ANY_PEAK && (expect_peak != result_peak_high || intended_peak[0] != int'(expect_peak)))
+                fail($sformatf("channel %0d: model peak %0d to %0d, stimulus built peak %0d", search_channel, expect_peak, result_peak_high, intended_peak[0]));
             void'(intended_channel.pop_front());
             void'(intended_lag.pop_front());
+            void'(intended_peak.pop_front());
         end
     endtask
 
@@ -192,14 +218,21 @@ module arx_xcorr_tb;
                 search_count--;
             expect_busy = was_open || search_count != 0;
 
-            if (count_before == 1 && result_channel >= 0)
-                model_result();
+            // search ends
+            if (count_before == 1) begin
+                compare_lanes(0);
+                compare_lanes(1);
+                if (search_base == FINAL_BASE)
+                    model_result();
+            end
 
             if (xc_valid && xc_first) begin
-                if (count_before > RESULT_EDGE - CANCEL_EDGES)
+                if (count_before > 1) begin
+                    compare_lanes(1);
                     search_count = 0;
+                end
                 if (xc_lag_base == 6'(FIRST_BASE))
-                    best_fresh = 1'b1;
+                    best_fresh = '{1'b1, 1'b1};
                 pass_open = 1'b1;
                 pass_base = int'($signed(xc_lag_base));
                 pass_channel = int'(xc_channel);
@@ -233,6 +266,11 @@ module arx_xcorr_tb;
 
     always @(negedge clk) begin
         if (checking) begin
+            // a lag or peak left open by cancelled searches is held as it came
+            if (expect_valid && !result_lag_known)
+                expect_lag = xc_delay_lag;
+            if (expect_valid && xc_delay_peak > expect_peak && xc_delay_peak <= result_peak_high)
+                expect_peak = xc_delay_peak;
             if (xc_delay_valid !== expect_valid)
                 fail($sformatf("xc_delay_valid %b, expected %b", xc_delay_valid, expect_valid));
             if (xc_delay_channel !== expect_channel)
@@ -355,8 +393,7 @@ module arx_xcorr_tb;
     endfunction
 
     task automatic measure_channel(input int channel, input int lag);
-        intended_channel.push_back(channel);
-        intended_lag.push_back(lag);
+        intend(channel, lag);
         for (int p = 0; p < PASSES; p++) begin
             stream_pass(channel, pass_base_of(p));
             wait_quiet();
@@ -551,16 +588,14 @@ module arx_xcorr_tb;
             int edges;
             case_name = $sformatf("reset point %0d", point);
             fill_delayed(-7, 90, 90);
-            intended_channel.push_back(9);
-            intended_lag.push_back(-7);
+            intend(9, -7);
             for (int p = 0; p < PASSES - 1; p++) begin
                 stream_pass(9, pass_base_of(p));
                 wait_quiet();
             end
             if (point == 0) begin
                 // mid-stream
-                void'(intended_channel.pop_back());
-                void'(intended_lag.pop_back());
+                withdraw();
                 stream_pass(9, FINAL_BASE, 120);
                 reset_for(1, 1'b1);
             end else if (point == 5) begin
@@ -572,8 +607,7 @@ module arx_xcorr_tb;
                 // during the search, and on the result's own cycle
                 edges = (point == 1) ? 1 : (point == 2) ? 7 : (point == 3) ? RESULT_EDGE - 1 : RESULT_EDGE;
                 if (edges < RESULT_EDGE) begin
-                    void'(intended_channel.pop_back());
-                    void'(intended_lag.pop_back());
+                    withdraw();
                 end
                 stream_pass(9, FINAL_BASE);
                 reset_after_edges(edges, point);
@@ -607,8 +641,7 @@ module arx_xcorr_tb;
             case_name = $sformatf("reset pulse %0d edges into a search", edge_count);
             fill_delayed(edge_count - 16, 110, 110);
             if (final_pass && edge_count > RESULT_EDGE) begin
-                intended_channel.push_back(13);
-                intended_lag.push_back(edge_count - 16);
+                intend(13, edge_count - 16);
             end
             for (int p = 0; p < (final_pass ? PASSES : 3); p++) begin
                 stream_pass(13, pass_base_of(p));
@@ -645,13 +678,12 @@ module arx_xcorr_tb;
         measure_channel(6, 17);
 
         // a first pair after the last pair of a final pass
-        for (int gap = 4; gap <= 16; gap++) begin
-            bit kept = (gap >= CANCEL_EDGES + 1);
+        for (int gap = 4; gap <= RESULT_EDGE + 2; gap++) begin
+            bit kept = (gap >= RESULT_EDGE);
             case_name = $sformatf("first pair %0d edges after a last pair", gap);
             fill_delayed(gap - 10, 50, 50);
             if (kept) begin
-                intended_channel.push_back(7);
-                intended_lag.push_back(gap - 10);
+                intend(7, gap - 10);
             end
             for (int p = 0; p < PASSES; p++) begin
                 stream_pass(7, pass_base_of(p));
@@ -684,6 +716,75 @@ module arx_xcorr_tb;
             fill_delayed(gap + 2, 60, 60);
             measure_channel(12, gap + 2);
         end
+    endtask
+
+    // A first pair on every edge up to the result after the last pair of a final pass
+    task automatic run_cancel_edges();
+        int channel;
+        int lag;
+
+        case_name = "channel before the first gap";
+        for (int gap = 1; gap <= RESULT_EDGE; gap++) begin
+            channel = gap % 16;
+            lag = (gap * 23) % 64 - 32;
+            fill_delayed(lag, 70, 70);
+            if (gap == RESULT_EDGE)
+                intend(channel, lag);
+            for (int p = 0; p < PASSES; p++) begin
+                stream_pass(channel, pass_base_of(p));
+                if (p < PASSES - 1)
+                    wait_quiet();
+            end
+            case_name = $sformatf("first pair %0d edges after a last pair", gap);
+            idle(gap - 1);
+        end
+        fill_delayed(-3, 70, 70);
+        measure_channel(0, -3);
+    endtask
+
+    // Searches cancelled soon after their last pair
+    // Every lag of these constant pairs has the same metric: 256 x 32,768 (peak 16,384) at
+    // full scale and 256 x 2 (peak 1) at the unit sample. Ties leave the lag open wherever
+    // a cancelled search may have compared some lanes.
+    localparam logic [15:0] FULL_SCALE_PAIR = 16'h8080;
+    localparam logic [15:0] UNIT_PAIR = 16'h0101;
+
+    task automatic stream_spaced_channel(input int channel, input int gap);
+        for (int p = 0; p < PASSES; p++) begin
+            stream_pass(channel, pass_base_of(p));
+            idle(gap - 1);
+        end
+    endtask
+
+    // each first pair 1 to 6 edges after the last pair before it, so only the final search runs
+    task automatic stream_cancelled_channel(input int channel);
+        for (int p = 0; p < PASSES; p++) begin
+            stream_pass(channel, pass_base_of(p));
+            if (p < PASSES - 1)
+                idle($urandom_range(5));
+        end
+    endtask
+
+    task automatic run_fresh_start();
+        for (int round = 0; round < 3; round++) begin
+            case_name = $sformatf("full-scale channel, round %0d", round);
+            fill_constant(FULL_SCALE_PAIR, FULL_SCALE_PAIR);
+            intend(5, FIRST_BASE, 16384);
+            stream_spaced_channel(5, RESULT_EDGE + 2);
+
+            case_name = $sformatf("cancelled searches after a full-scale channel, round %0d", round);
+            fill_constant(UNIT_PAIR, UNIT_PAIR);
+            intend(6, ANY_LAG, 1);
+            stream_cancelled_channel(6);
+            wait_quiet();
+            idle(RESULT_EDGE + 1);
+        end
+
+        case_name = "cancelled searches first after reset";
+        reset_for(3, 1'b0);
+        fill_constant(UNIT_PAIR, UNIT_PAIR);
+        intend(6, ANY_LAG, 1);
+        stream_cancelled_channel(6);
     endtask
 
     // watchdog
@@ -722,6 +823,8 @@ module arx_xcorr_tb;
             "reset": run_reset();
             "cancel": run_cancel();
             "adjacent": run_adjacent();
+            "cancel_edges": run_cancel_edges();
+            "fresh_start": run_fresh_start();
             default: fail($sformatf("unknown test %s", test));
         endcase
 
