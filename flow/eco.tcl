@@ -32,23 +32,15 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Extracted wiring
 # The one extraction is read at each corner with sign-off's capacitance scale (the
-# SPEF's C_UNIT, 1.12 slow and 0.88 fast), so that the ECO's slacks match sign-off's.
+# SPEF's C_UNIT, flow/corner_rc.tcl), so that the ECO's slacks match sign-off's.
+source flow/corner_rc.tcl
 proc extract_wiring {name} {
     extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
     set spef $::env(LEVEL_DIR)/$name.spef
     write_spef $spef
-    set fh [open $spef]
-    set text [read $fh]
-    close $fh
-    foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach corner {slow fast} {
         set scaled $::env(LEVEL_DIR)/${name}_$corner.spef
-        set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]
-        if {$count != 1} {
-            error "eco: no C_UNIT line of 1 PF in $spef"
-        }
-        set fh [open $scaled w]
-        puts -nonewline $fh $corner_text
-        close $fh
+        scale_spef_cap $spef $scaled [corner_cap_scale $corner]
         read_spef -corner $corner $scaled
         file delete $scaled
     }

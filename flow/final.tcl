@@ -48,8 +48,9 @@ exec $::env(KLAYOUT) -zz -r flow/gds.py -rd def_file=$level_dir/8_final.def \
 set gds_minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # Extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $level_dir/8_final.spef
+# The reports below time the extracted wires, scaled for this session's corner.
+source flow/corner_rc.tcl
+extract_corner $::env(RCX_RULES) $corner $level_dir/8_final.spef
 
 # Reports at this session's corner
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/8_final_setup.rpt

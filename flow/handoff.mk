@@ -7,8 +7,9 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
 
-# The kit ships one OpenRCX model, which sign-off also reads, so the SPEF of every
-# corner carries the same RC and only the Liberty differs between corners.
+# The kit ships one OpenRCX model, which sign-off also reads. The SPEF of every corner
+# carries the same resistance and capacitance values, and its C_UNIT scales the
+# capacitance for the corner as sign-off does (flow/corner_rc.tcl).
 HANDOFF_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Liberty by level and corner
@@ -36,7 +37,7 @@ $(1)_HANDOFF_ENV = TOP=$$($(1)_TOP) OUT_DIR=$$($(1)_HANDOFF_OUT) ODB=$$($(1)_DIR
     LIBS_TYP="$$($(1)_HANDOFF_LIBS_TYP)" LIBS_FAST="$$($(1)_HANDOFF_LIBS_FAST)"
 
 $(HANDOFF_DIR)/$$($(1)_TOP).stamp: $$($(1)_HANDOFF_NEEDS) FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/8_final.odb $$($(1)_DIR)/8_final.gds flow/handoff.tcl \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/8_final.odb $$($(1)_DIR)/8_final.gds flow/handoff.tcl flow/corner_rc.tcl \
 	    $$($(1)_SDC) $(HANDOFF_RCX_RULES) $$($(1)_HANDOFF_LIBS_SLOW) $$($(1)_HANDOFF_LIBS_TYP) \
 	    $$($(1)_HANDOFF_LIBS_FAST) -- $(HANDOFF_CORNERS) $(HANDOFF_MODES)
 

@@ -33,8 +33,9 @@ if {[info exists ::env(MODE)]} {
     }
 
     # Parasitics and timing model
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out_dir/${top}_$corner.spef
+    # The capacitance is scaled for the corner as sign-off does, and the timing model is
+    # written from the scaled file.
+    source flow/corner_rc.tcl
+    extract_corner $::env(RCX_RULES) $corner $out_dir/${top}_$corner.spef
     write_timing_model -library_name ${top}_$corner -cell_name $top $out_dir/${top}_$corner.lib
 }

@@ -26,21 +26,12 @@ switch $::env(PARASITICS) {
             puts "Error: extraction asked for, but [file tail $::env(ODB)] has no routed signal nets"
             exit 1
         }
-        define_process_corner -ext_model_index 0 $::env(CORNER)
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $::env(SPEF_OUT)
-
-        # Capacitance of the corner, in the SPEF's unit
-        set fh [open $::env(SPEF_OUT)]
-        set text [read $fh]
-        close $fh
-        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CAP_SCALE) PF" text] != 1} {
-            puts "Error: no C_UNIT line of 1 PF in $::env(SPEF_OUT)"
+        source flow/corner_rc.tcl
+        if {[corner_cap_scale $::env(CORNER)] != $::env(CAP_SCALE)} {
+            puts "Error: CAP_SCALE $::env(CAP_SCALE) is not sign-off's [corner_cap_scale $::env(CORNER)] for $::env(CORNER)"
             exit 1
         }
-        set fh [open $::env(SPEF_OUT) w]
-        puts -nonewline $fh $text
-        close $fh
+        extract_corner $::env(RCX_RULES) $::env(CORNER) $::env(SPEF_OUT)
     }
     estimate {
         source $::env(RC_TCL)

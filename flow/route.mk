@@ -67,7 +67,7 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/7_route.stamp
 	    -log $$($(1)_DIR)/logs/7_route.log flow/route.tcl
 
 $$($(1)_DIR)/7_eco.stamp: $$($(1)_DIR)/7_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/7_route.odb $$($(1)_DIR)/6_groute.guide flow/eco.tcl flow/repair.tcl $$($(1)_SDC) -- \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/7_route.odb $$($(1)_DIR)/6_groute.guide flow/eco.tcl flow/corner_rc.tcl flow/repair.tcl $$($(1)_SDC) -- \
 	    $$($(1)_ECO_SETUP_MARGIN) $$($(1)_ECO_HOLD_MARGIN) $$($(1)_GRT_ADJUSTMENTS) $(ECO_RCX_RULES) \
 	    $(ECO_MACRO_MARGIN) $(ECO_EARLY_PORT_NS) $(ECO_CAP_FRACTION) $(ECO_SKEW_TARGET) $(ECO_SKEW_RESERVE) \
 	    $(ECO_SKEW_REACH_UM)
@@ -81,7 +81,7 @@ $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
 	    -log $$($(1)_DIR)/logs/7_eco.log flow/eco.tcl
 
 $$($(1)_DIR)/8_final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_SOURCE).odb $$($(1)_BLOCK_GDS) FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/gds.py \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/corner_rc.tcl flow/gds.py \
 	    flow/setup.tcl $$($(1)_SDC) $$($(1)_BLOCK_GDS) -- $$($(1)_GDS) $$($(1)_SEAL_RING) $$($(1)_FILL)
 
 $$($(1)_DIR)/8_final.odb $$($(1)_DIR)/8_final.gds &: $$($(1)_DIR)/8_final.stamp
@@ -107,7 +107,7 @@ final-chip: $(CHIP_DIR)/8_final.odb
 # Each corner is written in an OpenROAD session of its own, because with several
 # corners loaded the fast view gets the slow corner's clock-to-output.
 $(XCORR_DIR)/views_final.stamp: $(XCORR_DIR)/8_final.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(XCORR_DIR)/8_final.odb flow/views.tcl flow/setup.tcl $(xcorr_SDC) --
+	@$(PYTHON) scripts/stamp.py $@ $(XCORR_DIR)/8_final.odb flow/views.tcl flow/corner_rc.tcl flow/setup.tcl $(xcorr_SDC) --
 
 $(XCORR_VIEWS) &: $(XCORR_DIR)/views_final.stamp
 	for corner in slow typ fast; do \

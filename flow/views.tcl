@@ -40,8 +40,10 @@ foreach net [$block getNets] {
         break
     }
 }
+# A routed level is extracted and its capacitance scaled for the corner as sign-off does.
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    source flow/corner_rc.tcl
+    extract_corner $::env(RCX_RULES) $corner $level_dir/${view_name}_$corner.spef
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
