@@ -163,7 +163,7 @@ takes a transfer.
 Domain         Reset inputs                Released at          Then ready for
 ============== =========================== ==================== ==========================================
 core           rst_n                       2nd core_clk edge    the ring's core copy and the BIST
-                                                                request; host_clk rises at the 4th edge
+                                                                request
 datapath       rst_n, soft_reset, BIST     2nd core_clk edge    the memory clear, 512 core cycles (about
                run                                              4.5 us), then ADC words from the next tag 0
 ADC            rst_n, soft_reset, BIST     2nd adc_clk edge     words, once the core's clear has ended;
@@ -180,7 +180,8 @@ in Test-Logic-Reset whichever tck edge sees the release. After rst_n rises the s
 on the chip is:
 
 #. At the second core_clk edge the core and the datapath leave reset, and the memory
-   clear starts. host_clk starts to toggle.
+   clear starts. host_clk first rises at the 6th core_clk edge after rst_n rises (the
+   4th after the release).
 #. At the second ring_clk edge the ring leaves reset, and the next two edges with
    ring_en low load the readback. The first frame may start after them.
 #. At the second adc_clk edge the ADC domain leaves reset. Words before the end of the
@@ -190,10 +191,10 @@ on the chip is:
 
 A clock that is stopped through a reset holds its domain in reset until it runs again,
 so a board that gates ring_clk or adc_clk must give the idle edges above before the
-first transfer. The TAP's request level for MBIST_RUN survives rst_n, so a board that
-pulses rst_n after a memory BIST must first load another instruction or reset the TAP,
-or the run starts again (interface specification, section "Test access port", "Memory
-BIST").
+first transfer.
+
+What rst_n does to an MBIST_RUN request still held in the TAP is given
+in the interface specification, section "Test access port", "Memory BIST".
 
 JTAG chain on the board
 =======================

@@ -49,7 +49,9 @@ Each rising edge of adc_clk with adc_valid high delivers one word: a 16-bit sign
 sample on adc_data and its channel on adc_tag. The 16 words of one sampling instant
 come in tag order 0 to 15, and instants follow each other with no gap in the tag
 sequence. The aggregate rate is at most 16 Mwords/s, so adc_valid is high on at most
-16 of every 25 adc_clk cycles at 25 MHz. adc_clk may stop while adc_valid is low.
+16 of every 25 adc_clk cycles at 25 MHz. adc_clk may stop while adc_valid is low, also
+right after the edge that delivers a word, because each word is written into the
+capture FIFO at that edge.
 
 The core side of the capture unit checks the tags. It keeps an expected tag e and a
 flag that says whether it is inside an instant.
@@ -233,9 +235,10 @@ has 52 bits: 40 observe-only cells (BC_4), one on each covered pad (28 input pad
 output pads), and 12 output cells (BC_1) that drive the output pads in EXTEST. Bit 0
 (adc_data[0]) is nearest tdo, and bit 51 is the output cell of ring_dout. An output pad's
 observe cell sits on the pin, below its output cell, so it captures what the pad is
-driven with. The update stages load on the falling edge of tck in Update-DR, and the
-cells are reset by trst_n. Boundary scan holds only with test_mode low. The BSDL of
-arx_chip gives the same order.
+driven with. The update stages load on the falling edge of tck in Update-DR. trst_n
+clears the capture stage of every cell and the update stage of every output cell to 0,
+and a TAP reset by tms leaves them as they are. Boundary scan holds only with test_mode
+low. The BSDL of arx_chip gives the same order.
 
 ============ ====================================================================
 Bits         Cells
@@ -361,15 +364,20 @@ xc_busy                                       out   1      a pass or its search 
 A pass is the pairs from one with xc_first to one with xc_last, and cycles with xc_valid
 low may fall anywhere between them. Lane j sums the products for lag xc_lag_base + j as
 the design plan gives them (section "Receive chain arithmetic", "Delay sweep"). After
-the last pair the partition searches the LANES sums in lag order. A pass with lag base
--32 starts a channel's best metric afresh, and the pass with lag base 32 - LANES (26 at
-6 lanes) reports it. xc_delay_valid rises at the 8 + LANES clock edge after the one that
-takes the last pair (the 14th at 6 lanes), and xc_busy falls at that edge. xc_busy rises
-at the edge after the one that takes the first pair.
+the last pair the partition searches the LANES sums in lag order and keeps the channel's
+best metric. The first pair of a pass with lag base -32 starts the best afresh, as a
+reset does, and the next lag compared then replaces it whatever its metric. The pass
+with lag base 32 - LANES (26 at 6 lanes) reports it. xc_delay_valid rises at the
+8 + LANES clock edge after the one that takes the last pair (the 14th at 6 lanes), and
+xc_busy falls at that edge. xc_busy rises at the edge after the one that takes the
+first pair.
 
 A first pair always starts a new pass. It cancels a search still running and any last
 pair still in the lane pipeline, so that pass reports nothing. This is how a sweep
-aborted at its apply point is dropped.
+aborted at its apply point is dropped. Lags that a cancelled search has already compared
+may still count toward the channel's best metric. A first pair taken at the edge at
+which xc_delay_valid rises leaves that result, while one taken at an earlier edge
+cancels it. After a reset the next pair must be a first pair.
 
 Resets
 ======

@@ -29,8 +29,8 @@ Units
      - Memory
    * - Capture
      - arx_capture
-     - registers the ADC pins on adc_clk, 32-entry Gray-coded FIFO into core_clk, tag
-       checker
+     - writes each ADC word into a 32-entry Gray-coded FIFO at the adc_clk edge that
+       takes it from the pins, FIFO read on core_clk, tag checker
      - flops
    * - Mixer
      - arx_mixer
@@ -190,7 +190,9 @@ from register to register in one full period.
      - a pass is in the pipeline
 
 A first pair always starts a new pass and cancels a search still running, because a
-sweep aborted at its apply point never sends the last pair of its pass.
+sweep aborted at its apply point never sends the last pair of its pass. What a first
+pair does to a search or a result still due is given in the Interface specification,
+section "Correlator partition".
 
 Clocks and modes
 ================
@@ -501,20 +503,13 @@ Memory BIST
 
 MBIST_RUN starts March C- (10 operations per address) over 512 addresses on port A of all
 11 macros at once, then on port B of the nine two-port macros. That is
-2 x 10 x 512 = 10,240 core cycles plus setup, against the 12,000 allowed. A unit
-simulation of the chip top with the bench macro models gave these counts:
-
-=========================================================== ==============
-Measure                                                     Core cycles
-=========================================================== ==============
-Update-IR of MBIST_RUN to the sequencer's start             2
-start to done                                               10,245
-Update-IR to the first 1-bit status poll that reads done    10,341
-limit                                                       12,000
-=========================================================== ==============
+2 x 10 x 512 = 10,240 core cycles plus setup. The macros are then cleared in another
+512 cycles, and done rises only when the clear has ended. The times from Update-IR to
+done, which stay within the 12,000 cycles allowed, are given in the Interface
+specification, section "Test access port", "Memory BIST".
 
 Done is the first bit shifted out of the status register, so a poll costs about ten tck
-cycles. The macros are cleared after the run, which takes another 512 cycles.
+cycles.
 
 Floorplan
 =========
@@ -837,10 +832,13 @@ word itself is counted as dropped only if its tag is not 0, so a repeated tag 0 
 new instant. The instant count n and the decimation phase below count every completed
 instant, including those completed with zeros.
 
-Instant n (n = 0, 1, 2, ...) has NCO phase p(n) = n * phase_step mod 2^24, and
-k = p(n) bits 23:16. The sine table holds T[j] = round(2047 * sin(2 pi j / 256)) for
-j = 0 to 255, rounded half away from zero. With S = T[k] and C = T[(k + 64) mod 256],
-each channel's sample x (16-bit signed) gives
+The NCO is a phase accumulator. Instant n (n = 0, 1, 2, ...) has phase p(n), with
+p(0) = 0 after the memory clear and p(n + 1) = p(n) + phase_step mod 2^24, where
+phase_step is the value in force when instant n is mixed. While phase_step is constant,
+p(n) = n * phase_step mod 2^24. The table index is k = p(n) bits 23:16. The sine table
+holds T[j] = round(2047 * sin(2 pi j / 256)) for j = 0 to 255, rounded half away from
+zero. With S = T[k] and C = T[(k + 64) mod 256], each channel's sample x (16-bit
+signed) gives
 
 * I = (x * C + 2048) >>> 12
 * Q = (x * (-S) + 2048) >>> 12

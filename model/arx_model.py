@@ -144,6 +144,7 @@ class Receiver:
         self.tag_events = []
 
         self.instant = 0
+        self.phase = 0
         self.integrators = [[[0, 0, 0], [0, 0, 0]] for _ in range(CHANNELS)]
         self.combs = [[[0, 0, 0], [0, 0, 0]] for _ in range(CHANNELS)]
         self.history = [[] for _ in range(CHANNELS)]
@@ -205,7 +206,8 @@ class Receiver:
     def _process_instant(self, samples):
         n = self.instant
         self.instant += 1
-        index = ((n * self.config.phase_step) % (1 << 24)) >> 16
+        index = self.phase >> 16
+        self.phase = (self.phase + self.config.phase_step) % (1 << 24)
         sine = SINE_TABLE[index]
         cosine = SINE_TABLE[(index + 64) % 256]
         decimating = n % 4 == 3

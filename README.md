@@ -184,10 +184,6 @@ Known weaknesses that no check fails on:
   main's gated RTL arx_chip's draw numbers another mutant 24 (at the detector gate's
   clock pin), which the bench catches, so the capture unit's accept condition is the
   top's one survivor.
-- After a reset pulse in the middle of the partition's last pass, pairs that go on
-  without a new first pair still give a result (xc_delay_valid with the sums that the
-  reset froze, xc_busy low). The interface specification does not say what such pairs
-  do. The top cannot reach the case, because arx_sweep is reset with the partition.
 - Every stage of the flow reads sign-off's standard-cell Liberty (release 0.1.3) from
   commit `b747ebf` on. On it the partition's lane multipliers read 0.69 ns slower at
   sign-off than at global route (run 19a), so the partition repairs to 0.75 ns there.
