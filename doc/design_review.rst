@@ -9,7 +9,10 @@ first placement added cases 14 to 21. Cases 22 to 24 came from the first full pa
 sign-off (runs 7 and 8), cases 25 and 26 from the reports of run 8, case 27 from the partition's own bench and
 case 28 from the board bench. A review of the clock-gating design of release 1.2, from
 the requirements and the plan alone, added cases 29 to 34, case 35 came from the
-first bench run of the gated RTL and case 36 from its first clock tree. Each row gives the failing case, its
+first bench run of the gated RTL and case 36 from its first clock tree. Cases 37 to 40
+are faults found at the ports and in the flow of the gated RTL, and a review of the
+repaired capture and partition, from the requirements and the plan alone, added cases
+41 to 44. Each row gives the failing case, its
 severity, the fix that is now in the plan or the specification, the test or run that
 covers it, and what that test or run showed on the design at the commit that the README
 names.
@@ -456,6 +459,87 @@ Findings
      - On that first tree the move left the detector 0.18 ns and the core copy 0.08 ns
        after the free registers. Run 19 is built with it.
 
+   * - 37
+     - A board that stops adc_clk low right after the edge that takes tag 15 of an
+       instant whose sample completes a strobe got that strobe's symbol record only
+       when adc_clk ran again, because the word waited in the pin registers for one
+       more edge before the FIFO took it.
+     - serious
+     - The FIFO entry and its write pointer are written at the edge that takes the
+       word from the pins. The ring and the TAP were read for the same cause and need
+       no further edge for any transfer.
+     - Bench run adc_slow, whose second part stops adc_clk for 40 us after such a word.
+     - Fails on 675d0e5 (32 of 36 host bytes after 4,606 core cycles), passes on
+       52eccc6 (record complete 262 core cycles after its last word).
+   * - 38
+     - At the partition's ports, a -32 pass whose search is cancelled before its first
+       compare left the previous channel's best (or the power-up value after a reset)
+       in the next result: channel B reported channel A's peak 16,384 instead of 1.
+     - serious at the partition's ports, not reached from the top
+     - The first pair of a -32 pass and a reset set a flag that makes the next compared
+       metric replace the best.
+     - Partition bench run fresh_start.
+     - Fails on 675d0e5, passes on 4c00580, at LANES 6 to 10.
+   * - 39
+     - A first pair taken at edge 7 + LANES after a last pair, with xc_busy still high,
+       let that pass's result through at the next edge.
+     - moderate, not reached from the top
+     - The result is gated by the pass start of its cycle.
+     - Partition bench runs cancel_edges (every edge from 1 to 8 + LANES) and cancel.
+     - Both fail on 675d0e5 and pass on 4c00580.
+   * - 40
+     - The partition's final timing views and the hand-off Liberty of both levels were
+       written after an extraction that was never read into the timer, so their arcs
+       had no wire parasitics. The hand-off SPEF carried the nominal capacitance at
+       every corner.
+     - serious
+     - One step extracts, writes the SPEF with sign-off's capacitance scale for the
+       corner (1.12, 1 and 0.88) and reads it back, for the views, the hand-off, the
+       final reports and the flat checks.
+     - Top sign-off with the partition's new views (levels, slack); make handoff.
+     - Partition run 20 reads 2.213 ns of setup slack without wires and 1.091 ns with
+       the unscaled extraction read back. Top results in the run 20 record.
+   * - 41
+     - A -32 first pair taken while the previous pass's search still runs: a compare of
+       that search landing after the first pair could become the new channel's first
+       best.
+     - moderate
+     - None needed. The compare at the edge that takes in the first pair goes before
+       the flag is set, and that edge clears the search pipeline, so no later compare
+       of the cancelled search exists.
+     - Partition bench runs fresh_start (gaps of 1 to 6 edges) and cancel_edges.
+     - Pass on 4c00580.
+   * - 42
+     - A sweep aborted in mid-pass leaves xc_busy high with no last pair to come, and a
+       sweep aborted while its last result is due still gets that result.
+     - serious if the sweep waited for xc_busy before a sweep's first pass
+     - None needed. arx_sweep starts a sweep's first pass without waiting for xc_busy
+       and takes results only while a sweep is running.
+     - Bench runs workload and drift, which abort sweeps (sweeps_dropped).
+     - Pass on 4c00580. Found by reading arx_sweep, no run aimed at the two edges.
+   * - 43
+     - With the pin registers gone, a FIFO entry changes at the same adc_clk edge as
+       its pointer, so the entry's path into the core must settle before the core can
+       see the pointer.
+     - moderate
+     - None needed. Entry and pointer already changed at one edge before, the pointer
+       takes at least one core period through its synchronizer, and every adc_clk to
+       core_clk path is bounded to 8.695 ns in the constraints.
+     - Sign-off slack and crossings.
+     - Results in the run 20 record.
+   * - 44
+     - Left open from the same review: the plan's sweep-length table gives fewer cycles
+       a pass than xc_busy's fall and arx_sweep's drain allow (at least 277 cycles a
+       pass at 6 lanes, 46,366 measured); a word that arrives in the last core cycles of
+       a memory clear can be counted as dropped; after a full FIFO and a stopped
+       adc_clk the write side sees the read pointer two edges late and loses the first
+       two words.
+     - minor
+     - Not changed. The measured sweep_cycles (46,366) meets the apply point, and the
+       other two need a malformed stream or a word inside the clear.
+     - None.
+     - Open.
+
 RTL freeze
 ==========
 
@@ -473,7 +557,8 @@ the macro wrappers with port B's state taken from det_b_en in arx_bufbank (cases
 and 24). Run 12 changes no RTL; its synthesis keeps the RTL's state encodings (case
 24). Release 1.2 changes the RTL for power, from release 1.1's power report: the
 detector and the ring's core copy get clock gates (cases 29 to 36), with no change at
-any port.
+any port. Run 20 takes the capture's write at the word's own adc_clk edge (case 37)
+and the partition's restart and cancel (cases 38 and 39).
 
 At 53% utilization the core is a square of 2,328.48 um and the die 3,054.24 um. The
 placed top measures 53.5% (run 8), within the one point that the floorplan check allows.
