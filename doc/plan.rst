@@ -187,7 +187,7 @@ from register to register in one full period.
    * - xc_busy
      - out
      - 1
-     - a pass is in the pipeline
+     - a pass or its search is in progress
 
 A first pair always starts a new pass and cancels a search still running, because a
 sweep aborted at its apply point never sends the last pair of its pass. What a first
