@@ -74,9 +74,10 @@ two timing groups related to itself (rising and falling edge). OpenSTA reads the
 a warning (STA-1212, timing group from output port) and drops them. The host outputs
 keep their arcs, which the model relates to core_clk.
 
-The kit ships one OpenRCX model, which sign-off also reads. The three SPEF files
-therefore carry the same resistance and capacitance, and only the Liberty changes from
-corner to corner.
+The kit ships one OpenRCX model, which sign-off also reads. The three SPEF files carry
+the same resistance and capacitance values, and each states the capacitance scale of its
+corner in its C_UNIT line, as sign-off does: 1.12 pF at slow, 1 pF at typ and 0.88 pF at
+fast. Each Liberty model is timed with its corner's SPEF read back.
 
 Each SDC is written by OpenSTA from the project's constraints in that mode, with every
 object named in full and the clocks propagated, so it reads without the flow's scripts.
