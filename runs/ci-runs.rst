@@ -53,3 +53,6 @@ and other runs often shared the machine.
    * - ``c585739``
      - 30
      - the lockup placement of run 19's mend and the run 19 record, beside a rebuild of both levels
+   * - ``a24a44b``
+     - 42
+     - the repairs of review cases 37 to 40 with their tests, beside run 20's builds of the top

@@ -19,7 +19,11 @@ sign-off configuration of each level.
 Release 1.1 (`e6af239`) is the signed state, and the table below gives its figures.
 Main holds the design of release 1.2, which gates the clocks of the detector and of the
 ring's core copy to bring the power from 102.9 mW to at most 82 mW. Its first build, run
-19, drew 67.42 mW and is not yet released; its verdicts follow the table.
+19, drew 67.42 mW and is not yet released; its verdicts follow the table. After run 19
+main took three repairs at the ports (the ADC word taken at the last adc_clk edge before
+the clock stops, and the partition's restart and cancel, review cases 37 to 39) and
+views that time the partition's wires (case 40). Run 20 builds them
+([runs/17-run20.rst](runs/17-run20.rst)).
 
 In release 1.1 the partition arx_xcorr is signed off (SIGNOFF PASS). The top arx_chip is not: its
 sign-off is SIGNOFF OPEN, with 28 checks passed, none failed, and two open on their
@@ -104,9 +108,9 @@ check on the placed levels with its run that must fail, `signoff run --early` on
 levels, the pad list check, and the RTL simulations: the four-state reset simulation,
 the strobe-to-update latency, the four-chip board and the scan flush of a small
 stitched netlist, each with its run that must fail. Its last line counts the steps that
-passed and failed. A clean clone of `c585739` (the gated design with run 19's mends) printed
-`ci: 19 passed, 0 failed` after 30 minutes with an empty HOME, beside a rebuild of both levels;
-the commits after it change only documents. The earlier clean clones are listed in
+passed and failed. A clean clone of `a24a44b` (the repairs of review cases 37 to 40 and their tests)
+printed `ci: 19 passed, 0 failed` after 42 minutes with an empty HOME, beside two builds
+of the top; the commits after it change only documents. The earlier clean clones are listed in
 [runs/ci-runs.rst](runs/ci-runs.rst).
 
     make signoff
@@ -196,6 +200,14 @@ Known weaknesses that no check fails on:
 - The clock tree and global-route stages estimate wires at nominal capacitance, where
   sign-off scales it by 1.12 at the slow corner, and detailed routing, the ECO and the
   final stage of the top time the partition by its placed views (run 13).
+- Up to run 19 the partition's final timing views and the hand-off Liberty were written
+  without wire parasitics (review case 40), so the top's sign-offs of runs 18 and 19
+  timed the partition's boundary arcs optimistically; make flat-timing, which reads both
+  levels' extracted netlists, passed on run 18. Main writes them from the scaled
+  extraction.
+- The SNR macro stands against the east core edge and blocks Metal2 and Metal4 over its
+  785 um width, so logic cones that the placer splits across it detour round its west
+  end. Run 20's top read -7.21 ns at global route before repair from such cones.
 - Three branches of the RTL cannot be reached by any legal input: the SNR weight clamp
   and negative margin (arx_snr.v) and the sweep cycle counter's saturation
   (arx_sweep.v).
