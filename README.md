@@ -89,6 +89,15 @@ three are mended on main but not yet in a routed run:
 | Mutants, coverage | arx_chip 30 of 30 and 19 of 20; 99.9% lines, 99.4% branches | met |
 | IR drop, pad currents, DRC, LVS | 0.78%, worst strap 3.7%, clean, 28 of 28 | met |
 
+Run 20 builds main at `cdcabf3`, with the repairs of review cases 37 to 40
+([runs/17-run20.rst](runs/17-run20.rst)). Its partition passed every check but record,
+whose figures differ from release 1.1's on purpose (setup +0.816 ns, hold +0.095 ns,
+19.57 mW), so it is SIGNOFF OPEN on a new row. Its top had not finished routing when
+these figures were written: global route read -7.21 ns before repair (logic cones split
+across the SNR macro) and -0.343 ns after its last repair round, and antenna repair
+then ran for more than an hour on a congested global route. The rows of run 19 above
+stand until the top of run 20 or a later run is signed off.
+
 ## Running it
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off and
@@ -224,7 +233,7 @@ made, from a clean clone with an empty build folder unless the row says otherwis
 |---|---|---|---|---|---|
 | 1.0 | `b7b2a1a` (layouts already built; record in `bba61b2`) | run 12 | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 checks passed, rtl failed on its stale pending row | slack (test-mode output host_data[3], -0.203 ns), electrical (tdo), routing (pad ports), 34 macro pin groups under 0.4 ns, flat setup, review cases 14, 16 and 19 |
 | 1.1 | `e6af239` | run 18 | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 28 checks passed, none failed | electrical (tdo, a listed miss), routing top_layer (a tool row) |
-| 1.2 | not yet made | run 19 on main is its first build | run 19b: SIGNOFF PASS, 28 checks | run 19: SIGNOFF FAIL, 25 checks passed | see Release 1.2 on main |
+| 1.2 | not yet made | runs 19 and 20 on main are its first builds | run 20: SIGNOFF OPEN, 27 checks passed, record open on its row (run 19b: SIGNOFF PASS) | run 19: SIGNOFF FAIL, 25 checks passed; run 20 not yet routed | see Release 1.2 on main |
 
 Release 1.0's run was made with the layouts already built (108 minutes on 10 threads
 for both levels' sign-off and the own checks). Its hand-off views were written from run
