@@ -621,7 +621,10 @@ The partition stands at x 384 to 1,250 and y 1,380 to 1,818, above the west colu
 the SNR macro (MX, pins north) at x 1,544 to 2,328 and y 1,372, above the east column,
 with the detector, timing loop and host port north of it. The decimator macro sits
 against the north edge at x 23, and the filter history at x 1,006 to 1,709, clear of the
-keep-out. All macros have a 10 um halo without rows.
+keep-out. All macros have a 10 um halo without rows. The band between the SNR macro and
+buffer macro 7 below it (about 98 um high over the SNR macro's width) is a placement
+blockage. The SNR macro blocks Metal2 and Metal4 and reaches the east core edge, so
+logic in the band would reach the detector above only round the macro's west end.
 
 The keep-out in the north-east corner is a fifth of the core edge on each side, 465.7 um
 square, and holds no cells, macros or signal wires on Metal1 to Metal5. It is reserved

@@ -143,6 +143,16 @@ place_at $history [plan 864.48] [expr {$core_top - $history_height}] R0
 set snr_width [expr {[[$snr getMaster] getWidth] / 1000.0}]
 place_at $snr [expr {$core_right - $snr_width - 0.48}] [plan 1179.36] MX
 
+# The band between the SNR macro and buffer macro 7 below it takes no cells. The macro
+# blocks Metal2 and Metal4 up to the core edge, so a vertical wire from the band to the
+# detector above would go round the macro's west end.
+set dbu [$block getDbUnitsPerMicron]
+set snr_box [$snr getBBox]
+set below_box [[lindex $buffers 7] getBBox]
+create_blockage -region [list [expr {[$snr_box xMin] / double($dbu) - 10.0}] \
+    [expr {[$below_box yMax] / double($dbu)}] [expr {[$snr_box xMax] / double($dbu)}] \
+    [expr {[$snr_box yMin] / double($dbu)}]]
+
 # Correlator partition
 # It stands above the west column with its pins on its south-east edge, over the top
 # end of the spine.
@@ -155,7 +165,6 @@ cut_rows -halo_width_x 10 -halo_width_y 10
 # North-east keep-out
 # A fifth of the core edge on each side is held for the next revision's process monitor
 # and supply clamp: no cells and no signal wires on Metal1 to Metal5.
-set dbu [$block getDbUnitsPerMicron]
 set keepout_x1 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set keepout_y1 [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 # A fifth of the side is off the 5 nm manufacturing grid, so the west and south edges
