@@ -12,7 +12,7 @@ the requirements and the plan alone, added cases 29 to 34, case 35 came from the
 first bench run of the gated RTL and case 36 from its first clock tree. Cases 37 to 40
 are faults found at the ports and in the flow of the gated RTL, and a review of the
 repaired capture and partition, from the requirements and the plan alone, added cases
-41 to 44. Each row gives the failing case, its
+41 to 44, and case 45 came from the top's global route in run 20. Each row gives the failing case, its
 severity, the fix that is now in the plan or the specification, the test or run that
 covers it, and what that test or run showed on the design at the commit that the README
 names.
@@ -539,6 +539,17 @@ Findings
        other two need a malformed stream or a word inside the clear.
      - None.
      - Open.
+
+   * - 45
+     - Run 20's top placed detector cones in the band between buffer macro 7 and the
+       SNR macro, with their neighbours north of the macro. The macro blocks Metal2 and
+       Metal4 up to the east core edge, so each vertical wire went round its west end,
+       and global route read -7.21 ns before repair.
+     - serious
+     - A hard placement blockage on the band.
+     - Global route of the top.
+     - A trial from placement on read -2.32 ns before repair and -1.48 ns after it
+       (against -1.91 ns). No routed run yet.
 
 RTL freeze
 ==========

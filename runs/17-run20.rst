@@ -80,6 +80,27 @@ of the placed top have pins both below and above the SNR macro inside its width.
 repair at global route took 80 minutes and left -1.91 ns, its final round -0.343 ns, and
 antenna repair (319 nets) then ran for more than an hour.
 
-A trial (not committed) put a hard placement blockage on that band. From placement on,
-at 6 threads, it read -2.32 ns before the global-route repair and -1.48 ns after it,
-against -7.21 and -1.91 ns without the blockage.
+A trial put a hard placement blockage on that band, and commit ``50792f8`` makes it
+the flow's (review case 45). From placement on, at 6 threads, it read:
+
+============================== ================ ===============
+Global route                   Run 20           With blockage
+============================== ================ ===============
+setup before repair            -7.21 ns         -2.32 ns
+setup after the repair round   -1.91 ns         -1.48 ns
+congestion regions, overflow   91, 102          43, 54
+============================== ================ ===============
+
+The congestion of both sits where the buffer columns' pairs leave a 100 um gap (x 600
+to 800 and 1,400 to 1,600 um, y 800 to 1,200 um). Each incremental global route of
+the antenna repair runs its 30 extra maze iterations against that overflow, which is
+why the repair took over an hour.
+
+What was not run
+================
+
+The top of run 20 was not routed within the session, so it has no sign-off, ECO,
+macro-slack or flat-timing figures, and the lockup placement of ``68cb390`` is still
+unproved on a routed top. Neither make signoff from a clean clone, make handoff on both
+levels, make bist-record nor the four-chip board bench on final netlists was run. The
+blockage has not been taken past global route.

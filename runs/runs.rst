@@ -11,7 +11,9 @@ utilization is cells, macros and the partition over the core. Runs 7 to 14 went 
 the final stage (``make final-chip``); runs 15 to 18 took run 14's routed top through the
 ECO and final stages again, and release 1.1's run rebuilt run 18 byte for byte from a
 clean clone (`13 <13-release-1.1.rst>`_). Run 19 is the clock-gated design of release
-1.2, built from an empty build folder on the top of run 19a; their figures are those of the sign-off
+1.2, built from an empty build folder on the top of run 19a, and run 20 builds the
+repairs of review cases 37 to 40 (its top's row is the global route's last repair round
+on its estimates, and its overflow the congestion report's total); their figures are those of the sign-off
 command (slack check, func mode, setup at the slow corner and hold at the fast one;
 DRC is the kit's deck on the GDS). Records of the runs that decided something follow
 the table.
@@ -317,6 +319,28 @@ the table.
      - 0
      - 2,328.48, 53.5% placed
      - `16 <16-closure-run19.rst>`_
+   * - 20
+     - arx_xcorr
+     - 6
+     - final
+     - +0.816
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 858 x 431, as run 10
+     - `17 <17-run20.rst>`_
+   * - 20
+     - arx_chip
+     - 6
+     - groute
+     - -0.343
+     - 
+     - 
+     - 102
+     - 
+     - 2,328.48
+     - `17 <17-run20.rst>`_
 
 Cell counts at synthesis (logic cells, buffers and ties aside):
 

@@ -216,7 +216,9 @@ Known weaknesses that no check fails on:
   extraction.
 - The SNR macro stands against the east core edge and blocks Metal2 and Metal4 over its
   785 um width, so logic cones that the placer splits across it detour round its west
-  end. Run 20's top read -7.21 ns at global route before repair from such cones.
+  end. Run 20's top read -7.21 ns at global route before repair from such cones. Main
+  blocks placement in the band below the macro (commit `50792f8`), which gave -2.32 ns
+  there in a trial; no routed run has it yet.
 - Three branches of the RTL cannot be reached by any legal input: the SNR weight clamp
   and negative margin (arx_snr.v) and the sweep cycle counter's saturation
   (arx_sweep.v).
