@@ -183,9 +183,10 @@ same):
 Run 19 added five rows, each with its figure: arx_chip's clock slew at the scan lockups,
 its levels check on partition run 19a, its record of figures that the gating changed on
 purpose (power, setup slack, excepted endpoints), and the own checks macro-slack (A_MEN
-of buffer macro 5 at 0.352 ns) and flat-timing (run 19a's two endpoints). The next work
-is to rebuild the top on the mended stitch and partition, clear the macro pin group by
-the ECO, and make release 1.2's run.
+of buffer macro 5 at 0.352 ns) and flat-timing (run 19a's two endpoints). Run 20 added
+the partition's record row (its figures differ from release 1.1's on purpose). The next
+work is to route the top of main (with the SNR band blockage) through the ECO and
+sign-off, clear the macro pin group by the ECO, and make release 1.2's run.
 
 Known weaknesses that no check fails on:
 
