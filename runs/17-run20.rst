@@ -96,6 +96,11 @@ to 800 and 1,400 to 1,600 um, y 800 to 1,200 um). Each incremental global route 
 the antenna repair runs its 30 extra maze iterations against that overflow, which is
 why the repair took over an hour.
 
+arx_chip_congestion.png is the congestion map of a global route of the blockage trial's
+clock-tree database (flow/picture.tcl): the hottest regions are the spine between the
+buffer columns and the gaps between their pairs. arx_xcorr_final.png is partition run
+20's routed layout.
+
 What was not run
 ================
 
