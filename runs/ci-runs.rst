@@ -56,3 +56,6 @@ and other runs often shared the machine.
    * - ``a24a44b``
      - 42
      - the repairs of review cases 37 to 40 with their tests, beside run 20's builds of the top
+   * - ``077c0b7``
+     - 44
+     - the SNR band blockage and the run 20 record, beside a build of the top

@@ -117,9 +117,10 @@ check on the placed levels with its run that must fail, `signoff run --early` on
 levels, the pad list check, and the RTL simulations: the four-state reset simulation,
 the strobe-to-update latency, the four-chip board and the scan flush of a small
 stitched netlist, each with its run that must fail. Its last line counts the steps that
-passed and failed. A clean clone of `a24a44b` (the repairs of review cases 37 to 40 and their tests)
-printed `ci: 19 passed, 0 failed` after 42 minutes with an empty HOME, beside two builds
-of the top; the commits after it change only documents. The earlier clean clones are listed in
+passed and failed. A clean clone of `077c0b7` (the repairs of review cases 37 to 40 with their tests, and
+the SNR band blockage) printed `ci: 19 passed, 0 failed` after 44 minutes with an empty
+HOME, beside a build of the top; the commits after it change only documents and
+pictures. The earlier clean clones are listed in
 [runs/ci-runs.rst](runs/ci-runs.rst).
 
     make signoff
