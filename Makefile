@@ -109,7 +109,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 	    -log $$($(1)_DIR)/logs/3_pdn.log $$($(1)_PDN_TCL)
 
 $$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/setup.tcl \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/3_pdn.odb flow/place.tcl flow/detector_region.tcl flow/scan_stitch.tcl flow/setup.tcl \
 	    $$($(1)_SDC) $$($(1)_PLACE_INPUTS) -- $$($(1)_PLACE_DENSITY) $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER)
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp

@@ -12,7 +12,7 @@ the requirements and the plan alone, added cases 29 to 34, case 35 came from the
 first bench run of the gated RTL and case 36 from its first clock tree. Cases 37 to 40
 are faults found at the ports and in the flow of the gated RTL, and a review of the
 repaired capture and partition, from the requirements and the plan alone, added cases
-41 to 44, and case 45 came from the top's global route in run 20. Each row gives the failing case, its
+41 to 44, and cases 45 and 46 came from the top's global route in run 20 and its trials. Each row gives the failing case, its
 severity, the fix that is now in the plan or the specification, the test or run that
 covers it, and what that test or run showed on the design at the commit that the README
 names.
@@ -550,6 +550,27 @@ Findings
      - Global route of the top.
      - A trial from placement on read -2.32 ns before repair and -1.48 ns after it
        (against -1.91 ns). No routed run yet.
+
+   * - 46
+     - With the band blocked, global placement still split the detector's two-level
+       sums across the SNR macro and buffer macro 7 (weighted_im_low in the channel of
+       pair 3, low_im above the SNR macro, -2.05 ns before repair), and it filled the gap
+       between the pairs of each column, so that global routing overflowed at the west
+       column gap's mouths (54, all there) and every incremental route of the repairs ran
+       30 extra iterations (75 minutes of repair, antenna repair unfinished after an hour).
+       Timing-driven global placement stopped with an assertion inside the resizer
+       (Rebuffer, findRequireds) at 7 threads and at 1, and a first region was refused
+       (GPL-0305), because the placer counts every placement blockage as fixed area
+       inside a region.
+     - serious
+     - The detector's tail is held in a region above the SNR macro's west end during
+       global placement only, with the blockages taken as row cuts meanwhile, and each
+       column's gap between its pairs is a soft placement blockage (flow/detector_region.tcl,
+       flow/place.tcl, flow/floorplan_chip.tcl).
+     - Global route of the top.
+     - A trial from placement on: no overflow, -0.78 ns before repair (sum_weights to
+       the nibble products); the same region without the gap blockages read -2.31 ns on
+       that stage.
 
 RTL freeze
 ==========

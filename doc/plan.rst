@@ -624,7 +624,15 @@ against the north edge at x 23, and the filter history at x 1,006 to 1,709, clea
 keep-out. All macros have a 10 um halo without rows. The band between the SNR macro and
 buffer macro 7 below it (about 98 um high over the SNR macro's width) is a placement
 blockage. The SNR macro blocks Metal2 and Metal4 and reaches the east core edge, so
-logic in the band would reach the detector above only round the macro's west end.
+logic in the band would reach the detector above only round the macro's west end. The
+100 um gap between the two pairs of each column is a soft placement blockage: global
+placement leaves it to the wires between the west strip and the spine, and legalization
+may still put repair buffers there. During global placement only, the detector's tail
+(the registers from weighted_* to the group accumulator and the soft symbol, with the
+gates between them, about 2,700 cells) is held in a region on the SNR macro's top halo
+at the partition's east halo, so that the stage that crosses from the buffer columns to
+the north of the SNR macro is the one from the nibble products to weighted_*, which has
+over 3 ns of margin at placement.
 
 The keep-out in the north-east corner is a fifth of the core edge on each side, 465.7 um
 square, and holds no cells, macros or signal wires on Metal1 to Metal5. It is reserved

@@ -153,6 +153,19 @@ create_blockage -region [list [expr {[$snr_box xMin] / double($dbu) - 10.0}] \
     [expr {[$below_box yMax] / double($dbu)}] [expr {[$snr_box xMax] / double($dbu)}] \
     [expr {[$snr_box yMin] / double($dbu)}]]
 
+# Gaps between the pairs
+# Global placement filled the 100 um gap between the two pairs of each column with logic,
+# and global routing then overflowed at the gap's mouths beside the macros' ends, where
+# the wires between the west strip and the spine pass. A soft blockage keeps global
+# placement out of each gap, while legalization may still put repair buffers there.
+foreach lower_index {1 5} {
+    set lower_box [[lindex $buffers $lower_index] getBBox]
+    set upper_box [[lindex $buffers [expr {$lower_index + 1}]] getBBox]
+    create_blockage -soft -region [list [expr {[$lower_box xMin] / double($dbu)}] \
+        [expr {[$lower_box yMax] / double($dbu)}] [expr {[$lower_box xMax] / double($dbu)}] \
+        [expr {[$upper_box yMin] / double($dbu)}]]
+}
+
 # Correlator partition
 # It stands above the west column with its pins on its south-east edge, over the top
 # end of the spine.

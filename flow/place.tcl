@@ -9,7 +9,20 @@ set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold 
 
 # Global placement
 # A site of padding on each side of every cell leaves room for pin access.
+# The top's detector tail is held in a region during global placement only
+# (flow/detector_region.tcl); its cells fill the region at 0.45 of its area.
+source flow/detector_region.tcl
+set region_rows {}
+if {$::env(LEVEL) eq "arx_chip"} {
+    set region_rows [detector_region_save_rows [ord::get_db_block]]
+    detector_region_blockages_to_rows [ord::get_db_block] $region_rows
+    detector_region_create [ord::get_db_block] 0.45
+}
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+if {$::env(LEVEL) eq "arx_chip"} {
+    detector_region_remove [ord::get_db_block]
+    detector_region_restore_rows [ord::get_db_block] $region_rows
+}
 
 # Macro read registers
 # Each DOUT bit feeds one register, and the macro drives at most 64 fF, so the register
