@@ -144,7 +144,7 @@ $$($(1)_DIR)/6_1_repair.odb: $$($(1)_DIR)/6_1_repair.stamp
 	    -log $$($(1)_DIR)/logs/6_1_repair.log flow/groute.tcl
 
 $$($(1)_DIR)/6_groute.stamp: $$($(1)_DIR)/6_1_repair.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/6_1_repair.odb flow/groute.tcl $$($(1)_SDC) -- \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/6_1_repair.odb flow/groute.tcl flow/repair.tcl $$($(1)_SDC) -- \
 	    $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER) $$($(1)_GRT_ADJUSTMENTS) $$($(1)_GRT_SETUP_MARGIN) \
 	    $$($(1)_GRT_SETUP_PASSES) $$($(1)_GRT_HOLD_MARGIN) $$($(1)_GRT_ANTENNA_ITERATIONS)
 

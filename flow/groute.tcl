@@ -34,6 +34,16 @@ source $::env(RC_TCL)
 set_dont_use [get_lib_cells -quiet {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
 set block [ord::get_db_block]
 
+# Delay chains
+# Setup repair in the repair session can leave chains of single-load buffers in series on
+# a path, and the final session starts from its database. They are removed before the
+# final session's fresh global route, which then draws their joined nets whole (an
+# incremental route cannot join them, GRT-0703).
+if {$phase eq "final"} {
+    source flow/repair.tcl
+    remove_delay_chains
+}
+
 set has_pads 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isPad]} {
