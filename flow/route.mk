@@ -51,9 +51,9 @@ ECO_SKEW_REACH_UM := 150
 # The partition meets both margins at route, so its final database comes from the
 # routed one and its ECO stage stays a target of its own.
 xcorr_FINAL_SOURCE := 7_route
-chip_FINAL_SOURCE := 7_eco
+chip_FINAL_SOURCE := 7_test
 
-.PHONY: route-xcorr eco-xcorr final-xcorr route-chip eco-chip final-chip gds-bad
+.PHONY: route-xcorr eco-xcorr final-xcorr route-chip eco-chip test-clock-chip final-chip gds-bad
 
 # Route and final stages of level $(1)
 define route_rules
@@ -96,11 +96,21 @@ endef
 $(eval $(call route_rules,xcorr))
 $(eval $(call route_rules,chip))
 
+# Test-mode clock of the ring domain (flow/test_clock.tcl), after the top's ECO
+$(CHIP_DIR)/7_test.stamp: $(CHIP_DIR)/7_eco.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(CHIP_DIR)/7_eco.odb flow/test_clock.tcl flow/setup.tcl $(chip_SDC) -- \
+	    $(chip_MIN_LAYER) $(chip_MAX_LAYER) $(chip_GRT_ADJUSTMENTS)
+
+$(CHIP_DIR)/7_test.odb: $(CHIP_DIR)/7_test.stamp
+	$(chip_ENV) GRT_ADJUSTMENTS="$(chip_GRT_ADJUSTMENTS)" $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    -log $(CHIP_DIR)/logs/7_test.log flow/test_clock.tcl
+
 route-xcorr: $(XCORR_DIR)/7_route.odb
 eco-xcorr: $(XCORR_DIR)/7_eco.odb
 final-xcorr: $(XCORR_DIR)/8_final.odb $(XCORR_VIEWS)
 route-chip: $(CHIP_DIR)/7_route.odb
 eco-chip: $(CHIP_DIR)/7_eco.odb
+test-clock-chip: $(CHIP_DIR)/7_test.odb
 final-chip: $(CHIP_DIR)/8_final.odb
 
 # Final views of the partition
