@@ -98,11 +98,12 @@ $(eval $(call route_rules,chip))
 
 # Test-mode clock of the ring domain (flow/test_clock.tcl), after the top's ECO
 $(CHIP_DIR)/7_test.stamp: $(CHIP_DIR)/7_eco.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(CHIP_DIR)/7_eco.odb flow/test_clock.tcl flow/setup.tcl $(chip_SDC) -- \
-	    $(chip_MIN_LAYER) $(chip_MAX_LAYER) $(chip_GRT_ADJUSTMENTS)
+	@$(PYTHON) scripts/stamp.py $@ $(CHIP_DIR)/7_eco.odb flow/test_clock.tcl flow/corner_rc.tcl $(chip_SDC) -- \
+	    $(chip_MIN_LAYER) $(chip_MAX_LAYER) $(chip_GRT_ADJUSTMENTS) $(chip_ECO_HOLD_MARGIN) $(ECO_RCX_RULES)
 
 $(CHIP_DIR)/7_test.odb: $(CHIP_DIR)/7_test.stamp
-	$(chip_ENV) GRT_ADJUSTMENTS="$(chip_GRT_ADJUSTMENTS)" $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	$(chip_ENV) GRT_ADJUSTMENTS="$(chip_GRT_ADJUSTMENTS)" ECO_HOLD_MARGIN=$(chip_ECO_HOLD_MARGIN) \
+	    ECO_RCX_RULES=$(ECO_RCX_RULES) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	    -log $(CHIP_DIR)/logs/7_test.log flow/test_clock.tcl
 
 route-xcorr: $(XCORR_DIR)/7_route.odb

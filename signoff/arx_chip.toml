@@ -282,12 +282,13 @@ from = ["host_clk_core_reg", "host_valid_core_reg", "host_sync_core_reg", "host_
 to = ["u_boundary.*"]
 reason = "boundary cells sample what the core drives onto the output pads, a snapshot taken by SAMPLE"
 
-# _88618_ is ir[1]. It resets to one, so synthesis maps it to a reset flop between two
+# _88364_ is ir[1]. It resets to one, so synthesis maps it to a reset flop between two
 # inverters and leaves it unnamed, and its number follows the netlist (_88884_ up to
-# release 1.1).
+# release 1.1, _88618_ on run 19, _88364_ from the RTL of run 20 on: a non-scan flop on
+# tck whose SCD and SCE are tied low).
 [[crossing]]
 scheme = "other"
-from = ["u_tap.ir[*]_reg", "_88618_", "u_boundary.g_output[*].u_drive.g_output.hold_reg"]
+from = ["u_tap.ir[*]_reg", "_88364_", "u_boundary.g_output[*].u_drive.g_output.hold_reg"]
 to = ["host_valid", "host_sync", "host_data", "ring_dout"]
 reason = "EXTEST drives the output pads from the update stages, and the board samples them on tck"
 
