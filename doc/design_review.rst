@@ -568,9 +568,9 @@ Findings
        column's gap between its pairs is a soft placement blockage (flow/detector_region.tcl,
        flow/place.tcl, flow/floorplan_chip.tcl).
      - Global route of the top.
-     - A trial from placement on: no overflow, -0.78 ns before repair (sum_weights to
-       the nibble products); the same region without the gap blockages read -2.31 ns on
-       that stage.
+     - Run 21 (from placement on): no overflow, -0.78 ns before repair (sum_weights to
+       the nibble products); a trial of the region without the gap blockages read
+       -2.31 ns on that stage. Run 21's top met setup (+0.067 ns) and hold at sign-off.
 
 RTL freeze
 ==========

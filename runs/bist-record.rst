@@ -41,6 +41,13 @@ arx_xcorr run 10, arx_xcorr/8_final.v      167fc66c65d6379b  2026-12-23 23:24
 The earlier record on run 12's netlists (arx_chip ``fc5fee8c090da6c6``, from commit
 ``b7b2a1a``) read the same cycle counts and the same fields in every run.
 
+On run 21's final netlists (commit ``e585e79``; arx_chip ``fa264891b29d2cfa`` written
+2026-12-26 10:01, arx_xcorr ``b92189dbc31d5a58``, partition run 20, written 2026-12-26
+03:39) the six runs below each printed BIST PASS, read done 10,793 core cycles after the
+Update-IR of MBIST_RUN and not done at 10,735, and reported the same macros, ports and
+addresses as on run 18; a run took 250 to 327 s, two at a time beside sign-off and CI.
+The runs that must fail were not repeated on them.
+
 Clean run
 =========
 

@@ -59,3 +59,9 @@ and other runs often shared the machine.
    * - ``077c0b7``
      - 44
      - the SNR band blockage and the run 20 record, beside a build of the top
+   * - ``f0a25ac``
+     - 41
+     - the detector tail's placement region and the soft blockages on the gaps between the pairs, whose placement CI runs, beside run 21's global route of the top
+   * - ``e585e79``
+     - 39
+     - the final global-route session's chain removal and the test clock stage of run 21, beside run 21's sign-off run

@@ -12,7 +12,7 @@ the constraints and the Yosys and OpenROAD flow that takes both levels at full s
 through scan, clock trees, routing and a filled GDS with its seal ring, and the
 sign-off configuration of each level.
 
-![Routed arx_chip, run 19](runs/arx_chip_small.png)
+![Routed arx_chip, run 21](runs/arx_chip_small.png)
 
 ## Targets and results
 
@@ -23,7 +23,10 @@ ring's core copy to bring the power from 102.9 mW to at most 82 mW. Its first bu
 main took three repairs at the ports (the ADC word taken at the last adc_clk edge before
 the clock stops, and the partition's restart and cancel, review cases 37 to 39) and
 views that time the partition's wires (case 40). Run 20 builds them
-([runs/17-run20.rst](runs/17-run20.rst)).
+([runs/17-run20.rst](runs/17-run20.rst)), and run 21 lays out its top again with a
+placement that holds the detector's tail together and keeps the gaps between the buffer
+pairs free, and with a scripted ECO stage for the ring's test-mode clock
+([runs/18-run21.rst](runs/18-run21.rst)); its verdicts follow the table.
 
 In release 1.1 the partition arx_xcorr is signed off (SIGNOFF PASS). The top arx_chip is not: its
 sign-off is SIGNOFF OPEN, with 28 checks passed, none failed, and two open on their
@@ -65,38 +68,44 @@ with its figure in signoff/pending.
 | Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 18's final netlists (JTAG part 128 checks in 80 minutes, ring part 23 checks in 100 minutes, side by side; run 13a's passed the same) | make board-sim, BOARD_NETLIST=final | met (no delays, run 18) |
 | Power | at most 82 mW over the workload at the typical corner (release 1.2) | release 1.1: 102.9 mW (run 18); release 1.2: 67.42 mW (run 19) | signoff power and goals | met on run 19, not yet released |
 
-### Release 1.2 on main (run 19)
+### Release 1.2 on main (runs 19 to 21)
 
 Run 19 built both levels of commit `1bd695a` from an empty build folder, with the flow
 on sign-off's standard-cell Liberty and clock gates on the detector (3,464 registers,
 enabled in 3.5% of the workload's cycles) and the core copy (238 registers, 0.014%)
 ([runs/16-closure-run19.rst](runs/16-closure-run19.rst), the plan, section Clock
-gating). Its top is SIGNOFF FAIL, with 25 checks passed and electrical and routing open
-on their rows as in 1.1. The four that failed have each a row in signoff/pending, and
-three are mended on main but not yet in a routed run:
+gating), and drew 67.42 mW. Run 20 built both levels of `cdcabf3`, with the repairs of
+review cases 37 to 40 ([runs/17-run20.rst](runs/17-run20.rst)): its partition is
+SIGNOFF PASS with 28 checks once its record figures were written (+0.816 ns setup,
++0.095 ns hold, 19.57 mW), and its top did not finish global route.
 
-| Item | Run 19 | State on main |
-|---|---|---|
-| Power | 67.42 mW (clock tree 21.7, registers 17.3, macros and partition 23.5), the detector 1.25 mW of it | goal met |
-| arx_chip setup and hold | +0.003 ns (inside the detector) and +0.023 ns, every mode | met |
-| Clock slew | 327 ps at four scan lockups from the gated branch | lockups now beside their launching flop, 57.5 ps at the tree stage of a trial build |
-| Port skew | 0.298 ns func, 0.611 ns shift, 0.872 ns capture | met |
-| Crossings | ir[1] and the chain ends renamed in this netlist | entries mended, `--only crossings` passes on run 19 |
-| arx_xcorr | run 19a: setup -0.294 ns on two lane multiplier endpoints (the top's levels check fails on it) | margin 0.75 ns at global route: run 19b SIGNOFF PASS, +0.294 ns setup, +0.101 ns hold, built before the lockup change of `68cb390`, which moves the partition's lockups too; the top is not yet rebuilt on it |
-| Macro-path slack | 1 of 201 pin groups under 0.4 ns, A_MEN of buffer macro 5 at 0.352 ns | open |
-| Flat timing | fails on run 19a's two endpoints only | as arx_xcorr |
-| Strobe to update, BIST, rate | 18 cycles, 10,836 cycles, 62.5 ksymbols/s (RTL bench) | met |
-| Mutants, coverage | arx_chip 30 of 30 and 19 of 20; 99.9% lines, 99.4% branches | met |
-| IR drop, pad currents, DRC, LVS | 0.78%, worst strap 3.7%, clean, 28 of 28 | met |
+Run 21 lays out the top of run 20's RTL again on partition run 20, with the flow of
+`e585e79` (review case 46, [runs/18-run21.rst](runs/18-run21.rst)): the detector's tail
+is held in a region above the SNR macro during global placement, the gaps between the
+buffer pairs are soft placement blockages, the final global-route session removes the
+delay chains that repair left, and a scripted ECO stage after the top's ECO moves the
+ring clock mux's test input to the top of the core tree and repairs the test-mode hold
+that this opens. Global route had no overflow, and route, ECO and the test clock stage
+left no marker and no antenna net. Its figures, from sign-off's whole run unless the
+row names another check:
 
-Run 20 builds main at `cdcabf3`, with the repairs of review cases 37 to 40
-([runs/17-run20.rst](runs/17-run20.rst)). Its partition passed every check but record,
-whose figures differ from release 1.1's on purpose (setup +0.816 ns, hold +0.095 ns,
-19.57 mW), so it is SIGNOFF OPEN on a new row. Its top had not finished routing when
-these figures were written: global route read -7.21 ns before repair (logic cones split
-across the SNR macro) and -0.343 ns after its last repair round, and antenna repair
-then ran for more than an hour on a congested global route. The rows of run 19 above
-stand until the top of run 20 or a later run is signed off.
+| Item | Run 21 |
+|---|---|
+| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, 90 minutes beside other runs): 26 checks passed, electrical and routing open on their rows, and clocks, levels and record failed only on rows of run 19 under which nothing failed any more (the pending list is read as a run begins, and the rows were removed during it; record wrote its 17 figures to runs/signoff.csv). With the rows removed, `signoff run --only clocks,levels` passed both (30 of 30 and 1 of 1) |
+| Setup and hold | func +0.067 ns (slow, u_bufbank.g_macro[0].det_a_reg to g_macro[6].a_men_q_reg), hold +0.054 ns (fast, u_ring.frame[181] to frame[180]) and +0.057 ns in capture (slow, u_ring.shadow[201] to config_bits[201]), test-mode outputs +0.440 ns (ring_dout, slow); 60 of 60 items |
+| Clock tree | slew 110.6 ps at the typical corner (at most 150 ps); core_clk's port skew 0.345 ns in func (at most 0.5 ns), 0.799 ns in shift and 0.874 ns in capture (at most 1.2 ns); 30 of 30 items (signoff run --only clocks) |
+| Crossings, equivalence, LVS, antennas | 22 of 22; 6 of 6; 28 of 28; pass |
+| DRC | pass: 863 KLayout rules and density, every shape and cell of the database in the GDS |
+| Power, IR drop | 66.23 mW at the typical corner over the workload (goal: at most 82 mW); IR drop 0.745% on VSS and 0.699% on VDD (at most 2.4%) |
+| Bench, gate-level bench, mutants, coverage | 18 of 18; 24 of 24; pass (survivor 94 alone); pass |
+| Flat timing (make flat-timing) | met in func and shift, setup at the slow corner and hold at the fast one |
+| Macro-path slack (make macro-slack) | 1 of 201 pin groups under 0.4 ns, A_MEN of buffer macro 3 at 0.340 ns (open) |
+| Supply pad currents (make pad-currents) | 10 pads pass, worst strap 6.0% of its limit |
+| Floorplan and scan (make check-routed, pad-list-check, scan-sim-xcorr, scan-sim-chip) | pass: chains of 2,394, 2,393, 2,393 and 2,393 flops, 0 signal shapes above Metal5, keep-out empty; 55.5% routed |
+| Memory BIST (make bist-record, final netlists) | 10,793 core cycles, every macro passes, 5 injected faults found at their addresses |
+| Four-chip board bench (final netlists) | BOARD PASS in both parts, run side by side: JTAG chain integrity 128 checks (47 minutes), ring signature 23 checks (58 minutes) |
+| Hand-off views (make handoff) | written from run 21's top and run 20's partition, SPEF at C_UNIT 1.12, 1 and 0.88 pF |
+| Strobe to update, BIST, rate | 18 cycles, 10,836 cycles, 62.5 ksymbols/s (RTL bench) |
 
 ## Running it
 
@@ -117,11 +126,11 @@ check on the placed levels with its run that must fail, `signoff run --early` on
 levels, the pad list check, and the RTL simulations: the four-state reset simulation,
 the strobe-to-update latency, the four-chip board and the scan flush of a small
 stitched netlist, each with its run that must fail. Its last line counts the steps that
-passed and failed. A clean clone of `077c0b7` (the repairs of review cases 37 to 40 with their tests, and
-the SNR band blockage) printed `ci: 19 passed, 0 failed` after 44 minutes with an empty
-HOME, beside a build of the top; the commits after it change only documents and
-pictures. The earlier clean clones are listed in
-[runs/ci-runs.rst](runs/ci-runs.rst).
+passed and failed. A clean clone of `e585e79` (run 21's flow: the placement region and
+gap blockages, the chain removal at global route and the test clock stage) printed
+`ci: 19 passed, 0 failed` after 39 minutes with an empty HOME, beside run 21's sign-off;
+the commits after it change only documents, pictures, the pending rows and the record
+figures. The earlier clean clones are listed in [runs/ci-runs.rst](runs/ci-runs.rst).
 
     make signoff
 
@@ -133,8 +142,9 @@ databases. Release 1.1's run, from a clean clone with an empty build folder at t
 default 6 threads, took 245 minutes beside other runs (the top's build about 125 and its
 sign-off 86). Each own check has a `-bad` target that must fail. The
 stages are `synth-`, `floorplan-`, `pdn-`, `place-`, `cts-`, `groute-`, `route-`,
-`eco-` and `final-` followed by `xcorr` or `chip` (the partition's final stage reads its
-routed database, the top's its ECO database), and `make pictures` draws the routed
+`eco-` and `final-` followed by `xcorr` or `chip`, and `test-clock-chip` (the partition's
+final stage reads its routed database, the top's that of its test clock stage, a scripted
+ECO after the top's ECO), and `make pictures` draws the routed
 levels. `build/` may be a link to a folder outside the checkout, and each stage reruns
 when the content of its inputs changes. NUM_THREADS (6 by default) sets the thread count
 of every tool, and a run repeats exactly at a fixed count.
@@ -164,30 +174,31 @@ bist-record` runs the memory BIST through the TAP on the final netlists
 
 ## Open items
 
-Two rows of release 1.1 stay open in signoff/pending, both on arx_chip (run 19 read the
-same):
+Three rows stand in signoff/pending:
 
-- electrical (a listed miss): u_pad_tdo/pad reads 10.25 pF at the slow corner and
-  10.24 pF at the typical and fast corners against 10 pF. That is the board's 10 pF plus
-  the pad pin of sg13g2_IOPadTriOut16mA itself (rise capacitance 0.2505 pF slow,
-  0.2430 pF typical, 0.2369 pF fast), and the bond pad adds nothing. The kit
-  characterizes every tri-state and bidirectional pad to 10 pF, and tdo must be high
-  impedance outside the shift states (IEEE 1149.1), so no pad of the kit meets the
-  10 pF board load on tdo. No other pin is over its limit.
-- routing, top_layer (a tool row): the check counts ports toward top_layer, and the 46
-  pad ports of this padded chip lie on their bond pads' TopMetal2 (adc_clk at 105.000,
-  1270.000 um, and 45 more). No routed signal wire lies above Metal5. The own check that
-  stands in is `make check-routed`, whose signal_layers item counts every signal wire
-  and via above Metal5 and every pin that is not on a bond pad (0 on run 18), and whose
-  `-bad` run catches a signal wire placed on TopMetal1.
+- arx_chip electrical (a listed miss, since release 1.1): u_pad_tdo/pad reads 10.25 pF at
+  the slow corner and 10.24 pF at the typical and fast corners against 10 pF (run 21
+  read the same). That is the board's 10 pF plus the pad pin of sg13g2_IOPadTriOut16mA
+  itself (rise capacitance 0.2505 pF slow, 0.2430 pF typical, 0.2369 pF fast), and the
+  bond pad adds nothing. The kit characterizes every tri-state and bidirectional pad to
+  10 pF, and tdo must be high impedance outside the shift states (IEEE 1149.1), so no
+  pad of the kit meets the 10 pF board load on tdo. No other pin is over its limit.
+- arx_chip routing, top_layer (a tool row, since release 1.1, tried again on run 21 with
+  the same reading): the check counts ports toward top_layer, and the 46 pad ports of
+  this padded chip lie on their bond pads' TopMetal2 (adc_clk at 105.000, 1270.000 um,
+  and 45 more). No routed signal wire lies above Metal5. The own check that stands in is
+  `make check-routed`, whose signal_layers item counts every signal wire and via above
+  Metal5 and every pin that is not on a bond pad (0 on run 21), and whose `-bad` run
+  catches a signal wire placed on TopMetal1.
+- macro-slack (the project's own check): run 21 has 1 of 201 pin groups under the 0.4 ns
+  macro margin, A_MEN of buffer macro 3 at 0.340 ns (run 19: A_MEN of buffer macro 5 at
+  0.352 ns). The ECO's clock move for such a launching register found no tree buffer
+  within its 150 um reach, and a longer reach was not tried.
 
-Run 19 added five rows, each with its figure: arx_chip's clock slew at the scan lockups,
-its levels check on partition run 19a, its record of figures that the gating changed on
-purpose (power, setup slack, excepted endpoints), and the own checks macro-slack (A_MEN
-of buffer macro 5 at 0.352 ns) and flat-timing (run 19a's two endpoints). Run 20 added
-the partition's record row (its figures differ from release 1.1's on purpose). The next
-work is to route the top of main (with the SNR band blockage) through the ECO and
-sign-off, clear the macro pin group by the ECO, and make release 1.2's run.
+The rows of run 19 (clock slew at the scan lockups, the levels check, the record) and
+flat-timing, and the partition's record row of run 20, are removed: nothing fails under
+them on run 21. The next work is release 1.2's run (`make signoff` from a clean clone)
+and the A_MEN group.
 
 Known weaknesses that no check fails on:
 
@@ -218,9 +229,20 @@ Known weaknesses that no check fails on:
   extraction.
 - The SNR macro stands against the east core edge and blocks Metal2 and Metal4 over its
   785 um width, so logic cones that the placer splits across it detour round its west
-  end. Run 20's top read -7.21 ns at global route before repair from such cones. Main
-  blocks placement in the band below the macro (commit `50792f8`), which gave -2.32 ns
-  there in a trial; no routed run has it yet.
+  end. The flow blocks placement in the band below the macro and holds the detector's
+  tail in a region above it during global placement (run 21). The region is a placement
+  aid only: the registers of the nibble products and of sum_weights stay free, and with
+  the region alone one trial split that stage instead (-2.31 ns at global route).
+- Timing-driven global placement stops with an assertion inside the resizer's
+  rebuffering (OpenROAD's Rebuffer::fullyRebuffer) on this design at 7 threads and at
+  1, so placement is wirelength-driven with the region and blockages above.
+- Setup repair at global route strings single-load buffers in series on one
+  matched-filter path (u_mfilter.q_low[1] to sum_q[4], about 60 on run 21). The final
+  global-route session and the ECO each remove them, and the ECO then routes every net
+  again.
+- In the test clock stage, repair_timing -hold stopped after 9 buffers (RSZ-0064) on
+  the ring's shadow-to-config paths; the stage's own delay cells close the rest
+  (run 21: +0.056 ns and +0.054 ns at the slow and fast corners by its own extraction).
 - Three branches of the RTL cannot be reached by any legal input: the SNR weight clamp
   and negative margin (arx_snr.v) and the sweep cycle counter's saturation
   (arx_sweep.v).
@@ -237,7 +259,7 @@ made, from a clean clone with an empty build folder unless the row says otherwis
 |---|---|---|---|---|---|
 | 1.0 | `b7b2a1a` (layouts already built; record in `bba61b2`) | run 12 | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 checks passed, rtl failed on its stale pending row | slack (test-mode output host_data[3], -0.203 ns), electrical (tdo), routing (pad ports), 34 macro pin groups under 0.4 ns, flat setup, review cases 14, 16 and 19 |
 | 1.1 | `e6af239` | run 18 | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 28 checks passed, none failed | electrical (tdo, a listed miss), routing top_layer (a tool row) |
-| 1.2 | not yet made | runs 19 and 20 on main are its first builds | run 20: SIGNOFF OPEN, 27 checks passed, record open on its row (run 19b: SIGNOFF PASS) | run 19: SIGNOFF FAIL, 25 checks passed; run 20 not yet routed | see Release 1.2 on main |
+| 1.2 | not yet made | runs 19 to 21 on main are its builds | run 20: SIGNOFF PASS, 28 checks (record written) | run 21: 26 checks passed, electrical and routing open on their rows, clocks, levels and record failed on stale rows only (see Release 1.2 on main) | see Release 1.2 on main |
 
 Release 1.0's run was made with the layouts already built (108 minutes on 10 threads
 for both levels' sign-off and the own checks). Its hand-off views were written from run
