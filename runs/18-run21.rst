@@ -170,8 +170,9 @@ stood when the run began:
   46 pad ports on TopMetal2; the tool row, tried again);
 - failed: clocks (30 of 31), levels (1 of 2) and record, each only on its pending row of
   run 19 under which nothing failed any more. The rows were removed while the run went,
-  and ``signoff run --only clocks,levels`` then passed both (30 of 30, 1 of 1). record
-  wrote its 17 figures to runs/signoff.csv.
+  and ``signoff run --only clocks,levels,record`` then passed clocks (30 of 30) and
+  levels (1 of 1); its record could not compare, since the checks that give the figures
+  were left out. The whole run's record wrote its 17 figures to runs/signoff.csv.
 
 Figures of the whole run: setup +0.067 ns (func, slow corner,
 u_bufbank.g_macro[0].det_a_reg to g_macro[6].a_men_q_reg), hold +0.054 ns (fast, u_ring.frame[181]
