@@ -172,7 +172,11 @@ stood when the run began:
   run 19 under which nothing failed any more. The rows were removed while the run went,
   and ``signoff run --only clocks,levels,record`` then passed clocks (30 of 30) and
   levels (1 of 1); its record could not compare, since the checks that give the figures
-  were left out. The whole run's record wrote its 17 figures to runs/signoff.csv.
+  were left out. The whole run's record wrote its 17 figures to runs/signoff.csv, and
+  ``signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record``
+  (14 threads, 18 minutes) then passed record (18 of 18) against them, with bench,
+  size, placement, power, slack, exceptions and constrained passing again and routing
+  open on its row.
 
 Figures of the whole run: setup +0.067 ns (func, slow corner,
 u_bufbank.g_macro[0].det_a_reg to g_macro[6].a_men_q_reg), hold +0.054 ns (fast, u_ring.frame[181]

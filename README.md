@@ -91,7 +91,7 @@ row names another check:
 
 | Item | Run 21 |
 |---|---|
-| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, 90 minutes beside other runs): 26 checks passed, electrical and routing open on their rows, and clocks, levels and record failed only on rows of run 19 under which nothing failed any more (the pending list is read as a run begins, and the rows were removed during it; record wrote its 17 figures to runs/signoff.csv). With the rows removed, `signoff run --only clocks,levels,record` passed clocks (30 of 30) and levels (1 of 1); its record could not compare, since the checks that give the figures were left out |
+| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, 90 minutes beside other runs): 26 checks passed, electrical and routing open on their rows, and clocks, levels and record failed only on rows of run 19 under which nothing failed any more (the pending list is read as a run begins, and the rows were removed during it; record wrote its 17 figures to runs/signoff.csv). With the rows removed, `signoff run --only clocks,levels,record` passed clocks (30 of 30) and levels (1 of 1); its record could not compare, since the checks that give the figures were left out; a further `signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record` passed record (18 of 18) against those figures, with the other seven checks passing again and routing open on its row |
 | Setup and hold | func +0.067 ns (slow, u_bufbank.g_macro[0].det_a_reg to g_macro[6].a_men_q_reg), hold +0.054 ns (fast, u_ring.frame[181] to frame[180]) and +0.057 ns in capture (slow, u_ring.shadow[201] to config_bits[201]), test-mode outputs +0.440 ns (ring_dout, slow); 60 of 60 items |
 | Clock tree | slew 110.6 ps at the typical corner (at most 150 ps); core_clk's port skew 0.345 ns in func (at most 0.5 ns), 0.799 ns in shift and 0.874 ns in capture (at most 1.2 ns); 30 of 30 items (signoff run --only clocks,levels,record) |
 | Crossings, equivalence, LVS, antennas | 22 of 22; 6 of 6; 28 of 28; pass |
