@@ -486,25 +486,31 @@ set early_pins [llength $early_clock_pins]
 puts "eco: $early_pins port registers more than $::env(ECO_EARLY_PORT_NS) ns ahead of the mean"
 puts "eco: [llength $slow_clock_pins] clock pin groups over their slew thresholds at the slow corner"
 
-# Early macro input registers
-# A register that launches the worst path into an SRAM input under ECO_SKEW_TARGET takes
-# its clock from a tree buffer further up its branch, keeping ECO_SKEW_RESERVE on its
-# other inputs. Its half cycle from the falling edge is lost between the register and
-# macro trees, not in the wire (see the run 18 record).
+# Cells as routed
+# Taken before the macro input registers change, so that a resized register is
+# legalized and its nets are drawn again like any other changed cell.
+set before [dict create]
+set before_nets [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict lappend before_nets [$inst getName] [$net getName]
+        }
+    }
+}
+
+# Macro input registers
+# The registers that launch the worst path into an SRAM input under ECO_SKEW_TARGET, at
+# the slow corner, each once. Such a register sits by the logic of its input, up to some
+# hundred um from its macro, and launches on the falling edge into the macro's half cycle.
 set skew_target $::env(ECO_SKEW_TARGET)
 set skew_reserve $::env(ECO_SKEW_RESERVE)
 set skew_reach $::env(ECO_SKEW_REACH_UM)
-proc pin_arrival {pin} {
-    # Both transitions, in ns, at the slow corner; the tree's buffers keep the polarity, and the
-    # gain taken is the smaller of the two.
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    return [list $rise $fall]
-}
-proc early_register_moves {} {
-    global skew_target skew_reserve skew_reach block
-    set dbu [$block getDbUnitsPerMicron]
-    set moves {}
+proc macro_input_registers {} {
+    global skew_target block
+    set registers {}
     set seen [dict create]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -519,79 +525,128 @@ proc early_register_moves {} {
                 if {[get_property $start is_port]} continue
                 set register [get_cells -of_objects $start]
                 set name [get_full_name $register]
-                if {[dict exists $seen $name]} continue
+                if {[dict exists $seen $name] || [get_pins -quiet $name/CLK] eq ""} continue
                 dict set seen $name 1
-                set clock_pin [get_pins -quiet $name/CLK]
-                if {$clock_pin eq ""} continue
-                # Slack on the register's output and on its other inputs
-                set out_slack 1e9
-                set in_slack 1e9
-                foreach register_pin [get_pins -of_objects $register] {
-                    if {[get_full_name $register_pin] eq [get_full_name $clock_pin]} continue
-                    set value [get_property $register_pin slack_max]
-                    if {$value eq "INF"} continue
-                    if {[get_property $register_pin direction] eq "output"} {
-                        set out_slack [expr {min($out_slack, $value)}]
-                    } else {
-                        set in_slack [expr {min($in_slack, $value)}]
-                    }
-                }
-                set need [expr {$skew_target - $out_slack}]
-                set allow [expr {$in_slack - $skew_reserve}]
-                if {$need <= 0 || $allow <= 0.05} {
-                    puts [format "eco: early register %s left: output %.3f ns, inputs %.3f ns" $name $out_slack $in_slack]
-                    continue
-                }
-                # The pin to move: the clock pin, or the input of a cell that clocks this
-                # register alone
-                set hook $clock_pin
-                set hook_net [get_nets -of_objects $hook]
-                set driver [get_pins -of_objects $hook_net -filter "direction == output"]
-                if {[llength $driver] == 1 && ![get_property $driver is_port]
-                    && [llength [get_pins -of_objects $hook_net -filter "direction == input"]] == 1} {
-                    set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-                    if {[llength $inputs] == 1} {
-                        set hook $inputs
-                        set hook_net [get_nets -of_objects $hook]
-                    }
-                }
-                set hook_inst [sta::sta_to_db_inst [get_cells -of_objects $hook]]
-                set hook_location [$hook_inst getLocation]
-                lassign [pin_arrival $hook] hook_rise hook_fall
-                # Tree buffers up the branch, from the leaf's input net
-                set leaf [get_pins -of_objects $hook_net -filter "direction == output"]
-                if {[llength $leaf] != 1 || [get_property $leaf is_port]} continue
-                set choice ""
-                set pin_now [get_pins -of_objects [get_cells -of_objects $leaf] -filter "direction == input"]
-                while {[llength $pin_now] == 1} {
-                    set net [get_nets -of_objects $pin_now]
-                    set up [get_pins -of_objects $net -filter "direction == output"]
-                    if {[llength $up] != 1 || [get_property $up is_port]} break
-                    set up_cell [get_cells -of_objects $up]
-                    if {![string match sg13g2_buf_* [get_property $up_cell ref_name]]} break
-                    set up_inst [sta::sta_to_db_inst $up_cell]
-                    set up_location [$up_inst getLocation]
-                    set distance [expr {(abs([lindex $up_location 0] - [lindex $hook_location 0]) \
-                        + abs([lindex $up_location 1] - [lindex $hook_location 1])) / double($dbu)}]
-                    lassign [pin_arrival $up] up_rise up_fall
-                    set gain [expr {min($hook_rise - $up_rise, $hook_fall - $up_fall)}]
-                    if {$gain > $allow} break
-                    if {$distance <= $skew_reach} {
-                        set choice [list $net $gain $distance [get_full_name $up_cell]]
-                        if {$gain >= $need} break
-                    }
-                    set pin_now [get_pins -of_objects $up_cell -filter "direction == input"]
-                }
-                if {$choice eq ""} {
-                    puts [format "eco: early register %s left: no tree buffer within reach" $name]
-                    continue
-                }
-                lassign $choice net gain distance up_name
-                puts [format "eco: early register %s: output %.3f ns, inputs %.3f ns; %s to the net of %s, %.0f um away, %.3f ns earlier" \
-                    $name $out_slack $in_slack [get_full_name $hook] $up_name $distance $gain]
-                lappend moves [list [get_full_name $hook] [get_full_name $net]]
+                lappend registers $name
             }
         }
+    }
+    return $registers
+}
+
+# A macro input register at drive 1 takes drive 2 in its place, since its output drives
+# the wire to the macro (see the run 22 record).
+proc upsize_macro_input_registers {} {
+    global dont_use_cells
+    set resized 0
+    foreach name [macro_input_registers] {
+        set register [get_cells $name]
+        set master [get_property $register ref_name]
+        if {![regexp {^(sg13g2_[a-z0-9]+)_1$} $master -> kind]} continue
+        set barred 0
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern ${kind}_2]} {
+                set barred 1
+            }
+        }
+        if {$barred} continue
+        set stronger [get_lib_cells -quiet */${kind}_2]
+        if {$stronger eq ""} continue
+        puts "eco: macro input register $name $master to ${kind}_2"
+        replace_cell $register [lindex $stronger 0]
+        incr resized
+    }
+    return $resized
+}
+set macro_registers_upsized [upsize_macro_input_registers]
+puts "eco: $macro_registers_upsized macro input registers upsized"
+
+# Early macro input registers
+# A macro input register that is still under ECO_SKEW_TARGET takes its clock from a tree
+# buffer further up its branch, keeping ECO_SKEW_RESERVE on its other inputs. Its half
+# cycle from the falling edge is lost between the register and macro trees (see the
+# run 18 record).
+proc pin_arrival {pin} {
+    # Both transitions, in ns, at the slow corner; the tree's buffers keep the polarity, and the
+    # gain taken is the smaller of the two.
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    return [list $rise $fall]
+}
+proc early_register_moves {} {
+    global skew_target skew_reserve skew_reach block
+    set dbu [$block getDbUnitsPerMicron]
+    set moves {}
+    foreach name [macro_input_registers] {
+        set register [get_cells $name]
+        set clock_pin [get_pins $name/CLK]
+        # Slack on the register's output and on its other inputs
+        set out_slack 1e9
+        set in_slack 1e9
+        foreach register_pin [get_pins -of_objects $register] {
+            if {[get_full_name $register_pin] eq [get_full_name $clock_pin]} continue
+            set value [get_property $register_pin slack_max]
+            if {$value eq "INF"} continue
+            if {[get_property $register_pin direction] eq "output"} {
+                set out_slack [expr {min($out_slack, $value)}]
+            } else {
+                set in_slack [expr {min($in_slack, $value)}]
+            }
+        }
+        set need [expr {$skew_target - $out_slack}]
+        set allow [expr {$in_slack - $skew_reserve}]
+        if {$need <= 0 || $allow <= 0.05} {
+            puts [format "eco: early register %s left: output %.3f ns, inputs %.3f ns" $name $out_slack $in_slack]
+            continue
+        }
+        # The pin to move: the clock pin, or the input of a cell that clocks this
+        # register alone
+        set hook $clock_pin
+        set hook_net [get_nets -of_objects $hook]
+        set driver [get_pins -of_objects $hook_net -filter "direction == output"]
+        if {[llength $driver] == 1 && ![get_property $driver is_port]
+            && [llength [get_pins -of_objects $hook_net -filter "direction == input"]] == 1} {
+            set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+            if {[llength $inputs] == 1} {
+                set hook $inputs
+                set hook_net [get_nets -of_objects $hook]
+            }
+        }
+        set hook_inst [sta::sta_to_db_inst [get_cells -of_objects $hook]]
+        set hook_location [$hook_inst getLocation]
+        lassign [pin_arrival $hook] hook_rise hook_fall
+        # Tree buffers up the branch, from the leaf's input net
+        set leaf [get_pins -of_objects $hook_net -filter "direction == output"]
+        if {[llength $leaf] != 1 || [get_property $leaf is_port]} continue
+        set choice ""
+        set pin_now [get_pins -of_objects [get_cells -of_objects $leaf] -filter "direction == input"]
+        while {[llength $pin_now] == 1} {
+            set net [get_nets -of_objects $pin_now]
+            set up [get_pins -of_objects $net -filter "direction == output"]
+            if {[llength $up] != 1 || [get_property $up is_port]} break
+            set up_cell [get_cells -of_objects $up]
+            if {![string match sg13g2_buf_* [get_property $up_cell ref_name]]} break
+            set up_inst [sta::sta_to_db_inst $up_cell]
+            set up_location [$up_inst getLocation]
+            set distance [expr {(abs([lindex $up_location 0] - [lindex $hook_location 0]) \
+                + abs([lindex $up_location 1] - [lindex $hook_location 1])) / double($dbu)}]
+            lassign [pin_arrival $up] up_rise up_fall
+            set gain [expr {min($hook_rise - $up_rise, $hook_fall - $up_fall)}]
+            if {$gain > $allow} break
+            if {$distance <= $skew_reach} {
+                set choice [list $net $gain $distance [get_full_name $up_cell]]
+                if {$gain >= $need} break
+            }
+            set pin_now [get_pins -of_objects $up_cell -filter "direction == input"]
+        }
+        if {$choice eq ""} {
+            puts [format "eco: early register %s left: no tree buffer within reach" $name]
+            continue
+        }
+        lassign $choice net gain distance up_name
+        puts [format "eco: early register %s: output %.3f ns, inputs %.3f ns; %s to the net of %s, %.0f um away, %.3f ns earlier" \
+            $name $out_slack $in_slack [get_full_name $hook] $up_name $distance $gain]
+        lappend moves [list [get_full_name $hook] [get_full_name $net]]
     }
     return $moves
 }
@@ -608,20 +663,7 @@ set needs_macro [expr {[llength $macro_work] > 0}]
 set test_inserted 0
 set macro_inserted 0
 if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 0 || $early_registers > 0
-    || [llength $slow_clock_pins] > 0} {
-    # Cells as routed
-    set before [dict create]
-    set before_nets [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict lappend before_nets [$inst getName] [$net getName]
-            }
-        }
-    }
-
+    || $macro_registers_upsized > 0 || [llength $slow_clock_pins] > 0} {
     remove_fillers
     set_routing_rules
     # The global routes of the stage before stand in for the wiring while repair
@@ -886,6 +928,7 @@ puts $fh "delay_chain_buffers_removed  $chains_removed"
 puts $fh "test_path_buffers  $test_inserted"
 puts $fh "macro_path_buffers  $macro_inserted"
 puts $fh "early_port_registers_buffered  $early_pins"
+puts $fh "macro_input_registers_upsized  $macro_registers_upsized"
 puts $fh "early_macro_input_registers  $early_registers"
 puts $fh "nets_rerouted  $changed_nets"
 puts $fh "router_markers  $drc_count"
