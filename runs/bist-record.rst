@@ -48,6 +48,14 @@ Update-IR of MBIST_RUN and not done at 10,735, and reported the same macros, por
 addresses as on run 18; a run took 250 to 327 s, two at a time beside sign-off and CI.
 The runs that must fail were not repeated on them.
 
+On run 22's final netlists (commit ``029544a``; arx_chip ``5b43c76041aac66e`` written
+2026-12-26 13:43, arx_xcorr ``b92189dbc31d5a58``, partition run 20) the six runs each
+printed BIST PASS, read done 10,793 core cycles after the Update-IR of MBIST_RUN and not
+done at 10,735, and reported the same macros, ports and addresses as on run 18; a run
+took 319 to 338 s, two at a time beside sign-off and the board bench. make
+bist-record-bad then failed its three bad runs on their own checks with the lines given
+under Runs that must fail below.
+
 Clean run
 =========
 

@@ -65,3 +65,6 @@ and other runs often shared the machine.
    * - ``e585e79``
      - 39
      - the final global-route session's chain removal and the test clock stage of run 21, beside run 21's sign-off run
+   * - ``029544a``
+     - 39
+     - the ECO's drive-2 macro input registers of run 22, beside run 22's test clock and final stages and its sign-off run

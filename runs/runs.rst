@@ -14,7 +14,8 @@ clean clone (`13 <13-release-1.1.rst>`_). Run 19 is the clock-gated design of re
 1.2, built from an empty build folder on the top of run 19a, and run 20 builds the
 repairs of review cases 37 to 40 (its top's row is the global route's last repair round
 on its estimates, and its overflow the congestion report's total), and run 21 lays out
-that top again on partition run 20 (review case 46); their figures are those of the sign-off
+that top again on partition run 20 (review case 46), and run 22 takes run 21's routed top
+through the ECO, test clock and final stages again; their figures are those of the sign-off
 command (slack check, func mode, setup at the slow corner and hold at the fast one;
 DRC is the kit's deck on the GDS). Records of the runs that decided something follow
 the table.
@@ -353,6 +354,17 @@ the table.
      - 0
      - 2,328.48, 53.4% placed
      - `18 <18-run21.rst>`_
+   * - 22
+     - arx_chip
+     - 6
+     - final
+     - +0.086
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2,328.48, 53.4% placed
+     - `19 <19-run22.rst>`_
 
 Cell counts at synthesis (logic cells, buffers and ties aside):
 

@@ -12,7 +12,7 @@ the constraints and the Yosys and OpenROAD flow that takes both levels at full s
 through scan, clock trees, routing and a filled GDS with its seal ring, and the
 sign-off configuration of each level.
 
-![Routed arx_chip, run 21](runs/arx_chip_small.png)
+![Routed arx_chip, run 22](runs/arx_chip_small.png)
 
 ## Targets and results
 
@@ -26,7 +26,9 @@ views that time the partition's wires (case 40). Run 20 builds them
 ([runs/17-run20.rst](runs/17-run20.rst)), and run 21 lays out its top again with a
 placement that holds the detector's tail together and keeps the gaps between the buffer
 pairs free, and with a scripted ECO stage for the ring's test-mode clock
-([runs/18-run21.rst](runs/18-run21.rst)); its verdicts follow the table.
+([runs/18-run21.rst](runs/18-run21.rst)). Run 22 takes run 21's routed top through an
+ECO that gives the registers of the slowest macro input paths drive 2
+([runs/19-run22.rst](runs/19-run22.rst)); its verdicts follow the table.
 
 In release 1.1 the partition arx_xcorr is signed off (SIGNOFF PASS). The top arx_chip is not: its
 sign-off is SIGNOFF OPEN, with 28 checks passed, none failed, and two open on their
@@ -68,7 +70,7 @@ with its figure in signoff/pending.
 | Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 18's final netlists (JTAG part 128 checks in 80 minutes, ring part 23 checks in 100 minutes, side by side; run 13a's passed the same) | make board-sim, BOARD_NETLIST=final | met (no delays, run 18) |
 | Power | at most 82 mW over the workload at the typical corner (release 1.2) | release 1.1: 102.9 mW (run 18); release 1.2: 67.42 mW (run 19) | signoff power and goals | met on run 19, not yet released |
 
-### Release 1.2 on main (runs 19 to 21)
+### Release 1.2 on main (runs 19 to 22)
 
 Run 19 built both levels of commit `1bd695a` from an empty build folder, with the flow
 on sign-off's standard-cell Liberty and clock gates on the detector (3,464 registers,
@@ -86,25 +88,30 @@ buffer pairs are soft placement blockages, the final global-route session remove
 delay chains that repair left, and a scripted ECO stage after the top's ECO moves the
 ring clock mux's test input to the top of the core tree and repairs the test-mode hold
 that this opens. Global route had no overflow, and route, ECO and the test clock stage
-left no marker and no antenna net. Its figures, from sign-off's whole run unless the
-row names another check:
+left no marker and no antenna net; make macro-slack failed one group on it.
 
-| Item | Run 21 |
+Run 22 takes run 21's routed top through the ECO, test clock and final stages with the
+ECO of `029544a` ([runs/19-run22.rst](runs/19-run22.rst)): a register at drive 1 that
+launches the worst path into an SRAM input under 0.7 ns takes drive 2 (three
+registers). Nothing before the ECO changed. Its figures, from sign-off's whole run
+unless the row names another check:
+
+| Item | Run 22 |
 |---|---|
-| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, 90 minutes beside other runs): 26 checks passed, electrical and routing open on their rows, and clocks, levels and record failed only on rows of run 19 under which nothing failed any more (the pending list is read as a run begins, and the rows were removed during it; record wrote its 17 figures to runs/signoff.csv). With the rows removed, `signoff run --only clocks,levels,record` passed clocks (30 of 30) and levels (1 of 1); its record could not compare, since the checks that give the figures were left out; a further `signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record` passed record (18 of 18) against those figures, with the other seven checks passing again and routing open on its row |
-| Setup and hold | func +0.067 ns (slow, u_bufbank.g_macro[0].det_a_reg to g_macro[6].a_men_q_reg), hold +0.054 ns (fast, u_ring.frame[181] to frame[180]) and +0.057 ns in capture (slow, u_ring.shadow[201] to config_bits[201]), test-mode outputs +0.440 ns (ring_dout, slow); 60 of 60 items |
-| Clock tree | slew 110.6 ps at the typical corner (at most 150 ps); core_clk's port skew 0.345 ns in func (at most 0.5 ns), 0.799 ns in shift and 0.874 ns in capture (at most 1.2 ns); 30 of 30 items (signoff run --only clocks,levels,record) |
+| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, 99 minutes beside CI, the own checks, the BIST runs and the board bench): SIGNOFF OPEN, 28 checks passed (lock, design, size, structure, equiv, placement, antenna, bench, crossings, coverage, grid, power, parasitics, slack, corners, ir, rtl, constrained, clocks, exceptions, sdc, macros, gatesim, mutants, lvs, drc, levels, goals), electrical and routing open on their rows; record wrote its 17 figures to runs/signoff.csv. `signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record` (10 threads, 17 minutes) then passed record (18 of 18) against those figures, with the other seven checks passing again and routing open on its row |
+| Setup and hold | func +0.086 ns (slow, u_bufbank.g_macro[0].det_a_reg to g_macro[6].a_men_q_reg), hold +0.054 ns (fast, u_ring.frame[181] to frame[180]) and +0.051 ns in capture (slow, u_ring.shadow[83] to config_bits[83]), test-mode outputs +0.451 ns (ring_dout, slow); 60 of 60 items |
+| Clock tree | slew 110.5 ps at the typical corner (at most 150 ps); core_clk's port skew 0.336 ns in func (at most 0.5 ns), 0.806 ns in shift and 0.883 ns in capture (at most 1.2 ns); 30 of 30 items |
 | Crossings, equivalence, LVS, antennas | 22 of 22; 6 of 6; 28 of 28; pass |
 | DRC | pass: 863 KLayout rules and density, every shape and cell of the database in the GDS |
 | Power, IR drop | 66.23 mW at the typical corner over the workload (goal: at most 82 mW); IR drop 0.745% on VSS and 0.699% on VDD (at most 2.4%) |
 | Bench, gate-level bench, mutants, coverage | 18 of 18; 24 of 24; pass (survivor 94 alone); pass |
-| Flat timing (make flat-timing) | met in func and shift, setup at the slow corner and hold at the fast one |
-| Macro-path slack (make macro-slack) | 1 of 201 pin groups under 0.4 ns, A_MEN of buffer macro 3 at 0.340 ns (open) |
+| Flat timing (make flat-timing) | met in func and shift, setup at the slow corner (func +0.086 ns, shift +0.451 ns) and hold at the fast one (+0.054 ns) |
+| Macro-path slack (make macro-slack) | 0 of 201 pin groups under 0.4 ns, the worst +0.468 ns (A_WEN of buffer macro 6); A_MEN of buffer macro 3 +0.796 ns (run 21: +0.340 ns) |
 | Supply pad currents (make pad-currents) | 10 pads pass, worst strap 6.0% of its limit |
 | Floorplan and scan (make check-routed, pad-list-check, scan-sim-xcorr, scan-sim-chip) | pass: chains of 2,394, 2,393, 2,393 and 2,393 flops, 0 signal shapes above Metal5, keep-out empty; 55.5% routed |
-| Memory BIST (make bist-record, final netlists) | 10,793 core cycles, every macro passes, 5 injected faults found at their addresses |
+| Memory BIST (make bist-record, final netlists) | 10,793 core cycles, every macro passes, 5 injected faults found at their addresses; make bist-record-bad fails its three bad runs |
 | Four-chip board bench (final netlists) | BOARD PASS in both parts, run side by side: JTAG chain integrity 128 checks (47 minutes), ring signature 23 checks (58 minutes) |
-| Hand-off views (make handoff) | written from run 21's top and run 20's partition, SPEF at C_UNIT 1.12, 1 and 0.88 pF |
+| Hand-off views (make handoff) | written from run 22's top and run 20's partition, SPEF at C_UNIT 1.12, 1 and 0.88 pF |
 | Strobe to update, BIST, rate | 18 cycles, 10,836 cycles, 62.5 ksymbols/s (RTL bench) |
 
 ## Running it
@@ -126,11 +133,11 @@ check on the placed levels with its run that must fail, `signoff run --early` on
 levels, the pad list check, and the RTL simulations: the four-state reset simulation,
 the strobe-to-update latency, the four-chip board and the scan flush of a small
 stitched netlist, each with its run that must fail. Its last line counts the steps that
-passed and failed. A clean clone of `e585e79` (run 21's flow: the placement region and
-gap blockages, the chain removal at global route and the test clock stage) printed
-`ci: 19 passed, 0 failed` after 39 minutes with an empty HOME, beside run 21's sign-off;
-the commits after it change only documents, pictures, the pending rows and the record
-figures. The earlier clean clones are listed in [runs/ci-runs.rst](runs/ci-runs.rst).
+passed and failed. A clean clone of `029544a` (run 22's flow: the ECO's drive-2 macro
+input registers) printed `ci: 19 passed, 0 failed` after 39 minutes with an empty HOME,
+beside run 22's stages and sign-off; the commits after it change only documents,
+pictures, the pending rows and the record figures. The earlier clean clones are listed
+in [runs/ci-runs.rst](runs/ci-runs.rst).
 
     make signoff
 
@@ -174,31 +181,26 @@ bist-record` runs the memory BIST through the TAP on the final netlists
 
 ## Open items
 
-Three rows stand in signoff/pending:
+Two rows stand in signoff/pending:
 
 - arx_chip electrical (a listed miss, since release 1.1): u_pad_tdo/pad reads 10.25 pF at
-  the slow corner and 10.24 pF at the typical and fast corners against 10 pF (run 21
-  read the same). That is the board's 10 pF plus the pad pin of sg13g2_IOPadTriOut16mA
+  the slow corner and 10.24 pF at the typical and fast corners against 10 pF (runs 21
+  and 22 read the same). That is the board's 10 pF plus the pad pin of sg13g2_IOPadTriOut16mA
   itself (rise capacitance 0.2505 pF slow, 0.2430 pF typical, 0.2369 pF fast), and the
   bond pad adds nothing. The kit characterizes every tri-state and bidirectional pad to
   10 pF, and tdo must be high impedance outside the shift states (IEEE 1149.1), so no
   pad of the kit meets the 10 pF board load on tdo. No other pin is over its limit.
-- arx_chip routing, top_layer (a tool row, since release 1.1, tried again on run 21 with
-  the same reading): the check counts ports toward top_layer, and the 46 pad ports of
+- arx_chip routing, top_layer (a tool row, since release 1.1, tried again on runs 21 and
+  22 with the same reading): the check counts ports toward top_layer, and the 46 pad ports of
   this padded chip lie on their bond pads' TopMetal2 (adc_clk at 105.000, 1270.000 um,
   and 45 more). No routed signal wire lies above Metal5. The own check that stands in is
   `make check-routed`, whose signal_layers item counts every signal wire and via above
-  Metal5 and every pin that is not on a bond pad (0 on run 21), and whose `-bad` run
+  Metal5 and every pin that is not on a bond pad (0 on run 22), and whose `-bad` run
   catches a signal wire placed on TopMetal1.
-- macro-slack (the project's own check): run 21 has 1 of 201 pin groups under the 0.4 ns
-  macro margin, A_MEN of buffer macro 3 at 0.340 ns (run 19: A_MEN of buffer macro 5 at
-  0.352 ns). The ECO's clock move for such a launching register found no tree buffer
-  within its 150 um reach, and a longer reach was not tried.
 
-The rows of run 19 (clock slew at the scan lockups, the levels check, the record) and
-flat-timing, and the partition's record row of run 20, are removed: nothing fails under
-them on run 21. The next work is release 1.2's run (`make signoff` from a clean clone)
-and the A_MEN group.
+No other row stands: nothing fails under the earlier rows of runs 19 to 21 (macro-slack
+included) on run 22. The next work is release 1.2's run (`make signoff` from a clean
+clone).
 
 Known weaknesses that no check fails on:
 
@@ -240,9 +242,13 @@ Known weaknesses that no check fails on:
   matched-filter path (u_mfilter.q_low[1] to sum_q[4], about 60 on run 21). The final
   global-route session and the ECO each remove them, and the ECO then routes every net
   again.
+- The macro paths' least margin over 0.4 ns is A_WEN of buffer macro 6 at +0.468 ns
+  (run 22): its register is at drive 2 already, and the ECO found no tree buffer within
+  its 150 um reach to clock it earlier, so it split a side load off the register's
+  output instead.
 - In the test clock stage, repair_timing -hold stopped after 9 buffers (RSZ-0064) on
   the ring's shadow-to-config paths; the stage's own delay cells close the rest
-  (run 21: +0.056 ns and +0.054 ns at the slow and fast corners by its own extraction).
+  (run 22: +0.051 ns and +0.054 ns at the slow and fast corners by its own extraction).
 - Three branches of the RTL cannot be reached by any legal input: the SNR weight clamp
   and negative margin (arx_snr.v) and the sweep cycle counter's saturation
   (arx_sweep.v).
@@ -259,7 +265,7 @@ made, from a clean clone with an empty build folder unless the row says otherwis
 |---|---|---|---|---|---|
 | 1.0 | `b7b2a1a` (layouts already built; record in `bba61b2`) | run 12 | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 checks passed, rtl failed on its stale pending row | slack (test-mode output host_data[3], -0.203 ns), electrical (tdo), routing (pad ports), 34 macro pin groups under 0.4 ns, flat setup, review cases 14, 16 and 19 |
 | 1.1 | `e6af239` | run 18 | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 28 checks passed, none failed | electrical (tdo, a listed miss), routing top_layer (a tool row) |
-| 1.2 | not yet made | runs 19 to 21 on main are its builds | run 20: SIGNOFF PASS, 28 checks (record written) | run 21: 26 checks passed, electrical and routing open on their rows, clocks, levels and record failed on stale rows only (see Release 1.2 on main) | see Release 1.2 on main |
+| 1.2 | not yet made | runs 19 to 22 on main are its builds | run 20: SIGNOFF PASS, 28 checks (record written) | run 22: SIGNOFF OPEN, 28 checks passed, electrical and routing open on their rows (see Release 1.2 on main) | electrical (tdo, a listed miss), routing top_layer (a tool row) |
 
 Release 1.0's run was made with the layouts already built (108 minutes on 10 threads
 for both levels' sign-off and the own checks). Its hand-off views were written from run
