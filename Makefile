@@ -62,6 +62,8 @@ xcorr_PLACE_INPUTS :=
 chip_PLACE_INPUTS := $(XCORR_DIR)/scan_chains.txt
 xcorr_CTS_INPUTS :=
 chip_CTS_INPUTS := $(XCORR_DIR)/arx_xcorr_slow.lib $(XCORR_DIR)/arx_xcorr_fast.lib
+xcorr_GROUTE_INPUTS :=
+chip_GROUTE_INPUTS := flow/block_diodes.tcl
 
 .PHONY: synth-xcorr floorplan-xcorr pdn-xcorr place-xcorr views-xcorr cts-xcorr groute-xcorr
 .PHONY: synth-chip floorplan-chip pdn-chip place-chip place clean FORCE
@@ -133,7 +135,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 	    -log $$($(1)_DIR)/logs/5_cts.log flow/cts.tcl
 
 $$($(1)_DIR)/6_1_repair.stamp: $$($(1)_DIR)/5_cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/5_cts.odb flow/groute.tcl $$($(1)_SDC) -- \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/5_cts.odb flow/groute.tcl $$($(1)_SDC) $$($(1)_GROUTE_INPUTS) -- \
 	    $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER) $$($(1)_GRT_ADJUSTMENTS) $$($(1)_GRT_SETUP_MARGIN) \
 	    $$($(1)_GRT_SETUP_PASSES) $$($(1)_GRT_HOLD_MARGIN)
 
@@ -247,6 +249,7 @@ ci:
 	    --early $(CHIP_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci_chip_early
 	@$(CI_STEP) pad-list-check $(MAKE) pad-list-check CHECK_STAGE=4_place
 	@$(CI_STEP) pad-list-check-bad $(MAKE) pad-list-check-bad CHECK_STAGE=4_place
+	@$(CI_STEP) antenna-strict-bad $(MAKE) antenna-strict-bad
 	@for pair in "reset-sim reset-sim-bad" "latency latency-bad" "board-sim board-sim-bad" \
 	    "scan-sim-small scan-sim-bad"; do \
 	    for target in $$pair; do $(CI_STEP) $$target $(MAKE) $$target; done & \
@@ -271,7 +274,7 @@ ci-steps-bad:
 # own checks run on the final databases. Every step runs even when an earlier one
 # failed, and the target fails if any did.
 OWN_CHECKS := flat-timing macro-slack pad-currents check-routed pad-list-check \
-    scan-sim-xcorr scan-sim-chip latency board-sim reset-sim
+    pad-ring-drc antenna-strict scan-sim-xcorr scan-sim-chip latency board-sim reset-sim
 
 .PHONY: signoff
 

@@ -12,7 +12,7 @@ the requirements and the plan alone, added cases 29 to 34, case 35 came from the
 first bench run of the gated RTL and case 36 from its first clock tree. Cases 37 to 40
 are faults found at the ports and in the flow of the gated RTL, and a review of the
 repaired capture and partition, from the requirements and the plan alone, added cases
-41 to 44, and cases 45 and 46 came from the top's global route in run 20 and its trials. Each row gives the failing case, its
+41 to 44, cases 45 and 46 came from the top's global route in run 20 and its trials, and cases 47 and 48 from run 22's GDS, read with the kit's decks outside sign-off. Each row gives the failing case, its
 severity, the fix that is now in the plan or the specification, the test or run that
 covers it, and what that test or run showed on the design at the commit that the README
 names.
@@ -571,6 +571,32 @@ Findings
      - Run 21 (from placement on): no overflow, -0.78 ns before repair (sum_weights to
        the nibble products); a trial of the region without the gap blockages read
        -2.31 ns on that stage. Run 21's top met setup (+0.067 ns) and hold at sign-off.
+   * - 47
+     - The kit's main and extra decks on a cut of run 22's pad ring find TopVia2 cuts of
+       the wrong width and spacing (TV2.a, TV2.b) in the north and south VDD pads, for
+       example at (1855.260, 283.240) um: the top laid its 5 um vias on the pads' VDD
+       rail, over the field of TopVia2 cuts that each VDD pad already has there.
+       Sign-off's DRC reads no cut inside a pad cell and passed.
+     - serious
+     - Over a VDD pad the top's VDD strap only overlaps the pad's TopMetal2 plate, which
+       the pad's own cuts join to the rail; the rail cuts stay on the VSS pads
+       (flow/pdn_chip.tcl). make pad-ring-drc runs the kit's run_drc.py, both decks, on
+       a cut of the pad ring.
+     - make pad-ring-drc on run 23; make pad-ring-drc-bad.
+     - RESULT47
+   * - 48
+     - The kit's antenna deck, in a copy that counts a driver or diode only from the metal
+       that joins it, finds gates inside buffer macro 0 over the limit on run 22's GDS,
+       B_ADDR[7] at 248 and A_ADDR[1] at 223 on Metal3 against 200. Neither the SRAMs'
+       views nor the partition's abstract give the gates and wires inside them, and
+       repair_antennas, which judged the nets by the views, left them.
+     - serious
+     - Before global route the top puts a diode beside each input pin of every SRAM and
+       of the partition, and beside each gate that their outputs drive
+       (flow/block_diodes.tcl). make antenna-strict runs that copy of the deck on the
+       top's GDS.
+     - make antenna-strict on run 23; make antenna-strict-bad.
+     - RESULT48
 
 RTL freeze
 ==========

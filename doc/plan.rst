@@ -676,8 +676,29 @@ joined by via stacks to the straps above, with VDDARRAY on vdd. The partition ha
 Metal1 rails and TopMetal1 straps (2.2 um wide at a 75.6 um pitch), and these straps are
 its supply pins. The top crosses them with its TopMetal2 straps.
 
+On the west and east sides the ring reaches the supply pads' rails with straps on
+TopMetal2. On the north and south sides each core supply pad gets a pair of vertical
+straps: VSS on TopMetal1 from the inner ring to the pads' VSS rail, and VDD on TopMetal2
+from the outer ring to the VDD rail behind it. Over a VSS pad the VDD strap drops to that
+rail through TopVia2 cuts of its own. A VDD pad joins its VDD rail to its own TopMetal2
+plate through a field of TopVia2 cuts, so over a VDD pad the strap only overlaps that
+plate and adds no cut, since a cut laid over the pad's field would merge with the pad's
+cuts into shapes that break the TopVia2 width and spacing rules.
+
 Because the drops of the two levels add, the static IR-drop limit of 3% per rail is
 shared out as 2.4% at the top and 0.6% in the partition.
+
+Antenna protection
+==================
+
+Neither the SRAMs' views nor the partition's abstract describe the gates and wires
+inside them, so the router's antenna repair cannot judge a net that enters or leaves a
+block. Before global route the top therefore places an antenna diode (sg13g2_antennanp)
+beside each input pin of every SRAM and of the partition, and beside each gate that an
+output of theirs drives. Each such gate then has a diode joined on the lowest metal,
+whatever route the router draws later. The partition puts a diode beside each of its own
+input pins in the same way. Repair after global route then handles the nets inside each
+level.
 
 Test
 ====

@@ -230,3 +230,78 @@ pad-currents-bad:
 	    2> $(CHECK_DIR)/bad/pad_currents_unreadable.log
 	grep -q "unreadable line" $(CHECK_DIR)/bad/pad_currents_unreadable.log
 	@echo "pad-currents-bad: both bad inputs failed as expected"
+
+# The kit's decks on the routed top's GDS
+# signoff's DRC reads no cut inside a pad cell and may leave the kit's second deck
+# (sg13g2_maximal) out on a design of this size, and its antenna check reads neither the
+# metal nor the gates inside the SRAMs and the partition. Two own checks read the GDS:
+# - pad-ring-drc cuts the pad ring out of it (scripts/pad_ring_cut.py: four bands from
+#   the die edge to 5 um inside the pad cells' inner edge) and runs the kit's run_drc.py
+#   on the cut, which runs ihp-sg13g2.drc and sg13g2_maximal.drc. Density is left out,
+#   since a cut has no fill to judge, and so are the kit's recommended rules (those whose
+#   names end in R), which are advice and not rules; the kit's own pad cells and the
+#   platform's bond pad break three of them (Pad.fR, Pad.kR and Pad.d1R). Any item of
+#   any other rule fails, and so does a run in which either deck did not finish.
+# - antenna-strict runs a copy of the kit's antenna deck, written at run time into the
+#   check folder, that counts a driver or diode only on the layers from the metal that
+#   joins it: a diode is protection only where it is joined, and no gate is judged by
+#   the with-diode ratio. An item over a ratio of 220 fails; one from 200 to 220 is
+#   listed as standing (scripts/lyrdb_items.py).
+PYTHON_EXE ?= /opt/eda/bin/python3
+KIT_DRC_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+LAYOUT_CHECK_GDS ?= $(CHIP_DIR)/8_final.gds
+LAYOUT_CHECK_THREADS ?= 4
+PAD_RING_DIR ?= $(CHECK_DIR)/pad_ring
+PAD_RING_CUT_OPTIONS ?=
+ANTENNA_DIR ?= $(CHECK_DIR)/antenna_strict
+ANTENNA_TOP ?= arx_chip
+ANTENNA_STAND := 220
+STRICT_ANTENNA_SED := -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DIR)/rule_decks'|"
+
+.PHONY: pad-ring-drc pad-ring-drc-bad antenna-strict antenna-strict-bad
+
+# $(1) GDS, $(2) folder, $(3) cut options
+define pad_ring_drc
+	rm -rf $(2) && mkdir -p $(2)
+	$(PYTHON_EXE) scripts/pad_ring_cut.py $(1) arx_chip $(2)/pad_ring.gds $(3)
+	-$(PYTHON_EXE) $(KIT_DRC_DIR)/run_drc.py --path=$(2)/pad_ring.gds --topcell=pad_ring \
+	    --run_dir=$(2)/drc --mp=$(LAYOUT_CHECK_THREADS) --density_thr=$(LAYOUT_CHECK_THREADS) \
+	    --no_density --no_recommended > $(2)/run_drc.log 2>&1
+	test $$(grep -c "KLayout DRC run for tables .* completed" $(2)/run_drc.log) -ge 30
+	grep -q "KLayout DRC run for maximum ruleSet completed" $(2)/run_drc.log
+	$(PYTHON) scripts/lyrdb_items.py $(2)/drc/pad_ring_pad_ring_full.lyrdb > $(2)/items.txt; \
+	    status=$$?; cat $(2)/items.txt; exit $$status
+endef
+
+pad-ring-drc:
+	$(call pad_ring_drc,$(LAYOUT_CHECK_GDS),$(PAD_RING_DIR),$(PAD_RING_CUT_OPTIONS))
+
+# The same cut with one TopVia2 cut laid beside a VDD pad's own must fail on TV2.a.
+pad-ring-drc-bad:
+	! $(MAKE) --no-print-directory pad-ring-drc PAD_RING_DIR=$(CHECK_DIR)/bad/pad_ring PAD_RING_CUT_OPTIONS=--damage
+	grep -q "^FAIL  TV2.a: " $(CHECK_DIR)/bad/pad_ring/items.txt
+	@echo "pad-ring-drc-bad: the damaged cut failed on TV2.a"
+
+# $(1) GDS, $(2) top cell, $(3) folder
+define antenna_strict
+	rm -rf $(3) && mkdir -p $(3)
+	sed $(STRICT_ANTENNA_SED) $(KIT_DRC_DIR)/rule_decks/antenna.drc > $(3)/strict_antenna.drc
+	test $$(diff $(KIT_DRC_DIR)/rule_decks/antenna.drc $(3)/strict_antenna.drc | grep -c '^>') -eq 4
+	$(KLAYOUT) -b -r $(3)/strict_antenna.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+	    -rd report=$(abspath $(3))/antenna.lyrdb -rd threads=$(LAYOUT_CHECK_THREADS) > $(3)/antenna.log 2>&1
+	$(PYTHON) scripts/lyrdb_items.py --ratio-stand $(ANTENNA_STAND) --show 20 $(3)/antenna.lyrdb > $(3)/items.txt; \
+	    status=$$?; cat $(3)/items.txt; exit $$status
+endef
+
+antenna-strict:
+	$(call antenna_strict,$(LAYOUT_CHECK_GDS),$(ANTENNA_TOP),$(ANTENNA_DIR))
+
+# One inverter whose input carries 800 um of Metal1 and no diode must fail on Ant.b_Metal1.
+antenna-strict-bad:
+	rm -rf $(CHECK_DIR)/bad/antenna && mkdir -p $(CHECK_DIR)/bad/antenna
+	$(PYTHON_EXE) tests/cases/antenna_bad/make_gds.py $(STD_GDS) $(CHECK_DIR)/bad/antenna/antenna_bad.gds
+	! $(MAKE) --no-print-directory antenna-strict LAYOUT_CHECK_GDS=$(CHECK_DIR)/bad/antenna/antenna_bad.gds \
+	    ANTENNA_TOP=antenna_bad ANTENNA_DIR=$(CHECK_DIR)/bad/antenna/run
+	grep -q "^FAIL  Ant.b_Metal1: " $(CHECK_DIR)/bad/antenna/run/items.txt
+	@echo "antenna-strict-bad: the bad case failed on Ant.b_Metal1"

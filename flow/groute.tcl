@@ -75,6 +75,14 @@ if {$phase eq "repair"} {
     detailed_placement
 }
 
+# Diodes at the hardened blocks (flow/block_diodes.tcl)
+if {$phase eq "repair" && $has_pads} {
+    source flow/block_diodes.tcl
+    add_block_diodes $block
+    global_connect
+    detailed_placement
+}
+
 # Layers and capacity
 # Metal2 carries most pin access on this grid, so it keeps the largest reserve.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

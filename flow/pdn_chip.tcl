@@ -47,8 +47,12 @@ pdngen
 # sides only, because pdngen draws pad straps along the ring layer of each side. On the
 # north and south sides every core supply pad gets a vertical pair here. VSS runs on
 # TopMetal1 from the inner ring to the pads' VSS rail, which is the rail nearest the core.
-# VDD runs on TopMetal2 from the outer ring over that rail to the VDD rail behind it,
-# where it drops to TopMetal1.
+# VDD runs on TopMetal2 from the outer ring over that rail to the VDD rail behind it.
+# Over a VSS pad it drops to that rail through TopVia2 cuts of its own. A VDD pad already
+# joins the rail to its TopMetal2 plate (5 to 75 um across, up to 156.5 um from its outer
+# edge) through a field of TopVia2 cuts on a 2 um pitch, so there the strap only overlaps
+# the plate: cuts of the grid's 5 um via laid on that field would merge with the pad's
+# own into cuts of the wrong width and spacing (TopVia2 rules TV2.a and TV2.b).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
@@ -102,6 +106,7 @@ set vss_tm2 [supply_shapes $block VSS $layer_tm2]
 set vdd_swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 set vss_swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
 set pad_straps 0
+set rail_cut_pads 0
 
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -160,17 +165,22 @@ foreach inst [$block getInsts] {
         odb::dbSBox_create $vss_swire $cut_via $x $ring_center STRIPE
     }
 
-    # VDD on TopMetal2, with cuts onto the pads' VDD rail
+    # VDD on TopMetal2, with cuts onto the VDD rail of a VSS pad only
     odb::dbSBox_create $vdd_swire $layer_tm2 $x0 [lindex $vdd_span 0] $x1 [lindex $vdd_span 1] STRIPE
-    lassign $vdd_rail rail_y0 rail_y1
-    for {set y [expr {$rail_y0 + $via_size / 2}]} {$y + $via_size / 2 <= $rail_y1} {incr y $via_size} {
-        for {set x [expr {$x0 + $via_size / 2}]} {$x + $via_size / 2 <= $x1} {incr x $via_size} {
-            odb::dbSBox_create $vdd_swire $cut_via $x $y STRIPE
+    if {$master eq "sg13g2_IOPadVss"} {
+        lassign $vdd_rail rail_y0 rail_y1
+        for {set y [expr {$rail_y0 + $via_size / 2}]} {$y + $via_size / 2 <= $rail_y1} {incr y $via_size} {
+            for {set x [expr {$x0 + $via_size / 2}]} {$x + $via_size / 2 <= $x1} {incr x $via_size} {
+                odb::dbSBox_create $vdd_swire $cut_via $x $y STRIPE
+            }
         }
+        incr rail_cut_pads
+    } elseif {$x0 < [$box xMin] + round(5.0 * $dbu) || $x1 > [$box xMin] + round(75.0 * $dbu)} {
+        error "the VDD strap at [$inst getName] leaves the pad's TopMetal2 plate"
     }
     incr pad_straps
 }
-puts "supply straps on the north and south sides: $pad_straps pads"
+puts "supply straps on the north and south sides: $pad_straps pads, rail cuts on $rail_cut_pads VSS pads"
 if {$pad_straps == 0} {
     error "no north or south core supply pad found"
 }
