@@ -135,7 +135,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 	    -log $$($(1)_DIR)/logs/5_cts.log flow/cts.tcl
 
 $$($(1)_DIR)/6_1_repair.stamp: $$($(1)_DIR)/5_cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/5_cts.odb flow/groute.tcl $$($(1)_SDC) $$($(1)_GROUTE_INPUTS) -- \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/5_cts.odb flow/groute.tcl $$($(1)_SDC) -- \
 	    $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER) $$($(1)_GRT_ADJUSTMENTS) $$($(1)_GRT_SETUP_MARGIN) \
 	    $$($(1)_GRT_SETUP_PASSES) $$($(1)_GRT_HOLD_MARGIN)
 
@@ -146,7 +146,7 @@ $$($(1)_DIR)/6_1_repair.odb: $$($(1)_DIR)/6_1_repair.stamp
 	    -log $$($(1)_DIR)/logs/6_1_repair.log flow/groute.tcl
 
 $$($(1)_DIR)/6_groute.stamp: $$($(1)_DIR)/6_1_repair.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/6_1_repair.odb flow/groute.tcl flow/repair.tcl $$($(1)_SDC) -- \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/6_1_repair.odb flow/groute.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_GROUTE_INPUTS) -- \
 	    $$($(1)_MIN_LAYER) $$($(1)_MAX_LAYER) $$($(1)_GRT_ADJUSTMENTS) $$($(1)_GRT_SETUP_MARGIN) \
 	    $$($(1)_GRT_SETUP_PASSES) $$($(1)_GRT_HOLD_MARGIN) $$($(1)_GRT_ANTENNA_ITERATIONS)
 

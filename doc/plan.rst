@@ -693,7 +693,8 @@ Antenna protection
 
 Neither the SRAMs' views nor the partition's abstract describe the gates and wires
 inside them, so the router's antenna repair cannot judge a net that enters or leaves a
-block. Before global route the top therefore places an antenna diode (sg13g2_antennanp)
+block. After the timing repairs at global route, ahead of antenna repair and detailed
+routing, the top therefore places an antenna diode (sg13g2_antennanp)
 beside each input pin of every SRAM and of the partition, and beside each gate that an
 output of theirs drives. Each such gate then has a diode joined on the lowest metal,
 whatever route the router draws later. The partition puts a diode beside each of its own

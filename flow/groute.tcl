@@ -75,14 +75,6 @@ if {$phase eq "repair"} {
     detailed_placement
 }
 
-# Diodes at the hardened blocks (flow/block_diodes.tcl)
-if {$phase eq "repair" && $has_pads} {
-    source flow/block_diodes.tcl
-    add_block_diodes $block
-    global_connect
-    detailed_placement
-}
-
 # Layers and capacity
 # Metal2 carries most pin access on this grid, so it keeps the largest reserve.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -150,6 +142,19 @@ if {$phase eq "repair"} {
     close $fh
     write_db $level_dir/6_1_repair.odb
     exit
+}
+
+# Diodes at the hardened blocks (flow/block_diodes.tcl)
+# They go in once the timing repairs of both sessions have settled the cells and nets.
+# Their nets and the cells that legalization moves are routed again here, ahead of the
+# antenna repair, which then judges every net with its diodes, and of detailed routing.
+if {$has_pads} {
+    global_route -start_incremental
+    source flow/block_diodes.tcl
+    add_block_diodes $block
+    global_connect
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_groute_congestion_diodes.rpt
 }
 
 # Antennas
