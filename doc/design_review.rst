@@ -583,7 +583,12 @@ Findings
        (flow/pdn_chip.tcl). make pad-ring-drc runs the kit's run_drc.py, both decks, on
        a cut of the pad ring.
      - make pad-ring-drc on run 23; make pad-ring-drc-bad.
-     - RESULT47
+     - On a GDS of the top's power grid stage (run 23's floorplan, no cells placed), the
+       check failed on the grid of ``f397b7d`` with 396 items (TV2.a 120, TV2.b 276), all
+       in the north VDD pads near x = 475 and 2283 um and the south VDD pad near
+       x = 1855 um, and passed on the new grid (0 items of 844 rules). On run 23's final GDS
+       (``8066b49``) the check read 0 items in 845 rules, and make pad-ring-drc-bad failed
+       on TV2.a.
    * - 48
      - The kit's antenna deck, in a copy that counts a driver or diode only from the metal
        that joins it, finds gates inside buffer macro 0 over the limit on run 22's GDS,
@@ -591,12 +596,14 @@ Findings
        views nor the partition's abstract give the gates and wires inside them, and
        repair_antennas, which judged the nets by the views, left them.
      - serious
-     - Before global route the top puts a diode beside each input pin of every SRAM and
-       of the partition, and beside each gate that their outputs drive
-       (flow/block_diodes.tcl). make antenna-strict runs that copy of the deck on the
+     - After the timing repairs at global route, ahead of antenna repair and detailed
+       routing, the top puts a diode beside each input pin of every SRAM and of the
+       partition, and beside each gate that their outputs drive (flow/block_diodes.tcl). make antenna-strict runs that copy of the deck on the
        top's GDS.
      - make antenna-strict on run 23; make antenna-strict-bad.
-     - RESULT48
+     - Run 23 (``8066b49``): 4,133 block diodes and 4,566 diodes in all; make antenna-strict
+       on its final GDS read 0 items in its 31 rules, and make antenna-strict-bad failed on
+       Ant.b_Metal1 (ratio 530).
 
 RTL freeze
 ==========

@@ -235,8 +235,9 @@ pad-currents-bad:
 # signoff's DRC reads no cut inside a pad cell and may leave the kit's second deck
 # (sg13g2_maximal) out on a design of this size, and its antenna check reads neither the
 # metal nor the gates inside the SRAMs and the partition. Two own checks read the GDS:
-# - pad-ring-drc cuts the pad ring out of it (scripts/pad_ring_cut.py: four bands from
-#   the die edge to 5 um inside the pad cells' inner edge) and runs the kit's run_drc.py
+# - pad-ring-drc cuts the pad ring out of it (scripts/pad_ring_cut.py: every instance
+#   and shape of the top that reaches into four bands from the die edge to 5 um inside
+#   the pad cells' inner edge, each taken whole, unclipped) and runs the kit's run_drc.py
 #   on the cut, which runs ihp-sg13g2.drc and sg13g2_maximal.drc. Density is left out,
 #   since a cut has no fill to judge, and so are the kit's recommended rules (those whose
 #   names end in R), which are advice and not rules; the kit's own pad cells and the

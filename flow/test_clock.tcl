@@ -265,6 +265,41 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_test_hold_congestion.rpt
 detailed_route -output_drc $reports/7_test_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [route_markers $reports/7_test_drc.rpt]
+
+# Nets left without wiring
+# Every signal net with a driver and a load must carry wires now. One that does not is
+# marked for the global router again, by taking one of its pins off and back on inside
+# an incremental session, and routed in a second round; the stage stops if any is still
+# without wires after it.
+proc unrouted_nets {block} {
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+set unrouted [unrouted_nets $block]
+set unrouted_repaired [llength $unrouted]
+if {$unrouted_repaired > 0} {
+    puts "test clock: [llength $unrouted] nets without wires: [lmap net $unrouted {$net getName}]"
+    global_route -start_incremental
+    foreach net $unrouted {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_test_unrouted_congestion.rpt
+    detailed_route -output_drc $reports/7_test_unrouted_drc.rpt -droute_end_iter 64 -verbose 1
+    set markers [route_markers $reports/7_test_unrouted_drc.rpt]
+    set left [unrouted_nets $block]
+    if {[llength $left] > 0} {
+        error "test clock: nets still without wires: [lmap net $left {$net getName}]"
+    }
+}
 filler_placement -prefix FILLER_ $fillers
 check_placement -verbose
 global_connect
@@ -286,6 +321,7 @@ puts $fh [format "test_hold_slack_fast_before_ns  %.3f" [expr {$hold_fast_before
 puts $fh "hold_cells_added  $new_cells"
 puts $fh "delay_cells_at_left_endpoints  $delay_cells"
 puts $fh "nets_rerouted  [dict size $touched]"
+puts $fh "unrouted_nets_routed_again  $unrouted_repaired"
 puts $fh [format "test_hold_slack_slow_ns  %.3f" [expr {$hold_slow_after * 1e9}]]
 puts $fh [format "test_hold_slack_fast_ns  %.3f" [expr {$hold_fast_after * 1e9}]]
 puts $fh "router_markers  $markers"

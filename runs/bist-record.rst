@@ -56,6 +56,14 @@ took 319 to 338 s, two at a time beside sign-off and the board bench. make
 bist-record-bad then failed its three bad runs on their own checks with the lines given
 under Runs that must fail below.
 
+On run 23's final netlists (commit ``8066b49``; arx_chip ``d05c98525e4d5a80`` written
+2026-12-28 00:06, with the block diodes, arx_xcorr ``b92189dbc31d5a58``, the same file
+as run 20's) the six runs each printed BIST PASS, read done 10,793 core cycles after the
+Update-IR of MBIST_RUN and not done at 10,735, and reported the same macros, ports and
+addresses as on run 18; a run took 413 to 680 s, two at a time beside sign-off, the
+board bench and the layout checks. make bist-record-bad then failed its three bad runs
+on their own checks.
+
 Clean run
 =========
 

@@ -4,7 +4,8 @@ CI runs
 
 Each line is a clean clone of the named commit, run through ``.ci/run`` (``make ci``)
 with an empty HOME on the project's machine. Every one printed ``ci: 19 passed, 0
-failed`` except the clone of ``ff3df57``. The time is the wall time of the whole run,
+failed`` except the clone of ``ff3df57``, and from ``3a6bfb4`` on, whose ci has a
+twentieth step (antenna-strict-bad), ``ci: 20 passed, 0 failed``. The time is the wall time of the whole run,
 and other runs often shared the machine.
 
 .. list-table::
@@ -68,3 +69,9 @@ and other runs often shared the machine.
    * - ``029544a``
      - 39
      - the ECO's drive-2 macro input registers of run 22, beside run 22's test clock and final stages and its sign-off run
+   * - ``3a6bfb4``
+     - 67
+     - the pad straps of review case 47, the block diodes of case 48 and the layout checks, whose antenna-strict-bad step CI runs; beside run 23's clock tree and repair session on a new machine
+   * - ``8066b49``
+     - 64
+     - the block diodes moved after the timing repairs, beside run 23's ECO, test clock and final stages

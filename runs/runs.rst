@@ -15,7 +15,8 @@ clean clone (`13 <13-release-1.1.rst>`_). Run 19 is the clock-gated design of re
 repairs of review cases 37 to 40 (its top's row is the global route's last repair round
 on its estimates, and its overflow the congestion report's total), and run 21 lays out
 that top again on partition run 20 (review case 46), and run 22 takes run 21's routed top
-through the ECO, test clock and final stages again; their figures are those of the sign-off
+through the ECO, test clock and final stages again, and run 23 builds both levels again
+with the pad straps and block diodes of review cases 47 and 48; their figures are those of the sign-off
 command (slack check, func mode, setup at the slow corner and hold at the fast one;
 DRC is the kit's deck on the GDS). Records of the runs that decided something follow
 the table.
@@ -365,6 +366,28 @@ the table.
      - 0
      - 2,328.48, 53.4% placed
      - `19 <19-run22.rst>`_
+   * - 23
+     - arx_xcorr
+     - 6
+     - final
+     - +0.816
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 858 x 431, as run 10
+     - `20 <20-run23.rst>`_
+   * - 23
+     - arx_chip
+     - 6
+     - final
+     - +0.047
+     - 0
+     - +0.060
+     - 0
+     - not reported
+     - 2,328.48, 53.4% placed
+     - `20 <20-run23.rst>`_
 
 Cell counts at synthesis (logic cells, buffers and ties aside):
 

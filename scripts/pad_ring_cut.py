@@ -3,8 +3,12 @@
 
 The cut holds four bands, one a side, from the die edge to a little inside the pad
 cells' inner edge: the seal ring, the bond pads, the pad cells with their fillers and
-corners, and the ends of the supply straps that join the pads. The bands stop short of
-the core ring, whose via stacks a cut would split. With --damage, a second TopVia2 cut
+corners, and the supply straps and signal wires that join the pads. Nothing is
+clipped: every instance (cells and vias) and every shape of the top cell that reaches
+into a band is taken whole, so that the cut makes no slivers, split vias or cut fill
+shapes of its own. Shapes that reach past a band keep their full length, without their
+neighbours there, which can hide a spacing fault beyond the band but makes none. With
+--damage, a second TopVia2 cut
 is laid half a micron beside one of a VDD pad's own cuts, which breaks the TopVia2 width
 and spacing rules (TV2.a, TV2.b): the deck's run on such a cut must fail.
 
@@ -48,10 +52,23 @@ def main():
         "east": db.Box(die.right - band, die.bottom + band, die.right, die.top - band),
     }
     ring = layout.create_cell("pad_ring")
-    for side, box in boxes.items():
-        clip = layout.clip(top.cell_index(), box)
-        layout.cell(clip).name = f"pad_ring_{side}"
-        ring.insert(db.CellInstArray(clip, db.Trans()))
+
+    def in_band(bbox):
+        return any(bbox.overlaps(box) for box in boxes.values())
+
+    instances = 0
+    for inst in top.each_inst():
+        if in_band(inst.bbox()):
+            ring.insert(inst.cell_inst)
+            instances += 1
+    shapes = 0
+    for layer_index in layout.layer_indexes():
+        source = top.shapes(layer_index)
+        target = ring.shapes(layer_index)
+        for shape in source.each():
+            if in_band(shape.bbox()):
+                target.insert(shape)
+                shapes += 1
 
     pads = 0
     damaged = False
@@ -76,7 +93,8 @@ def main():
     options = db.SaveLayoutOptions()
     options.select_cell(ring.cell_index())
     layout.write(args.out, options)
-    print(f"pad_ring_cut.py: {pads} pads, bands of {args.band:.1f} um, "
+    print(f"pad_ring_cut.py: {pads} pads, {instances} instances and {shapes} shapes "
+          f"reach into bands of {args.band:.1f} um, "
           f"{'one damaged cut, ' if damaged else ''}wrote {args.out}")
 
 

@@ -12,7 +12,7 @@ the constraints and the Yosys and OpenROAD flow that takes both levels at full s
 through scan, clock trees, routing and a filled GDS with its seal ring, and the
 sign-off configuration of each level.
 
-![Routed arx_chip, run 22](runs/arx_chip_small.png)
+![Routed arx_chip, run 23](runs/arx_chip_small.png)
 
 ## Targets and results
 
@@ -28,7 +28,9 @@ placement that holds the detector's tail together and keeps the gaps between the
 pairs free, and with a scripted ECO stage for the ring's test-mode clock
 ([runs/18-run21.rst](runs/18-run21.rst)). Run 22 takes run 21's routed top through an
 ECO that gives the registers of the slowest macro input paths drive 2
-([runs/19-run22.rst](runs/19-run22.rst)); its verdicts follow the table.
+([runs/19-run22.rst](runs/19-run22.rst)), and run 23 builds both levels again with the
+pad straps and block diodes of review cases 47 and 48
+([runs/20-run23.rst](runs/20-run23.rst)); their verdicts follow the table.
 
 In release 1.1 the partition arx_xcorr is signed off (SIGNOFF PASS). The top arx_chip is not: its
 sign-off is SIGNOFF OPEN, with 28 checks passed, none failed, and two open on their
@@ -58,7 +60,7 @@ with its figure in signoff/pending.
 | Flat timing of both levels | no negative slack | met in func and shift, setup at the slow corner and hold at the fast one, with sign-off's standard-cell Liberty | run 18, make flat-timing | met |
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.090% (run 10), top 0.96% (11.5 mV) | run 18 (partition: run 10), signoff --only power,ir | met |
 | Supply pad currents | within the LEF's DC limits | 10 pads pass, the worst strap at 8.4% of its limit | run 18, make pad-currents on the --only power,ir run | met |
-| DRC, LVS, antennas | clean | clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets) | run 18 (partition: run 13a), signoff drc, antenna, --only lvs | met |
+| DRC, LVS, antennas | clean | sign-off's checks clean on both levels (0 DRC violations, LVS 28 of 28 items, 0 antenna nets); run 18's power grid is that of review case 47, whose north and south VDD pads break TopVia2 rules TV2.a and TV2.b inside the pad cells, where sign-off does not look, and the strict antenna reading of review case 48 was not made on it | run 18 (partition: run 13a), signoff drc, antenna, --only lvs | met by sign-off; not met in the pad ring (review case 47) |
 | Square core at 53% | 53% placed | core 2,328.48 um (die 3,054.24 um), 53.5% placed (run 14's placement), 55.9% routed | run 18, make check-floorplan (run 17), check-routed | met |
 | North-east keep-out | no cells or signal wires | empty on the routed top | run 18, make check-routed | met |
 | 62 pads by side | 22 ADC west, 11 host east, 9 south, 4 north, 16 supply | as specified, doc/pad_list.csv | make check-routed, pad-list-check | met |
@@ -70,7 +72,7 @@ with its figure in signoff/pending.
 | Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 18's final netlists (JTAG part 128 checks in 80 minutes, ring part 23 checks in 100 minutes, side by side; run 13a's passed the same) | make board-sim, BOARD_NETLIST=final | met (no delays, run 18) |
 | Power | at most 82 mW over the workload at the typical corner (release 1.2) | release 1.1: 102.9 mW (run 18); release 1.2: 67.42 mW (run 19) | signoff power and goals | met on run 19, not yet released |
 
-### Release 1.2 on main (runs 19 to 22)
+### Release 1.2 on main (runs 19 to 23)
 
 Run 19 built both levels of commit `1bd695a` from an empty build folder, with the flow
 on sign-off's standard-cell Liberty and clock gates on the detector (3,464 registers,
@@ -114,6 +116,37 @@ unless the row names another check:
 | Hand-off views (make handoff) | written from run 22's top and run 20's partition, SPEF at C_UNIT 1.12, 1 and 0.88 pF |
 | Strobe to update, BIST, rate | 18 cycles, 10,836 cycles, 62.5 ksymbols/s (RTL bench) |
 
+Run 22's GDS has two faults that sign-off does not show. The grid laid TopVia2 cuts over
+the north and south VDD pads' own cut field, which breaks TopVia2 rules TV2.a and TV2.b
+inside the pads (review case 47), and nets into buffer macro 0's address pins break the
+antenna limit once the gates inside the macro are counted (B_ADDR[7] 248 and A_ADDR[1]
+223 on Metal3, against 200; review case 48). Run 23 builds both levels of `8066b49`
+from an empty build folder with both repairs ([runs/20-run23.rst](runs/20-run23.rst)):
+over a VDD pad the VDD strap only overlaps the pad's TopMetal2 plate, and after the
+timing repairs at global route a diode stands beside each input pin of every SRAM and
+of the partition and beside each gate that they drive (4,133). Its partition gave run
+20's sign-off figures again (SIGNOFF PASS, 27 checks), and its top repeats run 21's
+summaries up to the diodes. Its test clock stage left one net without wires
+(net18149, the output of hold cell hold18150 between u_ring.frame[40] and the shadow
+register's scan input), which make flat-timing and sign-off's parasitics check found.
+Main's flow/test_clock.tcl now looks for such nets after its routing, routes them in a
+second round and stops if one is left. Run on a copy of run 23's ECO database, the
+second round did not route net18149 and the stage stopped, so main's flow stops at the
+test clock stage until the cause is found, and run 23's layout is not signed off.
+
+| Item | Run 23 |
+|---|---|
+| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, beside the own checks, the BIST runs, the board bench and a trial of the test clock stage): the run had not ended when this was written; by then 18 checks had passed (lock, design, size, structure, equiv, crossings, bench, antenna, placement, grid, coverage, slack, corners, exceptions, constrained, clocks, sdc, rtl, power) and 3 had failed (parasitics, routing, electrical); drc, lvs, ir, macros, gatesim, mutants, levels, goals and record had not reported |
+| Failed on run 23 | parasitics: net18149 has no parasitics at any corner (unrouted); routing: opens, net18149 (_79285_/A1 does not reach _67222_/A1), besides top_layer on its tool row (tried again, the same reading); electrical: slew at u_bufbank.g_macro[5].u_ram.u_macro/B_BIST_WEN 0.674 ns against 0.5952 ns at the slow corner in every mode, besides tdo's listed capacitance |
+| Setup and hold | 60 of 60 slack items pass, corners 15 of 15: func setup +0.047 ns (slow, u_bufbank.g_macro[6].det_a_reg to g_macro[6].a_men_q_reg), hold +0.049 ns in shift and capture at the fast corner (u_ring.shadow[97] to config_bits[97]) and +0.060 ns in func; read from the slack check's reports |
+| Pad ring (make pad-ring-drc) | pass: 0 items in 845 rules of the kit's main and extra decks on the cut of the final GDS (23 minutes at 4 threads); make pad-ring-drc-bad fails on TV2.a |
+| Strict antenna reading (make antenna-strict) | pass: 0 items in 31 rules on the final GDS (48 minutes at 3 threads); make antenna-strict-bad fails (ratio 530 on Metal1) |
+| Macro-path slack (make macro-slack) | 0 of 201 pin groups under 0.4 ns, the worst +0.556 ns (A_WEN of buffer macro 6) |
+| Flat timing (make flat-timing) | fails: no parasitics on net18149 (the check reads the extracted netlists and stops on an unannotated driver) |
+| Floorplan and scan (make check-routed, pad-list-check, scan-sim-xcorr, scan-sim-chip) | pass: chains of 2,394, 2,393, 2,393 and 2,393 flops, 0 signal shapes above Metal5, keep-out empty; 56.0% routed |
+| Memory BIST (make bist-record, final netlists) | 10,793 core cycles, every macro passes, 5 injected faults found at their addresses; make bist-record-bad fails its three bad runs |
+| Four-chip board bench (final netlists) | both parts started side by side; neither had ended when this was written, after 65 minutes |
+
 ## Running it
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off and
@@ -130,7 +163,8 @@ It runs the model's self-check, the sign-off checks lock, design, bench, coverag
 mutants on both levels, the flow through placement on both levels (scan stitched), the
 floorplan check (placed utilization 53 +/- 1) and the chain, keep-out, pad and layer
 check on the placed levels with its run that must fail, `signoff run --early` on both
-levels, the pad list check, and the RTL simulations: the four-state reset simulation,
+levels, the pad list check, the strict antenna check's run that must fail, and the RTL
+simulations: the four-state reset simulation,
 the strobe-to-update latency, the four-chip board and the scan flush of a small
 stitched netlist, each with its run that must fail. Its last line counts the steps that
 passed and failed. A clean clone of `029544a` (run 22's flow: the ECO's drive-2 macro
@@ -144,10 +178,23 @@ in [runs/ci-runs.rst](runs/ci-runs.rst).
 builds both levels from a clean checkout to their GDS, runs `signoff run --record` on
 arx_xcorr and then arx_chip, and then the project's own checks: the floorplan check on
 the placed levels and `make flat-timing macro-slack pad-currents check-routed
-pad-list-check scan-sim-xcorr scan-sim-chip latency board-sim reset-sim` on the final
-databases. Release 1.1's run, from a clean clone with an empty build folder at the
+pad-list-check pad-ring-drc antenna-strict scan-sim-xcorr scan-sim-chip latency
+board-sim reset-sim` on the final databases. Release 1.1's run, from a clean clone with an empty build folder at the
 default 6 threads, took 245 minutes beside other runs (the top's build about 125 and its
-sign-off 86). Each own check has a `-bad` target that must fail. The
+sign-off 86). Each own check has a `-bad` target that must fail.
+
+Two own checks read the top's final GDS with the kit's KLayout decks where sign-off
+does not look. Sign-off's DRC reads no cut inside a pad cell, and its antenna check
+judges a net by the views of the SRAMs and the partition, which give none of the gates
+and wires inside them. `make pad-ring-drc` cuts the pad ring out of the GDS (every cell, via and shape that
+reaches into four bands from the die edge to 5 um inside the pad cells, taken whole, so
+that the cut splits nothing) and runs the kit's run_drc.py on the cut, with both its main and its extra rules; density is left out, since the cut holds
+no fill, and so are the recommended rules (names ending in R), three of which the kit's
+own pad cells and the platform's bond pad break. `make antenna-strict` runs a copy of
+the kit's antenna deck, written into the build folder at run time, that counts a driver
+or a diode only on the layers from the metal that joins it; an item over a ratio of 220
+fails, and one from 200 to 220 is listed as standing. It takes over half an hour on the
+top. The
 stages are `synth-`, `floorplan-`, `pdn-`, `place-`, `cts-`, `groute-`, `route-`,
 `eco-` and `final-` followed by `xcorr` or `chip`, and `test-clock-chip` (the partition's
 final stage reads its routed database, the top's that of its test clock stage, a scripted
@@ -190,17 +237,26 @@ Two rows stand in signoff/pending:
   bond pad adds nothing. The kit characterizes every tri-state and bidirectional pad to
   10 pF, and tdo must be high impedance outside the shift states (IEEE 1149.1), so no
   pad of the kit meets the 10 pF board load on tdo. No other pin is over its limit.
-- arx_chip routing, top_layer (a tool row, since release 1.1, tried again on runs 21 and
-  22 with the same reading): the check counts ports toward top_layer, and the 46 pad ports of
+- arx_chip routing, top_layer (a tool row, since release 1.1, tried again on runs 21,
+  22 and 23 with the same reading): the check counts ports toward top_layer, and the 46 pad ports of
   this padded chip lie on their bond pads' TopMetal2 (adc_clk at 105.000, 1270.000 um,
   and 45 more). No routed signal wire lies above Metal5. The own check that stands in is
   `make check-routed`, whose signal_layers item counts every signal wire and via above
   Metal5 and every pin that is not on a bond pad (0 on run 22), and whose `-bad` run
   catches a signal wire placed on TopMetal1.
 
-No other row stands: nothing fails under the earlier rows of runs 19 to 21 (macro-slack
-included) on run 22. The next work is release 1.2's run (`make signoff` from a clean
-clone).
+No other row stands. Run 23's top, the current layout of main, is not signed off and
+fails two checks that have no row (listed misses of run 23, not pending rows):
+
+- parasitics: net18149, which the test clock stage made for hold cell hold18150
+  (u_ring.frame[40] to u_ring.shadow[40]'s scan input and two multiplexers), has no
+  wires. Main's test clock stage stops on such a net; on a copy of run 23's ECO database
+  its second routing round left net18149 unrouted as well, so the cause is still to be
+  found, and the stage, the final stage and sign-off are to be run again.
+- electrical: the slew at B_BIST_WEN of buffer macro 5 reads 0.674 ns against the
+  macro's 0.5952 ns at the slow corner, in every mode. The net was not read further.
+
+The next work is those two, then release 1.2's run (`make signoff` from a clean clone).
 
 Known weaknesses that no check fails on:
 
@@ -243,7 +299,7 @@ Known weaknesses that no check fails on:
   global-route session and the ECO each remove them, and the ECO then routes every net
   again.
 - The macro paths' least margin over 0.4 ns is A_WEN of buffer macro 6 at +0.468 ns
-  (run 22): its register is at drive 2 already, and the ECO found no tree buffer within
+  (run 22; +0.556 ns on run 23): its register is at drive 2 already, and the ECO found no tree buffer within
   its 150 um reach to clock it earlier, so it split a side load off the register's
   output instead.
 - In the test clock stage, repair_timing -hold stopped after 9 buffers (RSZ-0064) on
@@ -253,6 +309,11 @@ Known weaknesses that no check fails on:
   and negative margin (arx_snr.v) and the sweep cycle counter's saturation
   (arx_sweep.v).
 - Review cases 16 and 19 need the customer.
+- make pad-ring-drc judges the pad ring only: the kit's decks were not run on the rest of
+  the top's GDS outside sign-off. Its cut keeps shapes that reach past the bands at full
+  length without their neighbours there, which can hide a spacing fault beyond the
+  bands. flow/eco.tcl does not look for nets without wires, as the test clock stage now
+  does.
 - The design is about twice the planned cell count, mostly the detector's 48
   multipliers, so the core grew to 2,328.48 um to keep 53%.
 
@@ -265,7 +326,7 @@ made, from a clean clone with an empty build folder unless the row says otherwis
 |---|---|---|---|---|---|
 | 1.0 | `b7b2a1a` (layouts already built; record in `bba61b2`) | run 12 | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 checks passed, rtl failed on its stale pending row | slack (test-mode output host_data[3], -0.203 ns), electrical (tdo), routing (pad ports), 34 macro pin groups under 0.4 ns, flat setup, review cases 14, 16 and 19 |
 | 1.1 | `e6af239` | run 18 | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 28 checks passed, none failed | electrical (tdo, a listed miss), routing top_layer (a tool row) |
-| 1.2 | not yet made | runs 19 to 22 on main are its builds | run 20: SIGNOFF PASS, 28 checks (record written) | run 22: SIGNOFF OPEN, 28 checks passed, electrical and routing open on their rows (see Release 1.2 on main) | electrical (tdo, a listed miss), routing top_layer (a tool row) |
+| 1.2 | not yet made | runs 19 to 23 on main are its builds | run 20: SIGNOFF PASS, 28 checks (record written) | run 22: SIGNOFF OPEN, 28 checks passed, electrical and routing open on their rows (see Release 1.2 on main); run 23: not signed off, parasitics, routing (opens) and electrical fail on one unrouted net and one macro pin's slew | electrical (tdo, a listed miss), routing top_layer (a tool row) |
 
 Release 1.0's run was made with the layouts already built (108 minutes on 10 threads
 for both levels' sign-off and the own checks). Its hand-off views were written from run
