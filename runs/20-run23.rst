@@ -138,8 +138,11 @@ that had reported when this record was written:
   and electrical (16 of 28: the slew at u_bufbank.g_macro[5].u_ram.u_macro/B_BIST_WEN,
   0.674 ns against 0.5952 ns at the slow corner in func, shift and capture, and tdo's
   capacitance on its pending row);
-- not reported when this record was written: drc, lvs, ir, macros, gatesim, mutants,
-  levels, goals and record (the run had taken about an hour by then).
+- passed later: gatesim (24 of 24), macros (19 of 19), ir (2 of 2) and mutants; failed:
+  lvs (27 of 28: "net18149 is in 4 pieces, the smallest with _67222_/A1 (1485.60,
+  2254.77)");
+- not reported when this record was written: drc, levels, goals and record (the run had
+  taken 77 minutes by then).
 
 Trial of the test clock stage's new guard
 =========================================

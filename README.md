@@ -136,8 +136,8 @@ test clock stage until the cause is found, and run 23's layout is not signed off
 
 | Item | Run 23 |
 |---|---|
-| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, beside the own checks, the BIST runs, the board bench and a trial of the test clock stage): the run had not ended when this was written; by then 18 checks had passed (lock, design, size, structure, equiv, crossings, bench, antenna, placement, grid, coverage, slack, corners, exceptions, constrained, clocks, sdc, rtl, power) and 3 had failed (parasitics, routing, electrical); drc, lvs, ir, macros, gatesim, mutants, levels, goals and record had not reported |
-| Failed on run 23 | parasitics: net18149 has no parasitics at any corner (unrouted); routing: opens, net18149 (_79285_/A1 does not reach _67222_/A1), besides top_layer on its tool row (tried again, the same reading); electrical: slew at u_bufbank.g_macro[5].u_ram.u_macro/B_BIST_WEN 0.674 ns against 0.5952 ns at the slow corner in every mode, besides tdo's listed capacitance |
+| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, beside the own checks, the BIST runs, the board bench and a trial of the test clock stage): the run had not ended when this was written; by then 23 checks had passed (lock, design, size, structure, equiv, crossings, bench, antenna, placement, grid, coverage, slack, corners, exceptions, constrained, clocks, sdc, rtl, power, gatesim, macros, ir, mutants) and 4 had failed (parasitics, routing, electrical, lvs); drc, levels, goals and record had not reported |
+| Failed on run 23 | parasitics: net18149 has no parasitics at any corner (unrouted); lvs: opens, net18149 in 4 pieces (27 of 28 items); routing: opens, net18149 (_79285_/A1 does not reach _67222_/A1), besides top_layer on its tool row (tried again, the same reading); electrical: slew at u_bufbank.g_macro[5].u_ram.u_macro/B_BIST_WEN 0.674 ns against 0.5952 ns at the slow corner in every mode, besides tdo's listed capacitance |
 | Setup and hold | 60 of 60 slack items pass, corners 15 of 15: func setup +0.047 ns (slow, u_bufbank.g_macro[6].det_a_reg to g_macro[6].a_men_q_reg), hold +0.049 ns in shift and capture at the fast corner (u_ring.shadow[97] to config_bits[97]) and +0.060 ns in func; read from the slack check's reports |
 | Pad ring (make pad-ring-drc) | pass: 0 items in 845 rules of the kit's main and extra decks on the cut of the final GDS (23 minutes at 4 threads); make pad-ring-drc-bad fails on TV2.a |
 | Strict antenna reading (make antenna-strict) | pass: 0 items in 31 rules on the final GDS (48 minutes at 3 threads); make antenna-strict-bad fails (ratio 530 on Metal1) |
@@ -246,9 +246,9 @@ Two rows stand in signoff/pending:
   catches a signal wire placed on TopMetal1.
 
 No other row stands. Run 23's top, the current layout of main, is not signed off and
-fails two checks that have no row (listed misses of run 23, not pending rows):
+fails checks that have no row (listed misses of run 23, not pending rows):
 
-- parasitics: net18149, which the test clock stage made for hold cell hold18150
+- parasitics, routing (opens) and lvs (opens): net18149, which the test clock stage made for hold cell hold18150
   (u_ring.frame[40] to u_ring.shadow[40]'s scan input and two multiplexers), has no
   wires. Main's test clock stage stops on such a net; on a copy of run 23's ECO database
   its second routing round left net18149 unrouted as well, so the cause is still to be
@@ -326,7 +326,7 @@ made, from a clean clone with an empty build folder unless the row says otherwis
 |---|---|---|---|---|---|
 | 1.0 | `b7b2a1a` (layouts already built; record in `bba61b2`) | run 12 | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 checks passed, rtl failed on its stale pending row | slack (test-mode output host_data[3], -0.203 ns), electrical (tdo), routing (pad ports), 34 macro pin groups under 0.4 ns, flat setup, review cases 14, 16 and 19 |
 | 1.1 | `e6af239` | run 18 | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 28 checks passed, none failed | electrical (tdo, a listed miss), routing top_layer (a tool row) |
-| 1.2 | not yet made | runs 19 to 23 on main are its builds | run 20: SIGNOFF PASS, 28 checks (record written) | run 22: SIGNOFF OPEN, 28 checks passed, electrical and routing open on their rows (see Release 1.2 on main); run 23: not signed off, parasitics, routing (opens) and electrical fail on one unrouted net and one macro pin's slew | electrical (tdo, a listed miss), routing top_layer (a tool row) |
+| 1.2 | not yet made | runs 19 to 23 on main are its builds | run 20: SIGNOFF PASS, 28 checks (record written) | run 22: SIGNOFF OPEN, 28 checks passed, electrical and routing open on their rows (see Release 1.2 on main); run 23: not signed off, parasitics, routing (opens), lvs (opens) and electrical fail on one unrouted net and one macro pin's slew | electrical (tdo, a listed miss), routing top_layer (a tool row) |
 
 Release 1.0's run was made with the layouts already built (108 minutes on 10 threads
 for both levels' sign-off and the own checks). Its hand-off views were written from run
