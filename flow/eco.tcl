@@ -23,6 +23,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 source flow/repair.tcl
+source flow/guide_check.tcl
 set_thread_count $::env(NUM_THREADS)
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
@@ -662,6 +663,7 @@ puts "eco: [llength $macro_work] drivers on paths into SRAM inputs under the $ma
 set needs_macro [expr {[llength $macro_work] > 0}]
 set test_inserted 0
 set macro_inserted 0
+set slew_splits 0
 if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 0 || $early_registers > 0
     || $macro_registers_upsized > 0 || [llength $slow_clock_pins] > 0} {
     remove_fillers
@@ -758,15 +760,18 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
     # Slew and capacitance
     # A cell over its slew or capacitance limit gets the next drive strength in place,
     # counting drive N as over once its load passes ECO_CAP_FRACTION of N times 300 fF.
-    # The fraction leaves room for the route of the new and moved cells' nets.
+    # The fraction leaves room for the route of the new and moved cells' nets. A driver
+    # with no stronger cell to take is listed with the pins over their slew limit.
     set cap_fraction $::env(ECO_CAP_FRACTION)
     set_max_capacitance [expr {$cap_fraction * 0.3}] [current_design]
     set upsized 0
+    set strongest [dict create]
     for {set round 0} {$round < 3} {incr round} {
         set report_file $reports/7_eco_limits_$round.rpt
         report_check_types -max_slew -max_capacitance -violators > $report_file
         set fh [open $report_file]
         set drivers [dict create]
+        set over_pins [dict create]
         set section ""
         foreach line [split [read $fh] "\n"] {
             if {[regexp {^max (slew|capacitance)} $line -> section]} continue
@@ -782,6 +787,9 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
                 if {$section eq "capacitance" && [regexp {_([0-9]+)$} $master -> strength]
                     && $value <= $cap_fraction * 0.3 * $strength} continue
                 dict set drivers [get_full_name $cell] $master
+                if {$section eq "slew"} {
+                    dict lappend over_pins [get_full_name $cell] [get_full_name $pin]
+                }
             }
         }
         close $fh
@@ -790,6 +798,9 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
             if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind strength]} continue
             if {[string match sg13g2_IOPad* $master]} continue
             if {[string match clkbuf_* $name] || [string match clkload* $name] || [string match eco_clock_buffer_* $name]} continue
+            if {[dict exists $over_pins $name]} {
+                dict set strongest $name [lsort -unique [dict get $over_pins $name]]
+            }
             foreach stronger {2 4 8 16} {
                 if {$stronger <= $strength} continue
                 set cell [get_lib_cells -quiet */${kind}_$stronger]
@@ -803,6 +814,7 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
                 if {$barred} continue
                 puts "eco: $name $master to ${kind}_$stronger"
                 replace_cell [get_cells $name] [lindex $cell 0]
+                dict unset strongest $name
                 incr resized
                 break
             }
@@ -811,6 +823,38 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
         if {$resized == 0} break
     }
     puts "eco: $upsized drivers upsized for slew and capacitance"
+
+    # A driver at its strongest drive keeps the pins over their slew limit and the
+    # antenna diodes, and its other loads move behind a buf_4 beside it: a scan flop
+    # that drives an SRAM's BIST pin can also drive a long scan path to a far register.
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name pins} $strongest {
+        set driver_pins [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+        if {[llength $driver_pins] != 1} {
+            puts "eco: slew at $name left: [llength $driver_pins] outputs"
+            continue
+        }
+        set driver_pin [lindex $driver_pins 0]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"]
+        set moved {}
+        foreach load $loads {
+            set load_name [get_full_name $load]
+            if {$load_name in $pins} continue
+            if {[get_property [get_cells -of_objects $load] ref_name] eq "sg13g2_antennanp"} continue
+            lappend moved $load
+        }
+        if {[get_full_name $driver_pin] in $pins || [llength $moved] == 0} {
+            puts "eco: slew at $name left: no load off the pins over the limit"
+            continue
+        }
+        set location [[sta::sta_to_db_inst [get_cells $name]] getLocation]
+        set buffer_name eco_slew_split_$slew_splits
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $moved \
+            -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        puts "eco: [llength $moved] loads of $name moved behind $buffer_name for [join $pins {, }]"
+        incr slew_splits
+    }
     hold_test_buffers 0
 
     # Hold with the shift paths, then in test mode as at global route
@@ -885,11 +929,17 @@ if {$needs_setup || $needs_test || $needs_hold || $needs_macro || $early_pins > 
 }
 
 # A repaired database is written ahead of its second extraction, because extraction
-# drops the router's patches.
+# drops the router's patches. The global routes go with it, those of the nets that
+# this stage made included, since a later stage that read older guides would have none
+# for them (see flow/guide_check.tcl).
 if {$changed_nets > 0} {
+    write_guides $level_dir/7_eco.guide
+    require_guides $block $level_dir/7_eco.guide eco
     write_db $level_dir/7_eco.odb
     extract_wiring 7_eco_after
 } else {
+    file copy -force $guide_file $level_dir/7_eco.guide
+    require_guides $block $level_dir/7_eco.guide eco
     file copy -force $level_dir/7_route.odb $level_dir/7_eco.odb
 }
 
@@ -929,6 +979,7 @@ puts $fh "test_path_buffers  $test_inserted"
 puts $fh "macro_path_buffers  $macro_inserted"
 puts $fh "early_port_registers_buffered  $early_pins"
 puts $fh "macro_input_registers_upsized  $macro_registers_upsized"
+puts $fh "slew_drivers_split  $slew_splits"
 puts $fh "early_macro_input_registers  $early_registers"
 puts $fh "nets_rerouted  $changed_nets"
 puts $fh "router_markers  $drc_count"

@@ -67,7 +67,7 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/7_route.stamp
 	    -log $$($(1)_DIR)/logs/7_route.log flow/route.tcl
 
 $$($(1)_DIR)/7_eco.stamp: $$($(1)_DIR)/7_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/7_route.odb $$($(1)_DIR)/6_groute.guide flow/eco.tcl flow/corner_rc.tcl flow/repair.tcl $$($(1)_SDC) -- \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DIR)/7_route.odb $$($(1)_DIR)/6_groute.guide flow/eco.tcl flow/guide_check.tcl flow/corner_rc.tcl flow/repair.tcl $$($(1)_SDC) -- \
 	    $$($(1)_ECO_SETUP_MARGIN) $$($(1)_ECO_HOLD_MARGIN) $$($(1)_GRT_ADJUSTMENTS) $(ECO_RCX_RULES) \
 	    $(ECO_MACRO_MARGIN) $(ECO_EARLY_PORT_NS) $(ECO_CAP_FRACTION) $(ECO_SKEW_TARGET) $(ECO_SKEW_RESERVE) \
 	    $(ECO_SKEW_REACH_UM)
@@ -98,7 +98,8 @@ $(eval $(call route_rules,chip))
 
 # Test-mode clock of the ring domain (flow/test_clock.tcl), after the top's ECO
 $(CHIP_DIR)/7_test.stamp: $(CHIP_DIR)/7_eco.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(CHIP_DIR)/7_eco.odb flow/test_clock.tcl flow/corner_rc.tcl $(chip_SDC) -- \
+	@$(PYTHON) scripts/stamp.py $@ $(CHIP_DIR)/7_eco.odb $(CHIP_DIR)/7_eco.guide flow/test_clock.tcl flow/guide_check.tcl \
+	    flow/corner_rc.tcl $(chip_SDC) -- \
 	    $(chip_MIN_LAYER) $(chip_MAX_LAYER) $(chip_GRT_ADJUSTMENTS) $(chip_ECO_HOLD_MARGIN) $(ECO_RCX_RULES)
 
 $(CHIP_DIR)/7_test.odb: $(CHIP_DIR)/7_test.stamp

@@ -42,24 +42,11 @@ suppress_message STA 1551
 set block [ord::get_db_block]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# The guides of the last full global route stand in for the wiring of the untouched
-# nets: the ECO's own when it removed delay chains and routed everything again.
-set chains_removed ""
-set fh [open $reports/7_eco_summary.txt]
-foreach line [split [read $fh] "\n"] {
-    if {[lindex $line 0] eq "delay_chain_buffers_removed"} {
-        set chains_removed [lindex $line 1]
-    }
-}
-close $fh
-if {![string is integer -strict $chains_removed]} {
-    error "test clock: the ECO summary gives no delay_chain_buffers_removed"
-}
-if {$chains_removed > 0} {
-    set guide_file $level_dir/7_eco_chains.guide
-} else {
-    set guide_file $level_dir/6_groute.guide
-}
+# The ECO's guides stand in for the wiring of the untouched nets. They must cover every
+# signal net of its database (flow/guide_check.tcl).
+source flow/guide_check.tcl
+set guide_file $level_dir/7_eco.guide
+require_guides $block $guide_file "test clock"
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -268,9 +255,10 @@ set markers [route_markers $reports/7_test_drc.rpt]
 
 # Nets left without wiring
 # Every signal net with a driver and a load must carry wires now. One that does not is
-# marked for the global router again, by taking one of its pins off and back on inside
-# an incremental session, and routed in a second round; the stage stops if any is still
-# without wires after it.
+# made again as a new net of the same name with the same pins, inside an incremental
+# session: the incremental global router routes a new net, whereas it passes over a net
+# whose pins stand where they stood, even with one taken off and put back. The nets are
+# routed in a second round, and the stage stops if any is still without wires after it.
 proc unrouted_nets {block} {
     set found {}
     foreach net [$block getNets] {
@@ -288,9 +276,19 @@ if {$unrouted_repaired > 0} {
     puts "test clock: [llength $unrouted] nets without wires: [lmap net $unrouted {$net getName}]"
     global_route -start_incremental
     foreach net $unrouted {
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
+        set name [$net getName]
+        if {[llength [$net getBTerms]] > 0 || [$net getNonDefaultRule] ne "NULL" || [$net getSigType] ne "SIGNAL"} {
+            error "test clock: $name is without wires and has ports, a routing rule or a type other than SIGNAL"
+        }
+        set iterms [$net getITerms]
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_test_unrouted_congestion.rpt
     detailed_route -output_drc $reports/7_test_unrouted_drc.rpt -droute_end_iter 64 -verbose 1

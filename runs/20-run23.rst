@@ -94,11 +94,13 @@ On the final databases (``CHECK_STAGE=8_final``), side by side with sign-off:
 
 - make flat-timing: failed, as it must on this layout: "no parasitics on the net driven
   by hold18150/X", 1 unannotated core driver. net18149, the output of the hold cell
-  hold18150 (sg13g2_dlygate4sd3_1) that the test clock stage put between
+  hold18150 (sg13g2_dlygate4sd3_1) that the ECO's hold repair put between
   u_ring.frame[40]_reg/Q and three loads (u_ring.shadow[40]_reg/SCD and two
-  multiplexers), has no wiring in 7_test.odb or 8_final.odb; it is the only signal net
-  with a driver and a load and no wires. The stage's routing left it, and none of the
-  stage's own counts (router markers, antenna nets) reads an unrouted net.
+  multiplexers), is routed in 7_eco.odb and has no wiring in 7_test.odb or 8_final.odb;
+  it is the only signal net with a driver and a load and no wires. None of its four
+  cells moved or changed in the test clock stage, and none of the stage's own counts
+  (router markers, antenna nets) reads an unrouted net. The cause is in the run 24
+  record (`21 <21-run24.rst>`_).
 - make macro-slack: 0 of 201 pin groups under 0.4 ns, the worst +0.556 ns (A_WEN of
   buffer macro 6; run 22 +0.468 ns).
 - make check-routed, pad-list-check, scan-sim-xcorr and scan-sim-chip: pass (chains of
@@ -153,7 +155,9 @@ route, routes them in a second detailed route, and stops if any is left. Run on 
 of run 23's 7_eco.odb (8 threads, outside the build folder), it repeated run 23's stage
 up to its routing (the same slacks before repair, 34 delay cells on 30 endpoints),
 found net18149 alone, and stopped after the second round with "nets still without
-wires: net18149". Why the router leaves that net was not found.
+wires: net18149". Taking a pin off and on again does not make the incremental global
+router route a net whose pins stand where they stood, so the second round routed
+nothing; the run 24 record gives the cause and the repair.
 
 What was not run
 ================
