@@ -12,7 +12,7 @@ the requirements and the plan alone, added cases 29 to 34, case 35 came from the
 first bench run of the gated RTL and case 36 from its first clock tree. Cases 37 to 40
 are faults found at the ports and in the flow of the gated RTL, and a review of the
 repaired capture and partition, from the requirements and the plan alone, added cases
-41 to 44, cases 45 and 46 came from the top's global route in run 20 and its trials, and cases 47 and 48 from run 22's GDS, read with the kit's decks outside sign-off. Each row gives the failing case, its
+41 to 44, cases 45 and 46 came from the top's global route in run 20 and its trials, cases 47 and 48 from run 22's GDS, read with the kit's decks outside sign-off, and cases 49 to 51 from run 23's sign-off and own checks and run 24's. Each row gives the failing case, its
 severity, the fix that is now in the plan or the specification, the test or run that
 covers it, and what that test or run showed on the design at the commit that the README
 names.
@@ -604,6 +604,59 @@ Findings
      - Run 23 (``8066b49``): 4,133 block diodes and 4,566 diodes in all; make antenna-strict
        on its final GDS read 0 items in its 31 rules, and make antenna-strict-bad failed on
        Ant.b_Metal1 (ratio 530).
+   * - 49
+     - Run 23's test clock stage left net18149 (the output of hold18150, which the ECO's
+       hold repair put between u_ring.frame[40] and u_ring.shadow[40]'s scan input and two
+       multiplexers) without wires, and sign-off's parasitics, routing and lvs checks
+       failed on it. The stage read the guides of the ECO's chain-removal global route,
+       which the ECO wrote before its repairs made 67 new nets. The net was wired after
+       the stage's first routing and had none after its hold session, though none of its
+       cells changed, and with no guides and its pins where they stood neither router
+       drew it again.
+     - serious
+     - The ECO writes its global routes once its repairs are routed (7_eco.guide), and
+       the test clock stage reads them. Both stages stop if a signal net with two pins or
+       more has no guides in the file (flow/guide_check.tcl). A net still without wires
+       after the test clock stage's routing is made again as a new net with the same pins
+       and routed in a second round, and the stage stops if one is left.
+     - The guide check on run 23's ECO database with the chain guides; the second round
+       on the same database without the guide check; sign-off parasitics, routing and lvs
+       on run 24.
+     - On run 23's 7_eco.odb with the chain guides the test clock stage stopped at once on
+       67 signal nets without guides; without the guide check its second round routed
+       net18149 with 0 markers. Run 24 (``18f3416``): both stages' guide checks passed,
+       the test clock stage found no net without wires, and sign-off's parasitics (3 of
+       3), routing opens and lvs (28 of 28) passed.
+   * - 50
+     - On run 23 the slew at B_BIST_WEN of buffer macro 5 read 0.674 ns against the
+       macro's 0.5952 ns at the slow corner in every mode. Its driver, the scan flop
+       bist_b_wen_q_reg, was at drive 2 already (sg13g2_sdfrbpq_2), and also drove a wire
+       buffer 340 um away on its scan path; the ECO upsizes a driver over its limit and
+       had no stronger cell to take.
+     - minor
+     - A driver over its slew limit with no stronger cell keeps the pins over the limit
+       and its antenna diodes, and its other loads move behind a buf_4 beside it
+       (flow/eco.tcl).
+     - Sign-off electrical on run 24.
+     - Run 24's ECO split that one driver (eco_slew_split_0), and its final stage reads no
+       pin over its slew limit but the 13 board-facing pads; sign-off's electrical check
+       failed no slew item and stays open on tdo's capacitance row alone.
+   * - 51
+     - make flat-timing on run 24 reads six hold misses at the fast corner in func and
+       shift, the worst -0.026 ns from u_sweep.xc_test[11] to u_xcorr/in_test[11]_reg,
+       where the top with the partition's views reads +0.064 ns at u_xcorr/xc_test[11].
+       The views give scalar hold constraints (0.445 and 0.454 ns at xc_test[11]) that are
+       0.091 ns under the flat reading: in flat timing the top's leaf buffer
+       clkbuf_leaf_3_clk drives the partition's clock through about 930 um of wire, and
+       the partition's first clock buffer takes 0.218 ns with its input wire, against
+       0.046 ns for each of the seven after it; the views were written with the clock
+       port driven ideally.
+     - serious
+     - Open. The top's hold repair at the partition's inputs keeps a margin of 0.05 ns by
+       the views, which does not cover that difference.
+     - make flat-timing.
+     - Run 24: func and shift at the fast corner each fail with 6 endpoints (TNS -0.093
+       and -0.092 ns); setup at the slow corner passes in both modes.
 
 RTL freeze
 ==========

@@ -64,6 +64,13 @@ addresses as on run 18; a run took 413 to 680 s, two at a time beside sign-off, 
 board bench and the layout checks. make bist-record-bad then failed its three bad runs
 on their own checks.
 
+On run 24's final netlists (commit ``18f3416``; arx_chip ``e102dc2bf2450a88`` written
+2026-12-28 04:34, arx_xcorr ``b92189dbc31d5a58``, run 23's file) the six runs each
+printed BIST PASS, read done 10,793 core cycles after the Update-IR of MBIST_RUN and not
+done at 10,735, and reported the same macros, ports and addresses as on run 18; a run
+took 411 to 439 s, two at a time beside sign-off, the board bench and the layout checks.
+make bist-record-bad then failed its three bad runs on their own checks.
+
 Clean run
 =========
 

@@ -75,3 +75,6 @@ and other runs often shared the machine.
    * - ``8066b49``
      - 64
      - the block diodes moved after the timing repairs, beside run 23's ECO, test clock and final stages
+   * - ``18f3416``
+     - 59
+     - the ECO's global routes for the test clock stage, the guide check, the remake of a net left without wires and the ECO's slew split (review cases 49 and 50); beside run 24's ECO, test clock and final stages and a trial of the test clock stage

@@ -16,7 +16,9 @@ repairs of review cases 37 to 40 (its top's row is the global route's last repai
 on its estimates, and its overflow the congestion report's total), and run 21 lays out
 that top again on partition run 20 (review case 46), and run 22 takes run 21's routed top
 through the ECO, test clock and final stages again, and run 23 builds both levels again
-with the pad straps and block diodes of review cases 47 and 48; their figures are those of the sign-off
+with the pad straps and block diodes of review cases 47 and 48, and run 24 takes run 23's
+routed top through the ECO, test clock and final stages again with the repairs of cases 49
+and 50; their figures are those of the sign-off
 command (slack check, func mode, setup at the slow corner and hold at the fast one;
 DRC is the kit's deck on the GDS). Records of the runs that decided something follow
 the table.
@@ -388,6 +390,17 @@ the table.
      - not reported
      - 2,328.48, 53.4% placed
      - `20 <20-run23.rst>`_
+   * - 24
+     - arx_chip
+     - 6
+     - final
+     - +0.040
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2,328.48, 53.4% placed
+     - `21 <21-run24.rst>`_
 
 Cell counts at synthesis (logic cells, buffers and ties aside):
 

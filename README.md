@@ -12,7 +12,7 @@ the constraints and the Yosys and OpenROAD flow that takes both levels at full s
 through scan, clock trees, routing and a filled GDS with its seal ring, and the
 sign-off configuration of each level.
 
-![Routed arx_chip, run 23](runs/arx_chip_small.png)
+![Routed arx_chip, run 24](runs/arx_chip_small.png)
 
 ## Targets and results
 
@@ -28,9 +28,11 @@ placement that holds the detector's tail together and keeps the gaps between the
 pairs free, and with a scripted ECO stage for the ring's test-mode clock
 ([runs/18-run21.rst](runs/18-run21.rst)). Run 22 takes run 21's routed top through an
 ECO that gives the registers of the slowest macro input paths drive 2
-([runs/19-run22.rst](runs/19-run22.rst)), and run 23 builds both levels again with the
+([runs/19-run22.rst](runs/19-run22.rst)), run 23 builds both levels again with the
 pad straps and block diodes of review cases 47 and 48
-([runs/20-run23.rst](runs/20-run23.rst)); their verdicts follow the table.
+([runs/20-run23.rst](runs/20-run23.rst)), and run 24 takes run 23's routed top through
+the ECO, test clock and final stages again with the repairs of cases 49 and 50
+([runs/21-run24.rst](runs/21-run24.rst)); their verdicts follow the table.
 
 In release 1.1 the partition arx_xcorr is signed off (SIGNOFF PASS). The top arx_chip is not: its
 sign-off is SIGNOFF OPEN, with 28 checks passed, none failed, and two open on their
@@ -72,7 +74,7 @@ with its figure in signoff/pending.
 | Four-chip board | JTAG chain integrity, ring signature at 1,024 bits | 151 checks pass on the RTL, and on four chips of run 18's final netlists (JTAG part 128 checks in 80 minutes, ring part 23 checks in 100 minutes, side by side; run 13a's passed the same) | make board-sim, BOARD_NETLIST=final | met (no delays, run 18) |
 | Power | at most 82 mW over the workload at the typical corner (release 1.2) | release 1.1: 102.9 mW (run 18); release 1.2: 67.42 mW (run 19) | signoff power and goals | met on run 19, not yet released |
 
-### Release 1.2 on main (runs 19 to 23)
+### Release 1.2 on main (runs 19 to 24)
 
 Run 19 built both levels of commit `1bd695a` from an empty build folder, with the flow
 on sign-off's standard-cell Liberty and clock gates on the detector (3,464 registers,
@@ -125,27 +127,37 @@ from an empty build folder with both repairs ([runs/20-run23.rst](runs/20-run23.
 over a VDD pad the VDD strap only overlaps the pad's TopMetal2 plate, and after the
 timing repairs at global route a diode stands beside each input pin of every SRAM and
 of the partition and beside each gate that they drive (4,133). Its partition gave run
-20's sign-off figures again (SIGNOFF PASS, 27 checks), and its top repeats run 21's
-summaries up to the diodes. Its test clock stage left one net without wires
-(net18149, the output of hold cell hold18150 between u_ring.frame[40] and the shadow
-register's scan input), which make flat-timing and sign-off's parasitics check found.
-Main's flow/test_clock.tcl now looks for such nets after its routing, routes them in a
-second round and stops if one is left. Run on a copy of run 23's ECO database, the
-second round did not route net18149 and the stage stopped, so main's flow stops at the
-test clock stage until the cause is found, and run 23's layout is not signed off.
+20's sign-off figures again (SIGNOFF PASS, 27 checks), and make pad-ring-drc and make
+antenna-strict passed on its top's GDS. Its top failed sign-off on two faults of its
+own: the test clock stage left net18149, the output of a hold cell that the ECO put in,
+without wires (parasitics, routing and lvs failed on it; review case 49), and the slew
+at B_BIST_WEN of buffer macro 5 read 0.674 ns against 0.5952 ns (electrical; case 50).
 
-| Item | Run 23 |
+Run 24 takes run 23's routed top through the ECO, test clock and final stages of
+`18f3416` ([runs/21-run24.rst](runs/21-run24.rst)). The ECO writes its global routes
+once its repairs are routed, and the test clock stage reads them: the stage had read
+the guides of the ECO's chain-removal global route, which predate the 67 nets that the
+ECO's repairs made, and so had no route for net18149 once its wires were gone. Both
+stages stop if a signal net has no guides, and the test clock stage makes a net that is
+still without wires after its routing again and routes it in a second round. A driver
+over its slew limit with no stronger cell keeps the pins over the limit, and its other
+loads move behind a buffer. The partition is run 23's. Its figures, from sign-off's
+whole run unless the row names another check:
+
+| Item | Run 24 |
 |---|---|
-| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, beside the own checks, the BIST runs, the board bench and a trial of the test clock stage): the run had not ended when this was written; by then 23 checks had passed (lock, design, size, structure, equiv, crossings, bench, antenna, placement, grid, coverage, slack, corners, exceptions, constrained, clocks, sdc, rtl, power, gatesim, macros, ir, mutants) and 4 had failed (parasitics, routing, electrical, lvs); drc, levels, goals and record had not reported |
-| Failed on run 23 | parasitics: net18149 has no parasitics at any corner (unrouted); lvs: opens, net18149 in 4 pieces (27 of 28 items); routing: opens, net18149 (_79285_/A1 does not reach _67222_/A1), besides top_layer on its tool row (tried again, the same reading); electrical: slew at u_bufbank.g_macro[5].u_ram.u_macro/B_BIST_WEN 0.674 ns against 0.5952 ns at the slow corner in every mode, besides tdo's listed capacitance |
-| Setup and hold | 60 of 60 slack items pass, corners 15 of 15: func setup +0.047 ns (slow, u_bufbank.g_macro[6].det_a_reg to g_macro[6].a_men_q_reg), hold +0.049 ns in shift and capture at the fast corner (u_ring.shadow[97] to config_bits[97]) and +0.060 ns in func; read from the slack check's reports |
-| Pad ring (make pad-ring-drc) | pass: 0 items in 845 rules of the kit's main and extra decks on the cut of the final GDS (23 minutes at 4 threads); make pad-ring-drc-bad fails on TV2.a |
-| Strict antenna reading (make antenna-strict) | pass: 0 items in 31 rules on the final GDS (48 minutes at 3 threads); make antenna-strict-bad fails (ratio 530 on Metal1) |
+| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, 141 minutes, 8,440 s of them in drc, beside the own checks, the BIST runs and the board bench): SIGNOFF OPEN, 28 checks passed (lock, design, size, structure, equiv, crossings, bench, antenna, placement, coverage, parasitics, slack, corners, grid, rtl, power, constrained, clocks, exceptions, sdc, lvs, macros, gatesim, ir, mutants, drc, levels, goals), electrical and routing open on their pending rows; record wrote its 17 figures to runs/signoff.csv |
+| Setup and hold | 60 of 60 slack items pass, corners 15 of 15: func setup +0.040 ns (slow, u_bufbank.g_macro[2].det_a_reg to g_macro[6].a_men_q_reg), hold +0.059 ns in func (fast, u_ring.frame[181] to frame[180]) and +0.034 ns in shift and capture (fast, u_ring.shadow[97] to config_bits[97]), test-mode outputs +0.441 ns (ring_dout, slow); read from the slack check's reports |
+| Parasitics, LVS, electrical | parasitics 3 of 3; lvs 28 of 28; electrical 19 of 28, the nine that fail being tdo's capacitance on its pending row, and no pin over its slew limit |
+| Antennas, pad ring (make pad-ring-drc), strict antenna reading (make antenna-strict) | sign-off antenna passes; pad-ring-drc 0 items in 845 rules (24 minutes at 2 threads); antenna-strict 0 items in 31 rules (41 minutes at 3 threads) |
+| DRC | drc 3 of 3 items; the 735 markers where a bond pad meets its I/O cell lie inside black boxes and are not counted, as before |
+| Power, IR drop, pad currents | 66.35 mW at the typical corner over the workload (goals 4 of 4; at most 82 mW); IR drop 0.75% on VSS and 0.70% on VDD (at most 2.4%); make pad-currents: 10 pads pass, the worst strap at 6.0% of its limit |
+| Flat timing (make flat-timing) | fails: hold at the fast corner, 6 endpoints in func and in shift, worst -0.026 ns (u_sweep.xc_test[11] to u_xcorr/in_test[11]_reg), where the top with the partition's views reads +0.064 ns at u_xcorr/xc_test[11] (review case 51); setup at the slow corner passes in both modes |
 | Macro-path slack (make macro-slack) | 0 of 201 pin groups under 0.4 ns, the worst +0.556 ns (A_WEN of buffer macro 6) |
-| Flat timing (make flat-timing) | fails: no parasitics on net18149 (the check reads the extracted netlists and stops on an unannotated driver) |
-| Floorplan and scan (make check-routed, pad-list-check, scan-sim-xcorr, scan-sim-chip) | pass: chains of 2,394, 2,393, 2,393 and 2,393 flops, 0 signal shapes above Metal5, keep-out empty; 56.0% routed |
+| Floorplan and scan (make check-routed, pad-list-check, scan-sim-xcorr, scan-sim-chip) | pass: chains of 2,393 to 2,394 flops flushed, keep-out and layers pass; 56.0% routed |
 | Memory BIST (make bist-record, final netlists) | 10,793 core cycles, every macro passes, 5 injected faults found at their addresses; make bist-record-bad fails its three bad runs |
-| Four-chip board bench (final netlists) | both parts started side by side; neither had ended when this was written, after 65 minutes |
+| Four-chip board bench (final netlists) | BOARD PASS in both parts, run side by side: JTAG chain integrity 128 checks (59 minutes), ring signature 23 checks (72 minutes) |
+| Hand-off views (make handoff) | written from run 24's top and run 23's partition, SPEF at C_UNIT 1.12, 1 and 0.88 pF |
 
 ## Running it
 
@@ -167,11 +179,10 @@ levels, the pad list check, the strict antenna check's run that must fail, and t
 simulations: the four-state reset simulation,
 the strobe-to-update latency, the four-chip board and the scan flush of a small
 stitched netlist, each with its run that must fail. Its last line counts the steps that
-passed and failed. A clean clone of `029544a` (run 22's flow: the ECO's drive-2 macro
-input registers) printed `ci: 19 passed, 0 failed` after 39 minutes with an empty HOME,
-beside run 22's stages and sign-off; the commits after it change only documents,
-pictures, the pending rows and the record figures. The earlier clean clones are listed
-in [runs/ci-runs.rst](runs/ci-runs.rst).
+passed and failed. A clean clone of `18f3416` (run 24's flow) printed `ci: 20 passed, 0
+failed` after 59 minutes with an empty HOME, beside run 24's ECO, test clock and final
+stages; the commits after it change only documents, pictures and the record figures.
+The earlier clean clones are listed in [runs/ci-runs.rst](runs/ci-runs.rst).
 
     make signoff
 
@@ -231,32 +242,36 @@ bist-record` runs the memory BIST through the TAP on the final netlists
 Two rows stand in signoff/pending:
 
 - arx_chip electrical (a listed miss, since release 1.1): u_pad_tdo/pad reads 10.25 pF at
-  the slow corner and 10.24 pF at the typical and fast corners against 10 pF (runs 21
-  and 22 read the same). That is the board's 10 pF plus the pad pin of sg13g2_IOPadTriOut16mA
+  the slow corner and 10.24 pF at the typical and fast corners against 10 pF (runs 21,
+  22 and 24 read the same). That is the board's 10 pF plus the pad pin of sg13g2_IOPadTriOut16mA
   itself (rise capacitance 0.2505 pF slow, 0.2430 pF typical, 0.2369 pF fast), and the
   bond pad adds nothing. The kit characterizes every tri-state and bidirectional pad to
   10 pF, and tdo must be high impedance outside the shift states (IEEE 1149.1), so no
   pad of the kit meets the 10 pF board load on tdo. No other pin is over its limit.
 - arx_chip routing, top_layer (a tool row, since release 1.1, tried again on runs 21,
-  22 and 23 with the same reading): the check counts ports toward top_layer, and the 46 pad ports of
+  22, 23 and 24 with the same reading): the check counts ports toward top_layer, and the 46 pad ports of
   this padded chip lie on their bond pads' TopMetal2 (adc_clk at 105.000, 1270.000 um,
   and 45 more). No routed signal wire lies above Metal5. The own check that stands in is
   `make check-routed`, whose signal_layers item counts every signal wire and via above
   Metal5 and every pin that is not on a bond pad (0 on run 22), and whose `-bad` run
   catches a signal wire placed on TopMetal1.
 
-No other row stands. Run 23's top, the current layout of main, is not signed off and
-fails checks that have no row (listed misses of run 23, not pending rows):
+No other row stands. Run 24's top, the current layout of main, is SIGNOFF OPEN on those
+two rows, as release 1.1 and run 22 were. An own check fails on it with no row (a
+listed miss of run 24):
 
-- parasitics, routing (opens) and lvs (opens): net18149, which the test clock stage made for hold cell hold18150
-  (u_ring.frame[40] to u_ring.shadow[40]'s scan input and two multiplexers), has no
-  wires. Main's test clock stage stops on such a net; on a copy of run 23's ECO database
-  its second routing round left net18149 unrouted as well, so the cause is still to be
-  found, and the stage, the final stage and sign-off are to be run again.
-- electrical: the slew at B_BIST_WEN of buffer macro 5 reads 0.674 ns against the
-  macro's 0.5952 ns at the slow corner, in every mode. The net was not read further.
+- make flat-timing: hold at the fast corner misses at 6 endpoints in func and in shift,
+  the worst -0.026 ns (u_sweep.xc_test[11] to u_xcorr/in_test[11]_reg, TNS -0.093 ns);
+  the five that its report names run from u_sweep into the partition's input registers.
+  Sign-off, which times the partition by its views, reads +0.064 ns at the partition's
+  pin on the worst. The views' scalar hold constraints are 0.091 ns under the flat
+  reading there. They were written with the partition's clock port driven ideally; in
+  flat timing the top's leaf buffer drives that port through about 930 um of wire, and
+  the partition's first clock buffer takes 0.218 ns with its input wire, against 0.046
+  ns for each of the seven after it (review case 51). The top repairs hold at the
+  partition's inputs to 0.05 ns by the views, which does not cover the difference.
 
-The next work is those two, then release 1.2's run (`make signoff` from a clean clone).
+The next work is that miss, then release 1.2's run (`make signoff` from a clean clone).
 
 Known weaknesses that no check fails on:
 
@@ -312,8 +327,10 @@ Known weaknesses that no check fails on:
 - make pad-ring-drc judges the pad ring only: the kit's decks were not run on the rest of
   the top's GDS outside sign-off. Its cut keeps shapes that reach past the bands at full
   length without their neighbours there, which can hide a spacing fault beyond the
-  bands. flow/eco.tcl does not look for nets without wires, as the test clock stage now
-  does.
+  bands.
+- flow/eco.tcl checks that its global routes cover every signal net, but does not look
+  for nets without wires after its detailed route; the test clock stage, which follows
+  it, looks at every signal net of the top after its own routing.
 - The design is about twice the planned cell count, mostly the detector's 48
   multipliers, so the core grew to 2,328.48 um to keep 53%.
 
@@ -326,7 +343,7 @@ made, from a clean clone with an empty build folder unless the row says otherwis
 |---|---|---|---|---|---|
 | 1.0 | `b7b2a1a` (layouts already built; record in `bba61b2`) | run 12 | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 checks passed, rtl failed on its stale pending row | slack (test-mode output host_data[3], -0.203 ns), electrical (tdo), routing (pad ports), 34 macro pin groups under 0.4 ns, flat setup, review cases 14, 16 and 19 |
 | 1.1 | `e6af239` | run 18 | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 28 checks passed, none failed | electrical (tdo, a listed miss), routing top_layer (a tool row) |
-| 1.2 | not yet made | runs 19 to 23 on main are its builds | run 20: SIGNOFF PASS, 28 checks (record written) | run 22: SIGNOFF OPEN, 28 checks passed, electrical and routing open on their rows (see Release 1.2 on main); run 23: not signed off, parasitics, routing (opens), lvs (opens) and electrical fail on one unrouted net and one macro pin's slew | electrical (tdo, a listed miss), routing top_layer (a tool row) |
+| 1.2 | not yet made | runs 19 to 24 on main are its builds | run 20: SIGNOFF PASS, 28 checks (record written); run 23: SIGNOFF PASS, 27 checks | run 22: SIGNOFF OPEN, 28 checks passed, electrical and routing open on their rows (see Release 1.2 on main); run 23: not signed off, parasitics, routing (opens), lvs (opens) and electrical fail on one unrouted net and one macro pin's slew; run 24: SIGNOFF OPEN, 28 checks passed, electrical and routing open on their rows, make flat-timing fails on 6 hold endpoints | electrical (tdo, a listed miss), routing top_layer (a tool row), flat hold at the partition's inputs (review case 51) |
 
 Release 1.0's run was made with the layouts already built (108 minutes on 10 threads
 for both levels' sign-off and the own checks). Its hand-off views were written from run
