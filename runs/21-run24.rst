@@ -152,11 +152,15 @@ Against run 22's recorded figures: setup 0.086 to 0.040 ns, hold 0.051 to 0.034 
 power 66.23 to 66.35 mW, cell area 1.228e6 to 1.252e6 um2, wire length 5.005e6 to
 5.062e6 um.
 
+``signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record``
+(8 threads, 26 minutes, beside CI) then passed record, 18 of 18, against the written
+figures, with the other seven checks passing again and routing open on its row.
+
 Hand-off views (make handoff) were written from run 24's top and run 23's partition.
 
 What was not run
 ================
 
-The record check was not run against the figures that this run wrote. The flat hold
+The flat hold
 misses of review case 51 were not repaired. make signoff from a clean clone (release
 1.2's run) was not run.

@@ -146,7 +146,7 @@ whole run unless the row names another check:
 
 | Item | Run 24 |
 |---|---|
-| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, 141 minutes, 8,440 s of them in drc, beside the own checks, the BIST runs and the board bench): SIGNOFF OPEN, 28 checks passed (lock, design, size, structure, equiv, crossings, bench, antenna, placement, coverage, parasitics, slack, corners, grid, rtl, power, constrained, clocks, exceptions, sdc, lvs, macros, gatesim, ir, mutants, drc, levels, goals), electrical and routing open on their pending rows; record wrote its 17 figures to runs/signoff.csv |
+| arx_chip sign-off | Whole run (`signoff run --record`, 10 threads, 141 minutes, 8,440 s of them in drc, beside the own checks, the BIST runs and the board bench): SIGNOFF OPEN, 28 checks passed (lock, design, size, structure, equiv, crossings, bench, antenna, placement, coverage, parasitics, slack, corners, grid, rtl, power, constrained, clocks, exceptions, sdc, lvs, macros, gatesim, ir, mutants, drc, levels, goals), electrical and routing open on their pending rows; record wrote its 17 figures to runs/signoff.csv. `signoff run --only bench,size,placement,routing,power,slack,exceptions,constrained,record` (8 threads, 26 minutes, beside CI) then passed record (18 of 18) against those figures, with the other seven checks passing again and routing open on its row |
 | Setup and hold | 60 of 60 slack items pass, corners 15 of 15: func setup +0.040 ns (slow, u_bufbank.g_macro[2].det_a_reg to g_macro[6].a_men_q_reg), hold +0.059 ns in func (fast, u_ring.frame[181] to frame[180]) and +0.034 ns in shift and capture (fast, u_ring.shadow[97] to config_bits[97]), test-mode outputs +0.441 ns (ring_dout, slow); read from the slack check's reports |
 | Parasitics, LVS, electrical | parasitics 3 of 3; lvs 28 of 28; electrical 19 of 28, the nine that fail being tdo's capacitance on its pending row, and no pin over its slew limit |
 | Antennas, pad ring (make pad-ring-drc), strict antenna reading (make antenna-strict) | sign-off antenna passes; pad-ring-drc 0 items in 845 rules (24 minutes at 2 threads); antenna-strict 0 items in 31 rules (41 minutes at 3 threads) |
