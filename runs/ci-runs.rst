@@ -78,3 +78,6 @@ and other runs often shared the machine.
    * - ``18f3416``
      - 59
      - the ECO's global routes for the test clock stage, the guide check, the remake of a net left without wires and the ECO's slew split (review cases 49 and 50); beside run 24's ECO, test clock and final stages and a trial of the test clock stage
+   * - ``ccd7d77``
+     - 61
+     - run 24's record, review cases 49 to 51 and the README; beside sign-off's record run on run 24

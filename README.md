@@ -179,9 +179,9 @@ levels, the pad list check, the strict antenna check's run that must fail, and t
 simulations: the four-state reset simulation,
 the strobe-to-update latency, the four-chip board and the scan flush of a small
 stitched netlist, each with its run that must fail. Its last line counts the steps that
-passed and failed. A clean clone of `18f3416` (run 24's flow) printed `ci: 20 passed, 0
-failed` after 59 minutes with an empty HOME, beside run 24's ECO, test clock and final
-stages; the commits after it change only documents, pictures and the record figures.
+passed and failed. A clean clone of `ccd7d77` (run 24's flow and record) printed `ci: 20
+passed, 0 failed` after 61 minutes with an empty HOME, beside sign-off's record run on
+run 24; the commit after it changes only documents.
 The earlier clean clones are listed in [runs/ci-runs.rst](runs/ci-runs.rst).
 
     make signoff
